@@ -1,0 +1,378 @@
+Ports and registers
+===================
+
+This note specifies what ``dlm`` shows at its ports and registers. It is the
+reference for the testbench and the reference model, and it settles the
+outcome wherever two requests can meet on one address or resource.
+
+Times are given in units of the time counter (100 ps) unless a unit is named.
+``N_STREAMS`` is the number of tracked streams (16 in this build).
+
+Ports
+-----
+
+West edge, in the PCS pin order from north to south.
+
+=================  =====  ========  =================================================
+Port               Dir    Clock     Function
+=================  =====  ========  =================================================
+tap0_rxd[15:0]     in     tap_clk   receive data, lane 0 in bits 7:0, lane 1 in 15:8
+tap0_rxdv[1:0]     in     tap_clk   data valid per lane
+tap0_rxer          in     tap_clk   receive error
+tap1_*             in     tap_clk   as tap0
+ref_1g             in               125 MHz reference, G mode source
+ref_2g5            in               156.25 MHz reference, X mode source
+rst_n              in               engine reset, active low, asynchronous
+tap2_*, tap3_*     in     tap_clk   as tap0
+=================  =====  ========  =================================================
+
+East edge.
+
+=================  =====  ============  =============================================
+Port               Dir    Clock         Function
+=================  =====  ============  =============================================
+apb_clk            in                   host bus clock, 50 MHz
+apb_rst_n          in                   host bus reset, active low, asynchronous
+apb_paddr[15:0]    in     apb_clk       byte address, bits 1:0 ignored
+apb_psel           in     apb_clk       APB3
+apb_penable        in     apb_clk       APB3
+apb_pwrite         in     apb_clk       APB3
+apb_pwdata[31:0]   in     apb_clk       APB3
+apb_prdata[31:0]   out    apb_clk       APB3
+apb_pready         out    apb_clk       APB3, low for wait states
+apb_pslverr        out    apb_clk       APB3 error response
+core_clk_out       out                  core_clk forwarded, 8.0 ns in G, 12.8 ns in X
+rec_valid          out    core_clk_out  record valid
+rec_ready          in     core_clk_out  record accepted
+rec_data[63:0]     out    core_clk_out  record
+=================  =====  ============  =============================================
+
+North edge: ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]`` and
+``scan_out[7:0]``. In functional use ``scan_mode`` and ``scan_en`` are held
+low, ``scan_clk`` may be stopped and ``scan_out`` carries no function.
+
+Taps
+----
+
+In G mode each tap receives one byte per cycle on lane 0 (``rxd[7:0]``,
+``rxdv[0]``), and lane 1 is ignored. In X mode each cycle carries two bytes,
+lane 0 first in time, each qualified by its own ``rxdv`` bit.
+
+A frame starts where ``rxdv`` rises after at least one idle byte time. It
+carries a preamble of one or more 0x55 bytes, the start frame delimiter 0xD5,
+then destination and source address (12 bytes), the EtherType, the 16-bit
+stream ID and the 32-bit sequence number, all most significant byte first.
+A frame whose first byte after the preamble is not 0xD5, or whose EtherType
+is not 0x88B5, gives no event. A frame with ``rxer`` high in any byte time up
+to its last sequence byte gives no event. Bytes after the sequence number,
+the frame length and the FCS are not checked.
+
+The tap stamps the start frame delimiter. The timestamp is the time counter
+value of the tap cycle in which the 0xD5 byte is at the pins, plus half a tap
+period (32) when it arrives in lane 1 in X mode. The time counter is 48 bits
+wide and advances by 80 per tap cycle in G mode and by 64 in X mode, so an
+interval between two stamps is exact in both modes. Stamping takes three tap
+cycles from the pins in both modes. The event is written to the tap's event
+FIFO in the cycle after its last sequence byte.
+
+Each tap has a role (register ``TAP_ROLE``): off, ingress or egress. The role
+is sampled at the start frame delimiter. A tap that is off gives no events.
+Ingress events insert into the pending table, egress events look it up.
+
+An event whose stream ID is ``N_STREAMS`` or more is untracked. It takes an
+arbitration frame, is counted in ``UNTRACKED`` and has no other effect.
+
+Each event FIFO holds 8 events. An event that finds its FIFO full is
+dropped, and the next event written carries the number of drops since the
+last written event, saturating at 15. The core adds it to ``FIFO_DROPS``.
+
+Pending table
+-------------
+
+Each tracked event has a signature made of a set index and a tag::
+
+    set = seq[8:0] ^ seq[17:9] ^ seq[26:18] ^ {seq[31:27], stream[3:0]}
+    tag = seq[29:9]
+
+The table has 512 sets of four ways, one way per bank. An entry holds a
+valid bit, the stream, the tag and timestamp bits 37:0.
+
+=====================================  ====================================================
+Event                                  Outcome
+=====================================  ====================================================
+insert, a way free                     written in the lowest free way, ``INGRESS_EVENTS``
+insert, all four ways valid            the victim way is evicted: loss on its stream,
+                                       ``EVICTIONS``; the new entry replaces it
+lookup, valid way with equal tag       lowest such way: entry invalidated, match,
+and stream                             ``EGRESS_EVENTS``, ``MATCHES``
+lookup, no such way                    ``EGRESS_EVENTS``, ``UNMATCHED``
+sweep, entry aged                      entry invalidated, loss on its stream, ``AGED``
+=====================================  ====================================================
+
+The victim is the way named by a 2-bit eviction counter, which starts at 0
+after reset and after a clear and steps by one after each eviction.
+
+Each bank sweeps its 512 sets in order. In each arbitration frame it either
+reads the next entry or writes the invalidate of the entry it found aged in
+the frame before, so a pass over the table takes at least 1,536 core cycles.
+An entry is aged when
+``AGE_TIMEOUT`` is not zero and
+
+    ``(coarse_now - ts[37:12]) mod 2^26 > AGE_TIMEOUT``
+
+where ``coarse_now`` is bits 37:12 of the time counter as seen by the core
+(up to four core cycles late). An entry is counted exactly once, as matched,
+evicted or aged. An aged entry is counted when the sweep reads it. From then
+until the sweep's invalidate is written, an event that reads the entry sees
+it as invalid: a lookup does not match it, and an insert may take its way,
+in which case the sweep's write is cancelled. An entry that an event writes
+(by a match or an eviction) in the frame in which the sweep reads it is not
+aged by that read.
+
+Latency, jitter and tracker
+---------------------------
+
+A match gives the latency ``(egress_ts - ingress_ts) mod 2^38``, clipped to
+0xFFFF_FFFF. Latencies down to three core cycles (24 ns in G, 38.4 ns in X)
+are measured: a lookup whose start frame delimiter reaches the egress pins
+at least that long after its ingress copy's reaches the ingress pins finds
+the entry. Shorter paths are outside the specification.
+
+Jitter is ``|latency - last|``, where ``last`` is the stream's previous
+latency. The first match of a stream after reset or a clear sets ``last``
+and gives no jitter update.
+
+Each value is binned as the position of the leading one of
+``value >> SHIFT``, where SHIFT is the histogram's field of ``BIN_SHIFT``;
+a shifted value of 0 or 1 goes to bin 0.
+
+The tracker keeps for each stream a valid bit, the highest sequence number
+seen and a 32-bit window of the sequence numbers received at and below it.
+For a match with sequence number ``q`` and ``d = (q - highest) mod 2^32``:
+
+=================================  ===================================================
+Case                               Outcome
+=================================  ===================================================
+stream not valid                   valid set, highest = q, window = 1
+d = 0                              duplicate: ``DUPLICATES``
+1 <= d <= 2^31 - 1 (ahead)         window shifted left by d with bit 0 set, highest = q
+d >= 2^31, b = -d < 32, bit b set  duplicate: ``DUPLICATES``
+d >= 2^31, b = -d < 32, bit b      reordered: bit b set, REORDER of the stream
+clear
+d >= 2^31, b >= 32                 reordered: REORDER of the stream
+=================================  ===================================================
+
+Every match, duplicate or not, updates both histograms (jitter as above),
+the statistics and the record stream.
+
+Statistics
+----------
+
+Each tracked stream has four rows of two 32-bit words.
+
+===  ===========  ===========  ================================================
+Row  Word 0       Word 1       Update on a match
+===  ===========  ===========  ================================================
+0    MIN          MAX          minimum and maximum latency
+1    SUM_LO       SUM_HI       64-bit sum of latencies, wrapping
+2    COUNT        REORDER      matches, and matches counted reordered
+3    LOSS         reserved     evictions and aged entries of the stream
+===  ===========  ===========  ================================================
+
+Counts wrap at 2^32. After reset and after a clear MIN is 0xFFFF_FFFF and
+every other word is 0. Row 3 word 1 always reads 0.
+
+Record stream
+-------------
+
+Each match gives one record.
+
+=======  ==============================================================
+Bits     Field
+=======  ==============================================================
+63:60    stream
+59:58    egress tap
+57       reordered, as counted in REORDER
+56       first match of the stream since reset or clear (no jitter)
+55:32    sequence number bits 23:0
+31:0     latency
+=======  ==============================================================
+
+Records leave in match order through an 8-entry FIFO. ``rec_data`` is held
+while ``rec_valid`` is high and ``rec_ready`` low, and a record moves in each
+``core_clk_out`` cycle in which both are high. A record that finds the FIFO
+full is dropped and counted in ``RECORD_DROPS``. Back-pressure never stalls
+the engine. ``rec_valid`` is low while the core is in reset. Records already
+in the FIFO when a clear starts are delivered.
+
+Register map
+------------
+
+Registers of the APB domain answer without wait states. Registers and
+memories of the core domain are reached through a request and acknowledge
+handshake, so those accesses insert wait states (typically 6 to 10
+``apb_clk`` cycles). Writes to read-only words and accesses to unmapped
+addresses end with PSLVERR and have no effect. Every core access ends with
+PSLVERR while the core is in reset or initializing.
+
+==========  ==============  ======  ======  ===================================================
+Address     Name            Access  Domain  Content
+==========  ==============  ======  ======  ===================================================
+0x000       ID              RO      APB     0x444C_4D01
+0x004       MODE            RW      APB     bit 0: 0 selects G, 1 selects X; reset 0
+0x008       STATUS          RO      APB     bit 0 muxes on the X sources, bit 1 switch in
+                                            progress, bit 2 core in reset
+0x00C       TAP_ROLE        RW      APB     bits 2t+1:2t role of tap t: 0 off, 1 ingress,
+                                            2 egress, 3 off; reset 0
+0x010       MODE_SWITCHES   RO      APB     writes that changed MODE, wrapping
+0x014       STREAMS         RO      APB     N_STREAMS
+0x040       CONTROL         WO      core    bit 0 CLEAR, bit 1 TIME_LOAD; reads 0
+0x048       BIN_SHIFT       RW      core    bits 4:0 latency shift, bits 12:8 jitter shift;
+                                            reset 0
+0x04C       AGE_TIMEOUT     RW      core    bits 24:0, units of 2^12 (409.6 ns); 0 stops
+                                            aging; reset 2,442 (about 1 ms)
+0x050       TIME_LOAD_LO    RW      core    time to load, bits 31:0; reset 0
+0x054       TIME_LOAD_HI    RW      core    time to load, bits 47:32 in 15:0; reset 0
+0x058       TIME_COARSE     RO      core    time counter bits 37:12 as seen by the core
+0x080       INGRESS_EVENTS  RO      core    inserts
+0x084       EGRESS_EVENTS   RO      core    lookups
+0x088       MATCHES         RO      core    lookups that matched
+0x08C       UNMATCHED       RO      core    lookups that did not match
+0x090       UNTRACKED       RO      core    events of untracked streams
+0x094       EVICTIONS       RO      core    entries evicted by inserts
+0x098       AGED            RO      core    entries aged by the sweep
+0x09C       FIFO_DROPS      RO      core    events dropped at full event FIFOs
+0x0A0       RECORD_DROPS    RO      core    records dropped at a full record FIFO
+0x0A4       DUPLICATES      RO      core    matches found duplicate by the tracker
+0x1000      HIST_LATENCY    RO      core    word 32 * stream + bin, 512 words
+0x2000      HIST_JITTER     RO      core    word 32 * stream + bin, 512 words
+0x3000      STATS           RO      core    word 8 * stream + 2 * row + word, 128 words
+==========  ==============  ======  ======  ===================================================
+
+The counters at 0x080 to 0x0A4 wrap at 2^32 and are cleared by reset and by
+a clear. Histogram and statistics words of streams ``N_STREAMS`` and above
+are unmapped.
+
+Host clear
+~~~~~~~~~~
+
+Writing CONTROL bit 0 starts a clear. The core stops granting events, waits
+until every update in flight has been written, and then runs the
+initialization sweep: every pending entry is invalidated, every histogram
+word and statistics word is set to its reset value, and the counters, the
+tracker, the last latencies, the loss accumulators and the eviction counter
+are cleared. The sweep takes 512 core cycles. Events that reach the core
+from the write of CLEAR until the sweep ends are discarded and not counted.
+BIN_SHIFT, AGE_TIMEOUT and the TIME_LOAD words keep their values. Core
+accesses during the clear end with PSLVERR. After reset the core runs the
+same sweep before it grants its first event.
+
+Time load
+~~~~~~~~~
+
+Writing CONTROL bit 1 loads the time counter with TIME_LOAD_HI and
+TIME_LOAD_LO and starts a clear, so that no pending entry spans the load.
+The write is accepted only while every tap is off, and otherwise ends with
+PSLVERR and has no effect. The counter takes the new value within eight tap
+cycles of the write's acknowledge, before the clear ends.
+
+Reading the 64-bit sum
+~~~~~~~~~~~~~~~~~~~~~~
+
+A read of SUM_LO also captures the stream's SUM_HI from the same row access
+in a holding register, and a read of SUM_HI returns that holding register.
+Software reads SUM_LO first, then SUM_HI, so the pair is never torn by an
+update between the two reads.
+
+Reads during updates
+~~~~~~~~~~~~~~~~~~~~
+
+A histogram or statistics read enters the update pipeline of its memory as
+an update that changes nothing. It returns a value that includes every
+update of a match made before the read's request reached the core, and
+possibly updates of later matches. A read never returns a word that is
+half-updated. A LOSS read returns the row plus the stream's loss
+accumulator, so it includes every loss counted before the request.
+
+Writes of CONTROL
+~~~~~~~~~~~~~~~~~
+
+A CLEAR or TIME_LOAD write made while a clear is running ends with PSLVERR.
+
+Modes and clock switching
+-------------------------
+
+MODE selects G (0) or X (1). A write that changes MODE switches both clock
+muxes: tap_clk moves between ref_1g and ref_2g5 and core_clk between ref_1g
+and ref_2g5/2. Each mux gates its old source off before it gates the new
+one on, so no tap_clk or core_clk phase is shorter than half the faster
+input's period (3.2 ns on tap_clk, 4.0 ns on core_clk). STATUS bit 1 is high
+from the write until both muxes run on the selected sources. A MODE write
+during a switch is taken when the switch in progress ends, and the muxes
+always end on the last value written. ``MODE_SWITCHES`` counts writes that
+change MODE.
+
+At a switch the taps drop the frame they are receiving and ignore their
+pins for four tap cycles after tap_clk restarts, then look for a new frame.
+Every event already in an event FIFO is kept and processed. The time counter
+stops while tap_clk is stopped, so a latency measured across a switch reads
+short by at most the pause.
+
+Resets
+------
+
+========================  ==========================================================
+Reset                     Effect
+========================  ==========================================================
+rst_n alone               taps, time counter, event FIFOs, core and record FIFO are
+                          reset; both clock muxes return to ref_1g through the
+                          normal handover; APB registers keep their values; after
+                          release the muxes follow MODE again and the core runs the
+                          initialization sweep
+apb_rst_n alone           APB registers reset (MODE to G, every tap off), so the
+                          clocks switch to G; histograms, statistics, counters and
+                          the pending table keep their contents
+both                      everything above
+========================  ==========================================================
+
+Both ends of the APB-to-core handshake are cleared when either reset is
+asserted. Each end sees the other side's reset through a synchronizer and
+clears synchronously, so a reset of one side never disturbs flops that the
+other, running side samples. While the core end is in reset, and until the
+APB end has seen the core end out of reset, a core access ends with
+PSLVERR. An access in flight at either reset ends with PSLVERR, or is
+abandoned if apb_rst_n itself is asserted.
+
+While rst_n is low the taps accept no frame, ``rec_valid`` is low and no
+record is lost that was not already in the FIFO.
+
+Minimum reset lengths:
+
+=========  =====================  ========================================================
+Reset      Minimum low time       What it must clear
+=========  =====================  ========================================================
+rst_n      1 us (125 ref_1g       clock mux handover to ref_1g from any state, reset
+           cycles)                synchronizers of tap, core and APB ends
+apb_rst_n  8 apb_clk cycles       APB end, its synchronized copy in the core domain
+           (160 ns)
+=========  =====================  ========================================================
+
+After rst_n rises the core runs the initialization sweep (about 520 core
+cycles) before it grants its first event. After apb_rst_n rises an APB
+access may start in the first ``apb_clk`` cycle. Local registers answer at
+once, and core accesses end with PSLVERR until the handshake has seen both
+ends out of reset (at most four ``apb_clk`` cycles).
+
+Throughput
+----------
+
+The core works in frames of three core cycles and grants at most one event
+per frame, whatever the mix of sets and ways: one event per three core
+cycles, 333 events per 1000 core cycles while every event FIFO holds an
+event. Ingress taps are served ahead of egress taps, round robin within each
+role, and an egress FIFO head waits two core cycles after it becomes
+visible. Each histogram takes one update per core cycle.
+
+Only X mode traffic of short probe frames (header only, two bytes per tap
+cycle) can keep the FIFOs filled: four ports of minimum Ethernet frames need
+one event per 21 core cycles in G and one per 5.25 in X.
