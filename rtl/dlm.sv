@@ -73,7 +73,6 @@ module dlm #(
     .apb_clk_pin   (apb_clk),
     .scan_clk      (scan_clk),
     .scan_mode     (scan_mode),
-    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .apb_clk       (apb_clk_int),
     .apb_rst_n     (apb_rst_n_int),
