@@ -1,0 +1,876 @@
+Plan
+====
+
+``dlm`` is the one-way delay and loss measurement engine of a four-port
+1G/2.5G network test probe (Bauska-DLM). It timestamps probe frames on four
+receive taps, pairs each egress frame with its ingress copy in a hashed
+pending table, and turns every pair into a latency, a jitter value, two
+histogram counts, per-stream statistics and a 64-bit record for the host.
+Entries that stay unmatched past a timeout are counted as lost.
+
+The engine is one flat level on IHP SG13G2, with a 125 MHz core clock,
+about 31,000 cells (estimate) and 8 SRAM macros. We keep it flat. At this
+size a partition would add views, flat timing and a split IR budget without
+saving run time.
+
+What the block shows at its ports and registers is specified in Ports and
+registers. This plan gives the structure behind it, its budgets and its
+physical design. Figures marked as estimates are replaced by measured ones
+as the flow reaches them.
+
+Data flow
+---------
+
+Data flows west to east across the block.
+
+- The four taps and the two reference clocks enter on the west edge. Each
+  tap front end stamps the start frame delimiter from the shared time
+  counter, hashes stream and sequence number, and writes an event into its
+  own event FIFO.
+- The FIFOs carry the events from tap_clk into core_clk. The arbiter grants
+  one event per frame of three core cycles to the pending table, whose four
+  banks stand along the south edge on both sides of the keep-out.
+- A match goes to the sequence tracker and the latency unit in the centre
+  of the block, and from there to the histogram and statistics memories
+  along the north edge and to the record FIFO at the east edge.
+- The host reaches the register file and the memories over APB on the east
+  edge. Records leave on the same edge, beside the forwarded core clock.
+
+Units and clocks
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 20 12 40
+
+   * - Unit
+     - Instance
+     - Module
+     - Clock
+     - Content
+   * - tap front end (4)
+     - ``g_tap[t].u_tap``
+     - ``dlm_tap``
+     - tap_clk
+     - capture register on every pin, SFD detect, header parse, timestamp,
+       signature, FIFO write
+   * - time base
+     - ``u_timebase``
+     - ``dlm_timebase``
+     - tap_clk
+     - 48-bit time counter in units of 100 ps, Gray-coded coarse time,
+       load from the core
+   * - event FIFO (4)
+     - ``g_fifo[t].u_fifo``
+     - ``dlm_event_fifo``
+     - tap_clk, core_clk
+     - 8 entries in flops, Gray pointers through two-flop synchronizers
+   * - arbiter
+     - ``u_arbiter``
+     - ``dlm_arbiter``
+     - core_clk
+     - frame counter, ingress ahead of egress, round robin within a role,
+       untracked and drop counts
+   * - pending table
+     - ``u_pending``
+     - ``dlm_pending``, ``dlm_pending_bank``
+     - core_clk
+     - controller with way choice and eviction counter, four bank slices
+       with read register and tag compare, aging sweep
+   * - sequence tracker
+     - ``u_seqtrack``
+     - ``dlm_seqtrack``
+     - core_clk
+     - per stream a valid bit, the highest sequence number and a 32-bit
+       window, in flops
+   * - latency unit
+     - ``u_latency``
+     - ``dlm_latency``
+     - core_clk
+     - latency, jitter against the last latency of the stream (flops),
+       binning, record assembly
+   * - histograms (2)
+     - ``u_hist_latency``, ``u_hist_jitter``
+     - ``dlm_hist``
+     - core_clk
+     - counts per {stream, bin}, four-cycle read-modify-write loop with
+       merge and forwarding
+   * - statistics
+     - ``u_stats``
+     - ``dlm_stats``
+     - core_clk
+     - rows of min, max, sum, count, reorder and loss, loss accumulators
+   * - record stream
+     - ``u_record``
+     - ``dlm_record``
+     - core_clk
+     - 8-entry record FIFO, valid/ready output, drop count
+   * - host interface
+     - ``u_apb``, ``u_regs``
+     - ``dlm_apb``, ``dlm_regs``
+     - apb_clk, core_clk
+     - APB3 slave and local registers, request and acknowledge handshake,
+       core registers and counters, clear and initialization control
+   * - clocks and resets
+     - ``u_clocks``, ``u_resets``
+     - ``dlm_clocks``, ``dlm_resets``
+     - all
+     - test muxes, divider, glitch-free muxes, reset synchronizers
+
+Clock gates, synchronizers, glitch-free muxes and SRAMs are used only
+through their wrappers (``dlm_clk_gate``, ``dlm_sync``, ``dlm_clk_mux``,
+``dlm_sram_1p512x64``, ``dlm_sram_2p``). The test muxes and the divider's
+hold mux are kit mux cells inside ``dlm_clocks``.
+
+Function
+--------
+
+Probe frames
+~~~~~~~~~~~~
+
+A probe frame is an Ethernet frame with EtherType 0x88B5, followed by a
+16-bit stream ID and a 32-bit sequence number. Every other frame is ignored.
+The frame format and the errors that suppress an event are given in Ports
+and registers, section Taps.
+
+A tap has three roles: off, ingress and egress. Ingress events insert into
+the pending table and egress events look it up. A stream ID of N_STREAMS or
+more is untracked and only counted.
+
+The tap stamps the start frame delimiter. The capture register, the SFD
+detect and the timestamp register take exactly three tap cycles in both
+modes, so the offset from pin to timestamp cancels in every latency. The
+time counter counts in units of 100 ps and steps by 80 in G and by 64 in X.
+At 2.5G the delimiter can arrive in either byte lane, and lane 1 adds half
+a tap period (32 units) to the stamp.
+
+Pending table
+~~~~~~~~~~~~~
+
+The four banks are the four ways of one table of 512 sets. A 30-bit
+signature of stream and sequence number gives the set index (9 bits) and the
+tag (21 bits). Every event reads its set in all four banks in the same
+cycle. A pending entry fills one 64-bit word exactly:
+
+=============  ====  =====================================
+Field          Bits  Note
+=============  ====  =====================================
+valid          1
+stream         4     tracked stream index
+tag            21    signature bits 29:9
+timestamp      38    time bits 37:0
+=============  ====  =====================================
+
+An insert takes the lowest free way. When all four ways are valid, the way
+named by a 2-bit eviction counter is counted lost on its stream and
+replaced. A lookup matches the lowest valid way with equal tag and stream.
+The full table of outcomes is in Ports and registers, section Pending table.
+
+We chose four ways because a direct-mapped table reports false losses at
+the path latencies that the probe must measure. In X, two ingress taps of
+minimum frames insert one entry per 268.8 ns each, 7.44 million a second
+together. At 20 us of path latency about 149 entries are pending.
+
+- Direct-mapped over 2,048 slots, an insert finds its slot taken with a
+  probability of 149 / 2,048, about 7%.
+- With four ways per set the mean load is 149 / 512 = 0.29 entries per set,
+  and an insert finds all four ways taken with a probability of about
+  0.02% (Poisson estimate).
+
+The 38 timestamp bits wrap after 2^38 x 100 ps = 27.5 s. The sweep compares
+time bits 37:12 (units of 409.6 ns) modulo 2^26, and AGE_TIMEOUT has 25
+bits, so the timeout is at most 2^25 x 409.6 ns = 13.7 s, half the wrap.
+This leaves the sweep more than 13 s to see an aged entry before its age
+wraps round and looks young again.
+
+Latency, jitter and binning
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency is the egress timestamp minus the ingress timestamp modulo
+2^38, clipped to 32 bits (429 ms). Jitter is the magnitude of the change
+from the stream's previous latency, which the latency unit keeps in flops.
+The first match of a stream after reset or a clear sets the previous
+latency and gives no jitter update.
+
+A value is binned at the position of its leading one after a right shift
+that the host sets for each histogram (BIN_SHIFT), which gives 32
+logarithmic bins.
+
+Sequence tracker
+~~~~~~~~~~~~~~~~
+
+The tracker keeps a valid bit, the highest sequence number and a 32-bit
+window for every stream. It compares sequence numbers in serial-number
+arithmetic, so a frame is ahead when its distance from the highest, modulo
+2^32, lies between 1 and 2^31 - 1. A stream's first match only sets the
+highest number. This keeps the reorder count right across the 32-bit wrap.
+The cases are listed in Ports and registers, section Latency, jitter and
+tracker.
+
+Statistics
+~~~~~~~~~~
+
+Each tracked stream has four 64-bit rows: (MIN, MAX), the 64-bit sum,
+(COUNT, REORDER) and LOSS. Losses from evictions and the sweep collect in a
+12-bit accumulator per stream before they reach the LOSS row. After reset
+and after a clear, MIN holds all ones and every other word zero.
+
+Pipeline and throughput
+-----------------------
+
+Frames and bank slots
+~~~~~~~~~~~~~~~~~~~~~
+
+The core works in frames of three cycles, and the arbiter grants at most
+one event per frame. The engine therefore takes one event per three core
+cycles, whatever the mix of sets and ways. Every bank uses the three cycles
+of a frame in a fixed order:
+
+#. event read of the set,
+#. sweep access (read of the next entry or write of an invalidate),
+#. event write (insert, invalidate of a match, or replacement).
+
+Each bank's read data is registered in its slice beside the macro and
+compared there in the next cycle. The four slices send their valid and
+match bits to the controller, which returns the way to write before the
+third cycle. This path takes about 4.7 ns of the 7.76 ns left of an 8 ns
+cycle after uncertainty (estimate).
+
+The sweep
+~~~~~~~~~
+
+Each bank sweeps its 512 entries in order. In a frame it either reads its
+next entry or writes the invalidate of the entry it found aged in the frame
+before, so a pass takes between 1,536 and 3,072 core cycles (12.3 us to
+24.6 us in G, 19.7 us to 39.3 us in X). An aged entry is counted lost when
+the sweep reads it. The sweep then holds the set and way until its write.
+
+- An event that reads that entry in the meantime treats it as invalid.
+- An event that writes the entry in the meantime cancels the sweep's write.
+- An entry that an event writes in the frame of the sweep read is not aged
+  by that read.
+
+Every entry is therefore counted once, as matched, evicted or aged.
+
+Arbiter
+~~~~~~~
+
+The arbiter serves the ingress taps ahead of the egress taps, round robin
+within each role. An egress FIFO head waits two core cycles after it becomes
+visible, to cover the spread between the FIFOs' pointer synchronizers. A
+frame's insert is then always granted before its own lookup, which sets the
+latency floor at three core cycles (24 ns in G, 38.4 ns in X).
+
+Ingress priority cannot starve the egress taps. Three ingress taps at 2.5G
+produce one event per 89.6 ns, that is one per 7 core cycles in X, and take
+at most 3/7 = 43% of the grants.
+
+Throughput against line rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A minimum Ethernet frame takes 84 bytes on the wire, preamble and
+interframe gap included.
+
+====  ============================  ======================  ================
+Mode  Four ports of minimum frames  Core cycles per event   Engine
+====  ============================  ======================  ================
+G     one event per 168 ns          21 (8.0 ns cycle)       one per 3 cycles
+X     one event per 67.2 ns         5.25 (12.8 ns cycle)    one per 3 cycles
+====  ============================  ======================  ================
+
+The engine keeps a margin of 7 in G and 1.75 in X. Only header-only probe
+frames in X can keep every FIFO full, and the saturation runs use them to
+measure the rate.
+
+The event FIFOs hold 8 entries. With four taps of minimum frames, the
+longest arbitration wait is four frames (12 core cycles), shorter than one
+minimum frame on a tap in either mode, so arbitration alone keeps at most
+one event per FIFO. The rest of the depth covers the pointer synchronizers'
+round trip and the core clock's pause at a mode switch. Depth 8 is the
+plan's estimate, and FIFO_DROPS shows any overflow.
+
+Histogram loop
+~~~~~~~~~~~~~~
+
+Each histogram takes one update per core cycle. An update reads its bin on
+port A and writes it back on port B four cycles later. The merge compare,
+the forwarding and the 32-bit increment share one cycle of that loop, which
+makes it the histogram's critical path.
+
+- An update that follows one of the same bin merges into it.
+- An update that meets an older update of its bin still in flight takes the
+  forwarded value.
+
+No update reads a stale word, or a word that port B writes in the same
+cycle. The two-port macros have no collision handling, so every
+``dlm_sram_2p`` asserts that port A never reads the address that port B
+writes in the same cycle.
+
+Statistics rows and loss accumulators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two statistics macros run in lockstep as 64-bit rows addressed by
+{stream, row}. A match reads rows 0, 1 and 2 on port A in the three cycles
+of its frame and writes each back on port B two cycles after its read.
+
+A frame without a match flushes one loss accumulator into its LOSS row, and
+the accumulator is cleared in the cycle that its flush write is issued.
+When an accumulator reaches 2,048, the statistics unit holds the arbiter for
+one frame so that its flush can go out even under a match in every frame.
+At most five losses arrive in one frame (one sweep read per bank and one
+eviction), so the 2,047 counts left above the hold point last at least 409
+frames, far longer than the wait for a free frame.
+
+Host reads
+~~~~~~~~~~
+
+A host read of a histogram bin or a statistics row enters the update
+pipeline of its memory as an update that changes nothing, and loss flushes
+are updates of that pipeline too. A read takes the forwarded value like any
+update, so it never reads a word that port B writes in that cycle, and it
+returns the count after every update already in flight. A LOSS read adds
+the stream's accumulator to the row. A SUM_LO read captures SUM_HI of the
+same row access in a holding register, which a SUM_HI read returns, so the
+64-bit sum is never torn. The host's view is specified in Ports and
+registers, sections Reads during updates and Reading the 64-bit sum.
+
+The testbench measures throughput as ``FIGURE events_per_kcycle N``, the
+events accepted per 1000 core cycles while every event FIFO holds an event.
+Every saturation run prints it, one of them with every event in one set.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 8 14 30
+
+   * - Instance
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``u_pending.u_bank[0..3]``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - 784.48 x 191.34
+     - one way of the pending table each
+   * - ``u_hist_latency``, ``u_hist_jitter``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 2
+     - 685.49 x 219.77
+     - counts per {stream, bin}, the 2P 256x32 at N_STREAMS = 8
+   * - ``u_stats.u_ram[0..1]``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - 702.83 x 136.97
+     - statistics rows, word 0 and word 1 (64 of 256 rows used at 16
+       streams)
+
+Read timing
+~~~~~~~~~~~
+
+The macros are slow against the 8 ns cycle of G. At the slow corner
+(1.08 V, 125 C) the Liberty gives these clock to output times, and the read
+margin into a scan flop is the period minus the derated clock to output
+(5% OCV), the setup uncertainty (0.24 ns) and the setup of
+sg13g2_sdfrbpq_1 (0.33 ns):
+
+==========  ================  ===============================  ==========
+Macro       Clock to output   8.0 - 1.05 x t - 0.24 - 0.33     Margin
+            (t)
+==========  ================  ===============================  ==========
+1P 512x64   6.42 ns           8.0 - 6.74 - 0.57                0.69 ns
+2P 512x32   6.56 ns           8.0 - 6.89 - 0.57                0.54 ns
+2P 256x32   5.25 ns           8.0 - 5.51 - 0.57                1.92 ns
+==========  ================  ===============================  ==========
+
+These margins are before wire delay and clock-tree differences. In X the
+core period is 12.8 ns and the margin is above 5 ns. Two rules follow:
+
+- Every data output goes straight into a flop placed at the macro's pins,
+  with no logic in front of it.
+- The SRAM clock pins are balanced with the register sinks and count in the
+  0.6 ns skew. An early macro clock would spend the skew budget and would
+  still not cover the input hold below.
+
+Input hold
+~~~~~~~~~~
+
+Data-in and address hold is 1.05 ns at the slow corner and 0.41 ns at the
+fast one, against about 0.32 ns of clock to output of the driving flop.
+With the 50 ps hold uncertainty, each SRAM input needs about
+1.05 + 0.05 - 0.32 = 0.8 ns of added delay at the slow corner. The wrappers
+drive 516 input pins from about 500 nets (4 x 76 on the 1P macros,
+2 x 54 and 2 x 52 on the 2P macros, with the 2P enables sharing nets).
+One sg13g2_dlygate4sd3_1 gives 0.54 ns to 0.66 ns at the slow corner, so
+an input needs one or two, and we budget about 700 delay cells (estimate).
+
+Ties and initialization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every wrapper ties A_DLY, and B_DLY on the two-port macros, high as the
+datasheet requires. The simulation model ignores DLY, so only the floorplan
+check of the netlist can show an untied pin. The BIST inputs are inactive
+and the bit masks are all ones.
+
+After reset an initialization sweep of 512 core cycles invalidates every
+pending entry, zeroes the histograms and statistics and writes all ones to
+every MIN before the first event is granted. A host clear stops the grants,
+waits until every update in flight has been written and then runs the same
+sweep. It also clears the tracker, the last latencies, the loss accumulators
+and the eviction counter, and events that reach the core during the clear
+are discarded. A time load is accepted only while every tap is off and
+always starts a clear, so no pending entry spans the load and the Gray
+crossing of the coarse time settles during the sweep.
+
+Clocks and modes
+----------------
+
+The block closes three modes on one layout: G (tap and core at 125 MHz),
+X (tap at 156.25 MHz, core at 78.125 MHz) and scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 14 14 14
+
+   * - Clock
+     - Source
+     - g
+     - x
+     - shift
+   * - ref_1g
+     - pin
+     - 8.0 ns
+     - 8.0 ns
+     - replaced
+   * - ref_2g5
+     - pin
+     - 6.4 ns
+     - 6.4 ns
+     - replaced
+   * - ref_2g5_div2
+     - divider on ref_2g5
+     - 12.8 ns
+     - 12.8 ns
+     - held low
+   * - tap_clk
+     - tap mux
+     - ref_1g
+     - ref_2g5
+     - scan_clk
+   * - core_clk
+     - core mux
+     - ref_1g
+     - ref_2g5_div2
+     - scan_clk
+   * - core_clk_out
+     - core_clk at the east pin
+     - 8.0 ns
+     - 12.8 ns
+     - not timed
+   * - apb_clk
+     - pin
+     - 20 ns
+     - 20 ns
+     - scan_clk
+   * - scan_clk
+     - pin
+     - stopped
+     - stopped
+     - 40 ns
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+- ref_1g, ref_2g5 and apb_clk each pass a test mux that selects scan_clk
+  while scan_mode is high.
+- The divider is a flop on ref_2g5 without reset, because a reset could
+  shorten a phase of the divided clock. Its output is held low while
+  scan_mode is high and clocks no flop directly. The enable synchronizer of
+  the core mux's divided input therefore runs on ref_2g5 and changes the
+  enable only at the edge where the divided clock falls.
+- Each glitch-free mux (``dlm_clk_mux``) gates its two sources with kit
+  clock gates (sg13g2_slgcp_1), whose enables are synchronized in the
+  source's own domain, and joins them in one cell. The old source is gated
+  off before the new one is gated on, so no output phase is shorter than
+  the shorter input phase.
+- The mux state has no asynchronous reset. While rst_n is low the muxes
+  are asked for ref_1g and reach it through the normal handover, which
+  settles from any start state because both references always run.
+- In shift, scan_mode holds the first gate open through its test enable
+  and shuts the second, so every tree carries exactly one scan_clk path.
+
+A write to MODE switches both muxes, and STATUS bit 1 is high until both
+run on the selected sources. The taps drop the frame they are receiving and
+keep every event already in their FIFO. The time counter stops while
+tap_clk is stopped, so a frame that spans the switch reads short by at most
+that pause.
+
+Case analysis
+~~~~~~~~~~~~~
+
+Each mode's constraints hold the deselected path constant.
+
+=====  ==============================================================
+Mode   Case analysis
+=====  ==============================================================
+g      scan_mode 0, enables of the ref_2g5 and ref_2g5_div2 gates 0
+x      scan_mode 0, enables of both ref_1g gates 0
+shift  scan_mode 1 (test muxes on scan_clk, second gates shut)
+=====  ==============================================================
+
+Core clock trunk
+~~~~~~~~~~~~~~~~
+
+The specification limits the insertion delay from the block pin, through
+the mux, to 2.7 ns in every mode. The fixed cells ahead of the tree take
+about 1.1 ns in X at the slow corner: test mux about 0.2 ns, divider clock
+to output about 0.35 ns, its hold mux about 0.2 ns, clock gate about
+0.2 ns and the join about 0.2 ns (estimates from the Liberty at light
+load). The tree is left with 2.7 - 1.1 = 1.6 ns.
+
+The core tree must reach from the muxes at the middle of the west edge to
+the statistics channel and core_clk_out in the north-east, about 2.8 mm
+Manhattan (up to 3.0 mm to the far end of the statistics channel at the
+estimated outline). A stock tree costs 0.5 to 0.6 ns/mm here, that is 1.4
+to 1.7 ns over 2.8 mm, which uses up the 1.6 ns before the leaf levels.
+
+We therefore build the core tree on a designed trunk:
+
+- The muxes sit just inside the west edge beside the reference pins.
+- A Metal5 spine of sg13g2_buf_16 at about 400 um spacing runs east along
+  the die's mid-line, with branches north and south to the macro channels.
+  At about 0.3 ns/mm (estimate) it spends 0.84 ns over 2.8 mm.
+- The tree builder builds only the levels below the trunk's taps, with
+  about 0.7 ns left for them.
+
+The tap tree covers only the west band and needs no trunk. Each muxed tree
+serves two sources, and in G tap and core share ref_1g, so one physical
+tree per clock must meet the skew limit of 0.6 ns and the insertion limit
+in every mode.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46
+
+   * - Crossing
+     - Scheme
+   * - tap_clk to core_clk, events
+     - Gray pointers through synchronizers, FIFO words qualified by them
+   * - tap_clk to core_clk, coarse time for the sweep
+     - time bits 37:12 in Gray code through synchronizers (they step at
+       most once per tap cycle)
+   * - core_clk to tap_clk, time load
+     - toggle through a synchronizer, held value qualified by it
+   * - apb_clk and core_clk, register and memory access
+     - toggle request and acknowledge through synchronizers, held address
+       and data qualified by them
+   * - apb_clk to tap_clk, tap roles and mode
+     - enable and mode through synchronizers, roles qualified by the enable
+   * - apb_clk to the mux domains
+     - select through synchronizers inside each mux
+   * - mux domains to apb_clk
+     - mux status through synchronizers
+   * - rst_n to tap_clk and core_clk, apb_rst_n to apb_clk
+     - asynchronous assertion, synchronized release
+   * - rst_n to apb_clk, apb_rst_n to core_clk
+     - assertion and release synchronized, applied as a synchronous clear
+
+Constraints
+~~~~~~~~~~~
+
+- Clocks carry the names of the table above, per mode.
+- Setup uncertainty is 3% of the period and hold uncertainty 50 ps, with
+  5% OCV on cells and nets, early and late. The values per clock stand in
+  the specification's limits.
+- There are no clock groups and no multicycle paths.
+- Every crossing has a set_max_delay of the faster clock's period with its
+  hold check cut, also in G where tap and core share ref_1g.
+- Every exception carries a written reason in the constraints.
+
+Resets
+------
+
+=============  ==============================================================
+Reset          Effect
+=============  ==============================================================
+rst_n          taps, time base, event FIFOs, core and record FIFO reset
+               asynchronously, released through a synchronizer per domain.
+               The muxes return to ref_1g through the normal handover. The
+               APB end of the handshake is cleared synchronously.
+apb_rst_n      APB domain reset (MODE to G, every tap off, so the clocks move
+               to G). The core end of the handshake is cleared
+               synchronously. Memories, counters and the pending table keep
+               their contents.
+both           all of the above
+=============  ==============================================================
+
+A reset of one side reaches the other, running side only through a
+synchronizer, for its assertion as well as its release, and acts there as a
+synchronous clear. Either reset therefore clears both ends of the APB-to-core
+handshake without disturbing a flop that the running side samples. The held
+address and data flops of the handshake have no reset. The APB side answers
+PSLVERR until both ends are out of reset and request equals acknowledge.
+While the core is in reset or initializing, a core access ends with PSLVERR,
+the taps accept no frame and rec_valid stays low. In shift, scan_mode
+bypasses every reset synchronizer with the raw pin, so no chain flop drives
+a reset.
+
+The behaviour at the ports is specified in Ports and registers, section
+Resets, which also gives the minimum lengths. They follow from what each
+reset must clear:
+
+- rst_n (1 us, 125 ref_1g cycles). The tap, core and record flops reset
+  asynchronously and need no clock. The longest step is the handover of
+  both muxes to ref_1g from any state, including a switch to X half done.
+  It takes a few synchronizer round trips between ref_1g and ref_2g5,
+  under 20 ref_1g cycles (estimate, measured by the clock mux unit test).
+  The synchronous clear of the APB end takes two apb_clk edges. 1 us covers
+  both with a wide margin.
+- apb_rst_n (8 apb_clk cycles, 160 ns). The APB domain resets
+  asynchronously. Its assertion reaches the core end through two core_clk
+  flops and clears it on the third edge, at most 38.4 ns in X. The reset
+  of MODE starts a switch to G that pauses core_clk, but the switch needs
+  several ref_1g and ref_2g5 cycles before the pause, so the first
+  synchronizer stage has taken the reset by then and holds it across the
+  pause. 160 ns covers this with margin.
+
+Ports and pin order
+-------------------
+
+The ports and their functions are listed in Ports and registers, section
+Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 8 10 18 28
+
+   * - Group
+     - Edge
+     - Pins
+     - Layer
+     - Clock
+     - Budget
+   * - taps, tap{0..3}_rxd, _rxdv, _rxer
+     - west
+     - 76
+     - Metal3
+     - tap_clk
+     - input max 40% of the tap period (3.2 ns g, 2.56 ns x), min 0.5 ns
+   * - ref_1g, ref_2g5, rst_n
+     - west
+     - 3
+     - Metal3
+     -
+     -
+   * - APB, apb_p*
+     - east
+     - 85
+     - Metal3
+     - apb_clk
+     - 10 ns each way
+   * - apb_clk, apb_rst_n
+     - east
+     - 2
+     - Metal3
+     -
+     -
+   * - records, rec_valid, rec_ready, rec_data
+     - east
+     - 66
+     - Metal3
+     - core_clk_out at the pin
+     - 50% of the core period each way (4.0 ns g, 6.4 ns x)
+   * - core_clk_out
+     - east
+     - 1
+     - Metal3
+     -
+     -
+   * - scan_en, scan_in, scan_out
+     - north
+     - 17
+     - Metal4
+     - scan_clk
+     - 16 ns each way (40% of the scan period)
+   * - scan_clk, scan_mode
+     - north
+     - 2
+     - Metal4
+     -
+     - static
+
+Every input is driven by sg13g2_buf_4 and every output drives 20 fF.
+Signals are routed on Metal1 to Metal5.
+
+The west pins follow the PCS pin order, from north to south: tap0, tap1,
+ref_1g, ref_2g5, rst_n, tap2, tap3. The pins of one tap stay together. The
+reference pins sit at the middle of the edge, where the muxes and the
+trunk start.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 1.6:1 with its long side east-west. It is
+fixed at RTL freeze from the measured cell area. Until then we use the
+estimate below.
+
+- Macro area, from the LEF sizes: 4 x 784.48 x 191.34 um (0.600 mm2),
+  2 x 685.49 x 219.77 um (0.301 mm2) and 2 x 702.83 x 136.97 um
+  (0.193 mm2), together 1.094 mm2.
+- Cell area (estimate): 9,600 scan flops at 63.5 um2 (0.610 mm2, about
+  500 flops above the count in Size), 700 delay cells at 16.3 um2
+  (0.011 mm2) and about 21,000 other cells at an average of 13.8 um2
+  (0.29 mm2), together 0.91 mm2.
+- Utilization is (cells + macros) / (core minus keep-out) = 52% at the
+  first floorplan. The keep-out takes 0.03 mm2, so the core is
+  (0.91 + 1.094) / 0.52 + 0.03 = 3.88 mm2.
+- At 1.6:1 that gives about 2,490 x 1,560 um.
+
+===================  =============  ====================
+Item                 Estimate       Measured at freeze
+===================  =============  ====================
+cell area            0.91 mm2       set at RTL freeze
+macro area           1.094 mm2      1.094 mm2
+core                 2,490 x 1,560  set at RTL freeze
+utilization          52%            52%
+===================  =============  ====================
+
+Keep-out
+~~~~~~~~
+
+A keep-out of 200 x 150 um is centred on the south edge (x from 1,145 to
+1,345 um at the estimated outline). It holds the chip's process and
+temperature monitor and blocks cells, routing and the grid on every layer.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros' pins lie along one long edge, which is south in the LEF's own
+orientation.
+
+- The pending banks stand in two pairs, one on each side of the keep-out,
+  flush with the south edge. In each pair the lower bank is mirrored about
+  the x axis (MX) so that its pins face north, and the upper bank keeps its
+  pins facing south (R0). The two bank slices sit in the 120 um channel
+  between them, which opens toward the arbiter and the pending controller
+  in the centre above the keep-out. A pair is 785 um wide and 2 x 191.34 +
+  120 = 503 um high.
+- The two histogram macros lie side by side along the north edge, flush
+  with the east edge, pins facing south (R0). The two statistics macros lie
+  below them with pins facing north (MX), around a shared 120 um channel
+  that holds both pipelines.
+- Side by side with a 40 um channel, the histogram row is 2 x 685.49 + 40 =
+  1,411 um long and the statistics row 2 x 702.83 + 40 = 1,446 um. They
+  reach about 170 um and 200 um west of the centre line, and with their
+  channel they occupy y from about 1,083 um (1,560 - 219.77 - 120 - 136.97)
+  to the top.
+
+Every macro channel is at least 40 um wide, with soft blockages at its
+mouths.
+
+Unit regions
+~~~~~~~~~~~~
+
+- West band: taps, time base and the write sides of the event FIFOs, next
+  to the tap and reference pins.
+- Centre: arbiter, pending controller, tracker and latency unit, between
+  the tops of the pending pairs (about 500 um) and the statistics row
+  (about 1,083 um).
+- East edge below the statistics row: APB, register file and record FIFO,
+  next to the east pins.
+
+Power grid
+----------
+
+- Metal1 rails run along the rows.
+- Metal5 straps run east-west across the core.
+- TopMetal1 straps run north-south and are the block's supply pins (VDD,
+  VSS).
+- Over the SRAMs the Metal5 straps cross the macros' Metal4 supply pins
+  (VDD!, VDDARRAY!, VSS!) in a macro grid, with VDDARRAY! on VDD.
+- TopMetal2 is left to the chip, and the keep-out stays free of the grid.
+
+The specification limits the static IR drop to 3% of the supply on each
+rail. Drops add in a hierarchy, so the limit has to be shared between the
+levels. We take the whole 3% as the block's own budget, measured from the
+TopMetal1 pins to every cell and macro pin. The chip must budget its own
+drop, from the pads to these pins, on top of it.
+
+The grid also stays within the DCCURRENTDENSITY of the technology LEF:
+1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1,
+0.4 mA per cut on Via1 to Via4 and 1.4 mA per cut on TopVia1. We check it
+on the segment currents of the static IR analysis.
+
+Scan and clock gating
+---------------------
+
+- Flops become sg13g2_sdfrbpq_1 after the floorplan. They are stitched by
+  location after the first global placement into 8 chains whose lengths
+  differ by 5% at most (about 1,200 flops each, estimate).
+- A lockup latch (sg13g2_dllrq_1) is placed wherever a chain passes from
+  one clock tree to another.
+- No chain ends on a synchronizer's first stage, because that stage must
+  drive only its second stage to keep the full cycle for settling.
+- Clock gates are sg13g2_slgcp_1 with the test enable on scan_en. They
+  gate the FIFO and record entries, the tracker windows, the last-latency
+  registers and the register file.
+- In shift, scan_mode bypasses every reset synchronizer with the raw pin
+  and holds the divided clock low.
+
+Size
+----
+
+=============================================================  ===============
+Part                                                           Flops, estimate
+=============================================================  ===============
+taps and time base                                             770
+event FIFOs (4 x 8 words of 91 bits, pointers, synchronizers)  3,080
+arbiter, pending controller and bank slices                    1,540
+tracker, last latencies and loss accumulators, 16 streams      1,730
+histograms, statistics and latency unit                        800
+record FIFO, APB and register file                             1,130
+clocks and resets                                              50
+total                                                          9,100
+=============================================================  ===============
+
+The FIFO row is counted from the RTL, and the other rows are estimates.
+With the round figure of 9,600 flops used in the floorplan, about 700 SRAM
+hold delay cells and about 21,000 other cells, the engine comes to about
+31,000 cells at 16 streams. The per-stream state of the tracker (65 flops),
+the last latency (32) and the loss accumulator (12) makes N_STREAMS move
+about 2,500 cells between 8 and 16 (estimate). N_STREAMS is set after the
+first synthesis of the complete RTL to the value that comes nearest 31,000
+cells, and this section then records it with the measured count.
+
+Verification plan
+-----------------
+
+- A reference model, written from Ports and registers and this plan before
+  the RTL, takes events in grant order and predicts records, counters,
+  histogram words and statistics words.
+- The self-checking testbench drives the four taps, APB and the record
+  port and compares everything against the model. Its runs cover a
+  sustained G workload (which also gives the activity for power),
+  saturation in X at mixed sets and in one set, X traffic and mode switches
+  under traffic, each reset alone in mid-traffic and at its minimum length,
+  host reads during updates, record back-pressure, a clear under traffic,
+  and each case of Design review.
+- A unit test of ``dlm_hist`` runs one update per cycle with same-bin
+  streaks, recurring bins and host reads, at depths 512 and 256.
+- A unit test of the clock mux measures every phase through 16 switches
+  and at rst_n assertion in both modes.
+- Sign-off runs the testbench on the RTL and the netlists, with coverage and
+  mutants, and proves the netlist equal to the RTL.
+- Our own simulations on the routed netlist shift through every scan chain,
+  switch modes 16 times under traffic (no tap_clk or core_clk phase below
+  half the faster input's period, no event lost beyond frames in flight),
+  and check in four-state simulation that no control output is unknown
+  after reset.
