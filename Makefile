@@ -1,0 +1,130 @@
+BUILD   := build
+FLOW    := $(BUILD)/flow
+THREADS := 8
+MODES   := g x shift
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# RTL in the order of design.json, else the package ahead of the rest
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL)),)
+RTL := rtl/dlm_pkg.sv $(filter-out rtl/dlm_pkg.sv rtl/dlm.sv,$(sort $(wildcard rtl/*.sv))) rtl/dlm.sv
+endif
+
+SDC        := flow/dlm_modes.sdc $(foreach mode,$(MODES),flow/dlm_$(mode).sdc)
+FLOW_SHARED := flow/common.tcl flow/settings.tcl $(SDC)
+
+.PHONY: all
+all: check-place check-floorplan
+
+include tools/tools.mk
+-include tb/bench.mk
+-include doc/doc.mk
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates:
+# each stamp is rewritten only when the hashes of its inputs differ.
+.PHONY: FORCE
+FORCE:
+
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo "$(2)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(FLOW)/synth.stamp: FORCE
+	$(call content_stamp,$(RTL) $(SDC) $(SYNTH_INPUTS),$(MACROS) $(THREADS))
+
+$(FLOW)/synth/dlm.v: $(FLOW)/synth.stamp
+	@mkdir -p $(@D)
+	$(call synthesize,$(@D),flow/dlm_g.sdc) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(@D)/synth.log
+
+.PHONY: synth
+synth: $(FLOW)/synth/dlm.v
+
+# LAYOUT STAGES
+# Each stage opens the database of the one before and saves its own.
+define stage
+$(FLOW)/$(1).stamp: $(3) FORCE
+	$$(call content_stamp,flow/$(2).tcl $(FLOW_SHARED) $(4) $(3),$(THREADS))
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).stamp
+	$$(call place_and_route,flow/$(2).tcl) > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
+	@$$(call names_found,$(FLOW)/$(1).log)
+endef
+
+$(eval $(call stage,2_floorplan,floorplan,$(FLOW)/synth/dlm.v,flow/dlm.pins))
+$(eval $(call stage,3_pdn,pdn,$(FLOW)/2_floorplan.odb,))
+$(eval $(call stage,4_scan,scan,$(FLOW)/3_pdn.odb,))
+$(eval $(call stage,5_global_place,global_place,$(FLOW)/4_scan.odb,))
+$(eval $(call stage,6_stitch,stitch,$(FLOW)/5_global_place.odb,))
+$(eval $(call stage,7_place,detail_place,$(FLOW)/6_stitch.odb,))
+
+.PHONY: floorplan pdn scan global-place stitch place
+floorplan:    $(FLOW)/2_floorplan.odb
+pdn:          $(FLOW)/3_pdn.odb
+scan:         $(FLOW)/4_scan.odb
+global-place: $(FLOW)/5_global_place.odb
+stitch:       $(FLOW)/6_stitch.odb
+place:        $(FLOW)/7_place.odb
+
+# CHECKS OF THE PLACED DESIGN
+# Every endpoint is constrained in some mode, every constraint names real
+# objects, macros are legal and every supply pin is on the grid.
+$(FLOW)/7_place.unconstrained_%.txt: $(FLOW)/7_place.odb flow/check_place.tcl $(FLOW_SHARED)
+	DLM_MODE=$* DLM_STAGE=7_place $(call place_and_route,flow/check_place.tcl) > $(FLOW)/check_place_$*.log 2>&1 \
+	  || { tail -20 $(FLOW)/check_place_$*.log; exit 1; }
+	@$(call names_found,$(FLOW)/check_place_$*.log)
+
+.PHONY: check-place
+check-place: $(foreach mode,$(MODES),$(FLOW)/7_place.unconstrained_$(mode).txt)
+	DLM_BUILD=$(FLOW) DLM_STAGE=7_place tclsh flow/check_constraints.tcl
+
+.PHONY: check-floorplan
+check-floorplan: $(FLOW)/7_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW)/7_place.def --netlist $(FLOW)/7_place.v \
+	  --settings flow/settings.tcl --pins flow/dlm.pins --chains $(FLOW)/chains.txt
+
+.PHONY: early
+early: $(FLOW)/7_place.odb
+	signoff run signoff/dlm.toml --early $(FLOW)/7_place.def
+
+# EQUIVALENCE
+.PHONY: equiv
+equiv: $(FLOW)/equiv/pass
+
+# PICTURE
+doc/layout.png: $(FLOW)/7_place.odb flow/picture.tcl
+	DLM_PICTURE_DEF=$(FLOW)/7_place.def DLM_PICTURE=$@ DLM_PICTURE_RESOLUTION=2.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW)/picture.log 2>&1
+
+# UNIT TEST OF THE CLOCK MUXES
+# The simulator takes kit cells from models that Yosys writes from the
+# kit's Liberty; the clock gate, a latch, has a model of its own.
+$(FLOW)/models/sg13g2_cells.v:
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@"
+
+CLK_MUX_SOURCES := $(FLOW)/models/sg13g2_cells.v tb/models/sg13g2_slgcp_1.v rtl/dlm_sync.sv rtl/dlm_clk_gate.sv \
+                   rtl/dlm_clk_mux.sv rtl/dlm_clocks.sv tb/unit/clk_mux_tb.sv
+CLK_MUX_SEEDS   := 1 2 3 4 5 6 7 8
+
+.PHONY: unit-clk-mux
+unit-clk-mux: $(CLK_MUX_SOURCES)
+	@mkdir -p $(FLOW)/unit
+	@for seed in $(CLK_MUX_SEEDS); do \
+	  $(call simulate_clk_mux,$(CLK_MUX_SOURCES),$$seed) > $(FLOW)/unit/clk_mux_$$seed.log 2>&1 \
+	    || { cat $(FLOW)/unit/clk_mux_$$seed.log; exit 1; }; \
+	  grep -q "CLKMUX PASS" $(FLOW)/unit/clk_mux_$$seed.log || { cat $(FLOW)/unit/clk_mux_$$seed.log; exit 1; }; \
+	  grep -h "FIGURE\|^switches" $(FLOW)/unit/clk_mux_$$seed.log; \
+	done
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,69 @@
+source flow/common.tcl
+
+# Lists the unconstrained endpoints of one mode for the summary, and, in the
+# main mode, holds macros and supplies to the rules. A finding in the
+# latter ends the run with an error.
+set stage $::env(DLM_STAGE)
+open_stage $stage
+set block [ord::get_db_block]
+
+# UNCONSTRAINED ENDPOINTS
+# Pins that drive a clock are left out; an endpoint that another mode times
+# passes in the summary.
+set sources {}
+foreach clock [all_clocks] {
+  foreach pin [get_property $clock sources] { lappend sources [get_full_name $pin] }
+}
+with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+set out [open $build/$stage.unconstrained_$mode.txt w]
+foreach line [split $report "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name] || $name in $sources} continue
+  puts $out $name
+}
+close $out
+
+with_output_to_variable report { check_setup -verbose -generated_clocks -loops -no_clock }
+if {[string trim $report] ne ""} {
+  puts $report
+  error "$mode: clocks or loops are not as constrained"
+}
+
+if {$mode ne "g"} { exit }
+
+# MACROS
+set findings {}
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set name [$macro getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend findings "$name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend findings "$name is off the manufacturing grid" }
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} { lappend findings "$name is not fixed" }
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set that [$other getBBox]
+    if {[$box xMin] < [$that xMax] && [$that xMin] < [$box xMax] && [$box yMin] < [$that yMax] && [$that yMin] < [$box yMax]} {
+      lappend findings "$name overlaps [$other getName]"
+    }
+  }
+}
+
+# SUPPLIES
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend findings "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch { check_power_grid -net $net } message]} { lappend findings "$net: $message" }
+}
+
+foreach finding $findings { puts "FINDING: $finding" }
+if {[llength $findings]} { error "[llength $findings] findings on macros and supplies" }

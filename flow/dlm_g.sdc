@@ -1,0 +1,2 @@
+set dlm_mode g
+source flow/dlm_modes.sdc

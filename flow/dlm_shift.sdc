@@ -1,0 +1,2 @@
+set dlm_mode shift
+source flow/dlm_modes.sdc

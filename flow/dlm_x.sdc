@@ -1,0 +1,2 @@
+set dlm_mode x
+source flow/dlm_modes.sdc

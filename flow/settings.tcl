@@ -1,0 +1,57 @@
+# KIT
+set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef   $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef   $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set slow_libs  [concat [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+                  [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _slow_1p08V_125C.lib }]]
+set site       CoreSite
+set threads    8
+
+# FLOORPLAN
+# The core is the plan's estimate until the complete RTL has been
+# synthesized; it is then set from the measured area and frozen.
+set core_width      2490.0
+set core_height     1560.0
+set core_margin     {10.08 11.34}  ;# die edge to core in x and y, on the site and row grids
+set utilization     0.52      ;# (cells + macros) / (core - keep-out)
+set utilization_tolerance 0.03
+set keepout_size    {200.0 150.0}  ;# centred on the south edge of the die
+set bank_channel    120.0     ;# between the banks of a pending pair
+set row_channel     120.0     ;# between histogram and statistics rows
+set macro_gap       40.0      ;# least channel between macros and to the keep-out
+set mouth_depth     20.0      ;# soft blockage at the open ends of a channel
+set macro_halo      2.0
+
+# PINS
+set pin_file        flow/dlm.pins
+set pin_layers      {west Metal3 east Metal3 north Metal4}
+set pin_pitch       {west 8.4 east 6.3 north 9.6}
+set north_pin_start 200.0     ;# scan pins west of the histogram row
+
+# CLOCK TRUNK
+set trunk_cell      sg13g2_buf_16
+set trunk_spacing   400.0
+set trunk_layer     Metal5
+set mux_column      25.0      ;# distance of the clock muxes from the west edge
+
+# ROUTING
+set signal_layers   {Metal1 Metal5}
+set supply_layers   {Metal1 Metal5 TopMetal1}
+
+# POWER GRID
+set rail_width      0.44
+set strap_width     {Metal5 1.4 TopMetal1 2.2}
+set strap_pitch     {Metal5 75.6 TopMetal1 75.6}
+set strap_offset    {Metal5 16.31 TopMetal1 13.6}  ;# Metal5 midway between rails, narrow enough to clear their via stacks
+
+# SCAN
+set scan_flop       sg13g2_sdfrbpq_1
+set lockup_latch    sg13g2_dllrq_1
+set scan_chains     8
+set chain_balance   0.05
+set tie_high        sg13g2_tiehi
+
+# PLACEMENT
+set place_density   0.62
+set place_seed      1

@@ -1,0 +1,151 @@
+source flow/common.tcl
+
+open_stage 5_global_place
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# CLOCK TREES
+# A flop belongs to the tree whose root it reaches back through buffers,
+# inverters and clock gates: a test mux, a mux join or a port.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc tree_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return [$net getName] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match u_clocks.u_test_* [$inst getName]] || [string match u_clocks.u_*_mux.u_join [$inst getName]]} {
+      return [$inst getName]
+    }
+    switch -glob $master {
+      sg13g2_buf_* - sg13g2_inv_* { set net [[$inst findITerm A] getNet] }
+      sg13g2_slgcp_* { set net [[$inst findITerm CLK] getNet] }
+      default { return [$inst getName] }
+    }
+  }
+  error "no clock root found behind [$net getName]"
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  lappend flops [list [tree_of $clock] $inst]
+}
+
+# ORDER
+# Trees from west to east, and within a tree a serpentine over bands of
+# 40 um, so that neighbours in a chain are neighbours on the die.
+set band [dbu 40.0]
+set keyed {}
+foreach pair $flops {
+  lassign $pair tree inst
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  lappend keyed [list $tree $row $along $inst]
+}
+set tree_order {}
+foreach tree [lsort -unique [lmap key $keyed { lindex $key 0 }]] {
+  set xs [lmap key $keyed { if {[lindex $key 0] ne $tree} continue; lindex [[lindex $key 3] getLocation] 0 }]
+  lappend tree_order [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $tree]
+}
+set ordered {}
+foreach entry [lsort -real -index 0 $tree_order] {
+  set tree [lindex $entry 1]
+  set members [lmap key $keyed { if {[lindex $key 0] ne $tree} continue; set key }]
+  foreach key [lsort -integer -index 2 [lsort -integer -index 1 $members]] {
+    lappend ordered [list $tree [lindex $key 3]]
+  }
+}
+
+# CHAINS
+# Equal lengths within one flop. A chain that would end on the first stage
+# of a synchronizer ends one flop earlier instead.
+set total [llength $ordered]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
+  set members [lrange $ordered $start [expr {$start + $length - 1}]]
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index > 0} {incr index -1} {
+    if {![string match *stage1* [[lindex $members $index 1] getName]]} break
+  }
+  if {$index != $last} {
+    set members [concat [lrange $members 0 [expr {$index - 1}]] [lrange $members [expr {$index + 1}] end] [list [lindex $members $index]]]
+  }
+  lappend chains $members
+  incr start $length
+}
+
+# STITCHING
+# scan_in feeds the first flop, each flop feeds the next, and the last
+# drives the buffer of scan_out. Where a chain passes from one tree to
+# another, a lockup latch that is open while the launching clock is low
+# holds the data for half a cycle.
+set latch_master [$db findMaster $lockup_latch]
+set tie_master   [$db findMaster $tie_high]
+set lockups 0
+
+proc scan_out_buffer {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || [[$driver getMTerm] getName] ne "X"} { error "scan_out\[$index\] has no buffer" }
+  $driver getInst
+}
+
+set report [open $build/chains.txt w]
+set index 0
+foreach members $chains {
+  set data [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous_tree ""
+  set previous_clock ""
+  foreach pair $members {
+    lassign $pair tree flop
+    if {$previous_tree ne "" && $tree ne $previous_tree} {
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_$lockups]
+      set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_$lockups]
+      set high [odb::dbNet_create $block scan_lockup_high_$lockups]
+      set held [odb::dbNet_create $block scan_lockup_$lockups]
+      [$tie findITerm L_HI] connect $high
+      [$latch findITerm RESET_B] connect $high
+      [$latch findITerm D] connect $data
+      [$latch findITerm GATE_N] connect $previous_clock
+      [$latch findITerm Q] connect $held
+      lassign [$flop getLocation] x y
+      foreach cell [list $latch $tie] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+      set data $held
+      incr lockups
+    }
+    [$flop findITerm SCD] connect $data
+    set data [[$flop findITerm Q] getNet]
+    set previous_tree $tree
+    set previous_clock [[$flop findITerm CLK] getNet]
+  }
+  set buffer [scan_out_buffer $index]
+  set tie_net [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $data
+  if {[llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+  }
+  puts $report "chain $index length [llength $members] first [[lindex $members 0 1] getName] last [[lindex $members end 1] getName]"
+  incr index
+}
+puts $report "lockups $lockups"
+close $report
+global_connect
+puts "chains: [lmap members $chains { llength $members }], lockup latches: $lockups"
+
+save_stage 6_stitch
