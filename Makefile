@@ -89,7 +89,15 @@ check-place: $(foreach mode,$(MODES),$(FLOW)/7_place.unconstrained_$(mode).txt)
 .PHONY: check-floorplan
 check-floorplan: $(FLOW)/7_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW)/7_place.def --netlist $(FLOW)/7_place.v \
-	  --settings flow/settings.tcl --pins flow/dlm.pins --chains $(FLOW)/chains.txt
+	  --settings flow/settings.tcl --pins flow/dlm.pins
+
+# The check must fail on a netlist whose memory has B_DLY tied low.
+.PHONY: check-floorplan-case
+check-floorplan-case: $(FLOW)/7_place.odb
+	@if python3 scripts/check_floorplan.py --def $(FLOW)/7_place.def --netlist tests/cases/floorplan_dly_low.v \
+	    --settings flow/settings.tcl --pins flow/dlm.pins > $(FLOW)/check_floorplan_case.log; then \
+	  echo "check_floorplan passed a memory with B_DLY tied low"; exit 1; fi
+	grep "FAIL  SRAM DLY pins" $(FLOW)/check_floorplan_case.log
 
 .PHONY: early
 early: $(FLOW)/7_place.odb
@@ -101,7 +109,7 @@ equiv: $(FLOW)/equiv/pass
 
 # PICTURE
 doc/layout.png: $(FLOW)/7_place.odb flow/picture.tcl
-	DLM_PICTURE_DEF=$(FLOW)/7_place.def DLM_PICTURE=$@ DLM_PICTURE_RESOLUTION=2.5 \
+	DLM_PICTURE_DEF=$(FLOW)/7_place.def DLM_PICTURE=$@ DLM_PICTURE_RESOLUTION=4 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW)/picture.log 2>&1
 
 # UNIT TEST OF THE CLOCK MUXES

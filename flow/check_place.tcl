@@ -29,6 +29,20 @@ if {[string trim $report] ne ""} {
   error "$mode: clocks or loops are not as constrained"
 }
 
+# TIMING OF THE MODE
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+set timing [open $build/$stage.timing_$mode.rpt w]
+puts $timing "mode $mode wns [format %.3f [sta::worst_slack_cmd max]] tns [format %.3f [sta::total_negative_slack_cmd max]]"
+foreach clock [all_clocks] {
+  set paths [find_timing_paths -path_delay max -to $clock -group_path_count 1]
+  if {[llength $paths]} {
+    puts $timing "clock [get_name $clock] worst [format %.3f [get_property [lindex $paths 0] slack]]"
+  }
+}
+close $timing
+report_checks -path_delay max -group_path_count 3 -format full_clock -fields {fanout} >> $build/$stage.timing_$mode.rpt
+
 if {$mode ne "g"} { exit }
 
 # MACROS

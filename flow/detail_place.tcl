@@ -4,6 +4,10 @@ open_stage 6_stitch
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.0
 detailed_placement
 check_placement -verbose
 

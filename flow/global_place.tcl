@@ -4,7 +4,10 @@ open_stage 4_scan
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+# The placer weights nets by timing but leaves the netlist alone; buffering
+# and sizing follow once the chains are stitched.
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed \
+  -keep_resize_below_overflow 0
 
 estimate_parasitics -placement
 report_design_area

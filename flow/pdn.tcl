@@ -17,10 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # which are its supply pins. TopMetal2 is left to the chip.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
-foreach layer {Metal5 TopMetal1} {
-  add_pdn_stripe -grid core_grid -layer $layer -width [dict get $strap_width $layer] \
-    -pitch [dict get $strap_pitch $layer] -offset [dict get $strap_offset $layer] -extend_to_boundary
-}
+add_pdn_stripe -grid core_grid -layer Metal5 -width [dict get $strap_width Metal5] \
+  -pitch [dict get $strap_pitch Metal5] -offset [dict get $strap_offset Metal5]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width [dict get $strap_width TopMetal1] \
+  -pitch [dict get $strap_pitch TopMetal1] -offset [dict get $strap_offset TopMetal1] -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 

@@ -9,10 +9,10 @@ set site       CoreSite
 set threads    8
 
 # FLOORPLAN
-# The core is the plan's estimate until the complete RTL has been
-# synthesized; it is then set from the measured area and frozen.
-set core_width      2490.0
-set core_height     1560.0
+# Core at 52% for 0.708 mm2 of cells with scan flops and 1.094 mm2 of
+# macros, at 1.6:1 (runs/floorplan_outline.rst); frozen with the RTL.
+set core_width      2364.0
+set core_height     1478.0
 set core_margin     {10.08 11.34}  ;# die edge to core in x and y, on the site and row grids
 set utilization     0.52      ;# (cells + macros) / (core - keep-out)
 set utilization_tolerance 0.03
@@ -26,7 +26,7 @@ set macro_halo      2.0
 # PINS
 set pin_file        flow/dlm.pins
 set pin_layers      {west Metal3 east Metal3 north Metal4}
-set pin_pitch       {west 8.4 east 6.3 north 9.6}
+set pin_pitch       {west 8.4 east 5.88 north 9.6}
 set north_pin_start 200.0     ;# scan pins west of the histogram row
 
 # CLOCK TRUNK
