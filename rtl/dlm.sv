@@ -418,7 +418,9 @@ module dlm #(
   logic [31:0]   host_rdata;        // core domain, held
   logic          host_error;        // core domain, held
 
-  dlm_apb u_apb (
+  dlm_apb #(
+    .N_STREAMS(N_STREAMS)
+  ) u_apb (
     .clk            (apb_clk_int),
     .rst_n          (apb_rst_n_int),
     .core_reset     (apb_core_reset),
