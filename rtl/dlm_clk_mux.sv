@@ -5,6 +5,7 @@ module dlm_clk_mux (
   input  logic source1_domain,  // clocks the enable of the second source
   input  logic source1_step,    // the second enable may change at this edge
   input  logic select,          // 1 asks for source1, any domain
+  input  logic release_n,       // 0 asks for source0 whatever select says, any domain
   input  logic scan_mode,
   output logic clk_out,
   output logic on0,             // source0 domain
@@ -16,6 +17,8 @@ module dlm_clk_mux (
   // start state through the handshake below, because both sources run.
 
   // FIRST SOURCE SIDE
+  logic select_seen;
+  logic release_seen;
   logic select0;
   logic on1_seen;
   logic grant;    // source1 may start; held until source1 answers
@@ -24,8 +27,17 @@ module dlm_clk_mux (
     .clk  (source0),
     .rst_n(1'b1),
     .d    (select),
-    .q    (select0)
+    .q    (select_seen)
   );
+
+  dlm_sync u_sync_release0 (
+    .clk  (source0),
+    .rst_n(1'b1),
+    .d    (release_n),
+    .q    (release_seen)
+  );
+
+  assign select0 = select_seen && release_seen;
 
   dlm_sync u_sync_on1 (
     .clk  (source0),

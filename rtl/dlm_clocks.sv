@@ -61,20 +61,18 @@ module dlm_clocks (
   // GLITCH-FREE MUXES
   // While rst_n is low both muxes are asked for ref_1g and reach it by the
   // ordinary handover, whatever state they start in.
-  logic select_x;
   logic tap_on_1g;
   logic tap_on_2g5;
   logic core_on_1g;
   logic core_on_div2;
-
-  assign select_x = mode_x_req && rst_n;
 
   dlm_clk_mux u_tap_mux (
     .source0       (ref_1g_test),
     .source1       (ref_2g5_test),
     .source1_domain(ref_2g5_test),
     .source1_step  (1'b1),
-    .select        (select_x),
+    .select        (mode_x_req),
+    .release_n     (rst_n),
     .scan_mode     (scan_mode),
     .clk_out       (tap_clk),
     .on0           (tap_on_1g),
@@ -87,7 +85,8 @@ module dlm_clocks (
     .source1       (ref_2g5_div2),
     .source1_domain(ref_2g5_test),
     .source1_step  (divider),
-    .select        (select_x),
+    .select        (mode_x_req),
+    .release_n     (rst_n),
     .scan_mode     (scan_mode),
     .clk_out       (core_clk),
     .on0           (core_on_1g),
