@@ -59,12 +59,14 @@ In G mode each tap receives one byte per cycle on lane 0 (``rxd[7:0]``,
 lane 0 first in time, each qualified by its own ``rxdv`` bit.
 
 A frame starts where ``rxdv`` rises after at least one idle byte time. It
-carries a preamble of one or more 0x55 bytes, the start frame delimiter 0xD5,
+carries a preamble of 0x55 bytes (possibly none), the start frame delimiter 0xD5,
 then destination and source address (12 bytes), the EtherType, the 16-bit
 stream ID and the 32-bit sequence number, all most significant byte first.
 A frame whose first byte after the preamble is not 0xD5, or whose EtherType
-is not 0x88B5, gives no event. A frame with ``rxer`` high in any byte time up
-to its last sequence byte gives no event. Bytes after the sequence number,
+is not 0x88B5, gives no event. A frame with ``rxer`` high in any tap cycle
+that carries one of its bytes, up to its last sequence byte, gives no event.
+``rxer`` outside a frame is ignored. After a frame, good or bad, the next one
+starts only after an idle byte time. Bytes after the sequence number,
 the frame length and the FCS are not checked.
 
 The tap stamps the start frame delimiter. The timestamp is the time counter
@@ -73,7 +75,7 @@ period (32) when it arrives in lane 1 in X mode. The time counter is 48 bits
 wide and advances by 80 per tap cycle in G mode and by 64 in X mode, so an
 interval between two stamps is exact in both modes. Stamping takes three tap
 cycles from the pins in both modes. The event is written to the tap's event
-FIFO in the cycle after its last sequence byte.
+FIFO two tap cycles after its last sequence byte is at the pins.
 
 Each tap has a role (register ``TAP_ROLE``): off, ingress or egress. The role
 is sampled at the start frame delimiter. A tap that is off gives no events.
@@ -124,8 +126,9 @@ where ``coarse_now`` is bits 37:12 of the time counter as seen by the core
 (up to four core cycles late). An entry is counted exactly once, as matched,
 evicted or aged. An aged entry is counted when the sweep reads it. From then
 until the sweep's invalidate is written, an event that reads the entry sees
-it as invalid: a lookup does not match it, and an insert may take its way,
-in which case the sweep's write is cancelled. An entry that an event writes
+it as invalid: a lookup does not match it, and an insert may take its way.
+The sweep's invalidate is always written before the event's own write in
+that frame, so it never removes an entry that an event wrote. An entry that an event writes
 (by a match or an eviction) in the frame in which the sweep reads it is not
 aged by that read.
 
@@ -201,7 +204,9 @@ Bits     Field
 Records leave in match order through an 8-entry FIFO. ``rec_data`` is held
 while ``rec_valid`` is high and ``rec_ready`` low, and a record moves in each
 ``core_clk_out`` cycle in which both are high. A record that finds the FIFO
-full is dropped and counted in ``RECORD_DROPS``. Back-pressure never stalls
+full is dropped and counted in ``RECORD_DROPS``. The FIFO counts as full
+when it holds 8 records at the start of the cycle, even if one leaves in
+that cycle. Back-pressure never stalls
 the engine. ``rec_valid`` is low while the core is in reset. Records already
 in the FIFO when a clear starts are delivered.
 
@@ -298,6 +303,9 @@ Writes of CONTROL
 ~~~~~~~~~~~~~~~~~
 
 A CLEAR or TIME_LOAD write made while a clear is running ends with PSLVERR.
+A write with both bits set loads the time and runs one clear, and a write
+with neither bit set does nothing. STATUS bit 2 shows rst_n as seen in the
+APB domain and does not include the initialization sweep.
 
 Modes and clock switching
 -------------------------
@@ -313,7 +321,9 @@ always end on the last value written. ``MODE_SWITCHES`` counts writes that
 change MODE.
 
 At a switch the taps drop the frame they are receiving and ignore their
-pins for four tap cycles after tap_clk restarts, then look for a new frame.
+pins for four tap cycles from the first cycle in which they run in the new
+mode, then look for a new frame. The time counter may take one or two steps
+of the old mode's size after the switch.
 Every event already in an event FIFO is kept and processed. The time counter
 stops while tap_clk is stopped, so a latency measured across a switch reads
 short by at most the pause.
@@ -340,8 +350,11 @@ asserted. Each end sees the other side's reset through a synchronizer and
 clears synchronously, so a reset of one side never disturbs flops that the
 other, running side samples. While the core end is in reset, and until the
 APB end has seen the core end out of reset, a core access ends with
-PSLVERR. An access in flight at either reset ends with PSLVERR, or is
-abandoned if apb_rst_n itself is asserted.
+PSLVERR. A core access in flight when rst_n falls ends with PSLVERR, unless
+the core had already answered it, in which case it ends normally with
+correct data. An access in flight when apb_rst_n falls is abandoned, and a
+transfer that the master holds through the reset runs again as a new one
+after release.
 
 While rst_n is low the taps accept no frame, ``rec_valid`` is low and no
 record is lost that was not already in the FIFO.
@@ -358,10 +371,13 @@ apb_rst_n  8 apb_clk cycles       APB end, its synchronized copy in the core dom
 =========  =====================  ========================================================
 
 After rst_n rises the core runs the initialization sweep (about 520 core
-cycles) before it grants its first event. After apb_rst_n rises an APB
-access may start in the first ``apb_clk`` cycle. Local registers answer at
-once, and core accesses end with PSLVERR until the handshake has seen both
-ends out of reset (at most four ``apb_clk`` cycles).
+cycles) before it grants its first event, and core accesses end with
+PSLVERR until it is done. Local registers answer as usual.
+
+The APB end leaves reset on the second ``apb_clk`` edge after apb_rst_n
+rises. An access that starts before then, in the first cycle after the
+release for example, gets wait states and then completes as usual. After
+apb_rst_n alone, core accesses are served from the first access on.
 
 Throughput
 ----------
