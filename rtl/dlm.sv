@@ -242,9 +242,8 @@ module dlm #(
   end
 
   always_comb begin
-    coarse_now[25] = coarse_gray_core[25];
-    for (int b = 24; b >= 0; b--) begin
-      coarse_now[b] = coarse_now[b+1] ^ coarse_gray_core[b];
+    for (int b = 0; b < 26; b++) begin
+      coarse_now[b] = ^(coarse_gray_core >> b);
     end
   end
 
