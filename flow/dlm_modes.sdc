@@ -99,6 +99,10 @@ if {$dlm_mode ne "shift"} {
   set_input_delay -clock core_clk_out -min 0.0 [get_ports rec_ready]
   set_output_delay -clock core_clk_out -max $half_core [get_ports {rec_valid rec_data*}]
   set_output_delay -clock core_clk_out -min 0.0 [get_ports {rec_valid rec_data*}]
+
+  # Scan data means nothing outside shift and has no budget there.
+  set_max_delay $core_period -from [get_ports scan_in*] ;# scan data idle outside shift, bounded only
+  set_max_delay $core_period -to [get_ports scan_out*]  ;# scan data idle outside shift, bounded only
 } else {
   # scan, 40% of the scan period
   set outside [at_mean_arrival scan_clk]
@@ -106,6 +110,12 @@ if {$dlm_mode ne "shift"} {
   set_input_delay {*}$outside -min 0.0 [get_ports {scan_in* scan_en}]
   set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+  # The functional ports carry nothing while the chains shift.
+  set functional_inputs [get_ports {tap0_* tap1_* tap2_* tap3_* apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* rec_ready}]
+  set functional_outputs [get_ports {apb_prdata* apb_pready apb_pslverr rec_valid rec_data*}]
+  set_max_delay 40.0 -from $functional_inputs ;# functional inputs idle in shift, bounded only
+  set_max_delay 40.0 -to $functional_outputs  ;# functional outputs idle in shift, bounded only
 }
 
 # RESETS

@@ -1,9 +1,12 @@
 # KIT
+# Cells come from the flow platform's views, which sign-off reads too; the
+# memories from the kit.
 set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef   $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef   $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef   $platform/lef/sg13g2_tech.lef
+set cell_lef   $platform/lef/sg13g2_stdcell.lef
 set macro_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-set slow_libs  [concat [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+set slow_libs  [concat [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
                   [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _slow_1p08V_125C.lib }]]
 set site       CoreSite
 set threads    8

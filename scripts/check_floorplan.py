@@ -9,6 +9,7 @@ from collections import defaultdict
 ORIENT = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
 SKIPPED_CELLS = re.compile(r"^sg13g2_(fill|decap|antennanp)")
+DEFAULTS = {"PDK_ROOT": "/opt/pdk", "FLOW_HOME": "/opt/orfs/flow"}
 
 
 # SETTINGS
@@ -20,7 +21,7 @@ def read_settings(path):
             continue
         name, value = found.groups()
         value = value.strip("{}")
-        value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), "/opt/pdk" if m.group(1) == "PDK_ROOT" else ""), value)
+        value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), DEFAULTS.get(m.group(1), "")), value)
         value = re.sub(r"\$(\w+)", lambda m: values.get(m.group(1), m.group(0)), value)
         values[name] = value
     return values
