@@ -1,14 +1,15 @@
 # Synthesis of the engine by gatesyn, at the slow corner.
 set out      $env(DLM_SYNTH_OUT)
 set kit      $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner   slow_1p08V_125C
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 foreach macro $env(DLM_MACROS) {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
 }
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $env(DLM_MACROS) {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }

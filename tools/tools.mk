@@ -1,7 +1,7 @@
 # Synthesis by gatesyn, layout by laypnr, simulation by poppy and
 # equivalence by eqcheck; see tools/README.rst.
 KIT_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS   := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SLOW_LIBS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach macro,$(MACROS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # SYNTHESIS
