@@ -20,6 +20,11 @@ FLOW_SHARED := flow/common.tcl flow/settings.tcl $(SDC)
 .PHONY: all
 all: check-place check-floorplan
 
+# The flow's part of the landing checks.
+.PHONY: ci ci-flow
+ci-flow: check-place check-floorplan check-floorplan-case equiv early unit-clk-mux
+ci: ci-flow doc
+
 include tools/tools.mk
 -include tb/bench.mk
 -include doc/doc.mk

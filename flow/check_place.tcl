@@ -33,7 +33,7 @@ if {[string trim $report] ne ""} {
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 set timing [open $build/$stage.timing_$mode.rpt w]
-puts $timing "mode $mode wns [format %.3f [sta::worst_slack_cmd max]] tns [format %.3f [sta::total_negative_slack_cmd max]]"
+puts $timing "mode $mode wns [format %.3f [worst_slack -max]] tns [format %.3f [total_negative_slack -max]]"
 foreach clock [all_clocks] {
   set paths [find_timing_paths -path_delay max -to $clock -group_path_count 1]
   if {[llength $paths]} {

@@ -16,12 +16,22 @@ proc read_kit {} {
   }
 }
 
-# Opens the database that a stage left, with the libraries and a mode's constraints.
-proc open_stage {name} {
-  global build mode
+# Opens the database that a stage left, with the libraries and the
+# constraints of one mode, or of several modes as scenes at the slow corner.
+proc open_stage {name {modes ""}} {
+  global build mode slow_libs
   read_kit
   read_db $build/$name.odb
-  read_sdc flow/dlm_$mode.sdc
+  if {$modes eq ""} {
+    read_sdc flow/dlm_$mode.sdc
+    return
+  }
+  foreach scene_mode $modes {
+    read_sdc -mode $scene_mode flow/dlm_$scene_mode.sdc
+  }
+  foreach scene_mode $modes {
+    define_scene ${scene_mode}_slow -mode $scene_mode -liberty $slow_libs
+  }
 }
 
 proc save_stage {name} {

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_stage 6_stitch
+open_stage 6_stitch {g x}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 

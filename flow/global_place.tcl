@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_stage 4_scan
+open_stage 4_scan {g x}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 
