@@ -15,6 +15,7 @@ synthesize = DLM_SYNTH_OUT=$(1) DLM_SDC=$(2) DLM_RTL_FILES="$(RTL)" DLM_MACROS="
 # $(1) the stage's script; it reads the kit, the build folder and the mode
 # from the environment.
 place_and_route = DLM_BUILD=$(FLOW) DLM_HOOKS=tools/hooks laypnr -exit $(1)
+PNR_INPUTS := tools/tools.mk $(wildcard tools/hooks/*.tcl)
 
 # A name in the constraints that matches nothing is only a warning of the
 # timer (STA-0363 pin, STA-0366 port, and their kin), so the log is read.
