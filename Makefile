@@ -57,7 +57,7 @@ synth: $(FLOW)/synth/dlm.v
 # Each stage opens the database of the one before and saves its own.
 define stage
 $(FLOW)/$(1).stamp: $(3) FORCE
-	$$(call content_stamp,flow/$(2).tcl $(FLOW_SHARED) $(4) $(3),$(THREADS))
+	$$(call content_stamp,flow/$(2).tcl $(FLOW_SHARED) $(PNR_INPUTS) $(4) $(3),$(THREADS))
 
 $(FLOW)/$(1).odb: $(FLOW)/$(1).stamp
 	$$(call place_and_route,flow/$(2).tcl) > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
