@@ -7,9 +7,7 @@ foreach macro $macro_cells {
 }
 read_def $::env(DLM_PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal1" visible true
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution $::env(DLM_PICTURE_RESOLUTION) $::env(DLM_PICTURE)
+# macros, pins and the density of the placed cells, without the grid
+save_image -resolution $::env(DLM_PICTURE_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Placement Density} true} $::env(DLM_PICTURE)
