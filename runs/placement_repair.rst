@@ -47,6 +47,10 @@ x      -0.75 ns     -0.07 ns     -0.32 ns
 shift               +17.75 ns
 =====  ===========  ===========  ============
 
-Tap paths in x have +1.77 ns. The one endpoint left in x is again a FIFO
-word into ``u_arbiter.grant_event``. Hold, congestion and the clock tree
-were not looked at in these runs.
+Tap paths in x have +1.77 ns. In a later run the one endpoint left in x
+(-0.07 ns) was the scan data pin of a tap synchronizer, which the timer
+keeps checking although scan_en is held low. A false path to every scan
+data pin in g and x cleared it, but it also lifted the crossing bounds on
+the scan paths between domains, and the early sign-off run then failed
+``crossings/g`` and ``crossings/x``, so we took it out again. Hold,
+congestion and the clock tree were not looked at in these runs.
