@@ -107,9 +107,9 @@ lassign [macro_size [lindex $statistics 0]] stats_w stats_h
 set hist_y  [expr {$core_y1 - $hist_h}]
 set stats_y [expr {$hist_y - $row_channel - $stats_h}]
 place_macro_at [lindex $histograms 0] [expr {$core_x1 - $hist_w}] $hist_y R0
-place_macro_at [lindex $histograms 1] [expr {$core_x1 - 2 * $hist_w - $macro_gap}] $hist_y R0
+place_macro_at [lindex $histograms 1] [expr {$core_x1 - 2 * $hist_w - $row_gap}] $hist_y R0
 place_macro_at [lindex $statistics 0] [expr {$core_x1 - $stats_w}] $stats_y MX
-place_macro_at [lindex $statistics 1] [expr {$core_x1 - 2 * $stats_w - $macro_gap}] $stats_y MX
+place_macro_at [lindex $statistics 1] [expr {$core_x1 - 2 * $stats_w - $row_gap}] $stats_y MX
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -127,10 +127,10 @@ foreach pair_x [list $west_pair_x $east_pair_x] {
   soft_blockage $pair_x $bank_channel_y0 [expr {$pair_x + $mouth_depth}] $bank_channel_y1
   soft_blockage [expr {$pair_x + $bank_w - $mouth_depth}] $bank_channel_y0 [expr {$pair_x + $bank_w}] $bank_channel_y1
 }
-set row_west [expr {$core_x1 - 2 * max($hist_w, $stats_w) - $macro_gap}]
+set row_west [expr {$core_x1 - 2 * max($hist_w, $stats_w) - $row_gap}]
 soft_blockage $row_west [expr {$stats_y + $stats_h}] [expr {$row_west + $mouth_depth}] $hist_y
-soft_blockage [expr {$core_x1 - $hist_w - $macro_gap}] $hist_y [expr {$core_x1 - $hist_w}] $core_y1
-soft_blockage [expr {$core_x1 - $stats_w - $macro_gap}] $stats_y [expr {$core_x1 - $stats_w}] [expr {$stats_y + $stats_h}]
+soft_blockage [expr {$core_x1 - $hist_w - $row_gap}] $hist_y [expr {$core_x1 - $hist_w}] $core_y1
+soft_blockage [expr {$core_x1 - $stats_w - $row_gap}] $stats_y [expr {$core_x1 - $stats_w}] [expr {$stats_y + $stats_h}]
 
 # PINS
 # The pin file lists each edge's groups in order; buses are written

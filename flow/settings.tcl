@@ -23,8 +23,10 @@ set keepout_size    {200.0 150.0}  ;# centred on the south edge of the die
 set bank_channel    120.0     ;# between the banks of a pending pair
 set row_channel     120.0     ;# between histogram and statistics rows
 set macro_gap       40.0      ;# least channel between macros and to the keep-out
+set row_gap         80.0      ;# between the two macros of the histogram and statistics rows
 set mouth_depth     20.0      ;# soft blockage at the open ends of a channel
 set macro_halo      2.0
+set tie_separation  1.0
 
 # PINS
 set pin_file        flow/dlm.pins

@@ -1,6 +1,8 @@
-run,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+run,stage,mode,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,record
 place_no_repair,detailed placement,g,-3.67,-151.45,,,,1839014,runs/placement_repair.rst
 place_repair_g,detailed placement,x,-0.75,-21.68,,,,,runs/placement_repair.rst
-place_repair_gx,detailed placement,g,0.21,0.00,,0.0994,,1854751,runs/placement_repair.rst
-place_repair_gx,detailed placement,x,-0.07,-0.07,,0.0994,,1854751,runs/placement_repair.rst
-place_repair_gx,detailed placement,shift,17.75,0.00,,0.0994,,1854751,runs/placement_repair.rst
+place_repair_gx,detailed placement,g,0.21,0.00,,,,1854751,runs/placement_repair.rst
+place_repair_gx,detailed placement,x,-0.07,-0.07,,,,1854751,runs/placement_repair.rst
+place_repair_gx,detailed placement,shift,17.75,0.00,,,,1854751,runs/placement_repair.rst
+place_ties_gap80,detailed placement,g,0.22,0.00,,5672,,1903485,runs/congestion_placement.rst
+place_ties_gap80,detailed placement,x,0.46,0.00,,5672,,1903485,runs/congestion_placement.rst
