@@ -23,7 +23,8 @@ Utilization placed  48.0%        53.6%
 ==================  ===========  ===========
 
 The placed utilization includes the repair buffers and is within the
-check's 52% +- 3 points. The macro rows still fit: the pending pairs with
+check's 52% +- 3 points. The tie cells that each constant load later got
+(``congestion_placement.rst``) raised it to 54.9%, near the upper end. The macro rows still fit: the pending pairs with
 the keep-out need 1,849 um of width, and the central band between the
 pending pairs and the statistics row is about 500 um tall.
 
