@@ -1,0 +1,81 @@
+# Top-level testbench: every run in Verilator (make sim), in the four-state
+# simulator (make sim-poppy), or one of them (make sim RUN=reads).
+
+BENCH_RUNS    := workload saturate saturate_set modeswitch resets reset_phases \
+                 reads backpressure clear aging xlatency floor
+BENCH_TOP     := dlm_tb
+BENCH_DIR     := build/bench
+SIM_DIR       := build/sim
+BENCH_THREADS ?= 4
+BENCH_SEED    ?= 1
+RUN           ?= $(BENCH_RUNS)
+
+BENCH_SOURCES := tb/dlm_model_pkg.sv tb/dlm_tb.sv
+BENCH_RTL     := rtl/dlm_pkg.sv $(filter-out rtl/dlm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS  := $(wildcard tb/models/*.v)
+
+# SRAM behaviour comes from the kit's own models, read in place
+SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS   := $(SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                 $(SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                 $(SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                 $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_LIBERTY  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# KIT CELLS: models of the standard cells that the RTL instantiates, written from Liberty at build time
+BENCH_CELLS   := $(BENCH_DIR)/kit_cells.v
+
+$(BENCH_CELLS): $(BENCH_RTL) $(CELL_LIBERTY)
+	mkdir -p $(BENCH_DIR)
+	cells="$$(grep -ohE '\bsg13g2_[a-z0-9_]+' $(BENCH_RTL) | sort -u)"; \
+	for model in $(notdir $(basename $(BENCH_MODELS))); do cells="$$(echo "$$cells" | grep -vx $$model)"; done; \
+	if [ -z "$$cells" ]; then echo "// no kit cells" > $@; \
+	else yosys -q -p "read_liberty -ignore_miss_func $(CELL_LIBERTY); select $$(echo $$cells); write_verilog -noattr -selected $@"; fi
+
+BENCH_FILES   := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(SRAM_MODELS) $(BENCH_SOURCES)
+
+# VERILATOR
+BENCH_BIN     := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+BENCH_VFLAGS  := --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -DFUNCTIONAL \
+                 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+                 -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-INITIALDLY -O2
+
+$(BENCH_BIN): $(BENCH_FILES)
+	verilator $(BENCH_VFLAGS) -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+bench-build: $(BENCH_BIN)
+
+# each run from the project root; the last line must be BENCH PASS
+sim: $(BENCH_BIN)
+	mkdir -p $(SIM_DIR)
+	@failed=0; for run in $(RUN); do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) +test=$$run +seed=$(BENCH_SEED) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) \
+	    +period_ns=8.0 > $(SIM_DIR)/$$run.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ "$$(tail -1 $(SIM_DIR)/$$run.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/$$run.log; \
+	  then result=pass; else result=FAIL; failed=1; fi; \
+	  printf "%-14s %-5s %6.1f s  %s\n" $$run $$result $$seconds "$$(grep -h '^FIGURE' $(SIM_DIR)/$$run.log | tr '\n' ' ')"; \
+	done; exit $$failed
+
+# FOUR-STATE SIMULATOR: the command and its options come from the tools include (SIM4_RUN, SIM4_RANDOM)
+BENCH_LIST    := $(SIM_DIR)/poppy/files.f
+
+sim-poppy: $(BENCH_CELLS)
+	mkdir -p $(SIM_DIR)/poppy
+	printf "%s\n" +define+FUNCTIONAL $(abspath $(BENCH_FILES)) > $(BENCH_LIST)
+	@failed=0; for run in $(RUN); do \
+	  start=$$(date +%s.%N); \
+	  $(SIM4_RUN) -f $(BENCH_LIST) --top $(BENCH_TOP) $(SIM4_RANDOM) +test=$$run +seed=$(BENCH_SEED) +period_ns=8.0 \
+	    > $(SIM_DIR)/poppy/$$run.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(SIM_DIR)/poppy/$$run.log)" = "BENCH PASS" ] \
+	     && ! grep -q "BENCH FAIL" $(SIM_DIR)/poppy/$$run.log; \
+	  then result=pass; else result=FAIL; failed=1; fi; \
+	  printf "%-14s %-5s %6.1f s  %s\n" $$run $$result $$seconds "$$(grep -h '^FIGURE' $(SIM_DIR)/poppy/$$run.log | tr '\n' ' ')"; \
+	done; exit $$failed
+
+.PHONY: sim sim-poppy bench-build

@@ -1,0 +1,2295 @@
+`timescale 1ns/1ps
+
+module dlm_tb;
+
+  import dlm_model_pkg::*;
+
+  // ---------------------------------------------------------------
+  // RUN SETTINGS
+  // ---------------------------------------------------------------
+  string  test_name;
+  int     seed;
+  real    ref_1g_period;
+  int     errors;
+  int     n_streams;
+  dlm_model model;
+
+  localparam real REF_2G5_PERIOD = 6.4;
+  localparam real APB_PERIOD     = 20.0;
+  localparam real SCAN_PERIOD    = 40.0;
+  localparam longint UNITS_PER_NS = 10;     // time counter, 100 ps units
+
+  // ---------------------------------------------------------------
+  // PINS
+  // ---------------------------------------------------------------
+  logic        ref_1g;
+  logic        ref_2g5;
+  logic        rst_n;
+  logic        apb_clk;
+  logic        apb_rst_n;
+  logic [15:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  wire         core_clk_out;
+  wire         rec_valid;
+  logic        rec_ready;
+  wire  [63:0] rec_data;
+  logic        scan_clk;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+  logic [15:0] rxd  [4];
+  logic [1:0]  rxdv [4];
+  logic        rxer [4];
+
+  dlm dut (
+    .tap0_rxd    (rxd[0]),
+    .tap0_rxdv   (rxdv[0]),
+    .tap0_rxer   (rxer[0]),
+    .tap1_rxd    (rxd[1]),
+    .tap1_rxdv   (rxdv[1]),
+    .tap1_rxer   (rxer[1]),
+    .ref_1g      (ref_1g),
+    .ref_2g5     (ref_2g5),
+    .rst_n       (rst_n),
+    .tap2_rxd    (rxd[2]),
+    .tap2_rxdv   (rxdv[2]),
+    .tap2_rxer   (rxer[2]),
+    .tap3_rxd    (rxd[3]),
+    .tap3_rxdv   (rxdv[3]),
+    .tap3_rxer   (rxer[3]),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .core_clk_out(core_clk_out),
+    .rec_valid   (rec_valid),
+    .rec_ready   (rec_ready),
+    .rec_data    (rec_data),
+    .scan_clk    (scan_clk),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ---------------------------------------------------------------
+  // REPORTING
+  // ---------------------------------------------------------------
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL [%s] %0t ns: %s", test_name, $time, message);
+  endfunction
+
+  function automatic void check_value(string what, longint got, longint expected);
+    if (got != expected) fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, got, got, expected, expected));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom % 100) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // CLOCKS
+  // ---------------------------------------------------------------
+  bit clocks_started;
+
+  initial begin
+    ref_1g  = 0;
+    ref_2g5 = 0;
+    apb_clk = 0;
+    scan_clk = 0;
+    wait (clocks_started);
+    fork
+      forever #(ref_1g_period / 2.0) ref_1g = ~ref_1g;
+      begin
+        #(real'(random_range(0, 63)) / 10.0);
+        forever #(REF_2G5_PERIOD / 2.0) ref_2g5 = ~ref_2g5;
+      end
+      begin
+        #(real'(random_range(0, 199)) / 10.0);
+        forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+      end
+      forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    join_none
+  end
+
+  // ---------------------------------------------------------------
+  // CORE CLOCK MONITOR: cycle count and minimum phase
+  // ---------------------------------------------------------------
+  longint core_cycles;
+  realtime core_edge_time;
+  logic    core_level;
+  bit      phase_check_on;
+  realtime core_longest_phase;
+  realtime core_period_seen;
+  realtime core_rise_time;
+
+  initial begin
+    core_cycles        = 0;
+    core_edge_time     = 0;
+    core_level         = 1'bx;
+    core_longest_phase = 0;
+    core_rise_time     = 0;
+    core_period_seen   = 0;
+  end
+
+  always @(core_clk_out) begin
+    if ((core_clk_out === 1'b0 || core_clk_out === 1'b1) && (core_level === 1'b0 || core_level === 1'b1)
+        && core_clk_out !== core_level) begin
+      if (phase_check_on && $realtime - core_edge_time < 3.999)
+        fail($sformatf("core_clk_out %s phase of %.3f ns, shorter than 4.0 ns", core_level ? "high" : "low",
+                       $realtime - core_edge_time));
+      if (phase_check_on && $realtime - core_edge_time > core_longest_phase)
+        core_longest_phase = $realtime - core_edge_time;
+      if (core_clk_out === 1'b1) begin
+        core_cycles++;
+        core_period_seen = $realtime - core_rise_time;
+        core_rise_time   = $realtime;
+      end
+    end
+    if (core_clk_out === 1'b0 || core_clk_out === 1'b1) begin
+      if (core_clk_out !== core_level) core_edge_time = $realtime;
+      core_level = core_clk_out;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // APB MASTER
+  // ---------------------------------------------------------------
+  bit      apb_abort;          // a reset of the APB side abandons the access
+  realtime apb_start_time;     // setup phase of the last access
+  realtime apb_end_time;
+  realtime apb_ready_time;     // the edge before the one that completes the transfer
+  longint  apb_start_cycle;    // core_clk_out cycle at that setup phase
+  int      core_accesses;      // completed core accesses since the handshake was last reset
+  bit      apb_in_access;
+
+  function automatic bit is_core_address(bit [15:0] address);
+    return address >= 16'h0040;
+  endfunction
+
+  // aligned: called just after a rising apb_clk edge, so the setup phase starts at the next edge
+  task automatic apb_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, input bit aligned = 0);
+    int waits;
+    if (!aligned) begin
+      @(posedge apb_clk);
+      #1;
+    end
+    apb_in_access   = 1;
+    apb_psel        = 1;
+    apb_penable     = 0;
+    apb_pwrite      = write;
+    apb_paddr       = address;
+    apb_pwdata      = write ? wdata : $urandom;
+    apb_start_time  = $realtime;
+    apb_start_cycle = core_cycles;
+    @(posedge apb_clk);
+    #1;
+    apb_penable = 1;
+    waits = 0;
+    rdata = 0;
+    error = 1;
+    forever begin
+      @(negedge apb_clk);
+      if (apb_abort) begin
+        apb_psel      = 0;
+        apb_penable   = 0;
+        apb_in_access = 0;
+        return;
+      end
+      if (apb_pready === 1'b1) break;
+      if (apb_pready !== 1'b0) fail($sformatf("apb_pready unknown in an access to 0x%h", address));
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("APB access to 0x%h not answered in 400 cycles", address));
+        apb_psel      = 0;
+        apb_penable   = 0;
+        apb_in_access = 0;
+        return;
+      end
+    end
+    apb_ready_time = $realtime;
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if ($isunknown(apb_pslverr) || (!write && !apb_pslverr && $isunknown(apb_prdata)))
+      fail($sformatf("APB response to 0x%h has unknown bits", address));
+    @(posedge apb_clk);
+    #1;
+    apb_psel      = 0;
+    apb_penable   = 0;
+    apb_in_access = 0;
+    apb_end_time  = $realtime;
+    if (is_core_address(address) && !error) core_accesses++;
+  endtask
+
+  task automatic apb_read(input bit [15:0] address, output bit [31:0] data, output bit error);
+    apb_access(0, address, 0, data, error);
+  endtask
+
+  task automatic apb_write(input bit [15:0] address, input bit [31:0] data, output bit error);
+    bit [31:0] unused;
+    apb_access(1, address, data, unused, error);
+  endtask
+
+  // an access that must succeed
+  task automatic read_ok(input bit [15:0] address, output bit [31:0] data);
+    bit error;
+    apb_read(address, data, error);
+    if (error) fail($sformatf("read of 0x%h ended with PSLVERR", address));
+  endtask
+
+  task automatic write_ok(input bit [15:0] address, input bit [31:0] data);
+    bit error;
+    apb_write(address, data, error);
+    if (error) fail($sformatf("write of 0x%h to 0x%h ended with PSLVERR", data, address));
+  endtask
+
+  task automatic expect_read(input bit [15:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] data;
+    read_ok(address, data);
+    if (data !== expected) fail($sformatf("%s (0x%h) reads 0x%h, expected 0x%h", what, address, data, expected));
+  endtask
+
+  task automatic expect_error(input bit write, input bit [15:0] address, input bit [31:0] wdata, input string what);
+    bit [31:0] data;
+    bit        error;
+    apb_access(write, address, wdata, data, error);
+    if (!error) fail($sformatf("%s (%s 0x%h) did not end with PSLVERR", what, write ? "write" : "read", address));
+  endtask
+
+  // ---------------------------------------------------------------
+  // REGISTER MAP
+  // ---------------------------------------------------------------
+  localparam bit [15:0] A_ID            = 16'h000;
+  localparam bit [15:0] A_MODE          = 16'h004;
+  localparam bit [15:0] A_STATUS        = 16'h008;
+  localparam bit [15:0] A_TAP_ROLE      = 16'h00C;
+  localparam bit [15:0] A_MODE_SWITCHES = 16'h010;
+  localparam bit [15:0] A_STREAMS       = 16'h014;
+  localparam bit [15:0] A_CONTROL       = 16'h040;
+  localparam bit [15:0] A_BIN_SHIFT     = 16'h048;
+  localparam bit [15:0] A_AGE_TIMEOUT   = 16'h04C;
+  localparam bit [15:0] A_TIME_LOAD_LO  = 16'h050;
+  localparam bit [15:0] A_TIME_LOAD_HI  = 16'h054;
+  localparam bit [15:0] A_TIME_COARSE   = 16'h058;
+  localparam bit [15:0] A_COUNTERS      = 16'h080;
+  localparam bit [15:0] A_HIST_LATENCY  = 16'h1000;
+  localparam bit [15:0] A_HIST_JITTER   = 16'h2000;
+  localparam bit [15:0] A_STATS         = 16'h3000;
+
+  localparam bit [31:0] ID_VALUE        = 32'h444C_4D01;
+  localparam int        AGE_RESET       = 2442;
+
+  localparam int ROLE_OFF     = 0;
+  localparam int ROLE_INGRESS = 1;
+  localparam int ROLE_EGRESS  = 2;
+
+  function automatic bit [15:0] counter_address(int index);
+    return A_COUNTERS + 16'(4 * index);
+  endfunction
+
+  function automatic bit [15:0] stats_address(int stream, int row, int word);
+    return A_STATS + 16'(4 * (8 * stream + 2 * row + word));
+  endfunction
+
+  function automatic bit [15:0] hist_address(bit jitter, int stream, int bin);
+    return (jitter ? A_HIST_JITTER : A_HIST_LATENCY) + 16'(4 * (BINS * stream + bin));
+  endfunction
+
+  // ---------------------------------------------------------------
+  // TAP TRAFFIC
+  // ---------------------------------------------------------------
+  localparam int K_PROBE  = 0;   // EtherType 0x88B5
+  localparam int K_OTHER  = 1;   // another EtherType
+  localparam int K_BADSFD = 2;   // first byte after the preamble is not 0xD5
+  localparam int K_RXER   = 3;   // rxer in a header byte
+
+  typedef struct {
+    int        id;
+    int        kind;
+    bit [15:0] sid;
+    bit [31:0] seq;
+    int        preamble;
+    int        payload;      // bytes after the sequence number
+    int        gap;          // idle byte times after the frame
+    int        error_at;
+    int        loop_tap;     // tap of the looped copy, -1 for none
+    longint    loop_delay;   // ingress SFD to egress SFD, counter units
+    int        origin;       // ingress copy of a looped frame, -1 for none
+    longint    start_ts;     // not started before this time
+    bit        silent;       // the model is not told
+    int        tap;
+    longint    sfd_ts;
+    int        role;
+    int        epoch;
+    bit        sent;
+  } frame_t;
+
+  typedef struct {
+    int     id;
+    longint target;          // SFD time wanted
+  } loop_entry_t;
+
+  frame_t      frames [int];
+  int          frame_count;
+  frame_t      directed [4][$];
+  loop_entry_t loop_queue [4][$];
+
+  bit          tb_x;               // the bench drives taps on ref_2g5
+  longint      tick_ts;            // time counter at the last tap edge, bench view
+  int          epoch;              // mode switches so far
+  longint      epoch_cost [int];   // counter units spent in each switch
+
+  int          tb_role   [4];
+  bit          starts_on;          // new frames may start
+  bit [7:0]    byte_gen_seed;
+
+  // generator of each tap
+  bit          gen_on          [4];
+  int          gen_first       [4];
+  int          gen_streams     [4];
+  int          gen_next_stream [4];
+  int          gen_payload_min [4];
+  int          gen_payload_max [4];
+  int          gen_gap_min     [4];
+  int          gen_gap_max     [4];
+  int          gen_pre_min     [4];
+  int          gen_pre_max     [4];
+  int          gen_seq_step    [4];
+  int          gen_loop_tap    [4];
+  longint      gen_delay_min   [4];
+  longint      gen_delay_max   [4];
+  int          gen_drop_pct    [4];
+  int          gen_reorder_pct [4];
+  int          gen_noise_pct   [4];
+  int          gen_untracked_pct [4];
+  int          gen_inject_pct  [4];
+  longint      gen_spacing     [4];   // minimum time between frame starts
+  longint      gen_last_start  [4];
+  bit          gen_guard;             // keep every set at four pending entries or less
+  bit [31:0]   next_seq        [16];
+  int          guard_pending   [SETS];
+  bit          guard_reserved  [SETS];
+  typedef struct { longint when; int set; } release_t;
+  release_t    guard_release [$];
+
+  // driver state of each tap
+  bit [9:0]    cur_bytes  [4][$];   // {rxer, rxdv, data}
+  int          cur_pos    [4];
+  int          cur_id     [4];
+  int          cur_sfd    [4];
+  int          cur_header [4];
+  bit          cur_active [4];
+  int          gap_left   [4];
+  bit          in_header  [4];
+  longint      header_done_ts [4];
+
+  // what the taps offered
+  int          offered_events [4];   // probe frames on an enabled tap, counted at the header's end
+  bit          model_paused;         // events are discarded by a clear
+
+  function automatic longint byte_step();
+    return tb_x ? 32 : 80;
+  endfunction
+
+  function automatic longint tick_step();
+    return tb_x ? 64 : 80;
+  endfunction
+
+  function automatic longint ns_to_units(real ns);
+    return longint'(ns * UNITS_PER_NS);
+  endfunction
+
+  function automatic bit [7:0] random_header_byte();
+    bit [7:0] value;
+    do value = $urandom; while (value == 8'h55 || value == 8'hD5);
+    return value;
+  endfunction
+
+  function automatic int new_frame(int kind, bit [15:0] sid, bit [31:0] seq, int preamble, int payload, int gap);
+    frame_t f;
+    f.id         = frame_count++;
+    f.kind       = kind;
+    f.sid        = sid;
+    f.seq        = seq;
+    f.preamble   = preamble;
+    f.payload    = payload;
+    f.gap        = gap;
+    f.error_at   = -1;
+    f.loop_tap   = -1;
+    f.loop_delay = 0;
+    f.origin     = -1;
+    f.start_ts   = 0;
+    f.silent     = 0;
+    f.tap        = -1;
+    f.sfd_ts     = 0;
+    f.role       = ROLE_OFF;
+    f.epoch      = 0;
+    f.sent       = 0;
+    frames[f.id] = f;
+    return f.id;
+  endfunction
+
+  function automatic void load_bytes(int t, int id);
+    frame_t f;
+    int     n;
+    f = frames[id];
+    cur_bytes[t].delete();
+    for (int i = 0; i < f.preamble; i++) cur_bytes[t].push_back({2'b01, 8'h55});
+    cur_bytes[t].push_back({2'b01, (f.kind == K_BADSFD) ? 8'hD4 : 8'hD5});
+    for (int i = 0; i < 12; i++) cur_bytes[t].push_back({2'b01, random_header_byte()});
+    if (f.kind == K_OTHER) begin
+      cur_bytes[t].push_back({2'b01, 8'h08});
+      cur_bytes[t].push_back({2'b01, 8'h00});
+    end else begin
+      cur_bytes[t].push_back({2'b01, 8'h88});
+      cur_bytes[t].push_back({2'b01, 8'hB5});
+    end
+    cur_bytes[t].push_back({2'b01, f.sid[15:8]});
+    cur_bytes[t].push_back({2'b01, f.sid[7:0]});
+    cur_bytes[t].push_back({2'b01, f.seq[31:24]});
+    cur_bytes[t].push_back({2'b01, f.seq[23:16]});
+    cur_bytes[t].push_back({2'b01, f.seq[15:8]});
+    cur_bytes[t].push_back({2'b01, f.seq[7:0]});
+    for (int i = 0; i < f.payload; i++) cur_bytes[t].push_back({2'b01, 8'h00});
+    if (f.kind == K_RXER) begin
+      n = f.preamble + 1 + random_range(1, 19);
+      cur_bytes[t][n][9] = 1;
+    end
+    cur_sfd[t]    = f.preamble;
+    cur_header[t] = f.preamble + 20;
+    cur_pos[t]    = 0;
+    cur_id[t]     = id;
+    cur_active[t] = 1;
+    in_header[t]  = 1;
+  endfunction
+
+  // keep the pending table within four ways per set, so that grant order never decides an eviction
+  function automatic void guard_take(int set);
+    guard_pending[set]++;
+  endfunction
+
+  function automatic void guard_clear();
+    for (int s = 0; s < SETS; s++) begin
+      guard_pending[s]  = 0;
+      guard_reserved[s] = 0;
+    end
+    guard_release.delete();
+  endfunction
+
+  function automatic bit [31:0] guarded_seq(bit [15:0] sid, bit [31:0] seq);
+    int tries;
+    tries = 0;
+    if (sid >= n_streams || !gen_guard) return seq;
+    while ((guard_pending[set_of(sid, seq)] >= WAYS || guard_reserved[set_of(sid, seq)]) && tries < 64) begin
+      seq++;
+      tries++;
+    end
+    return seq;
+  endfunction
+
+  function automatic void push_loop(int id, longint sfd_ts);
+    frame_t      f;
+    frame_t      copy;
+    loop_entry_t entry;
+    int          copy_id;
+    int          position;
+    f = frames[id];
+    if (f.loop_tap < 0) return;
+    copy_id = new_frame(K_PROBE, f.sid, f.seq, random_range(gen_pre_min[f.loop_tap], gen_pre_max[f.loop_tap]),
+                        random_range(gen_payload_min[f.loop_tap], gen_payload_max[f.loop_tap]),
+                        random_range(gen_gap_min[f.loop_tap], gen_gap_max[f.loop_tap]));
+    copy        = frames[copy_id];
+    copy.origin = id;
+    copy.silent = f.silent;
+    frames[copy_id] = copy;
+    entry.id     = copy_id;
+    entry.target = sfd_ts + f.loop_delay;
+    position = loop_queue[f.loop_tap].size();
+    while (position > 0 && loop_queue[f.loop_tap][position - 1].target > entry.target) position--;
+    loop_queue[f.loop_tap].insert(position, entry);
+  endfunction
+
+  // a new frame from the tap's generator, -1 for none
+  function automatic int generate_frame(int t, longint slot_ts);
+    int        id;
+    int        kind;
+    bit [15:0] sid;
+    bit [31:0] seq;
+    frame_t    f;
+    if (!gen_on[t]) return -1;
+    if (gen_spacing[t] > 0 && slot_ts < gen_last_start[t] + gen_spacing[t]) return -1;
+    if (gen_loop_tap[t] < 0 && gen_inject_pct[t] > 0) begin
+      // a lookup with no ingress copy: bit 31 keeps it apart from every inserted sequence
+      if (!chance(gen_inject_pct[t])) return -1;
+      sid = gen_first[t] + random_range(0, gen_streams[t] - 1);
+      seq = {1'b1, 31'($urandom)};
+      id  = new_frame(K_PROBE, sid, seq, random_range(gen_pre_min[t], gen_pre_max[t]),
+                      random_range(gen_payload_min[t], gen_payload_max[t]), random_range(gen_gap_min[t], gen_gap_max[t]));
+      gen_last_start[t] = slot_ts;
+      return id;
+    end
+    kind = K_PROBE;
+    if (chance(gen_noise_pct[t])) kind = random_range(K_OTHER, K_RXER);
+    if (chance(gen_untracked_pct[t])) begin
+      sid = 16'(n_streams + random_range(0, 40));
+      seq = $urandom;
+    end else begin
+      sid = 16'(gen_first[t] + gen_next_stream[t]);
+      gen_next_stream[t] = (gen_next_stream[t] + 1) % gen_streams[t];
+      seq = guarded_seq(sid, next_seq[sid]);
+      if (kind == K_PROBE && gen_guard && guard_pending[set_of(sid, seq)] >= WAYS) return -1;
+      next_seq[sid] = seq + 32'(random_range(1, gen_seq_step[t]));
+    end
+    id = new_frame(kind, sid, seq, random_range(gen_pre_min[t], gen_pre_max[t]),
+                   random_range(gen_payload_min[t], gen_payload_max[t]), random_range(gen_gap_min[t], gen_gap_max[t]));
+    f = frames[id];
+    if (kind == K_PROBE && sid < n_streams && tb_role[t] == ROLE_INGRESS) begin
+      guard_take(set_of(sid, seq));
+      if (gen_loop_tap[t] >= 0 && !chance(gen_drop_pct[t])) begin
+        f.loop_tap   = gen_loop_tap[t];
+        f.loop_delay = gen_delay_min[t] + longint'($urandom % (gen_delay_max[t] - gen_delay_min[t] + 1));
+        if (chance(gen_reorder_pct[t])) f.loop_delay += gen_delay_max[t];
+      end
+    end
+    frames[id] = f;
+    gen_last_start[t] = slot_ts;
+    return id;
+  endfunction
+
+  // pick the frame that starts at this byte slot, -1 for none
+  function automatic int start_frame(int t, longint slot_ts);
+    frame_t f;
+    int     id;
+    if (!starts_on) return -1;
+    if (loop_queue[t].size() > 0) begin
+      f = frames[loop_queue[t][0].id];
+      if (slot_ts + longint'(f.preamble) * byte_step() >= loop_queue[t][0].target) begin
+        id = loop_queue[t][0].id;
+        void'(loop_queue[t].pop_front());
+        return id;
+      end
+    end
+    if (directed[t].size() > 0) begin
+      if (slot_ts >= directed[t][0].start_ts) begin
+        f = directed[t].pop_front();
+        f.id = frame_count++;
+        frames[f.id] = f;
+        return f.id;
+      end
+      return -1;
+    end
+    return generate_frame(t, slot_ts);
+  endfunction
+
+  function automatic void frame_at_sfd(int t, longint slot_ts);
+    frame_t f;
+    f = frames[cur_id[t]];
+    f.tap    = t;
+    f.sfd_ts = slot_ts;
+    f.role   = tb_role[t];
+    f.epoch  = epoch;
+    frames[cur_id[t]] = f;
+  endfunction
+
+  function automatic longint span_cost(int from_epoch, int to_epoch);
+    longint cost;
+    cost = 0;
+    for (int e = from_epoch; e < to_epoch; e++) cost += epoch_cost.exists(e) ? epoch_cost[e] : 0;
+    return cost;
+  endfunction
+
+  function automatic void frame_at_header_end(int t, longint slot_ts);
+    frame_t f;
+    longint tolerance;
+    f = frames[cur_id[t]];
+    f.sent = 1;
+    frames[cur_id[t]] = f;
+    in_header[t]      = 0;
+    header_done_ts[t] = slot_ts;
+    if (f.kind != K_PROBE && f.kind != K_RXER) return;
+    if (f.kind == K_RXER) return;
+    if (f.role != ROLE_INGRESS && f.role != ROLE_EGRESS) return;
+    offered_events[t]++;
+    if (model_paused) return;
+    if (f.silent) begin
+      silent_event(f);
+      return;
+    end
+    if (f.sid >= n_streams) begin
+      model.untracked();
+      return;
+    end
+    if (f.role == ROLE_INGRESS) begin
+      model.insert(f.sid, f.seq, f.sfd_ts, f.id);
+    end else begin
+      tolerance = 0;
+      if (f.origin >= 0 && frames[f.origin].epoch != f.epoch)
+        tolerance = span_cost(frames[f.origin].epoch, f.epoch) + 2 * 80;
+      void'(model.lookup(f.sid, f.seq, f.sfd_ts, t, f.id, tolerance));
+      if (f.origin >= 0) begin
+        release_t r;
+        r.when = slot_ts + ns_to_units(1000.0);
+        r.set  = set_of(f.sid, f.seq);
+        guard_release.push_back(r);
+      end
+    end
+  endfunction
+
+  // frames the model does not follow: the bench keeps its own map for the record check
+  typedef struct { longint ingress_ts; longint egress_ts; int egress_tap; bit has_ingress; bit has_egress; } loose_t;
+  loose_t loose [bit [27:0]];
+  bit     loose_first_seen [MAX_STREAMS];
+
+  function automatic void silent_event(frame_t f);
+    bit [27:0] key;
+    loose_t    entry;
+    if (f.sid >= n_streams) return;
+    key = {f.sid[3:0], f.seq[23:0]};
+    if (loose.exists(key)) entry = loose[key];
+    else begin
+      entry.has_ingress = 0;
+      entry.has_egress  = 0;
+    end
+    if (f.role == ROLE_INGRESS) begin
+      entry.ingress_ts  = f.sfd_ts;
+      entry.has_ingress = 1;
+    end else begin
+      entry.egress_ts   = f.sfd_ts;
+      entry.egress_tap  = f.tap;
+      entry.has_egress  = 1;
+    end
+    loose[key] = entry;
+  endfunction
+
+  // one byte time of one tap
+  function automatic bit [9:0] tap_slot(int t, longint slot_ts);
+    bit [9:0] value;
+    int       id;
+    if (!cur_active[t]) begin
+      if (gap_left[t] > 0) begin
+        gap_left[t]--;
+        return {2'b00, 8'($urandom)};
+      end
+      id = start_frame(t, slot_ts);
+      if (id < 0) return {2'b00, 8'($urandom)};
+      load_bytes(t, id);
+      push_loop(id, slot_ts + longint'(frames[id].preamble) * byte_step());
+    end
+    value = cur_bytes[t][cur_pos[t]];
+    if (cur_pos[t] == cur_sfd[t]) frame_at_sfd(t, slot_ts);
+    if (cur_pos[t] == cur_header[t]) frame_at_header_end(t, slot_ts);
+    cur_pos[t]++;
+    if (cur_pos[t] == cur_bytes[t].size()) begin
+      cur_active[t] = 0;
+      gap_left[t]   = frames[cur_id[t]].gap;
+    end
+    return value;
+  endfunction
+
+  bit [15:0] next_rxd  [4];
+  bit [1:0]  next_rxdv [4];
+  bit        next_rxer [4];
+
+  // values driven after this edge are sampled at the next one, whose time is tick_ts + step
+  function automatic void tap_cycle();
+    bit [9:0] lane0;
+    bit [9:0] lane1;
+    longint   edge_ts;
+    tick_ts += tick_step();
+    edge_ts  = tick_ts + tick_step();
+    while (guard_release.size() > 0 && guard_release[0].when <= tick_ts) begin
+      if (guard_pending[guard_release[0].set] > 0) guard_pending[guard_release[0].set]--;
+      void'(guard_release.pop_front());
+    end
+    for (int t = 0; t < 4; t++) begin
+      lane0 = tap_slot(t, edge_ts);
+      if (tb_x) begin
+        lane1 = tap_slot(t, edge_ts + 32);
+        next_rxd[t]  = {lane1[7:0], lane0[7:0]};
+        next_rxdv[t] = {lane1[8], lane0[8]};
+        next_rxer[t] = lane0[9] | lane1[9];
+      end else begin
+        // lane 1 carries noise in G, which the tap must ignore
+        next_rxd[t]  = {8'($urandom), lane0[7:0]};
+        next_rxdv[t] = {1'($urandom), lane0[8]};
+        next_rxer[t] = lane0[9];
+      end
+    end
+  endfunction
+
+  bit taps_running;
+
+  always @(posedge ref_1g) begin
+    if (taps_running && !tb_x) begin
+      tap_cycle();
+      #1;
+      for (int t = 0; t < 4; t++) begin
+        rxd[t]  = next_rxd[t];
+        rxdv[t] = next_rxdv[t];
+        rxer[t] = next_rxer[t];
+      end
+    end
+  end
+
+  always @(posedge ref_2g5) begin
+    if (taps_running && tb_x) begin
+      tap_cycle();
+      #1;
+      for (int t = 0; t < 4; t++) begin
+        rxd[t]  = next_rxd[t];
+        rxdv[t] = next_rxdv[t];
+        rxer[t] = next_rxer[t];
+      end
+    end
+  end
+
+  function automatic bit taps_header_free();
+    for (int t = 0; t < 4; t++) begin
+      if (in_header[t]) return 0;
+      if (tick_ts < header_done_ts[t] + 4 * tick_step()) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit taps_idle();
+    for (int t = 0; t < 4; t++) begin
+      if (cur_active[t]) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit loops_empty();
+    for (int t = 0; t < 4; t++) begin
+      if (loop_queue[t].size() > 0 || directed[t].size() > 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_taps(int ticks);
+    repeat (ticks) begin
+      if (tb_x) @(posedge ref_2g5);
+      else @(posedge ref_1g);
+    end
+  endtask
+
+  // stop new frames and wait until no header is on the pins
+  task automatic pause_starts();
+    starts_on = 0;
+    while (!taps_header_free()) wait_taps(1);
+  endtask
+
+  // stop new frames, send every looped copy and directed frame, then let the FIFOs drain
+  task automatic drain_traffic(input bit keep_generators = 0, input real settle_ns = 2000.0);
+    bit was_on [4];
+    for (int t = 0; t < 4; t++) begin
+      was_on[t] = gen_on[t];
+      gen_on[t] = 0;
+    end
+    starts_on = 1;
+    while (!loops_empty() || !taps_idle()) wait_taps(1);
+    starts_on = 0;
+    #(settle_ns);
+    if (keep_generators) begin
+      for (int t = 0; t < 4; t++) gen_on[t] = was_on[t];
+    end
+  endtask
+
+  function automatic void generators_off();
+    for (int t = 0; t < 4; t++) begin
+      gen_on[t]            = 0;
+      gen_seq_step[t]      = 1;
+      gen_loop_tap[t]      = -1;
+      gen_inject_pct[t]    = 0;
+      gen_noise_pct[t]     = 0;
+      gen_untracked_pct[t] = 0;
+      gen_drop_pct[t]      = 0;
+      gen_reorder_pct[t]   = 0;
+      gen_spacing[t]       = 0;
+    end
+  endfunction
+
+  // typical Ethernet: 7 preamble bytes, 64-byte frames, 12 idle bytes
+  function automatic void gen_ethernet(int t, int first, int streams, int payload_max = 44);
+    gen_on[t]          = 1;
+    gen_first[t]       = first;
+    gen_streams[t]     = streams;
+    gen_next_stream[t] = 0;
+    gen_payload_min[t] = 44;
+    gen_payload_max[t] = payload_max;
+    gen_gap_min[t]     = 12;
+    gen_gap_max[t]     = 14;
+    gen_pre_min[t]     = 7;
+    gen_pre_max[t]     = 7;
+    gen_seq_step[t]    = 1;
+  endfunction
+
+  // header-only probes, the shortest frames a tap takes
+  function automatic void gen_short(int t, int first, int streams);
+    gen_on[t]          = 1;
+    gen_first[t]       = first;
+    gen_streams[t]     = streams;
+    gen_next_stream[t] = 0;
+    gen_payload_min[t] = 0;
+    gen_payload_max[t] = 0;
+    gen_gap_min[t]     = 1;
+    gen_gap_max[t]     = 1;
+    gen_pre_min[t]     = 1;
+    gen_pre_max[t]     = 1;
+    gen_seq_step[t]    = 1;
+  endfunction
+
+  function automatic void gen_loop(int t, int egress_tap, real delay_min_ns, real delay_max_ns);
+    gen_loop_tap[t]  = egress_tap;
+    gen_delay_min[t] = ns_to_units(delay_min_ns);
+    gen_delay_max[t] = ns_to_units(delay_max_ns);
+  endfunction
+
+  // a directed frame
+  function automatic frame_t probe(bit [15:0] sid, bit [31:0] seq, int preamble = 1, int payload = 0, int gap = 1);
+    frame_t f;
+    f.id         = -1;
+    f.kind       = K_PROBE;
+    f.sid        = sid;
+    f.seq        = seq;
+    f.preamble   = preamble;
+    f.payload    = payload;
+    f.gap        = gap;
+    f.error_at   = -1;
+    f.loop_tap   = -1;
+    f.loop_delay = 0;
+    f.origin     = -1;
+    f.start_ts   = 0;
+    f.silent     = 0;
+    f.tap        = -1;
+    f.sfd_ts     = 0;
+    f.role       = ROLE_OFF;
+    f.epoch      = 0;
+    f.sent       = 0;
+    return f;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // RECORD SINK
+  // ---------------------------------------------------------------
+  int          ready_mode;        // 0 always ready, 1 long stretches low
+  int          ready_left;
+  bit          drops_allowed;
+  bit          loose_records;
+  int          records_seen;
+  bit          hold_valid;
+  bit [63:0]   hold_data;
+  realtime     last_record_time;
+
+  always @(posedge core_clk_out) begin
+    if (rst_n === 1'b0) begin
+      if (rec_valid !== 1'b0) fail("rec_valid is not low while rst_n is asserted");
+      hold_valid = 0;
+    end else if (rst_n === 1'b1 && clocks_started) begin
+      if (hold_valid && (rec_valid !== 1'b1 || rec_data !== hold_data))
+        fail($sformatf("record %h withdrawn or changed while rec_ready was low", hold_data));
+      if (rec_valid === 1'b1 && rec_ready === 1'b1) begin
+        record_arrived(rec_data);
+      end else if (rec_valid !== 1'b0 && rec_valid !== 1'b1 && phase_check_on) begin
+        fail("rec_valid is unknown");
+      end
+      hold_valid = rec_valid === 1'b1 && rec_ready !== 1'b1;
+      hold_data  = rec_data;
+    end
+    #1;
+    if (ready_mode == 0) begin
+      rec_ready = 1;
+    end else begin
+      if (ready_left <= 0) begin
+        rec_ready  = !rec_ready;
+        ready_left = rec_ready ? random_range(1, 60) : random_range(20, 400);
+      end
+      ready_left--;
+    end
+  end
+
+  function automatic void record_arrived(bit [63:0] data);
+    bit [27:0] key;
+    longint    latency;
+    records_seen++;
+    last_record_time = $realtime;
+    if ($isunknown(data)) begin
+      fail($sformatf("record with unknown bits %h", data));
+      return;
+    end
+    if (loose_records) begin
+      key = {data[63:60], data[55:32]};
+      if (!loose.exists(key) || !loose[key].has_ingress || !loose[key].has_egress) begin
+        fail($sformatf("record %h belongs to no frame pair the bench sent", data));
+        return;
+      end
+      latency = clip_latency(loose[key].egress_ts, loose[key].ingress_ts);
+      if (data[31:0] != latency[31:0] || data[59:58] != 2'(loose[key].egress_tap))
+        fail($sformatf("record %h, expected tap %0d latency %0d", data, loose[key].egress_tap, latency));
+      if (data[56] != !loose_first_seen[data[63:60]])
+        fail($sformatf("record %h has the first-match bit wrong", data));
+      loose_first_seen[data[63:60]] = 1;
+      return;
+    end
+    if (!model.receive(data, drops_allowed)) fail(model.message);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // COMMON STEPS
+  // ---------------------------------------------------------------
+  task automatic wait_apb_cycles(int n);
+    repeat (n) @(posedge apb_clk);
+    #1;
+  endtask
+
+  // poll a core register until the core answers
+  task automatic wait_core_ready(input real timeout_ns = 40000.0);
+    bit [31:0] data;
+    bit        error;
+    realtime   start;
+    start = $realtime;
+    forever begin
+      apb_read(counter_address(C_INGRESS), data, error);
+      if (!error) break;
+      if ($realtime - start > timeout_ns) begin
+        fail("the core never answered after reset or clear");
+        break;
+      end
+    end
+  endtask
+
+  task automatic set_roles(input int r0, input int r1, input int r2, input int r3);
+    pause_starts();
+    write_ok(A_TAP_ROLE, {24'd0, 2'(r3), 2'(r2), 2'(r1), 2'(r0)});
+    tb_role[0] = r0;
+    tb_role[1] = r1;
+    tb_role[2] = r2;
+    tb_role[3] = r3;
+    wait_taps(12);
+    starts_on = 1;
+  endtask
+
+  task automatic set_shifts(input int latency_shift, input int jitter_shift);
+    write_ok(A_BIN_SHIFT, {19'd0, 5'(jitter_shift), 3'd0, 5'(latency_shift)});
+    model.set_shifts(latency_shift, jitter_shift);
+  endtask
+
+  // a MODE write between frame headers, followed until both muxes run on the new sources
+  task automatic switch_mode(input bit x, input bit quiet = 0);
+    bit [31:0] status;
+    realtime   start;
+    realtime   settle;
+    pause_starts();
+    if (quiet) while (!taps_idle()) wait_taps(1);
+    start = $realtime;
+    write_ok(A_MODE, {31'd0, x});
+    forever begin
+      read_ok(A_STATUS, status);
+      if (status[1] == 0 && status[0] == x) break;
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("mode switch to %s never finished (STATUS 0x%h)", x ? "X" : "G", status));
+        break;
+      end
+    end
+    epoch_cost[epoch] = ns_to_units($realtime - start) + 2 * 80;
+    epoch++;
+    tb_x = x;
+    wait_taps(8);
+    settle = $realtime;
+    @(posedge core_clk_out);
+    @(posedge core_clk_out);
+    @(posedge core_clk_out);
+    if (core_period_seen < (x ? 12.7 : 7.9) || core_period_seen > (x ? 12.9 : 8.1))
+      fail($sformatf("core_clk_out period %.2f ns after the switch to %s", core_period_seen, x ? "X" : "G"));
+    starts_on = 1;
+  endtask
+
+  task automatic check_counters(input string when, input bit skip_fifo_drops = 0);
+    bit [31:0] data;
+    for (int c = 0; c < COUNTERS; c++) begin
+      if (c == C_FIFO_DROP && skip_fifo_drops) continue;
+      read_ok(counter_address(c), data);
+      if (data != model.counter[c])
+        fail($sformatf("%s: %s is %0d, model %0d", when, counter_name(c), data, model.counter[c]));
+    end
+  endtask
+
+  task automatic check_stats(input string when, input int first_stream, input int streams, input bit use_fed = 0);
+    bit [31:0] data;
+    bit [31:0] expected;
+    for (int s = first_stream; s < first_stream + streams; s++) begin
+      for (int w = 0; w < 8; w++) begin
+        read_ok(A_STATS + 16'(4 * (8 * s + w)), data);
+        expected = use_fed ? model.fed.stats_word(8 * s + w) : model.seen.stats_word(8 * s + w);
+        if (data != expected)
+          fail($sformatf("%s: stream %0d row %0d word %0d is 0x%h, model 0x%h", when, s, w / 2, w % 2, data, expected));
+      end
+    end
+  endtask
+
+  // bins of the streams; with only_used, the bins the model has counts in and their sums
+  task automatic check_hist(input string when, input int first_stream, input int streams, input bit only_used = 0,
+                            input bit use_fed = 0);
+    bit [31:0] data;
+    bit [31:0] expected;
+    dlm_results results;
+    results = use_fed ? model.fed : model.seen;
+    for (int j = 0; j < 2; j++) begin
+      for (int s = first_stream; s < first_stream + streams; s++) begin
+        for (int b = 0; b < BINS; b++) begin
+          expected = results.hist_word(j[0], BINS * s + b);
+          if (only_used && expected == 0) continue;
+          read_ok(hist_address(j[0], s, b), data);
+          if (data != expected)
+            fail($sformatf("%s: %s histogram stream %0d bin %0d is %0d, model %0d", when, j ? "jitter" : "latency",
+                           s, b, data, expected));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_records(input string when);
+    int missing;
+    missing = model.owed(drops_allowed);
+    if (!drops_allowed && missing > 0) fail($sformatf("%s: %0d records never arrived", when, missing));
+  endtask
+
+  // zero counters, reset statistics and an empty table, as after reset or a clear
+  task automatic check_cleared(input string when, input int streams);
+    bit [31:0] data;
+    for (int c = 0; c < COUNTERS; c++) begin
+      read_ok(counter_address(c), data);
+      if (data != 0) fail($sformatf("%s: %s is %0d, not 0", when, counter_name(c), data));
+    end
+    for (int s = 0; s < streams; s++) begin
+      for (int w = 0; w < 8; w++) begin
+        read_ok(A_STATS + 16'(4 * (8 * s + w)), data);
+        if (data != ((w == 0) ? 32'hFFFF_FFFF : 32'd0))
+          fail($sformatf("%s: stream %0d row %0d word %0d is 0x%h", when, s, w / 2, w % 2, data));
+      end
+    end
+  endtask
+
+  task automatic full_check(input string when, input bit all_hist = 0, input int hist_streams = 16);
+    $display("%s: %0d inserts, %0d lookups, %0d matches, %0d unmatched, %0d untracked, %0d evictions, %0d aged, %0d duplicates, %0d records",
+             when, model.counter[C_INGRESS], model.counter[C_EGRESS], model.counter[C_MATCHES], model.counter[C_UNMATCHED],
+             model.counter[C_UNTRACKED], model.counter[C_EVICTIONS], model.counter[C_AGED], model.counter[C_DUPLICATE],
+             records_seen);
+    check_counters(when);
+    check_stats(when, 0, n_streams);
+    check_hist(when, 0, (hist_streams < n_streams) ? hist_streams : n_streams, !all_hist);
+    check_records(when);
+  endtask
+
+  function automatic void reset_bench_state();
+    model.clear();
+    model.forget_records();
+    guard_clear();
+    for (int s = 0; s < MAX_STREAMS; s++) loose_first_seen[s] = 0;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // RESET SEQUENCES
+  // ---------------------------------------------------------------
+  // both resets from the first instant, each at its minimum length
+  task automatic power_on_reset();
+    bit [31:0] data;
+    bit        error;
+    rst_n     = 0;
+    apb_rst_n = 0;
+    clocks_started = 1;
+    repeat (8) @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1;
+    apb_access(0, A_ID, 0, data, error, 1);
+    if (error || data !== ID_VALUE) fail($sformatf("ID in the first cycle after apb_rst_n reads 0x%h, error %0d", data, error));
+    apb_access(0, counter_address(C_MATCHES), 0, data, error);
+    if (!error) fail("a core read answered while rst_n was still asserted");
+    expect_read(A_STATUS, 32'h4, "STATUS while rst_n is asserted");
+    while ($realtime < 1000.0) @(posedge apb_clk);
+    @(posedge apb_clk);
+    #1;
+    rst_n = 1;
+    apb_access(0, counter_address(C_MATCHES), 0, data, error, 1);
+    if (!error) fail("a core read in the first cycle after rst_n answered without PSLVERR");
+    core_accesses = 0;
+    wait_core_ready();
+    phase_check_on = 1;
+    if ($isunknown({rec_valid, apb_pready, apb_pslverr, core_clk_out}))
+      fail("a control output is unknown after reset");
+  endtask
+
+  // rst_n alone for its minimum length; the access in the first APB cycle after it must be refused
+  task automatic pulse_rst_n(input bit first_write = 1, input real length_ns = 1000.0);
+    bit [31:0] data;
+    bit        error;
+    bit [31:0] unused;
+    realtime   start;
+    rst_n = 0;
+    start = $realtime;
+    core_accesses = 0;
+    #(length_ns);
+    @(posedge apb_clk);
+    #1;
+    rst_n = 1;
+    if (first_write) begin
+      apb_access(1, A_BIN_SHIFT, 32'h0000_1F1F, unused, error, 1);
+      if (!error) fail("a core write in the first cycle after rst_n answered without PSLVERR");
+    end else begin
+      apb_access(0, A_AGE_TIMEOUT, 0, data, error, 1);
+      if (!error) fail("a core read in the first cycle after rst_n answered without PSLVERR");
+    end
+    wait_core_ready();
+    core_accesses = 1;
+    model.set_shifts(0, 0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // TESTS
+  // ---------------------------------------------------------------
+  task automatic run_for(input real ns);
+    #(ns);
+  endtask
+
+  function automatic int half_streams();
+    return n_streams / 2;
+  endfunction
+
+  // ingress taps 0 and 1 looped to egress taps 2 and 3, each carrying half of the streams
+  task automatic start_loop_traffic(input real delay_min_ns, input real delay_max_ns, input int payload_max = 44,
+                                    input int noise_pct = 0, input int drop_pct = 0, input int reorder_pct = 0,
+                                    input int inject_pct = 0);
+    gen_ethernet(0, 0, half_streams(), payload_max);
+    gen_ethernet(1, half_streams(), n_streams - half_streams(), payload_max);
+    for (int t = 0; t < 2; t++) begin
+      gen_loop(t, t + 2, delay_min_ns, delay_max_ns);
+      gen_noise_pct[t]     = noise_pct;
+      gen_untracked_pct[t] = noise_pct;
+      gen_drop_pct[t]      = drop_pct;
+      gen_reorder_pct[t]   = reorder_pct;
+    end
+    for (int t = 2; t < 4; t++) begin
+      gen_ethernet(t, (t == 2) ? 0 : half_streams(), (t == 2) ? half_streams() : n_streams - half_streams());
+      gen_on[t]         = inject_pct > 0;
+      gen_loop_tap[t]   = -1;
+      gen_inject_pct[t] = inject_pct;
+      gen_spacing[t]    = ns_to_units(1500.0);
+    end
+    starts_on = 1;
+  endtask
+
+  // ---------------------------------------------------------------
+  // workload: sustained G traffic on all four taps
+  // ---------------------------------------------------------------
+  task automatic test_workload();
+    longint  cycles_start;
+    realtime time_start;
+    set_shifts(6, 4);
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    start_loop_traffic(500.0, 3000.0, 80, 4, 2, 4, 50);
+    time_start   = $realtime;
+    cycles_start = core_cycles;
+    run_for(60000.0);
+    drain_traffic();
+    $display("FIGURE traffic_start_ns %0d", longint'(time_start));
+    $display("FIGURE traffic_end_ns %0d", longint'($realtime));
+    $display("FIGURE cycles %0d", core_cycles - cycles_start);
+    full_check("after the workload", 1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // saturation in X: header-only frames on all four taps keep every FIFO full
+  // ---------------------------------------------------------------
+  localparam int SATURATION_FRAMES = 1400;
+  localparam int WINDOW_CYCLES     = 6000;
+
+  // events per 1000 core cycles between two reads of one counter
+  task automatic measure_rate(input int counter, output int rate);
+    bit [31:0] first;
+    bit [31:0] last;
+    longint    first_cycle;
+    longint    last_cycle;
+    bit [31:0] drops_first;
+    bit [31:0] drops_last;
+    read_ok(counter_address(C_FIFO_DROP), drops_first);
+    read_ok(counter_address(counter), first);
+    first_cycle = apb_start_cycle;
+    while (core_cycles < first_cycle + WINDOW_CYCLES) @(posedge core_clk_out);
+    read_ok(counter_address(counter), last);
+    last_cycle = apb_start_cycle;
+    read_ok(counter_address(C_FIFO_DROP), drops_last);
+    rate = int'((longint'(last - first) * 1000) / (last_cycle - first_cycle));
+    $display("saturation window: %0d %s in %0d core cycles, %0d FIFO drops", last - first, counter_name(counter),
+             last_cycle - first_cycle, drops_last - drops_first);
+    if (drops_last == drops_first) fail("no FIFO dropped an event in the saturation window, so the FIFOs were not full");
+    if (!directed_pending()) fail("the bench ran out of frames inside the saturation window");
+  endtask
+
+  function automatic bit directed_pending();
+    for (int t = 0; t < 4; t++) begin
+      if (directed[t].size() == 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // one more event per tap, so that the drop count it carries reaches FIFO_DROPS
+  task automatic flush_drop_counts(input bit [31:0] seq_base);
+    for (int t = 0; t < 4; t++) begin
+      frame_t f;
+      f = probe(16'(t), seq_base + 32'(t));
+      f.silent = 1;
+      directed[t].push_back(f);
+    end
+    while (!loops_empty() || !taps_idle()) wait_taps(1);
+    run_for(2000.0);
+  endtask
+
+  task automatic test_saturate(input bit one_set);
+    int        rate_insert;
+    int        rate_lookup;
+    int        rate;
+    bit [31:0] count [COUNTERS];
+    bit [31:0] base [4];
+    bit [31:0] word;
+    bit [31:0] sum_count;
+    bit [31:0] sum_loss;
+    bit [31:0] sum_latency;
+    bit [31:0] sum_jitter;
+    int        streams_matched;
+    int        offered;
+    longint    pending;
+    bit [8:0]  the_set;
+
+    the_set = 9'(random_range(0, SETS - 1));
+    loose_records = 1;
+    switch_mode(1, 1);
+    set_shifts(12, 10);
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_INGRESS, ROLE_INGRESS);
+
+    // inserts, each tap its own stream
+    for (int t = 0; t < 4; t++) begin
+      base[t] = $urandom;
+      for (int k = 0; k < SATURATION_FRAMES; k++) begin
+        frame_t f;
+        f = probe(16'(t), one_set ? seq_in_set(16'(t), the_set, 21'(k)) : base[t] + 32'(k));
+        f.silent = 1;
+        directed[t].push_back(f);
+      end
+    end
+    run_for(3000.0);
+    measure_rate(C_INGRESS, rate_insert);
+    while (!loops_empty() || !taps_idle()) wait_taps(1);
+    run_for(2000.0);
+    flush_drop_counts(32'hC000_0000);
+
+    // lookups of the same frames
+    set_roles(ROLE_EGRESS, ROLE_EGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    for (int t = 0; t < 4; t++) begin
+      for (int k = 0; k < SATURATION_FRAMES; k++) begin
+        frame_t f;
+        f = probe(16'(t), one_set ? seq_in_set(16'(t), the_set, 21'(k)) : base[t] + 32'(k));
+        f.silent = 1;
+        directed[t].push_back(f);
+      end
+    end
+    run_for(3000.0);
+    measure_rate(C_EGRESS, rate_lookup);
+    while (!loops_empty() || !taps_idle()) wait_taps(1);
+    run_for(2000.0);
+    flush_drop_counts(32'hC000_0100);
+
+    rate = (rate_insert < rate_lookup) ? rate_insert : rate_lookup;
+    $display("FIGURE events_per_kcycle %0d", rate);
+    if (rate < 333) fail($sformatf("%0d events per 1000 core cycles, below the specification's 333", rate));
+
+    // totals once settled
+    for (int c = 0; c < COUNTERS; c++) read_ok(counter_address(c), count[c]);
+    offered = 0;
+    for (int t = 0; t < 4; t++) offered += offered_events[t];
+    check_value("events offered against INGRESS + EGRESS + UNTRACKED + FIFO_DROPS",
+                count[C_INGRESS] + count[C_EGRESS] + count[C_UNTRACKED] + count[C_FIFO_DROP], offered);
+    check_value("MATCHES + UNMATCHED against EGRESS_EVENTS", count[C_MATCHES] + count[C_UNMATCHED], count[C_EGRESS]);
+    check_value("records received against MATCHES", records_seen, count[C_MATCHES]);
+    check_value("RECORD_DROPS", count[C_REC_DROP], 0);
+    check_value("AGED", count[C_AGED], 0);
+    pending = longint'(count[C_INGRESS]) - count[C_EVICTIONS] - count[C_MATCHES] - count[C_AGED];
+    if (pending < 0 || pending > (one_set ? 4 : SETS * WAYS))
+      fail($sformatf("%0d entries left in the table by the counters", pending));
+    if (one_set && count[C_MATCHES] > 4) fail($sformatf("%0d matches out of one set of four ways", count[C_MATCHES]));
+    sum_count       = 0;
+    sum_loss        = 0;
+    sum_latency     = 0;
+    sum_jitter      = 0;
+    streams_matched = 0;
+    for (int s = 0; s < 4; s++) begin
+      read_ok(stats_address(s, 2, 0), word);
+      sum_count += word;
+      if (word != 0) streams_matched++;
+      read_ok(stats_address(s, 3, 0), word);
+      sum_loss += word;
+      for (int b = 0; b < BINS; b++) begin
+        read_ok(hist_address(0, s, b), word);
+        sum_latency += word;
+        read_ok(hist_address(1, s, b), word);
+        sum_jitter += word;
+      end
+    end
+    check_value("COUNT summed over the streams", sum_count, count[C_MATCHES]);
+    check_value("LOSS summed over the streams", sum_loss, count[C_EVICTIONS] + count[C_AGED]);
+    check_value("latency histogram total", sum_latency, count[C_MATCHES]);
+    check_value("jitter histogram total", sum_jitter, count[C_MATCHES] - streams_matched);
+  endtask
+
+  // ---------------------------------------------------------------
+  // mode switches under traffic
+  // ---------------------------------------------------------------
+  task automatic test_modeswitch();
+    bit [31:0] status;
+    realtime   start;
+    set_shifts(5, 3);
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    start_loop_traffic(300.0, 1500.0, 120, 2, 0, 3, 30);
+    run_for(3000.0);
+    for (int i = 0; i < 16; i++) begin
+      switch_mode(!tb_x);
+      run_for(real'(random_range(2000, 3500)));
+    end
+
+    // a second MODE write during a switch: the muxes end on the last value written
+    pause_starts();
+    start = $realtime;
+    write_ok(A_MODE, 32'd1);
+    write_ok(A_MODE, 32'd0);
+    forever begin
+      read_ok(A_STATUS, status);
+      if (status[1] == 0) break;
+      if ($realtime - start > 20000.0) begin
+        fail("the double mode switch never finished");
+        break;
+      end
+    end
+    if (status[0] != 0) fail("after MODE writes of X then G the muxes run on the X sources");
+    expect_read(A_MODE, 32'd0, "MODE after the double write");
+    epoch_cost[epoch] = ns_to_units($realtime - start) + 2 * 80;
+    epoch++;
+    wait_taps(8);
+    starts_on = 1;
+    run_for(3000.0);
+
+    expect_read(A_MODE_SWITCHES, 32'd18, "MODE_SWITCHES");
+    drain_traffic();
+    $display("longest core_clk_out phase %.1f ns", core_longest_phase);
+    full_check("after 16 mode switches", 1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // each reset alone in mid-traffic, an access in the first cycle after each
+  // ---------------------------------------------------------------
+  task automatic test_resets();
+    bit [31:0] data;
+    bit [31:0] matches_value;
+    bit        error;
+    bit        reader_done;
+    realtime   start;
+
+    set_shifts(3, 2);
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    start_loop_traffic(400.0, 2000.0, 100, 2, 0, 2, 20);
+    run_for(6000.0);
+
+    // rst_n alone: the write in the first cycle after it is refused and everything in the core starts over
+    pause_starts();
+    rst_n = 0;
+    run_for(200.0);
+    expect_read(A_STATUS, 32'h4, "STATUS while rst_n alone is asserted");
+    run_for(600.0);
+    pulse_rst_n(1, 200.0);
+    reset_bench_state();
+    expect_read(A_BIN_SHIFT, 32'h0, "BIN_SHIFT after rst_n (the write in the first cycle must not land)");
+    expect_read(A_AGE_TIMEOUT, AGE_RESET, "AGE_TIMEOUT after rst_n");
+    expect_read(A_TAP_ROLE, 32'h0000_00A5, "TAP_ROLE after rst_n alone");
+    expect_read(A_MODE, 32'h0, "MODE after rst_n alone");
+    expect_read(A_STATUS, 32'h0, "STATUS after rst_n alone");
+    check_cleared("after rst_n alone", n_streams);
+    set_shifts(3, 2);
+    starts_on = 1;
+    run_for(6000.0);
+
+    // rst_n alone after an odd number of core accesses, the last a write
+    if (core_accesses % 2 == 1) read_ok(A_AGE_TIMEOUT, data);
+    write_ok(A_AGE_TIMEOUT, 32'h0000_1234);
+    pause_starts();
+    pulse_rst_n(0);
+    reset_bench_state();
+    expect_read(A_AGE_TIMEOUT, AGE_RESET, "AGE_TIMEOUT after rst_n that followed an odd number of accesses");
+    set_shifts(3, 2);
+    starts_on = 1;
+    run_for(5000.0);
+
+    // apb_rst_n alone in mid-read, in X, so that it also sends the clocks back to G
+    switch_mode(1);
+    run_for(5000.0);
+    write_ok(A_AGE_TIMEOUT, 32'd3000);
+    read_ok(counter_address(C_MATCHES), matches_value);
+    pause_starts();
+    reader_done = 0;
+    fork
+      begin
+        bit [31:0] ignored;
+        bit        ignored_error;
+        apb_read(counter_address(C_EGRESS), ignored, ignored_error);
+        reader_done = 1;
+      end
+    join_none
+    wait (apb_penable === 1'b1);
+    wait_apb_cycles(random_range(0, 3));
+    apb_rst_n = 0;
+    apb_abort = 1;
+    for (int t = 0; t < 4; t++) tb_role[t] = ROLE_OFF;
+    wait (reader_done);
+    apb_abort = 0;
+    start = $realtime;
+    repeat (8) @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1;
+    core_accesses = 0;
+    apb_access(0, A_AGE_TIMEOUT, 0, data, error, 1);
+    if (!error && data != 32'd3000)
+      fail($sformatf("first read after apb_rst_n in mid-read returned 0x%h, not AGE_TIMEOUT", data));
+    wait_apb_cycles(4);
+    expect_read(A_AGE_TIMEOUT, 32'd3000, "AGE_TIMEOUT after apb_rst_n alone");
+    expect_read(A_MODE, 32'd0, "MODE after apb_rst_n");
+    expect_read(A_TAP_ROLE, 32'd0, "TAP_ROLE after apb_rst_n");
+    forever begin
+      read_ok(A_STATUS, data);
+      if (data[1:0] == 2'b00) break;
+      if ($realtime - start > 20000.0) begin
+        fail("the clocks did not return to G after apb_rst_n");
+        break;
+      end
+    end
+    epoch_cost[epoch] = ns_to_units($realtime - start) + 2 * 80;
+    epoch++;
+    tb_x = 0;
+    wait_taps(8);
+    drain_traffic(1);
+    check_counters("after apb_rst_n alone");
+    check_stats("after apb_rst_n alone", 0, n_streams);
+
+    // both at their minimum lengths in mid-traffic
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    run_for(5000.0);
+    pause_starts();
+    rst_n     = 0;
+    apb_rst_n = 0;
+    start     = $realtime;
+    for (int t = 0; t < 4; t++) tb_role[t] = ROLE_OFF;
+    repeat (8) @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1;
+    apb_access(0, A_ID, 0, data, error, 1);
+    if (error || data != ID_VALUE) fail("ID in the first cycle after apb_rst_n, with rst_n still asserted");
+    pulse_rst_n(0, 1000.0 - ($realtime - start));
+    reset_bench_state();
+    expect_read(A_TAP_ROLE, 32'd0, "TAP_ROLE after both resets");
+    check_cleared("after both resets", n_streams);
+    set_shifts(3, 2);
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    run_for(6000.0);
+    drain_traffic();
+    full_check("after the resets", 0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // resets at their minimum length in each cycle of an APB-to-core access
+  // ---------------------------------------------------------------
+  task automatic check_register_map();
+    bit [31:0] data;
+    expect_read(A_ID, ID_VALUE, "ID");
+    expect_read(A_MODE, 0, "MODE at reset");
+    expect_read(A_STATUS, 0, "STATUS at reset");
+    expect_read(A_TAP_ROLE, 0, "TAP_ROLE at reset");
+    expect_read(A_MODE_SWITCHES, 0, "MODE_SWITCHES at reset");
+    expect_read(A_STREAMS, n_streams, "STREAMS");
+    expect_read(A_CONTROL, 0, "CONTROL");
+    expect_read(A_BIN_SHIFT, 0, "BIN_SHIFT at reset");
+    expect_read(A_AGE_TIMEOUT, AGE_RESET, "AGE_TIMEOUT at reset");
+    expect_read(A_TIME_LOAD_LO, 0, "TIME_LOAD_LO at reset");
+    expect_read(A_TIME_LOAD_HI, 0, "TIME_LOAD_HI at reset");
+    check_cleared("after reset", n_streams);
+    for (int s = 0; s < n_streams; s++) begin
+      for (int b = 0; b < BINS; b += 7) begin
+        expect_read(hist_address(0, s, b), 0, "latency histogram after reset");
+        expect_read(hist_address(1, s, b), 0, "jitter histogram after reset");
+      end
+    end
+
+    // writable fields
+    write_ok(A_BIN_SHIFT, 32'hFFFF_FFFF);
+    expect_read(A_BIN_SHIFT, 32'h0000_1F1F, "BIN_SHIFT fields");
+    write_ok(A_AGE_TIMEOUT, 32'hFFFF_FFFF);
+    expect_read(A_AGE_TIMEOUT, 32'h01FF_FFFF, "AGE_TIMEOUT field");
+    write_ok(A_TIME_LOAD_LO, 32'hA5A5_5A5A);
+    expect_read(A_TIME_LOAD_LO, 32'hA5A5_5A5A, "TIME_LOAD_LO");
+    write_ok(A_TIME_LOAD_HI, 32'hFFFF_FFFF);
+    expect_read(A_TIME_LOAD_HI, 32'h0000_FFFF, "TIME_LOAD_HI field");
+    write_ok(A_TAP_ROLE, 32'hFFFF_FFFF);
+    expect_read(A_TAP_ROLE, 32'h0000_00FF, "TAP_ROLE field");
+    write_ok(A_TAP_ROLE, 32'h0);
+
+    // read-only words and holes
+    expect_error(1, A_ID, 32'h0, "write to ID");
+    expect_error(1, A_STATUS, 32'h7, "write to STATUS");
+    expect_error(1, A_STREAMS, 32'h3, "write to STREAMS");
+    expect_error(1, A_MODE_SWITCHES, 32'h3, "write to MODE_SWITCHES");
+    expect_error(1, A_TIME_COARSE, 32'h3, "write to TIME_COARSE");
+    expect_error(1, counter_address(C_MATCHES), 32'h5, "write to MATCHES");
+    expect_error(1, hist_address(0, 1, 3), 32'h5, "write to a histogram word");
+    expect_error(1, stats_address(1, 2, 0), 32'h5, "write to a statistics word");
+    expect_error(0, 16'h0018, 0, "read of an unmapped APB word");
+    expect_error(0, 16'h0044, 0, "read of an unmapped core word");
+    expect_error(0, 16'h00A8, 0, "read past the counters");
+    expect_error(0, A_STATS + 16'(4 * 8 * n_streams), 0, "read past the statistics");
+    if (n_streams < 16) expect_error(0, hist_address(0, n_streams, 0), 0, "histogram word of an unbuilt stream");
+    expect_error(0, A_HIST_LATENCY + 16'h0800, 0, "read past the latency histogram");
+    expect_read(A_ID, ID_VALUE, "ID after refused writes");
+    expect_read(counter_address(C_MATCHES), 0, "MATCHES after a refused write");
+    expect_read(stats_address(1, 2, 0), 0, "COUNT after a refused write");
+  endtask
+
+  task automatic test_reset_phases();
+    bit [31:0] data;
+    bit        error;
+    bit        access_done;
+    bit        access_error;
+    realtime   access_end;
+    realtime   reset_time;
+    int        phase_ns;
+
+    check_register_map();
+
+    // rst_n in each cycle of a core write
+    for (int k = 0; k < 14; k++) begin
+      write_ok(A_BIN_SHIFT, 32'h0000_0101);
+      access_done = 0;
+      fork
+        begin
+          bit [31:0] unused;
+          apb_access(1, A_BIN_SHIFT, 32'h0000_0202, unused, access_error);
+          access_end  = apb_ready_time;
+          access_done = 1;
+        end
+      join_none
+      wait (apb_in_access);
+      repeat (k) @(posedge apb_clk);
+      phase_ns = random_range(1, 19);
+      #(real'(phase_ns));
+      rst_n = 0;
+      reset_time = $realtime;
+      wait (access_done);
+      if (!access_error && access_end > reset_time)
+        fail($sformatf("a core write completed without PSLVERR %.1f ns after rst_n was asserted in its cycle %0d",
+                       access_end - reset_time, k));
+      pulse_rst_n(k % 2 == 0, 1000.0 - ($realtime - reset_time));
+      expect_read(A_BIN_SHIFT, 32'h0, $sformatf("BIN_SHIFT after rst_n in cycle %0d of a write", k));
+      write_ok(A_BIN_SHIFT, 32'h0000_0A0B);
+      expect_read(A_BIN_SHIFT, 32'h0000_0A0B, "BIN_SHIFT written after the reset");
+      expect_read(A_AGE_TIMEOUT, AGE_RESET, "AGE_TIMEOUT after the reset");
+    end
+
+    // apb_rst_n in each cycle of a core read: the next reads return their own data
+    for (int k = 0; k < 14; k++) begin
+      write_ok(A_BIN_SHIFT, 32'h0000_0101);
+      write_ok(A_AGE_TIMEOUT, 32'd5000 + 32'(k));
+      access_done = 0;
+      fork
+        begin
+          bit [31:0] value;
+          apb_access(k % 2 == 0 ? 1'b0 : 1'b1, k % 2 == 0 ? A_AGE_TIMEOUT : A_BIN_SHIFT, 32'h0000_0202, value,
+                     access_error);
+          access_done = 1;
+        end
+      join_none
+      wait (apb_in_access);
+      repeat (k) @(posedge apb_clk);
+      #(real'(random_range(1, 19)));
+      apb_rst_n = 0;
+      apb_abort = 1;
+      wait (access_done);
+      apb_abort = 0;
+      repeat (8) @(posedge apb_clk);
+      #1;
+      apb_rst_n = 1;
+      core_accesses = 0;
+      apb_access(0, A_BIN_SHIFT, 0, data, error, 1);
+      if (!error && data != 32'h0101 && data != 32'h0202)
+        fail($sformatf("first read after apb_rst_n in cycle %0d returned 0x%h, not BIN_SHIFT", k, data));
+      wait_apb_cycles(4);
+      read_ok(A_BIN_SHIFT, data);
+      if (data != 32'h0101 && data != 32'h0202)
+        fail($sformatf("BIN_SHIFT reads 0x%h after apb_rst_n in cycle %0d", data, k));
+      expect_read(A_AGE_TIMEOUT, 32'd5000 + 32'(k), "AGE_TIMEOUT after apb_rst_n");
+      write_ok(A_BIN_SHIFT, 32'h0000_0303);
+      expect_read(A_BIN_SHIFT, 32'h0000_0303, "BIN_SHIFT written after apb_rst_n");
+      expect_read(A_ID, ID_VALUE, "ID after apb_rst_n");
+    end
+
+    // both together, released together
+    rst_n     = 0;
+    apb_rst_n = 0;
+    repeat (50) @(posedge apb_clk);
+    #1;
+    rst_n     = 1;
+    apb_rst_n = 1;
+    core_accesses = 0;
+    apb_access(0, A_BIN_SHIFT, 0, data, error, 1);
+    if (!error) fail("a core read in the first cycle after both resets answered without PSLVERR");
+    wait_core_ready();
+    model.set_shifts(0, 0);
+    expect_read(A_BIN_SHIFT, 0, "BIN_SHIFT after both resets");
+    expect_read(A_AGE_TIMEOUT, AGE_RESET, "AGE_TIMEOUT after both resets");
+    check_cleared("after both resets", n_streams);
+  endtask
+
+  // ---------------------------------------------------------------
+  // reads during updates: the busiest bin and the streaming row, SUM_LO then SUM_HI across a carry
+  // ---------------------------------------------------------------
+  localparam int READS_AGE     = 400;
+  localparam int READS_ORPHANS = 200;
+
+  longint orphan_ts [$];
+  bit [31:0] last_polled [int];
+
+  function automatic int orphans_before(longint limit);
+    int n;
+    n = 0;
+    foreach (orphan_ts[i]) if (orphan_ts[i] < limit) n++;
+    return n;
+  endfunction
+
+  // one statistics or histogram word against [seen before the request, fed after the answer]
+  task automatic poll_word(input bit [15:0] address, input string what, input int kind);
+    bit [31:0] data;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] seen_value;
+    longint    ts_start;
+    seen_value = (kind == 0) ? model.seen.hist_latency[0][20] :
+             (kind == 1) ? model.seen.hist_jitter[0][0] :
+             (kind == 2) ? model.seen.count[0] :
+             (kind == 3) ? model.seen.maximum[0] : model.seen.minimum[0];
+    ts_start = tick_ts;
+    read_ok(address, data);
+    low  = seen_value;
+    high = (kind == 0) ? model.fed.hist_latency[0][20] :
+           (kind == 1) ? model.fed.hist_jitter[0][0] :
+           (kind == 2) ? model.fed.count[0] :
+           (kind == 3) ? model.fed.maximum[0] : model.fed.minimum[0];
+    if (kind == 4) begin
+      // the minimum only falls
+      low  = high;
+      high = seen_value;
+    end
+    if (kind == 5) begin
+      low  = orphans_before(ts_start - longint'(READS_AGE + 2) * 4096 - ns_to_units(45000.0));
+      high = orphans_before(tick_ts - longint'(READS_AGE) * 4096);
+    end
+    if (data < low || data > high)
+      fail($sformatf("%s read %0d, outside %0d..%0d", what, data, low, high));
+    if (last_polled.exists(address) && (kind == 4 ? data > last_polled[address] : data < last_polled[address]))
+      fail($sformatf("%s read %0d after %0d", what, data, last_polled[address]));
+    last_polled[address] = data;
+  endtask
+
+  task automatic poll_sum(input real hold_ns, output bit [31:0] low_word, output bit [31:0] high_word);
+    bit [63:0] low;
+    bit [63:0] high;
+    bit [63:0] value;
+    low = model.seen.sum[0];
+    read_ok(stats_address(0, 1, 0), low_word);
+    high = model.fed.sum[0];
+    if (hold_ns > 0.0) run_for(hold_ns);
+    read_ok(stats_address(0, 1, 1), high_word);
+    value = {high_word, low_word};
+    if (value < low || value > high)
+      fail($sformatf("SUM_LO then SUM_HI read 0x%h, outside 0x%h..0x%h", value, low, high));
+    if (last_polled.exists(-1) && value < {last_polled[-2], last_polled[-1]})
+      fail($sformatf("the 64-bit sum went back to 0x%h", value));
+    last_polled[-2] = high_word;
+    last_polled[-1] = low_word;
+  endtask
+
+  task automatic test_reads();
+    longint  latency_units;
+    bit      straddled;
+    bit [31:0] low_word;
+    bit [31:0] high_word;
+    int      polls;
+    bit [31:0] data;
+
+    switch_mode(1, 1);
+    set_shifts(0, 0);
+    write_ok(A_AGE_TIMEOUT, READS_AGE);
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_OFF);
+
+    // stream 0 at one insert and one lookup per two frames, looped for about 115 us
+    latency_units = 1500 * 12 * 64 + 6 * 64;
+    gen_short(0, 0, 1);
+    gen_gap_min[0] = 2;
+    gen_gap_max[0] = 2;
+    gen_short(2, 0, 1);
+    gen_gap_min[2] = 2;
+    gen_gap_max[2] = 2;
+    gen_on[2] = 0;
+    gen_loop_tap[0]  = 2;
+    gen_delay_min[0] = latency_units;
+    gen_delay_max[0] = latency_units;
+    next_seq[0] = 0;
+
+    // stream 0 entries that are never looked up and age during the polls
+    for (int k = 0; k < READS_ORPHANS; k++) begin
+      frame_t f;
+      f = probe(16'd0, 32'h2000_0000 + 32'(k), 1, 0, 3);
+      directed[1].push_back(f);
+      guard_take(set_of(16'd0, 32'h2000_0000 + 32'(k)));
+    end
+    starts_on = 1;
+    wait (directed[1].size() == 0);
+    wait_taps(20);
+    foreach (frames[id]) begin
+      if (frames[id].tap == 1 && frames[id].sent) orphan_ts.push_back(frames[id].sfd_ts);
+    end
+
+    // polls from the first match until the sum has crossed 2^32 and the orphans have aged
+    while (model.seen.count[0] == 0) run_for(500.0);
+    straddled = 0;
+    polls = 0;
+    forever begin
+      if (!straddled && model.fed.sum[0] >= 64'h1_0000_0000 - 3 * latency_units) begin
+        // SUM_LO just before the carry, SUM_HI well after it: the pair must still be the captured one
+        poll_sum(1500.0, low_word, high_word);
+        straddled = 1;
+        if (model.seen.sum[0] < 64'h1_0000_0000) fail("the sum had not crossed 2^32 when SUM_HI was read");
+        if (high_word != 0) fail("SUM_LO was read after the carry, so the pair across it was not tested");
+        continue;
+      end
+      case (polls % 6)
+        0: poll_word(hist_address(0, 0, 20), "busiest latency bin", 0);
+        1: poll_word(hist_address(1, 0, 0), "busiest jitter bin", 1);
+        2: poll_word(stats_address(0, 2, 0), "COUNT", 2);
+        3: poll_sum(0.0, low_word, high_word);
+        4: poll_word(stats_address(0, 3, 0), "LOSS", 5);
+        default: begin
+          poll_word(stats_address(0, 0, 1), "MAX", 3);
+          poll_word(stats_address(0, 0, 0), "MIN", 4);
+        end
+      endcase
+      polls++;
+      if (straddled && model.seen.sum[0] > 64'h1_0000_0000 + 4 * latency_units &&
+          tick_ts > orphan_ts[$] + longint'(READS_AGE + 2) * 4096 + ns_to_units(45000.0)) break;
+    end
+    $display("%0d polls under traffic", polls);
+    gen_on[0] = 0;
+    drain_traffic();
+    void'(model.age_before(tick_ts));
+    expect_read(stats_address(0, 3, 0), READS_ORPHANS, "LOSS once the orphans have aged");
+
+    // the holding register belongs to SUM_LO reads alone
+    read_ok(stats_address(0, 1, 0), data);
+    read_ok(stats_address(0, 2, 0), data);
+    read_ok(stats_address(0, 3, 0), data);
+    read_ok(stats_address(0, 3, 1), data);
+    read_ok(hist_address(0, 0, 20), data);
+    expect_read(stats_address(0, 1, 1), model.seen.sum[0][63:32], "SUM_HI after SUM_LO and reads of other words");
+    full_check("after the polls", 0, 1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // record back-pressure
+  // ---------------------------------------------------------------
+  task automatic test_backpressure();
+    drops_allowed = 1;
+    model.seen_from_records = 0;
+    ready_mode = 1;
+    set_shifts(2, 2);
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    gen_short(0, 0, half_streams());
+    gen_short(1, half_streams(), n_streams - half_streams());
+    gen_gap_min[0] = 1;
+    gen_gap_max[0] = 20;
+    gen_gap_min[1] = 1;
+    gen_gap_max[1] = 20;
+    gen_loop(0, 2, 200.0, 900.0);
+    gen_loop(1, 3, 200.0, 900.0);
+    gen_reorder_pct[0] = 3;
+    gen_reorder_pct[1] = 3;
+    starts_on = 1;
+    run_for(40000.0);
+    drain_traffic();
+    ready_mode = 0;
+    run_for(1000.0);
+    check_records("after back-pressure");
+    if (model.counter[C_REC_DROP] == 0) fail("back-pressure dropped no record, so the case was not reached");
+    $display("%0d records received, %0d dropped", records_seen, model.counter[C_REC_DROP]);
+    check_counters("after back-pressure");
+    check_stats("after back-pressure", 0, n_streams, 1);
+    check_hist("after back-pressure", 0, n_streams, 1, 1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // host clear during traffic, time load refused while a tap is on
+  // ---------------------------------------------------------------
+  task automatic test_clear();
+    bit [31:0] data;
+    bit [31:0] coarse;
+    bit        error;
+    bit [31:0] unused;
+
+    set_shifts(4, 3);
+    write_ok(A_AGE_TIMEOUT, 32'd5000);
+    write_ok(A_TIME_LOAD_LO, 32'h1234_5678);
+    write_ok(A_TIME_LOAD_HI, 32'h0000_00AB);
+    // before the clear every stream is far enough ahead of 0 that a stale tracker would call 0 reordered
+    for (int s = 0; s < 16; s++) next_seq[s] = 32'h0001_0000 + 32'(random_range(0, 32'h3FFF_0000));
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    start_loop_traffic(300.0, 2000.0, 80, 2, 0, 0, 20);
+    run_for(6000.0);
+
+    // time load with taps on: refused, no clear, no load
+    apb_access(1, A_CONTROL, 32'h2, unused, error);
+    if (!error) fail("TIME_LOAD while taps are on did not end with PSLVERR");
+    read_ok(A_TIME_COARSE, coarse);
+    if (coarse[25:16] == 10'((48'h00AB_1234_5678 >> 12) >> 16))
+      fail($sformatf("TIME_COARSE reads 0x%h, near the refused load value", coarse));
+    read_ok(counter_address(C_INGRESS), data);
+    if (data == 0) fail("the refused TIME_LOAD cleared the counters");
+    run_for(3000.0);
+
+    // clear: no header on the pins near the write, frames during the clear are discarded
+    pause_starts();
+    run_for(600.0);
+    write_ok(A_CONTROL, 32'h1);
+    model_paused = 1;
+    run_for(300.0);
+    starts_on = 1;
+    apb_access(1, A_CONTROL, 32'h1, unused, error);
+    if (!error) fail("CLEAR during a clear did not end with PSLVERR");
+    apb_access(0, counter_address(C_MATCHES), 0, data, error);
+    if (!error) fail("a core read during the clear did not end with PSLVERR");
+    run_for(2000.0);
+    pause_starts();
+    wait_core_ready();
+    run_for(400.0);
+    check_records("records of matched before the clear");
+    model.clear();
+    guard_clear();
+    check_cleared("after the clear", n_streams);
+    for (int s = 0; s < n_streams; s += 3) begin
+      for (int b = 0; b < BINS; b++) begin
+        read_ok(hist_address(0, s, b), data);
+        if (data != 0) fail($sformatf("latency histogram stream %0d bin %0d is %0d after the clear", s, b, data));
+      end
+    end
+    expect_read(A_BIN_SHIFT, 32'h0304, "BIN_SHIFT after a clear");
+    expect_read(A_AGE_TIMEOUT, 32'd5000, "AGE_TIMEOUT after a clear");
+    expect_read(A_TIME_LOAD_LO, 32'h1234_5678, "TIME_LOAD_LO after a clear");
+    expect_read(A_TIME_LOAD_HI, 32'h0000_00AB, "TIME_LOAD_HI after a clear");
+
+    // the streams start again at 0: first matched, no reorder
+    for (int s = 0; s < 16; s++) next_seq[s] = 0;
+    model_paused = 0;
+    starts_on = 1;
+    run_for(8000.0);
+    drain_traffic();
+    full_check("after the clear", 1);
+    for (int s = 0; s < n_streams; s++) expect_read(stats_address(s, 2, 1), 0, "REORDER after restarting at 0");
+  endtask
+
+  // ---------------------------------------------------------------
+  // aging: the sweep against the next event, then time loaded just below a carry into bit 37
+  // ---------------------------------------------------------------
+  localparam int RACE_SETS = 128;
+
+  // lag: slots of 12 tap cycles between an insert and the event that meets it, past the 819 ns age
+  task automatic race_round(input int first_set, input int lag, output int aged_found);
+    bit [31:0] count_start [COUNTERS];
+    bit [31:0] count_end [COUNTERS];
+    bit [31:0] loss_a;
+    bit [31:0] loss_b;
+    bit [31:0] loss_a_before;
+    bit [31:0] loss_b_before;
+    bit [31:0] count_a;
+    bit [31:0] count_a_before;
+    bit [31:0] count_b;
+    bit [31:0] count_b_before;
+    int        matched_a;
+    int        matched_b;
+    longint    slot;
+    longint    start;
+    int        records_before;
+
+    for (int c = 0; c < COUNTERS; c++) read_ok(counter_address(c), count_start[c]);
+    read_ok(stats_address(0, 3, 0), loss_a_before);
+    read_ok(stats_address(1, 3, 0), loss_b_before);
+    read_ok(stats_address(0, 2, 0), count_a_before);
+    read_ok(stats_address(1, 2, 0), count_b_before);
+    records_before = records_seen;
+
+    // stream 0 fills set s at slot s; at slot s + lag, set s is looked up (even) or gets a stream 1 insert (odd)
+    slot  = 12 * 64;
+    start = tick_ts + ns_to_units(2000.0);
+    for (int k = 0; k < RACE_SETS + lag; k++) begin
+      frame_t f;
+      int     s;
+      if (k < RACE_SETS) begin
+        f = probe(16'd0, 32'(first_set + k), 1, 0, 2);
+        f.start_ts = start + k * slot;
+        f.silent   = 1;
+        directed[0].push_back(f);
+      end
+      s = k - lag;
+      if (s >= 0) begin
+        f = probe((s % 2 == 0) ? 16'd0 : 16'd1, (s % 2 == 0) ? 32'(first_set + s) : 32'((first_set + s) ^ 1), 1, 0, 2);
+        f.start_ts = start + k * slot;
+        f.silent   = 1;
+        directed[(s % 2 == 0) ? 2 : 1].push_back(f);
+      end
+    end
+    write_ok(A_AGE_TIMEOUT, 32'd1);
+    while (directed[0].size() > 0 || directed[1].size() > 0 || directed[2].size() > 0 || !taps_idle()) wait_taps(1);
+    write_ok(A_AGE_TIMEOUT, 32'd0);
+    run_for(3000.0);
+
+    // what the race left: stream 0 entries of odd sets, stream 1 entries
+    for (int k = 0; k < RACE_SETS; k++) begin
+      frame_t f;
+      if (k % 2 == 1) begin
+        f = probe(16'd0, 32'(first_set + k), 1, 0, 2);
+        f.silent = 1;
+        directed[2].push_back(f);
+        f = probe(16'd1, 32'((first_set + k) ^ 1), 1, 0, 2);
+        f.silent = 1;
+        directed[3].push_back(f);
+      end
+    end
+    while (!loops_empty() || !taps_idle()) wait_taps(1);
+    run_for(3000.0);
+
+    for (int c = 0; c < COUNTERS; c++) read_ok(counter_address(c), count_end[c]);
+    read_ok(stats_address(0, 3, 0), loss_a);
+    read_ok(stats_address(1, 3, 0), loss_b);
+    read_ok(stats_address(0, 2, 0), count_a);
+    read_ok(stats_address(1, 2, 0), count_b);
+
+    // every entry is counted once, as matched or as aged, on its own stream
+    matched_a  = count_a - count_a_before;
+    matched_b  = count_b - count_b_before;
+    aged_found = count_end[C_AGED] - count_start[C_AGED];
+    check_value("race: inserts", count_end[C_INGRESS] - count_start[C_INGRESS], RACE_SETS + RACE_SETS / 2);
+    check_value("race: lookups", count_end[C_EGRESS] - count_start[C_EGRESS], RACE_SETS + RACE_SETS / 2);
+    check_value("race: stream 0 entries matched plus lost", matched_a + (loss_a - loss_a_before), RACE_SETS);
+    check_value("race: stream 1 entries matched plus lost", matched_b + (loss_b - loss_b_before), RACE_SETS / 2);
+    check_value("race: AGED against the losses", aged_found, (loss_a - loss_a_before) + (loss_b - loss_b_before));
+    check_value("race: MATCHES", count_end[C_MATCHES] - count_start[C_MATCHES], matched_a + matched_b);
+    check_value("race: UNMATCHED", count_end[C_UNMATCHED] - count_start[C_UNMATCHED],
+                RACE_SETS + RACE_SETS / 2 - (matched_a + matched_b));
+    check_value("race: evictions", count_end[C_EVICTIONS] - count_start[C_EVICTIONS], 0);
+    check_value("race: records", records_seen - records_before, matched_a + matched_b);
+    $display("race on sets %0d..%0d: stream 0 %0d matched, %0d aged; stream 1 %0d matched, %0d aged", first_set,
+             first_set + RACE_SETS - 1, matched_a, loss_a - loss_a_before, matched_b, loss_b - loss_b_before);
+  endtask
+
+  task automatic test_aging();
+    int        aged;
+    int        aged_total;
+    bit [31:0] data;
+    bit [47:0] load;
+    realtime   load_time;
+    bit [25:0] coarse_low;
+    bit [25:0] coarse_high;
+
+    // R1 in X, where core frames are exactly six tap cycles
+    loose_records = 1;
+    switch_mode(1, 1);
+    write_ok(A_AGE_TIMEOUT, 32'd0);
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    aged_total = 0;
+    for (int round = 0; round < 8; round++) begin
+      race_round((round % 4) * RACE_SETS, 12 + 3 * round, aged);
+      aged_total += aged;
+    end
+    if (aged_total == 0) fail("no entry aged in the race rounds, so the sweep never met the events");
+
+    // R5: taps off, time loaded 10 us below the carry into bit 37
+    set_roles(ROLE_OFF, ROLE_OFF, ROLE_OFF, ROLE_OFF);
+    switch_mode(0, 1);
+    loose_records = 0;
+    load = 48'h20_0000_0000 - 48'(ns_to_units(10000.0));
+    write_ok(A_TIME_LOAD_LO, load[31:0]);
+    write_ok(A_TIME_LOAD_HI, {16'd0, load[47:32]});
+    write_ok(A_CONTROL, 32'h2);
+    load_time = $realtime;
+    wait_core_ready();
+    reset_bench_state();
+    read_ok(A_TIME_COARSE, data);
+    coarse_low  = load[37:12];
+    coarse_high = 26'((load + 48'(ns_to_units($realtime - load_time + 200.0))) >> 12);
+    if (data[25:0] < coarse_low || data[25:0] > coarse_high)
+      fail($sformatf("TIME_COARSE reads 0x%h after the load, expected 0x%h..0x%h", data, coarse_low, coarse_high));
+    write_ok(A_AGE_TIMEOUT, 32'd10);
+    set_shifts(8, 6);
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    start_loop_traffic(300.0, 1500.0, 60, 2, 0, 0, 10);
+    run_for(16000.0);
+    read_ok(A_TIME_COARSE, data);
+    if (data[25:0] < 26'h200_0000 || data[25:0] > 26'h200_0100)
+      fail($sformatf("TIME_COARSE reads 0x%h, not just past the carry into bit 37", data));
+    drain_traffic();
+    full_check("after traffic across the carry into bit 37", 1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // X traffic at 20 us of latency, and one set filled past four ways
+  // ---------------------------------------------------------------
+  task automatic fill_one_set(input bit [15:0] sid, input bit [8:0] set, input int count);
+    for (int k = 0; k < count; k++) begin
+      frame_t f;
+      f = probe(sid, seq_in_set(sid, set, 21'(100 + k)), 3, 10, 40);
+      directed[0].push_back(f);
+    end
+    while (directed[0].size() > 0 || !taps_idle()) wait_taps(1);
+    run_for(1000.0);
+    for (int k = 0; k < count; k++) begin
+      frame_t f;
+      f = probe(sid, seq_in_set(sid, set, 21'(100 + k)), 3, 10, 40);
+      directed[2].push_back(f);
+    end
+    while (directed[2].size() > 0 || !taps_idle()) wait_taps(1);
+    run_for(1000.0);
+  endtask
+
+  task automatic test_xlatency();
+    switch_mode(1, 1);
+    set_shifts(10, 6);
+    write_ok(A_AGE_TIMEOUT, 32'd100);
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    starts_on = 1;
+
+    // six inserts into one set, then nine into another: the victim steps through the ways
+    guard_reserved[77]  = 1;
+    guard_reserved[300] = 1;
+    fill_one_set(16'd3, 9'd77, 6);
+    fill_one_set(16'd5, 9'd300, 9);
+    check_counters("after filling sets past four ways");
+    if (model.counter[C_EVICTIONS] != 7) fail("the model does not count 7 evictions");
+
+    // two ingress taps of minimum frames, 20 us loop, random sets
+    start_loop_traffic(20000.0, 20000.0, 44, 3, 3, 0, 30);
+    for (int t = 0; t < 2; t++) begin
+      gen_seq_step[t] = 1000;
+      gen_gap_max[t]  = 24;
+    end
+    run_for(40000.0);
+    drain_traffic(0, 3000.0);
+
+    // the dropped frames age: at most 100 x 409.6 ns plus a sweep pass
+    run_for(75000.0);
+    void'(model.age_before(tick_ts - ns_to_units(50000.0)));
+    full_check("after 20 us of loop latency in X", 0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // loops at the latency floor, and sequence numbers across the 32-bit wrap
+  // ---------------------------------------------------------------
+  task automatic check_floor_records(input longint floor_units, input string when);
+    foreach (model.expected[s]) begin
+      foreach (model.expected[s][i]) begin
+        if (model.expected[s][i].latency_high != floor_units)
+          fail($sformatf("%s: bench loop latency %0d, not the floor", when, model.expected[s][i].latency_high));
+      end
+    end
+  endtask
+
+  task automatic floor_traffic(input real floor_ns, input string when);
+    bit [31:0] matched;
+    bit [31:0] unmatched;
+    bit [31:0] lookups;
+    // the last two streams of each half stay fresh for the wrap and duplicate cases
+    gen_ethernet(0, 0, half_streams() - 2);
+    gen_ethernet(1, half_streams(), n_streams - half_streams() - 2);
+    gen_ethernet(2, 0, 1);
+    gen_ethernet(3, 0, 1);
+    gen_on[2] = 0;
+    gen_on[3] = 0;
+    gen_loop(0, 2, floor_ns, floor_ns);
+    gen_loop(1, 3, floor_ns, floor_ns);
+    starts_on = 1;
+    run_for(12000.0);
+    drain_traffic();
+    read_ok(counter_address(C_EGRESS), lookups);
+    read_ok(counter_address(C_MATCHES), matched);
+    read_ok(counter_address(C_UNMATCHED), unmatched);
+    if (unmatched != model.counter[C_UNMATCHED] || matched != model.counter[C_MATCHES])
+      fail($sformatf("%s: %0d of %0d lookups matched at the latency floor, model %0d", when, matched, lookups,
+                     model.counter[C_MATCHES]));
+  endtask
+
+  task automatic test_floor();
+    int wrap_stream;
+    int reorder_stream;
+    int duplicate_stream;
+    set_shifts(1, 1);
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    floor_traffic(24.0, "G");
+    if (model.counter[C_UNMATCHED] != 0) fail("the model has unmatched lookups at the floor in G");
+    full_check("at the floor in G", 0, 2);
+    switch_mode(1, 1);
+    floor_traffic(38.4, "X");
+    if (model.counter[C_UNMATCHED] != 0) fail("the model has unmatched lookups at the floor in X");
+    full_check("at the floor in X", 0, 2);
+
+    // R6: one stream across the wrap in order, another with 0xFFFF_FFFF overtaken by 0, 1 and 2
+    generators_off();
+    wrap_stream    = half_streams() - 1;
+    reorder_stream = n_streams - 1;
+    for (int k = 0; k < 32; k++) begin
+      frame_t f;
+      f = probe(16'(wrap_stream), 32'hFFFF_FFF0 + 32'(k), 7, 44, 12);
+      f.loop_tap   = 2;
+      f.loop_delay = ns_to_units(1000.0);
+      directed[0].push_back(f);
+      f = probe(16'(reorder_stream), 32'hFFFF_FFF8 + 32'(k), 7, 44, 12);
+      f.loop_tap   = 3;
+      f.loop_delay = ns_to_units((k == 7) ? 1800.0 : 1000.0);
+      directed[1].push_back(f);
+    end
+
+    // duplicates: base, +1, +2, then base again, and +3 twice
+    duplicate_stream = half_streams() - 2;
+    for (int k = 0; k < 6; k++) begin
+      frame_t f;
+      bit [31:0] seq;
+      seq = 32'h0100_0000 + ((k < 3) ? 32'(k) : (k == 3) ? 32'd0 : 32'd3);
+      f = probe(16'(duplicate_stream), seq, 7, 44, 12);
+      f.loop_tap   = 2;
+      f.loop_delay = ns_to_units(1500.0);
+      directed[0].push_back(f);
+    end
+    starts_on = 1;
+    while (!loops_empty() || !taps_idle()) wait_taps(1);
+    run_for(3000.0);
+    expect_read(stats_address(wrap_stream, 2, 1), 0, "REORDER of the stream that wraps in order");
+    expect_read(stats_address(reorder_stream, 2, 1), 1, "REORDER of the stream reordered across the wrap");
+    expect_read(counter_address(C_DUPLICATE), 2, "DUPLICATES");
+    if (model.counter[C_DUPLICATE] != 2) fail($sformatf("the model counts %0d duplicates, not 2", model.counter[C_DUPLICATE]));
+    full_check("after the wrap and duplicates", 1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // MAIN
+  // ---------------------------------------------------------------
+  real watchdog_ns;
+
+  initial begin
+    errors = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", ref_1g_period)) ref_1g_period = 8.0;
+    void'($urandom(seed));
+    watchdog_ns = 2_000_000.0;
+
+    scan_mode   = 0;
+    scan_en     = 0;
+    scan_in     = 0;
+    apb_psel    = 0;
+    apb_penable = 0;
+    apb_pwrite  = 0;
+    apb_paddr   = 0;
+    apb_pwdata  = 0;
+    rec_ready   = 1;
+    for (int t = 0; t < 4; t++) begin
+      rxd[t]  = 0;
+      rxdv[t] = 0;
+      rxer[t] = 0;
+      tb_role[t] = ROLE_OFF;
+      cur_active[t] = 0;
+      in_header[t]  = 0;
+      header_done_ts[t] = 0;
+      gap_left[t] = 0;
+      offered_events[t] = 0;
+      gen_last_start[t] = 0;
+    end
+    for (int s = 0; s < 16; s++) next_seq[s] = $urandom;
+    for (int t = 0; t < 4; t++) gen_short(t, 0, 1);
+    generators_off();
+    gen_guard    = 1;
+    tb_x         = 0;
+    tick_ts      = 0;
+    epoch        = 0;
+    starts_on    = 0;
+    frame_count  = 0;
+    ready_mode   = 0;
+    drops_allowed = 0;
+    loose_records = 0;
+    records_seen = 0;
+    phase_check_on = 0;
+    apb_abort    = 0;
+    n_streams    = 16;
+    model = new(16);
+
+    fork
+      begin
+        #(watchdog_ns);
+        fail("watchdog: the run did not finish");
+        $display("BENCH FAIL [%s] stopped by the watchdog", test_name);
+        $finish;
+      end
+    join_none
+
+    power_on_reset();
+    read_ok(A_STREAMS, n_streams);
+    if (n_streams < 8 || n_streams > 16) fail($sformatf("STREAMS reads %0d", n_streams));
+    model.n_streams = n_streams;
+    taps_running = 1;
+
+    case (test_name)
+      "workload":      test_workload();
+      "saturate":      test_saturate(0);
+      "saturate_set":  test_saturate(1);
+      "modeswitch":    test_modeswitch();
+      "resets":        test_resets();
+      "reset_phases":  test_reset_phases();
+      "reads":         test_reads();
+      "backpressure":  test_backpressure();
+      "clear":         test_clear();
+      "aging":         test_aging();
+      "xlatency":      test_xlatency();
+      "floor":         test_floor();
+      default:         fail($sformatf("no test named %s", test_name));
+    endcase
+
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL [%s] %0d checks failed", test_name, errors);
+    $finish;
+  end
+
+endmodule
