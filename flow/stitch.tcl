@@ -60,7 +60,7 @@ set ordered {}
 foreach entry [lsort -real -index 0 $tree_order] {
   set tree [lindex $entry 1]
   set members [lmap key $keyed { if {[lindex $key 0] ne $tree} continue; set key }]
-  foreach key [lsort -integer -index 2 [lsort -integer -index 1 $members]] {
+  foreach key [lsort -integer -index 1 [lsort -integer -index 2 $members]] {
     lappend ordered [list $tree [lindex $key 3]]
   }
 }
