@@ -4,6 +4,25 @@ open_stage 6_stitch {g x}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 
+# WIDE NETS
+# scan_en and the reset nets reach thousands of pins. The repairs would
+# string chains of slew buffers along them, so each gets a buffer tree
+# from the tree builder first, within the fanout limit.
+set block [ord::get_db_block]
+set wide_nets [list [[$block findBTerm scan_en] getNet]]
+foreach net [$block getNets] {
+  set resets [lmap iterm [$net getITerms] { if {[[$iterm getMTerm] getName] ne "RESET_B"} continue; set iterm }]
+  if {[llength $resets] > $wide_net_loads} { lappend wide_nets $net }
+}
+set wide_nets [lmap net $wide_nets { $net getName }]
+puts "buffer trees on: $wide_nets"
+clock_tree_synthesis -clk_nets $wide_nets -sink_clustering_size $tree_fanout -max_slew $wide_net_slew \
+  -apply_ndr none -no_timing
+foreach scene_mode {g x} {
+  set_mode $scene_mode
+  unset_propagated_clock [all_clocks]
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

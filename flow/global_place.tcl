@@ -11,10 +11,121 @@ set_routing_layers -signal [join $signal_layers -]
 # a channel.
 repair_tie_fanout -separation $tie_separation
 
+# UNIT REGIONS
+# The macro channels are closed on three sides, so a cell placed there that
+# does not serve the macros draws its nets through the mouths. Each channel
+# is an exclusive region for the logic of its memories: the bank slices in
+# the channel of their pair, the histogram and statistics pipelines in the
+# channel between the rows. Registers are assigned by name, and every
+# other cell takes the unit that most of its neighbours belong to.
+proc unit_of_name {name} {
+  switch -regexp -- $name {
+    {^u_pending\.u_bank\\?\[[01]\\?\]} { return pending_west }
+    {^u_pending\.u_bank\\?\[[23]\\?\]} { return pending_east }
+    {^u_(hist_latency|hist_jitter|stats)\.}  { return rows }
+    {^u_(seqtrack|latency|arbiter|pending)\.} { return centre }
+    {^(g_tap|g_fifo|u_timebase|u_sync)}       { return west }
+    {^u_(record|apb|regs)\.}                 { return east }
+    {^u_(clocks|resets)\.}                   { return clocks }
+    default                                  { return "" }
+  }
+}
+
+proc neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set terms [$net getITerms]
+    if {[llength $terms] > $::unit_fanout_limit} continue
+    foreach other $terms {
+      if {[$other getInst] ne $inst} { lappend found [$other getInst] }
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set unit [dict create]
+set open {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set name [unit_of_name [$inst getName]]
+  if {$name ne ""} {
+    dict set unit $inst $name
+  } else {
+    lappend open $inst
+  }
+}
+
+while {[llength $open]} {
+  set found {}
+  set still {}
+  foreach inst $open {
+    set votes [dict create]
+    foreach other [neighbours $inst] {
+      if {[dict exists $unit $other]} { dict incr votes [dict get $unit $other] }
+    }
+    if {[dict size $votes]} {
+      lappend found $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    } else {
+      lappend still $inst
+    }
+  }
+  if {![llength $found]} break
+  dict for {inst name} $found { dict set unit $inst $name }
+  set open $still
+}
+
+proc channel_region {name box members} {
+  set block [ord::get_db_block]
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    if {[$inst getPlacementStatus] eq "PLACED" || [$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+      $group addInst $inst
+    }
+  }
+  puts "region $name: [llength $members] cells in $box"
+}
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+set banks [macros_like u_pending.*]
+foreach side {west east} lower [list [lindex $banks 0] [lindex $banks 2]] upper [list [lindex $banks 1] [lindex $banks 3]] {
+  lassign [box_of $lower] x0 - x1 y0
+  lassign [box_of $upper] - y1
+  set members [dict keys [dict filter $unit value pending_$side]]
+  channel_region pending_$side [list [expr {$x0 + $mouth_depth}] [expr {$y0 + $macro_halo}] \
+    [expr {$x1 - $mouth_depth}] [expr {$y1 - $macro_halo}]] $members
+}
+
+set histograms [concat [macros_like u_hist_latency.*] [macros_like u_hist_jitter.*]]
+set statistics [macros_like u_stats.*]
+set row_x0 [lindex [lsort -real [lmap macro [concat $histograms $statistics] { lindex [box_of $macro] 0 }]] 0]
+set row_y0 [lindex [box_of [lindex $statistics 0]] 3]
+set row_y1 [lindex [box_of [lindex $histograms 0]] 1]
+set core_x1 [microns [[$block getCoreArea] xMax]]
+channel_region rows [list [expr {$row_x0 + $mouth_depth}] [expr {$row_y0 + $macro_halo}] $core_x1 \
+  [expr {$row_y1 - $macro_halo}]] [dict keys [dict filter $unit value rows]]
+
+# GLOBAL PLACEMENT
 # The placer weights nets by timing but leaves the netlist alone; buffering
 # and sizing follow once the chains are stitched.
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed \
   -keep_resize_below_overflow 0
+
+# The regions end here, because the buffers of the repairs join no group
+# and could not enter an exclusive region; the placed cells stay where
+# global placement put them.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 estimate_parasitics -placement
 report_design_area

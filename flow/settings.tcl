@@ -21,12 +21,13 @@ set utilization     0.52      ;# (cells + macros) / (core - keep-out)
 set utilization_tolerance 0.03
 set keepout_size    {200.0 150.0}  ;# centred on the south edge of the die
 set bank_channel    120.0     ;# between the banks of a pending pair
-set row_channel     120.0     ;# between histogram and statistics rows
+set row_channel     160.0     ;# between histogram and statistics rows, for both pipelines
 set macro_gap       40.0      ;# least channel between macros and to the keep-out
 set row_gap         80.0      ;# between the two macros of the histogram and statistics rows
 set mouth_depth     20.0      ;# soft blockage at the open ends of a channel
 set macro_halo      2.0
 set tie_separation  1.0
+set unit_fanout_limit 24     ;# nets above it give no vote on a cell's unit
 
 # PINS
 set pin_file        flow/dlm.pins
@@ -60,3 +61,6 @@ set tie_high        sg13g2_tiehi
 # PLACEMENT
 set place_density   0.62
 set place_seed      1
+set wide_net_loads  64        ;# reset nets above it get a buffer tree, as scan_en does
+set wide_net_slew   0.4
+set tree_fanout     8         ;# the kit's fanout limit, clock nets included
