@@ -146,6 +146,7 @@ if {$dlm_mode ne "shift"} {
     ref_1g ref_2g5 6.4 \
     ref_2g5 ref_1g 6.4 \
     apb_clk tap_clk $tap_period \
+    tap_clk apb_clk $tap_period \
     apb_clk core_clk $core_period \
     core_clk apb_clk $core_period \
     tap_clk core_clk [expr {min($tap_period, $core_period)}] \
