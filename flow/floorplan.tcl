@@ -164,7 +164,7 @@ set middle [lsearch $west ref_2g5]
 set index 0
 foreach pin $west {
   set y [snap [expr {$die_h / 2 + ($middle - $index) * $west_pitch}] 0.42]
-  place_pin -pin_name $pin -layer [dict get $pin_layers west] -location [list 0.0 $y]
+  place_pin -pin_name $pin -layer [dict get $pin_layers west] -location [list 0.0 $y] -force_to_die_boundary
   incr index
 }
 
@@ -174,7 +174,7 @@ set east_top [expr {$stats_y - $macro_gap}]
 set index 0
 foreach pin $east {
   set y [snap [expr {$east_top - $index * $east_pitch}] 0.42]
-  place_pin -pin_name $pin -layer [dict get $pin_layers east] -location [list $die_w $y]
+  place_pin -pin_name $pin -layer [dict get $pin_layers east] -location [list $die_w $y] -force_to_die_boundary
   incr index
 }
 
@@ -183,7 +183,7 @@ set north_pitch [dict get $pin_pitch north]
 set index 0
 foreach pin $north {
   set x [snap [expr {$north_pin_start + $index * $north_pitch}] $site_width]
-  place_pin -pin_name $pin -layer [dict get $pin_layers north] -location [list $x $die_h]
+  place_pin -pin_name $pin -layer [dict get $pin_layers north] -location [list $x $die_h] -force_to_die_boundary
   incr index
 }
 
