@@ -6,3 +6,6 @@ place_repair_gx,detailed placement,x,-0.07,-0.07,,,,1854751,runs/placement_repai
 place_repair_gx,detailed placement,shift,17.75,0.00,,,,1854751,runs/placement_repair.rst
 place_ties_gap80,detailed placement,g,0.22,0.00,,5672,,1903485,runs/congestion_placement.rst
 place_ties_gap80,detailed placement,x,0.46,0.00,,5672,,1903485,runs/congestion_placement.rst
+chains_by_x,global route,g,,,,48578,,1903485,runs/congestion_routing.rst
+chains_by_band,global route,g,-2.75,,,208,,,runs/congestion_routing.rst
+channel_regions,global route,g,0.44,0.00,,17,,,runs/congestion_routing.rst
