@@ -28,6 +28,7 @@ ci: ci-flow doc
 include tools/tools.mk
 -include tb/bench.mk
 -include doc/doc.mk
+-include scripts/checks.mk
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates:

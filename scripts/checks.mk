@@ -1,0 +1,165 @@
+# Own checks of the layout and the netlist, beside the sign-off command.
+CHECKS        := build/checks
+CHECK_THREADS     := 4
+CHECK_FLOW        := build/flow
+PDK_ROOT      ?= /opt/pdk
+
+include tools/sim.mk
+
+# The latest stage netlist of the flow, the routed one once it exists.
+CHECK_NETLIST     ?= $(shell ls -v $(CHECK_FLOW)/[0-9]*_*.v 2>/dev/null | tail -1)
+CHECK_CHAINS  ?= $(CHECK_FLOW)/chains.txt
+
+CHECK_KIT         ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SRAM_MODELS   := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+                   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+                   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
+
+.PHONY: own-checks own-checks-cases
+own-checks: check-scan check-xstate check-modeswitch check-clock-tree check-current-density
+
+own-checks-cases: check-scan-case check-xstate-case check-modeswitch-case
+
+# A check that has no input fails rather than passing on nothing.
+need_file = @test -s $(1) || { echo "$(2) FAIL  missing input $(1)"; exit 1; }
+
+# CELL MODELS
+# Verilator takes the kit's cells as Yosys writes them from the Liberty.
+# The clock gate's latch is only a state table there, so it has a model
+# of its own.
+$(CHECKS)/models/cells.v:
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@"
+
+CHECK_CELL_MODELS := $(CHECKS)/models/cells.v tb/models/sg13g2_slgcp_1.v
+
+# SCAN SHIFT
+# scan_mode and scan_en high, scan_clk at 40 ns, a random pattern through
+# all eight chains at once; each chain must pass it after exactly its
+# stitched length.
+SCAN_DIR      := $(CHECKS)/scan
+SCAN_VFLAGS   := --binary --timing -j $(CHECK_THREADS) --top-module scan_tb -O1 --x-assign unique --x-initial unique \
+                 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-LATCH
+SCAN_EDITS    ?=
+
+# $(1) folder, $(2) netlist, $(3) edits of a bad case or nothing
+define scan_shift
+	$(call need_file,$(2),SCAN)
+	$(call need_file,$(CHECK_CHAINS),SCAN)
+	@mkdir -p $(1)
+	python3 scripts/netlist_for_sim.py $(2) $(1)/netlist.v --chains $(CHECK_CHAINS) $(if $(3),--edits $(3))
+	timeout 1200 verilator $(SCAN_VFLAGS) -Mdir $(1)/obj $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(1)/netlist.v \
+	  tests/scan/scan_tb.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; echo "SCAN FAIL  build"; exit 1; }
+	timeout 600 $(1)/obj/Vscan_tb +verilator+rand+reset+2 +verilator+seed+1 \
+	  +max_length=$$(awk '/^chain/ { if ($$4 > n) n = $$4 } END { print 2 * n }' $(CHECK_CHAINS)) \
+	  > $(1)/sim.log 2>&1 || { tail -20 $(1)/sim.log; echo "SCAN FAIL  simulation"; exit 1; }
+	python3 scripts/scan_chains.py --chains $(CHECK_CHAINS) --log $(1)/sim.log
+endef
+
+.PHONY: check-scan check-scan-case
+check-scan: $(CHECK_CELL_MODELS)
+	@echo "scan shift on $(CHECK_NETLIST)"
+	$(call scan_shift,$(SCAN_DIR),$(CHECK_NETLIST),$(SCAN_EDITS))
+
+# A flop of chain 1 bypassed: the chain must come out one flop short.
+check-scan-case: $(CHECK_CELL_MODELS)
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk check-scan SCAN_DIR=$(CHECKS)/scan_case \
+	    SCAN_EDITS=tests/cases/scan_flop_bypassed.txt > $(CHECKS)/scan_case.log 2>&1; then \
+	  echo "check-scan passed a chain with a flop bypassed"; exit 1; fi
+	grep "chain 1 shifts" $(CHECKS)/scan_case.log
+	@grep "SCAN FAIL" $(CHECKS)/scan_case.log
+
+# FOUR-STATE RESET
+# Every state starts unknown except the clock muxes, both resets are
+# applied at their minimum lengths, and no output may be unknown after
+# their release, in g and in x (with rst_n alone once more in x).
+XCHECK_DIR    := $(CHECKS)/xcheck
+XCHECK_EDITS  ?=
+XCHECK_SEED   ?= 1
+CHECK_RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_KIT_CELLS   := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# The sequential cells of u_clocks in a netlist copy, as instance paths
+# under the testbench top: $(1) netlist, $(2) top, $(3) output
+define clock_state
+	@grep -oE '^ *sg13g2_(sdf|slgcp|dll)[a-z0-9_]* \\u_clocks\.[^ ]+ ' $(1) \
+	  | awk '{ sub(/^\\/, "", $$2); print "$(2).dut." $$2 }' > $(3)
+	@test -s $(3) || { echo "FAIL  no clock mux state in $(1)"; exit 1; }
+endef
+
+# $(1) log, $(2) command; the status is kept, so that every run reports
+define xcheck_run
+	timeout 900 $(2) > $(1) 2>&1; status=$$?; \
+	verdict=$$(grep -ho "XCHECK \(PASS\|FAIL\): .*" $(1) | tail -1); \
+	if [ $$status -eq 0 ] && [ "$${verdict%%:*}" = "XCHECK PASS" ]; then \
+	  echo "XCHECK PASS  $(notdir $(basename $(1))): $${verdict#*: }"; \
+	else \
+	  grep -h "unknown in" $(1); verdict=$${verdict#*: }; echo "XCHECK FAIL  $(notdir $(basename $(1))): $${verdict:-exit $$status, no verdict}"; \
+	  touch $(dir $(1))failed; fi
+endef
+
+.PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-xstate-case
+check-xstate: check-xstate-rtl check-xstate-netlist
+
+check-xstate-rtl: $(CHECK_CELL_MODELS)
+	@mkdir -p $(XCHECK_DIR)/rtl
+	@rm -f $(XCHECK_DIR)/rtl/failed
+	@printf "%s\n" +define+FUNCTIONAL $(abspath $(CHECK_RTL) $(CHECK_CELL_MODELS)) $(CHECK_SRAM_MODELS) \
+	  $(abspath tests/xcheck/xcheck_tb.sv) > $(XCHECK_DIR)/rtl/files.f
+	@$(call xcheck_run,$(XCHECK_DIR)/rtl/rtl_g.log,$(call simulate_rtl_four_state,$(XCHECK_DIR)/rtl/files.f,xcheck_tb,$(XCHECK_SEED),+mode=g))
+	@$(call xcheck_run,$(XCHECK_DIR)/rtl/rtl_x.log,$(call simulate_rtl_four_state,$(XCHECK_DIR)/rtl/files.f,xcheck_tb,$(XCHECK_SEED),+mode=x))
+	@test ! -e $(XCHECK_DIR)/rtl/failed
+
+check-xstate-netlist:
+	$(call need_file,$(CHECK_NETLIST),XCHECK)
+	@mkdir -p $(XCHECK_DIR)/netlist
+	@rm -f $(XCHECK_DIR)/netlist/failed
+	@echo "four-state reset on $(CHECK_NETLIST)"
+	python3 scripts/netlist_for_sim.py $(CHECK_NETLIST) $(XCHECK_DIR)/netlist/netlist.v $(if $(XCHECK_EDITS),--edits $(XCHECK_EDITS))
+	$(call clock_state,$(XCHECK_DIR)/netlist/netlist.v,xcheck_tb,$(XCHECK_DIR)/netlist/clock_state.txt)
+	@printf "%s\n" +define+FUNCTIONAL $(CHECK_KIT_CELLS) $(CHECK_SRAM_MODELS) $(abspath $(XCHECK_DIR)/netlist/netlist.v \
+	  tests/xcheck/xcheck_tb.sv) > $(XCHECK_DIR)/netlist/files.f
+	@$(call xcheck_run,$(XCHECK_DIR)/netlist/netlist_g.log,$(call simulate_netlist_four_state,$(XCHECK_DIR)/netlist/files.f,xcheck_tb,$(XCHECK_SEED),$(XCHECK_DIR)/netlist/clock_state.txt,+mode=g))
+	@$(call xcheck_run,$(XCHECK_DIR)/netlist/netlist_x.log,$(call simulate_netlist_four_state,$(XCHECK_DIR)/netlist/files.f,xcheck_tb,$(XCHECK_SEED),$(XCHECK_DIR)/netlist/clock_state.txt,+mode=x))
+	@test ! -e $(XCHECK_DIR)/netlist/failed
+
+# apb_pready cut from its driver: the netlist run must see it unknown.
+check-xstate-case:
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk check-xstate-netlist XCHECK_DIR=$(CHECKS)/xcheck_case \
+	    XCHECK_EDITS=tests/cases/xcheck_pready_floating.txt > $(CHECKS)/xcheck_case.log 2>&1; then \
+	  echo "check-xstate passed a floating apb_pready"; exit 1; fi
+	grep "apb_pready *unknown in" $(CHECKS)/xcheck_case.log
+	@grep "XCHECK FAIL" $(CHECKS)/xcheck_case.log
+
+# MODE SWITCHES
+# 16 switches between g and x by MODE writes under traffic on all four
+# taps, on the netlist: every phase of tap_clk and core_clk, and events
+# counted by the core against frames sent, less those in flight at a
+# switch. Then rst_n once in x, with core_clk_out watched.
+MODESWITCH_DIR   := $(CHECKS)/modeswitch
+MODESWITCH_EDITS ?=
+MODESWITCH_SEED  ?= 1
+
+.PHONY: check-modeswitch check-modeswitch-case
+check-modeswitch:
+	$(call need_file,$(CHECK_NETLIST),MODESWITCH)
+	@mkdir -p $(MODESWITCH_DIR)
+	@echo "mode switches on $(CHECK_NETLIST)"
+	python3 scripts/netlist_for_sim.py $(CHECK_NETLIST) $(MODESWITCH_DIR)/netlist.v $(if $(MODESWITCH_EDITS),--edits $(MODESWITCH_EDITS))
+	$(call clock_state,$(MODESWITCH_DIR)/netlist.v,modeswitch_tb,$(MODESWITCH_DIR)/clock_state.txt)
+	@printf "%s\n" +define+FUNCTIONAL $(CHECK_KIT_CELLS) $(CHECK_SRAM_MODELS) $(abspath $(MODESWITCH_DIR)/netlist.v \
+	  tests/modeswitch/modeswitch_tb.sv) > $(MODESWITCH_DIR)/files.f
+	@timeout 1800 $(call simulate_netlist_four_state,$(MODESWITCH_DIR)/files.f,modeswitch_tb,$(MODESWITCH_SEED),$(MODESWITCH_DIR)/clock_state.txt,) \
+	  > $(MODESWITCH_DIR)/sim.log 2>&1; status=$$?; \
+	grep -h "^switches\|^role\|^ingress\|^egress\|^pairs\|phases\|^ERROR" $(MODESWITCH_DIR)/sim.log | head -40; \
+	verdict=$$(grep -ho "MODESWITCH \(PASS\|FAIL\): .*" $(MODESWITCH_DIR)/sim.log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$${verdict%%:*}" = "MODESWITCH PASS" ]; then echo "MODESWITCH PASS  $${verdict#*: }"; \
+	else verdict=$${verdict#*: }; echo "MODESWITCH FAIL  $${verdict:-exit $$status, no verdict}"; exit 1; fi
+
+# The ref_2g5 gate of the tap mux held open: tap_clk must show short phases.
+check-modeswitch-case:
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk check-modeswitch MODESWITCH_DIR=$(CHECKS)/modeswitch_case \
+	    MODESWITCH_EDITS=tests/cases/modeswitch_gate_open.txt > $(CHECKS)/modeswitch_case.log 2>&1; then \
+	  echo "check-modeswitch passed a tap mux with both gates open"; exit 1; fi
+	grep -m 3 "tap_clk .* phase of" $(CHECKS)/modeswitch_case.log
+	@grep "MODESWITCH FAIL" $(CHECKS)/modeswitch_case.log
