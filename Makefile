@@ -71,14 +71,16 @@ $(eval $(call stage,4_scan,scan,$(FLOW)/3_pdn.odb,))
 $(eval $(call stage,5_global_place,global_place,$(FLOW)/4_scan.odb,))
 $(eval $(call stage,6_stitch,stitch,$(FLOW)/5_global_place.odb,))
 $(eval $(call stage,7_place,detail_place,$(FLOW)/6_stitch.odb,))
+$(eval $(call stage,8_cts,cts,$(FLOW)/7_place.odb,))
 
-.PHONY: floorplan pdn scan global-place stitch place
+.PHONY: floorplan pdn scan global-place stitch place cts
 floorplan:    $(FLOW)/2_floorplan.odb
 pdn:          $(FLOW)/3_pdn.odb
 scan:         $(FLOW)/4_scan.odb
 global-place: $(FLOW)/5_global_place.odb
 stitch:       $(FLOW)/6_stitch.odb
 place:        $(FLOW)/7_place.odb
+cts:          $(FLOW)/8_cts.odb
 
 # CHECKS OF THE PLACED DESIGN
 # Every endpoint is constrained in some mode, every constraint names real

@@ -4,23 +4,26 @@ set build $::env(DLM_BUILD)
 set mode  [expr {[info exists ::env(DLM_MODE)] ? $::env(DLM_MODE) : "g"}]
 set_thread_count $threads
 
-proc read_kit {} {
-  global tech_lef cell_lef kit macro_cells slow_libs
+proc read_kit {{corners slow}} {
+  global tech_lef cell_lef kit macro_cells
   read_lef $tech_lef
   read_lef $cell_lef
   foreach macro $macro_cells {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
   }
-  foreach lib $slow_libs {
-    read_liberty $lib
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty $lib
+    }
   }
 }
 
 # Opens the database that a stage left, with the libraries and the
-# constraints of one mode, or of several modes as scenes at the slow corner.
-proc open_stage {name {modes ""}} {
-  global build mode slow_libs
-  read_kit
+# constraints of one mode, or of several modes as scenes at the given
+# corners.
+proc open_stage {name {modes ""} {corners slow}} {
+  global build mode
+  read_kit $corners
   read_db $build/$name.odb
   if {$modes eq ""} {
     read_sdc flow/dlm_$mode.sdc
@@ -29,8 +32,23 @@ proc open_stage {name {modes ""}} {
   foreach scene_mode $modes {
     read_sdc -mode $scene_mode flow/dlm_$scene_mode.sdc
   }
+  foreach corner $corners {
+    foreach scene_mode $modes {
+      define_scene ${scene_mode}_$corner -mode $scene_mode -liberty [set ::${corner}_libs]
+    }
+  }
+}
+
+# Reads the constraints of every mode again, once the clock trees stand,
+# so that the port budgets count from the mean arrival at the registers.
+proc read_constraints_again {modes} {
+  set ::clock_tree_built 1
   foreach scene_mode $modes {
-    define_scene ${scene_mode}_slow -mode $scene_mode -liberty $slow_libs
+    read_sdc -mode $scene_mode flow/dlm_$scene_mode.sdc
+  }
+  foreach scene_mode $modes {
+    set_mode $scene_mode
+    set_propagated_clock [all_clocks]
   }
 }
 
@@ -67,4 +85,34 @@ proc instances_like {pattern} {
 
 proc macros_like {pattern} {
   lmap inst [instances_like $pattern] { if {![[$inst getMaster] isBlock]} continue; set inst }
+}
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+# The macro channels by name, found from the macros: each pending pair's
+# channel without its mouths, and the channel between the histogram and
+# statistics rows without its west mouth.
+proc channel_boxes {} {
+  global mouth_depth macro_halo
+  set block [ord::get_db_block]
+  set channels [dict create]
+  set banks [macros_like u_pending.*]
+  foreach side {west east} lower [list [lindex $banks 0] [lindex $banks 2]] upper [list [lindex $banks 1] [lindex $banks 3]] {
+    lassign [box_of $lower] x0 - x1 y0
+    lassign [box_of $upper] - y1
+    dict set channels pending_$side [list [expr {$x0 + $mouth_depth}] [expr {$y0 + $macro_halo}] \
+      [expr {$x1 - $mouth_depth}] [expr {$y1 - $macro_halo}]]
+  }
+  set histograms [concat [macros_like u_hist_latency.*] [macros_like u_hist_jitter.*]]
+  set statistics [macros_like u_stats.*]
+  set row_x0 [lindex [lsort -real [lmap macro [concat $histograms $statistics] { lindex [box_of $macro] 0 }]] 0]
+  set row_y0 [lindex [box_of [lindex $statistics 0]] 3]
+  set row_y1 [lindex [box_of [lindex $histograms 0]] 1]
+  set core_x1 [microns [[$block getCoreArea] xMax]]
+  dict set channels rows [list [expr {$row_x0 + $mouth_depth}] [expr {$row_y0 + $macro_halo}] $core_x1 \
+    [expr {$row_y1 - $macro_halo}]]
+  return $channels
 }

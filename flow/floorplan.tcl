@@ -229,10 +229,12 @@ place_cell [lindex [instances_like u_clocks.u_test_apb] 0] [expr {$core_x1 - $mu
 
 # CLOCK TRUNK
 # core_clk runs east from its mux on a spine of strong buffers along the
-# die's mid-line, with branches down into each pending pair's channel and
-# up into the channel between the histogram and statistics rows. The last
-# spine buffer drives core_clk_out. The tree builder later builds the
-# levels below the taps.
+# die's mid-line. Taps hang on the spine between its buffers, and the
+# branch buffers beside it feed the macro channels: down into each pending
+# pair's channel and up through the gap in the statistics row into the
+# channel between the rows. The tree builder later builds the levels
+# below the taps and branches. The spine buffers stand far apart, because
+# a buffer costs more than the wire between them.
 set join [lindex [instances_like u_clocks.u_core_mux.u_join] 0]
 set port_net [[$join findITerm X] getNet]
 if {[$port_net getName] ne "core_clk_out"} { error "core_clk does not drive core_clk_out directly" }
@@ -243,39 +245,56 @@ foreach iterm [$port_net getITerms] {
   $iterm connect $root
 }
 
-set trunk_nets [list $root]
-set spine {}
-set tap_net $root
+proc trunk_buffer {name x y input} {
+  global trunk_master
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  place_cell $buffer $x $y
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm X] connect $net
+  return $net
+}
+
 set spine_y [expr {$die_h / 2 + $row_height}]
+set spine_x0 [expr {$core_x0 + $mux_column + 40.0}]
+set spine {}
+set net $root
 set index 0
-for {set x [expr {$core_x0 + $mux_column + 40.0}]} {$x < $core_x1 - 20.0} {set x [expr {$x + $trunk_spacing}]} {
-  set buffer [odb::dbInst_create $block $trunk_master core_trunk_$index]
-  place_cell $buffer $x $spine_y
-  [$buffer findITerm A] connect $tap_net
-  set tap_net [odb::dbNet_create $block core_trunk_$index]
-  [$buffer findITerm X] connect $tap_net
-  lappend spine [list $x $buffer $tap_net]
-  lappend trunk_nets $tap_net
+for {set x $spine_x0} {$x < $core_x1 - 20.0} {set x [expr {$x + $trunk_spacing}]} {
+  set net [trunk_buffer core_trunk_$index $x $spine_y $net]
+  lappend spine [list $x $net]
+  incr index
+}
+set ::trunk_nets [lmap pair $spine { [lindex $pair 1] getName }]
+
+# The spine net that passes x, from the last spine buffer west of it.
+proc spine_net {x} {
+  set found [lindex $::spine 0 1]
+  foreach pair $::spine {
+    if {[lindex $pair 0] <= $x} { set found [lindex $pair 1] }
+  }
+  return $found
+}
+
+set index 0
+for {set x [expr {$spine_x0 + $tap_spacing / 2}]} {$x < $core_x1 - 20.0} {set x [expr {$x + $tap_spacing}]} {
+  trunk_buffer core_tap_$index $x $spine_y [spine_net $x]
   incr index
 }
 
+# The port buffer stands on the spine too, so that the spine nets stay
+# straight; its own net runs down to the pin.
 set port_buffer [odb::dbInst_create $block $trunk_master core_trunk_out]
-set port_box [[$block findBTerm core_clk_out] getBBox]
-place_cell $port_buffer [expr {$core_x1 - $mux_column}] [microns [$port_box yMin]]
-[$port_buffer findITerm A] connect $tap_net
+place_cell $port_buffer [expr {$core_x1 - $mux_column}] $spine_y
+[$port_buffer findITerm A] connect [lindex $spine end 1]
 [$port_buffer findITerm X] connect $port_net
 
-# Hangs the clock pins of the given macros on a branch buffer at (x, y),
-# fed from the spine tap nearest to x.
-proc branch {name macros x y} {
-  global spine trunk_master trunk_nets
-  set block [ord::get_db_block]
-  set nearest [lindex [lsort -real -index 0 [lmap tap $spine { list [expr {abs([lindex $tap 0] - $x)}] {*}[lrange $tap 1 end] }]] 0]
-  set buffer [odb::dbInst_create $block $trunk_master core_branch_$name]
-  place_cell $buffer $x $y
-  [$buffer findITerm A] connect [lindex $nearest 2]
-  set net [odb::dbNet_create $block core_branch_$name]
-  [$buffer findITerm X] connect $net
+# Hangs the clock pins of the given macros on a branch buffer beside the
+# spine at x.
+proc branch {name macros x} {
+  global spine_y row_height
+  set net [trunk_buffer core_branch_$name $x [expr {$spine_y - $row_height}] [spine_net $x]]
   foreach macro $macros {
     foreach iterm [$macro getITerms] {
       if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
@@ -284,18 +303,15 @@ proc branch {name macros x y} {
       }
     }
   }
-  lappend trunk_nets $net
 }
 
-set channel_y [expr {$core_y0 + $bank_h + $bank_channel / 2}]
-branch pending_west [lrange $banks 0 1] [expr {$west_pair_x + $bank_w - $mouth_depth - 10.0}] $channel_y
-branch pending_east [lrange $banks 2 3] [expr {$east_pair_x + $mouth_depth + 10.0}] $channel_y
-branch rows [concat $histograms $statistics] [expr {$row_west + $mouth_depth + 10.0}] [expr {$hist_y - $row_channel / 2}]
+branch pending_west [lrange $banks 0 1] [expr {$west_pair_x + $bank_w}]
+branch pending_east [lrange $banks 2 3] $east_pair_x
+branch rows [concat $histograms $statistics] [expr {$core_x1 - $stats_w - $row_gap / 2}]
 
-# The trunk's buffers stay as placed; its nets stay free for the tree builder.
-set_dont_touch [lmap inst [instances_like core_trunk_*] { $inst getName }]
-set_dont_touch [lmap inst [instances_like core_branch_*] { $inst getName }]
-set ::trunk_nets [lmap net $trunk_nets { $net getName }]
+# The trunk's cells stay as placed; the tap and branch nets stay free for
+# the tree builder.
+set_dont_touch [lmap inst [instances_like core_*] { $inst getName }]
 hook floorplan
 
 save_stage 2_floorplan

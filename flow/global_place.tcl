@@ -85,35 +85,15 @@ proc channel_region {name box members} {
   odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
-    if {[$inst getPlacementStatus] eq "PLACED" || [$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
-      $group addInst $inst
-    }
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} continue
+    $group addInst $inst
   }
   puts "region $name: [llength $members] cells in $box"
 }
 
-proc box_of {inst} {
-  set box [$inst getBBox]
-  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+dict for {name box} [channel_boxes] {
+  channel_region $name $box [dict keys [dict filter $unit value $name]]
 }
-
-set banks [macros_like u_pending.*]
-foreach side {west east} lower [list [lindex $banks 0] [lindex $banks 2]] upper [list [lindex $banks 1] [lindex $banks 3]] {
-  lassign [box_of $lower] x0 - x1 y0
-  lassign [box_of $upper] - y1
-  set members [dict keys [dict filter $unit value pending_$side]]
-  channel_region pending_$side [list [expr {$x0 + $mouth_depth}] [expr {$y0 + $macro_halo}] \
-    [expr {$x1 - $mouth_depth}] [expr {$y1 - $macro_halo}]] $members
-}
-
-set histograms [concat [macros_like u_hist_latency.*] [macros_like u_hist_jitter.*]]
-set statistics [macros_like u_stats.*]
-set row_x0 [lindex [lsort -real [lmap macro [concat $histograms $statistics] { lindex [box_of $macro] 0 }]] 0]
-set row_y0 [lindex [box_of [lindex $statistics 0]] 3]
-set row_y1 [lindex [box_of [lindex $histograms 0]] 1]
-set core_x1 [microns [[$block getCoreArea] xMax]]
-channel_region rows [list [expr {$row_x0 + $mouth_depth}] [expr {$row_y0 + $macro_halo}] $core_x1 \
-  [expr {$row_y1 - $macro_halo}]] [dict keys [dict filter $unit value rows]]
 
 # GLOBAL PLACEMENT
 # The placer weights nets by timing but leaves the netlist alone; buffering

@@ -8,6 +8,8 @@ set cell_lef   $platform/lef/sg13g2_stdcell.lef
 set macro_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set slow_libs  [concat [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
                   [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _slow_1p08V_125C.lib }]]
+set fast_libs  [concat [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] \
+                  [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _fast_1p32V_m55C.lib }]]
 set site       CoreSite
 set threads    8
 
@@ -37,9 +39,15 @@ set north_pin_start 200.0     ;# scan pins west of the histogram row
 
 # CLOCK TRUNK
 set trunk_cell      sg13g2_buf_16
-set trunk_spacing   400.0
+set trunk_spacing   800.0
+set tap_spacing     400.0
 set trunk_layer     Metal5
 set mux_column      25.0      ;# distance of the clock muxes from the west edge
+
+# CLOCK TREES
+set tap_cell        sg13g2_buf_16
+set tree_skew       0.4       ;# of the 0.6 ns allowed, the rest for routing and corners
+set hold_margin     0.1       ;# the memories' input hold needs it
 
 # ROUTING
 set signal_layers   {Metal1 Metal5}

@@ -1,0 +1,138 @@
+source flow/common.tcl
+
+open_stage 7_place {g x} {slow fast}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal [join $signal_layers -]
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# CORE TRUNK TAPS
+# Every core_clk sink moves from the root net to the trunk: sinks in a
+# macro channel to the branch of that channel, the rest to the nearest tap.
+set taps {}
+foreach tap [instances_like core_tap_*] {
+  lassign [$tap getLocation] x y
+  lappend taps [list $x $y [[$tap findITerm X] getNet]]
+}
+
+set channels [channel_boxes]
+set branches {}
+foreach name {pending_west pending_east rows} {
+  lappend branches [dict get $channels $name] [$block findNet core_branch_$name]
+}
+
+proc inside {box x y} {
+  lassign $box x0 y0 x1 y1
+  expr {$x >= [dbu $x0] && $x <= [dbu $x1] && $y >= [dbu $y0] && $y <= [dbu $y1]}
+}
+
+set root [$block findNet core_clk_root]
+set moved 0
+foreach iterm [$root getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match core_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set target ""
+  foreach {box net} $branches {
+    if {[inside $box $x $y]} { set target $net }
+  }
+  if {$target eq ""} {
+    set best ""
+    foreach tap $taps {
+      lassign $tap tap_x tap_y net
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set target $net
+      }
+    }
+  }
+  $iterm disconnect
+  $iterm connect $target
+  incr moved
+}
+puts "core_clk sinks moved to the taps: $moved"
+
+# MUX INPUTS
+# The clock gates of the muxes and the divider lie on every path of the
+# muxed clocks, so they stay on the test mux outputs alone; the
+# synchronizer flops beside them move behind a buffer of their own.
+foreach name {u_clocks.u_test_1g u_clocks.u_test_2g5} {
+  set net [[[$block findInst $name] findITerm X] getNet]
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [[$iterm getInst] getName]
+    if {[string match u_clocks.u_*_mux.u_gate* $load] || [string match u_clocks.divider* $load]} continue
+    lappend others "$load/[[$iterm getMTerm] getName]"
+  }
+  if {[llength $others]} {
+    insert_buffer -buffer_cell $tap_cell -load_pins $others -buffer_name ${name}_sinks -net_name ${name}_sinks
+  }
+}
+
+# CLOCK NETS
+# The tree builder works on the nets given to it alone: the tap and branch
+# nets, the nets behind clock gates, and the nets of the other clocks,
+# each from its test mux or mux join. The spine and the mux internals are
+# left out, since they drive no sinks.
+proc is_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master isBlock]} { return [expr {$pin in {A_CLK B_CLK}}] }
+  expr {$pin in {CLK GATE_N} && ![string match sg13g2_mux* [$master getName]]}
+}
+
+proc driven_by_reference_mux {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {[[$iterm getInst] getName] in {u_clocks.u_test_1g u_clocks.u_test_2g5 u_clocks.u_test_div2}} { return 1 }
+  }
+  return 0
+}
+
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[driven_by_reference_mux $net]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_sink $iterm]} {
+      lappend clock_nets [$net getName]
+      break
+    }
+  }
+}
+puts "clock nets for the tree builder: [llength $clock_nets]"
+
+# TREES
+clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_size $tree_fanout -max_skew $tree_skew \
+  -apply_ndr none
+read_constraints_again {g x}
+estimate_parasitics -placement
+repair_clock_tree -max_skew $tree_skew
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# REPAIR
+# Setup at the slow corner in g and x, hold at both corners. The margin
+# on hold covers the memories' data and address pins.
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_clock_latency
+report_checks -path_delay max -group_path_count 5 -format full_clock -fields {fanout} > $build/8_cts.timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock -fields {fanout} >> $build/8_cts.timing.rpt
+
+save_stage 8_cts
