@@ -18,9 +18,11 @@ CHECK_SRAM_MODELS   := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG1
 .PHONY: own-checks own-checks-cases
 own-checks: check-scan check-xstate check-modeswitch check-clock-tree check-current-density
 
-own-checks-cases: check-scan-case check-xstate-case check-modeswitch-case
+own-checks-cases: check-scan-case check-xstate-case check-modeswitch-case check-clock-tree-case \
+                  check-current-density-case
 
 # A check that has no input fails rather than passing on nothing.
+FLOW_HOME         ?= /opt/orfs/flow
 need_file = @test -s $(1) || { echo "$(2) FAIL  missing input $(1)"; exit 1; }
 
 # CELL MODELS
@@ -163,3 +165,67 @@ check-modeswitch-case:
 	  echo "check-modeswitch passed a tap mux with both gates open"; exit 1; fi
 	grep -m 3 "tap_clk .* phase of" $(CHECKS)/modeswitch_case.log
 	@grep "MODESWITCH FAIL" $(CHECKS)/modeswitch_case.log
+
+# CLOCK SKEW AND INSERTION
+# tap_clk and core_clk in g and x at slow and fast: latest minus earliest
+# arrival at register and memory clock pins within 0.6 ns, and arrival
+# from the reference pin within 2.7 ns. The layout is the latest stage DEF
+# of the flow, with the sign-off run's parasitics of each corner once they
+# exist, else an estimate from placement.
+CLOCK_DIR        := $(CHECKS)/clock
+CHECK_DEF        ?= $(shell ls -v $(CHECK_FLOW)/[0-9]*_*.def 2>/dev/null | tail -1)
+CLOCK_SPEF_DIR   ?= build/signoff/dlm/parasitics
+CLOCK_SPEF_slow  ?= $(firstword $(wildcard $(CLOCK_SPEF_DIR)/slow*.spef))
+CLOCK_SPEF_fast  ?= $(firstword $(wildcard $(CLOCK_SPEF_DIR)/fast*.spef))
+
+.PHONY: check-clock-tree check-clock-tree-case
+check-clock-tree:
+	$(call need_file,$(CHECK_DEF),CLOCK)
+	@mkdir -p $(CLOCK_DIR)
+	@echo "clock trees of $(CHECK_DEF)"
+	@failed=0; for mode in g x; do for corner in slow fast; do \
+	  spef=$$( [ $$corner = slow ] && echo "$(CLOCK_SPEF_slow)" || echo "$(CLOCK_SPEF_fast)" ); \
+	  CLOCK_DEF=$(CHECK_DEF) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+	    timeout 900 openroad -exit -no_init scripts/clock_tree.tcl > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -h "^ROW\|^parasitics\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log | sed 's/^ROW //'; \
+	  if [ $$status -ne 0 ] || ! grep -q "^ROW" $(CLOCK_DIR)/$${mode}_$$corner.log \
+	     || grep -q "^ROW.* OVER$$\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log; then failed=1; fi; \
+	done; done; \
+	if [ $$failed -ne 0 ]; then echo "CLOCK FAIL  skew over 0.6 ns or insertion over 2.7 ns, or a run that did not finish"; exit 1; fi; \
+	echo "CLOCK PASS  skew within 0.6 ns and insertion within 2.7 ns in g and x at slow and fast"
+
+# Eight buffers in front of one statistics memory's clock pin: the memory
+# pin must come out latest and the check must fail.
+check-clock-tree-case:
+	$(call need_file,$(CHECK_DEF),CLOCK)
+	@mkdir -p $(CHECKS)/clock_case
+	CLOCK_DEF=$(CHECK_DEF) CLOCK_CASE_DEF=$(CHECKS)/clock_case/delayed.def \
+	  openroad -exit -no_init tests/cases/clock_tree_sram_delay.tcl > $(CHECKS)/clock_case/edit.log 2>&1
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk check-clock-tree CLOCK_DIR=$(CHECKS)/clock_case \
+	    CHECK_DEF=$(CHECKS)/clock_case/delayed.def CLOCK_SPEF_slow= CLOCK_SPEF_fast= > $(CHECKS)/clock_case.log 2>&1; then \
+	  echo "check-clock-tree passed a memory clock behind eight buffers"; exit 1; fi
+	grep -A2 "core_clk" $(CHECKS)/clock_case.log | grep "latest   u_stats.u_ram.*A_CLK"
+	@grep "CLOCK FAIL" $(CHECKS)/clock_case.log
+
+# CURRENT DENSITY
+# Segment currents that the sign-off ir check writes, against the
+# technology LEF's DCCURRENTDENSITY.
+CURRENT_IR_DIR   ?= build/signoff/dlm/ir
+CURRENT_DEF      ?= $(CHECK_DEF)
+CURRENT_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CURRENT_MACROS   := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+                      RM_IHPSG13_2P_256x32_c2_bm_bist,$(CHECK_KIT)/sg13g2_sram/lef/$(macro).lef)
+
+.PHONY: check-current-density check-current-density-case
+check-current-density:
+	python3 scripts/current_density.py --ir $(CURRENT_IR_DIR) --def $(CURRENT_DEF) \
+	  --tech-lef $(CURRENT_TECH_LEF) --macro-lef $(CURRENT_MACROS)
+
+# A rail and a via stack over their limits on a small grid of its own.
+check-current-density-case:
+	@if python3 scripts/current_density.py --ir tests/cases/current_density_over \
+	    --def tests/cases/current_density_over/grid.def --tech-lef $(CURRENT_TECH_LEF) > $(CHECKS)/current_case.log 2>&1; then \
+	  echo "check-current-density passed a rail and vias over their limits"; exit 1; fi
+	grep "OVER" $(CHECKS)/current_case.log
+	@grep "CURRENT FAIL" $(CHECKS)/current_case.log

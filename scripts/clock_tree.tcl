@@ -1,0 +1,105 @@
+source flow/settings.tcl
+
+set def         $::env(CLOCK_DEF)
+set mode        $::env(CLOCK_MODE)
+set corner      $::env(CLOCK_CORNER)
+set spef        [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set skew_limit      0.6
+set insertion_limit 2.7
+
+# LAYOUT AND LIBRARIES
+read_lef $tech_lef
+read_lef $cell_lef
+foreach macro $macro_cells {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
+}
+if {![file exists $def]} {
+  puts "CLOCK FAIL  missing layout $def"
+  exit 1
+}
+read_def $def
+
+# Extracted parasitics where they exist, else an estimate from placement,
+# which serves only while the tree is built.
+set dlm_mode $mode
+read_sdc flow/dlm_$mode.sdc
+if {$spef ne ""} {
+  if {![file exists $spef]} {
+    puts "CLOCK FAIL  missing parasitics $spef"
+    exit 1
+  }
+  read_spef $spef
+  set parasitics "extracted, [file tail $spef]"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# SINKS
+# Register clock pins of each domain and the clock pins of the memories
+# that the domain reaches. Clock gates are part of the tree, not sinks.
+proc sinks_of {clock} {
+  set pins [all_registers -clock $clock -clock_pins]
+  foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $macro] {
+      if {![regexp {^[AB]_CLK$} [get_property $pin lib_pin_name]]} continue
+      if {[lsearch -exact [get_property $pin clocks] [get_clocks $clock]] < 0} continue
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# ARRIVALS
+# Rising edges without the derates of the constraints, so that skew and
+# insertion are the tree's own. Insertion counts from the reference pin,
+# through the test mux, the divider in x and the glitch-free mux.
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $kind
+  set_timing_derate -late 1.0 $kind
+}
+set_propagated_clock [all_clocks]
+set failures 0
+foreach domain {tap_clk core_clk} {
+  set sinks [sinks_of $domain]
+  if {[llength $sinks] == 0} {
+    puts "CLOCK FAIL  no sinks of $domain in $mode"
+    exit 1
+  }
+  set earliest 1.0e9
+  set latest  -1.0e9
+  set macro_pins 0
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      puts "CLOCK FAIL  no arrival at [get_full_name $pin] in $mode $corner"
+      exit 1
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set first [get_full_name $pin]
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set last [get_full_name $pin]
+    }
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr macro_pins
+    }
+  }
+  set skew [expr {$latest - $earliest}]
+  set verdict ok
+  if {$skew > $skew_limit || $latest > $insertion_limit} {
+    set verdict OVER
+    incr failures
+  }
+  puts [format "ROW %-5s %-5s %-9s %6d %4d %9.3f %9.3f %7.3f  %s" $mode $corner $domain [llength $sinks] \
+          $macro_pins $earliest $latest $skew $verdict]
+  puts "    earliest $first"
+  puts "    latest   $last"
+}
+puts "parasitics $parasitics"
