@@ -68,8 +68,23 @@ foreach name {u_clocks.u_test_1g u_clocks.u_test_2g5} {
     lappend others "$load/[[$iterm getMTerm] getName]"
   }
   if {[llength $others]} {
-    insert_buffer -buffer_cell $tap_cell -load_pins $others -buffer_name ${name}_sinks -net_name ${name}_sinks
+    insert_buffer -buffer_cell $sink_buffer -load_pins $others -buffer_name ${name}_sinks -net_name ${name}_sinks
   }
+}
+
+# The divider's output is the divided clock itself: it drives the test mux
+# alone, from a stronger flop, and its other loads move behind a buffer.
+set divider [lindex [instances_like u_clocks.divider*] 0]
+$divider swapMaster [$db findMaster $divider_cell]
+set divided [[$divider findITerm Q] getNet]
+set others {}
+foreach iterm [$divided getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "u_clocks.u_test_div2"} continue
+  lappend others "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+if {[llength $others]} {
+  insert_buffer -buffer_cell $sink_buffer -load_pins $others -buffer_name u_clocks.divider_loads \
+    -net_name u_clocks.divider_loads
 }
 
 # CLOCK NETS
@@ -106,13 +121,86 @@ foreach net [$block getNets] {
 puts "clock nets for the tree builder: [llength $clock_nets]"
 
 # TREES
+# The trees behind the clock gates come first. The nets that feed the
+# gates are then built again, so that their trees count the time behind
+# each gate and balance the gated registers with the others.
+set gate_feeders {}
+foreach name $clock_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isOutputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_feeders $name
+      break
+    }
+  }
+}
+
 clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_size $tree_fanout -max_skew $tree_skew \
+  -apply_ndr none
+clock_tree_synthesis -clk_nets $gate_feeders -sink_clustering_size $tree_fanout -max_skew $tree_skew \
   -apply_ndr none
 read_constraints_again {g x}
 estimate_parasitics -placement
-repair_clock_tree -max_skew $tree_skew
 
-estimate_parasitics -placement
+# BALANCE OF THE TAPS
+# The taps and branches reach their registers at different times, since
+# they stand at different places along the spine and their trees differ
+# in depth. Each one that is early gets a chain of buffers ahead of its
+# own buffer until it meets the latest.
+proc subtree_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|slgcp)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set out [expr {[string match sg13g2_slgcp* $master] ? "GCLK" : [string match sg13g2_inv* $master] ? "Y" : "X"}]
+        lappend queue [[$inst findITerm $out] getNet]
+      } elseif {[is_sink $iterm]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
+set roots [lmap inst [concat [instances_like core_tap_*] [instances_like core_branch_*]] { $inst getName }]
+for {set round 0} {$round < 3} {incr round} {
+  set latest {}
+  foreach root $roots {
+    set sinks [subtree_sinks [[[$block findInst $root] findITerm X] getNet]]
+    if {[llength $sinks]} { dict set latest $root [latest_arrival $sinks] }
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  set added 0
+  dict for {root arrival} $latest {
+    set count [expr {int(($target - $arrival) / $balance_step)}]
+    unset_dont_touch $root
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins [list $root/A] \
+        -buffer_name ${root}_delay -net_name ${root}_delay]
+      set_dont_touch [get_full_name $buffer]
+      incr added
+    }
+    set_dont_touch $root
+    puts [format "balance round %d: %s latest %.3f, %d buffers" $round $root $arrival $count]
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+
 report_clock_skew
 report_clock_latency
 
