@@ -1,19 +1,20 @@
 # Own checks of the layout and the netlist, beside the sign-off command.
-CHECKS        := build/checks
+CHECKS            := build/checks
 CHECK_THREADS     := 4
 CHECK_FLOW        := build/flow
-PDK_ROOT      ?= /opt/pdk
+PDK_ROOT          ?= /opt/pdk
+FLOW_HOME         ?= /opt/orfs/flow
 
 include tools/sim.mk
 
 # The latest stage netlist of the flow, the routed one once it exists.
 CHECK_NETLIST     ?= $(shell ls -v $(CHECK_FLOW)/[0-9]*_*.v 2>/dev/null | tail -1)
-CHECK_CHAINS  ?= $(CHECK_FLOW)/chains.txt
+CHECK_CHAINS      ?= $(CHECK_FLOW)/chains.txt
 
 CHECK_KIT         ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CHECK_SRAM_MODELS   := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
-                   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
-                   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
+CHECK_SRAM_MODELS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+                       RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+                       RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: own-checks own-checks-cases
 own-checks: check-scan check-xstate check-modeswitch check-clock-tree check-current-density
@@ -22,7 +23,6 @@ own-checks-cases: check-scan-case check-xstate-case check-modeswitch-case check-
                   check-current-density-case
 
 # A check that has no input fails rather than passing on nothing.
-FLOW_HOME         ?= /opt/orfs/flow
 need_file = @test -s $(1) || { echo "$(2) FAIL  missing input $(1)"; exit 1; }
 
 # CELL MODELS
@@ -39,10 +39,10 @@ CHECK_CELL_MODELS := $(CHECKS)/models/cells.v tb/models/sg13g2_slgcp_1.v
 # scan_mode and scan_en high, scan_clk at 40 ns, a random pattern through
 # all eight chains at once; each chain must pass it after exactly its
 # stitched length.
-SCAN_DIR      := $(CHECKS)/scan
-SCAN_VFLAGS   := --binary --timing -j $(CHECK_THREADS) --top-module scan_tb -O1 --x-assign unique --x-initial unique \
-                 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-LATCH
-SCAN_EDITS    ?=
+SCAN_DIR          := $(CHECKS)/scan
+SCAN_VFLAGS       := --binary --timing -j $(CHECK_THREADS) --top-module scan_tb -O1 --x-assign unique --x-initial unique \
+                     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-LATCH
+SCAN_EDITS        ?=
 
 # $(1) folder, $(2) netlist, $(3) edits of a bad case or nothing
 define scan_shift
@@ -75,9 +75,9 @@ check-scan-case: $(CHECK_CELL_MODELS)
 # Every state starts unknown except the clock muxes, both resets are
 # applied at their minimum lengths, and no output may be unknown after
 # their release, in g and in x (with rst_n alone once more in x).
-XCHECK_DIR    := $(CHECKS)/xcheck
-XCHECK_EDITS  ?=
-XCHECK_SEED   ?= 1
+XCHECK_DIR        := $(CHECKS)/xcheck
+XCHECK_EDITS      ?=
+XCHECK_SEED       ?= 1
 CHECK_RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_KIT_CELLS   := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
@@ -188,15 +188,15 @@ check-clock-tree:
 	  CLOCK_DEF=$(CHECK_DEF) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
 	    timeout 900 openroad -exit -no_init scripts/clock_tree.tcl > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1; \
 	  status=$$?; \
-	  grep -h "^ROW\|^parasitics\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log | sed 's/^ROW //'; \
+	  grep -h "^ROW\|^    earliest\|^    latest\|^parasitics\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log | sed 's/^ROW //'; \
 	  if [ $$status -ne 0 ] || ! grep -q "^ROW" $(CLOCK_DIR)/$${mode}_$$corner.log \
 	     || grep -q "^ROW.* OVER$$\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log; then failed=1; fi; \
 	done; done; \
 	if [ $$failed -ne 0 ]; then echo "CLOCK FAIL  skew over 0.6 ns or insertion over 2.7 ns, or a run that did not finish"; exit 1; fi; \
 	echo "CLOCK PASS  skew within 0.6 ns and insertion within 2.7 ns in g and x at slow and fast"
 
-# Eight buffers in front of one statistics memory's clock pin: the memory
-# pin must come out latest and the check must fail.
+# Four delay cells in front of one statistics memory's clock pin: the
+# memory pin must come out latest and the check must fail.
 check-clock-tree-case:
 	$(call need_file,$(CHECK_DEF),CLOCK)
 	@mkdir -p $(CHECKS)/clock_case
@@ -204,8 +204,8 @@ check-clock-tree-case:
 	  openroad -exit -no_init tests/cases/clock_tree_sram_delay.tcl > $(CHECKS)/clock_case/edit.log 2>&1
 	@if $(MAKE) --no-print-directory -f scripts/checks.mk check-clock-tree CLOCK_DIR=$(CHECKS)/clock_case \
 	    CHECK_DEF=$(CHECKS)/clock_case/delayed.def CLOCK_SPEF_slow= CLOCK_SPEF_fast= > $(CHECKS)/clock_case.log 2>&1; then \
-	  echo "check-clock-tree passed a memory clock behind eight buffers"; exit 1; fi
-	grep -A2 "core_clk" $(CHECKS)/clock_case.log | grep "latest   u_stats.u_ram.*A_CLK"
+	  echo "check-clock-tree passed a memory clock behind four delay cells"; exit 1; fi
+	grep -A2 " core_clk " $(CHECKS)/clock_case.log | grep "latest   u_stats.u_ram.*A_CLK"
 	@grep "CLOCK FAIL" $(CHECKS)/clock_case.log
 
 # CURRENT DENSITY

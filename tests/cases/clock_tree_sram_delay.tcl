@@ -1,5 +1,5 @@
-# Bad layout for the clock tree check: eight sg13g2_buf_1 in series in
-# front of port A's clock of one statistics memory, so that this pin
+# Bad layout for the clock tree check: four sg13g2_dlygate4sd3_1 in series
+# in front of port A's clock of one statistics memory, so that this pin
 # arrives far behind the other core sinks.
 source flow/settings.tcl
 
@@ -11,7 +11,7 @@ foreach macro $macro_cells {
 read_def $::env(CLOCK_DEF)
 
 set block  [ord::get_db_block]
-set master [[ord::get_db] findMaster sg13g2_buf_1]
+set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set memory ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
@@ -23,7 +23,7 @@ set pin  [$memory findITerm A_CLK]
 set net  [$pin getNet]
 lassign [$memory getLocation] x y
 $pin disconnect
-for {set index 0} {$index < 8} {incr index} {
+for {set index 0} {$index < 4} {incr index} {
   set buffer [odb::dbInst_create $block $master case_clock_delay_$index]
   set output [odb::dbNet_create $block case_clock_delay_$index]
   [$buffer findITerm A] connect $net
@@ -33,5 +33,5 @@ for {set index 0} {$index < 8} {incr index} {
   set net $output
 }
 $pin connect $net
-puts "delayed [$memory getName]/A_CLK behind 8 buffers"
+puts "delayed [$memory getName]/A_CLK behind 4 delay cells"
 write_def $::env(CLOCK_CASE_DEF)

@@ -208,16 +208,17 @@ module xcheck_tb;
     end
     repeat (50) @(posedge apb_clk);
 
-    failed = stuck;
-    if (stuck) $display("an access ended without apb_pready");
+    failed = 0;
+    if (stuck) $display("an access ended without apb_pready after 64 cycles");
     for (int index = 0; index < OUTPUTS; index++) begin
       if (unknown[index] != 0) begin
         $display("%-12s unknown in %0d samples from %0.3f ns", NAMES[index], unknown[index], first_unknown[index]);
         failed++;
       end
     end
-    if (failed != 0) begin
-      $error("XCHECK FAIL: mode %s, %0d outputs unknown after reset", mode, failed);
+    if (failed != 0 || stuck) begin
+      $error("XCHECK FAIL: mode %s, %0d outputs unknown after reset%s", mode, failed,
+             stuck ? ", an access without apb_pready" : "");
     end else begin
       $display("XCHECK PASS: mode %s, every output known from the release of the resets to %0.0f ns", mode,
                $realtime);
