@@ -22,17 +22,30 @@ if {![file exists $def]} {
 }
 read_def $def
 
-# Extracted parasitics where they exist, else an estimate from placement,
-# which serves only while the tree is built.
+# Parasitics of the sign-off run where they exist. A routed layout without
+# them is extracted here with the flow platform's rules, which are nominal
+# at both corners. A placed layout gets an estimate, which serves only
+# while the tree is being built.
 set dlm_mode $mode
 read_sdc flow/dlm_$mode.sdc
+set routed 0
+foreach net [lrange [[ord::get_db_block] getNets] 0 999] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {$spef ne ""} {
   if {![file exists $spef]} {
     puts "CLOCK FAIL  missing parasitics $spef"
     exit 1
   }
   read_spef $spef
-  set parasitics "extracted, [file tail $spef]"
+  set parasitics "extracted by sign-off, [file tail $spef]"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set parasitics "extracted from the routing with the platform's nominal rules"
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
