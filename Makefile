@@ -29,6 +29,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include doc/doc.mk
 -include scripts/checks.mk
+-include scripts/checks.mk
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates:
@@ -55,6 +56,10 @@ $(FLOW)/synth/dlm.v: $(FLOW)/synth.stamp
 synth: $(FLOW)/synth/dlm.v
 
 # LAYOUT STAGES
+# The ECO stage repairs the routed design on sign-off's parasitics where a
+# run has left them, and passes it on unchanged where nothing misses.
+SIGNOFF_PARASITICS := build/signoff/dlm/parasitics
+
 # Each stage opens the database of the one before and saves its own.
 define stage
 $(FLOW)/$(1).stamp: $(3) FORCE
@@ -72,8 +77,10 @@ $(eval $(call stage,5_global_place,global_place,$(FLOW)/4_scan.odb,))
 $(eval $(call stage,6_stitch,stitch,$(FLOW)/5_global_place.odb,))
 $(eval $(call stage,7_place,detail_place,$(FLOW)/6_stitch.odb,))
 $(eval $(call stage,8_cts,cts,$(FLOW)/7_place.odb,))
+$(eval $(call stage,9_route,route,$(FLOW)/8_cts.odb,))
+$(eval $(call stage,10_eco,eco,$(FLOW)/9_route.odb,$(wildcard $(SIGNOFF_PARASITICS)/*.spef)))
 
-.PHONY: floorplan pdn scan global-place stitch place cts
+.PHONY: floorplan pdn scan global-place stitch place cts route eco
 floorplan:    $(FLOW)/2_floorplan.odb
 pdn:          $(FLOW)/3_pdn.odb
 scan:         $(FLOW)/4_scan.odb
@@ -81,6 +88,49 @@ global-place: $(FLOW)/5_global_place.odb
 stitch:       $(FLOW)/6_stitch.odb
 place:        $(FLOW)/7_place.odb
 cts:          $(FLOW)/8_cts.odb
+route:        $(FLOW)/9_route.odb
+eco:          $(FLOW)/10_eco.odb
+
+# GDS
+# The routed DEF is streamed with the kit's cell and memory layouts. The
+# technology file names its LEFs by absolute path, because KLayout reads
+# them from the DEF's folder otherwise and drops the vias with a warning.
+FINAL     := 10_eco
+KIT_GDS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+KIT_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+             $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FLOW)/dlm.lyt: Makefile
+	@mkdir -p $(@D)
+	sed -e 's#<lef-files></lef-files>#$(foreach lef,$(KIT_LEF),<lef-files>$(lef)</lef-files>)#' \
+	  -e 's#<map-file>sg13g2.map</map-file>#<map-file>$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map</map-file>#' \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $@
+
+$(FLOW)/dlm.gds: $(FLOW)/$(FINAL).odb $(FLOW)/dlm.lyt
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=dlm -rd in_def=$(FLOW)/$(FINAL).def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW)/dlm.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; rm -f $@; exit 1; }
+
+.PHONY: gds
+gds: $(FLOW)/dlm.gds
+
+# SIGN-OFF
+# Every check of the command in all modes on the final layout, then the
+# own checks, which read its parasitics. Both run whatever the other
+# gives, and either fails the target.
+.PHONY: signoff
+signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
+	@status=0; \
+	signoff run signoff/dlm.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Slack and limits alone, in a folder of their own, between layouts.
+.PHONY: signoff-timing
+signoff-timing: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
+	signoff run signoff/dlm.toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff_timing
 
 # CHECKS OF THE PLACED DESIGN
 # Every endpoint is constrained in some mode, every constraint names real

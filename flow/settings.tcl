@@ -54,11 +54,16 @@ set hold_margin     0.1       ;# the memories' input hold needs it
 
 # ROUTING
 set signal_layers   {Metal1 Metal5}
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set antenna_cell    sg13g2_antennanp
+set antenna_margin  10        ;# percent kept below the allowed ratios
+set signoff_parasitics build/signoff/dlm/parasitics
+set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}  ;# no decap, which breaks M1.b
 set supply_layers   {Metal1 Metal5 TopMetal1}
 
 # POWER GRID
 set rail_width      0.44
-set strap_width     {Metal5 1.4 TopMetal1 2.2}
+set strap_width     {Metal5 1.2 TopMetal1 2.2}
 set strap_pitch     {Metal5 75.6 TopMetal1 75.6}
 set strap_offset    {Metal5 16.31 TopMetal1 13.6}  ;# Metal5 midway between rails, narrow enough to clear their via stacks
 

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/dlm.v"
-def = "build/flow/7_place.def"
+def = "build/flow/10_eco.def"
+gds = "build/flow/dlm.gds"
 
 # MODES
 [[mode]]
