@@ -1,4 +1,7 @@
 # Own checks of the layout and the netlist, beside the sign-off command.
+# The file may be included more than once, so its body is guarded.
+ifndef own_checks_included
+own_checks_included := 1
 CHECKS            := build/checks
 CHECK_THREADS     := 4
 CHECK_FLOW        := build/flow
@@ -9,6 +12,7 @@ include tools/sim.mk
 
 # The latest stage netlist of the flow, the routed one once it exists.
 CHECK_NETLIST     ?= $(shell ls -v $(CHECK_FLOW)/[0-9]*_*.v 2>/dev/null | tail -1)
+CHECK_NETLIST     := $(CHECK_NETLIST)
 CHECK_CHAINS      ?= $(CHECK_FLOW)/chains.txt
 
 CHECK_KIT         ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -174,9 +178,15 @@ check-modeswitch-case:
 # exist, else an estimate from placement.
 CLOCK_DIR        := $(CHECKS)/clock
 CHECK_DEF        ?= $(shell ls -v $(CHECK_FLOW)/[0-9]*_*.def 2>/dev/null | tail -1)
+CHECK_DEF        := $(CHECK_DEF)
 CLOCK_SPEF_DIR   ?= build/signoff/dlm/parasitics
-CLOCK_SPEF_slow  ?= $(firstword $(wildcard $(CLOCK_SPEF_DIR)/slow*.spef))
-CLOCK_SPEF_fast  ?= $(firstword $(wildcard $(CLOCK_SPEF_DIR)/fast*.spef))
+
+# The sign-off run's SPEF of a corner if it is newer than the layout, else
+# the stage's own SPEF beside its DEF, else none (the script extracts).
+clock_spef = $(or $(shell f=$$(ls $(CLOCK_SPEF_DIR)/$(1)*.spef 2>/dev/null | head -1); \
+  [ -n "$$f" ] && [ "$$f" -nt "$(CHECK_DEF)" ] && echo $$f),$(wildcard $(CHECK_DEF:.def=.spef)))
+CLOCK_SPEF_slow  ?= $(call clock_spef,slow)
+CLOCK_SPEF_fast  ?= $(call clock_spef,fast)
 
 .PHONY: check-clock-tree check-clock-tree-case
 check-clock-tree:
@@ -229,3 +239,5 @@ check-current-density-case:
 	  echo "check-current-density passed a rail and vias over their limits"; exit 1; fi
 	grep "OVER" $(CHECKS)/current_case.log
 	@grep "CURRENT FAIL" $(CHECKS)/current_case.log
+
+endif

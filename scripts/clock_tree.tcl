@@ -41,7 +41,7 @@ if {$spef ne ""} {
     exit 1
   }
   read_spef $spef
-  set parasitics "extracted by sign-off, [file tail $spef]"
+  set parasitics "read from [file tail $spef]"
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
