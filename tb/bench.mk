@@ -55,27 +55,30 @@ sim: $(BENCH_BIN)
 	  $(BENCH_BIN) +test=$$run +seed=$(BENCH_SEED) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) \
 	    +period_ns=8.0 > $(SIM_DIR)/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(tail -1 $(SIM_DIR)/$$run.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/$$run.log; \
+	  if [ "$$(grep -v "^- " $(SIM_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/$$run.log; \
 	  then result=pass; else result=FAIL; failed=1; fi; \
 	  printf "%-14s %-5s %6.1f s  %s\n" $$run $$result $$seconds "$$(grep -h '^FIGURE' $(SIM_DIR)/$$run.log | tr '\n' ' ')"; \
 	done; exit $$failed
 
-# FOUR-STATE SIMULATOR: the command and its options come from the tools include (SIM4_RUN, SIM4_RANDOM)
+# FOUR-STATE SIMULATOR: simulate_rtl_four_state comes from the tools include. Each run goes once from the
+# four-state start and once with the whole design drawn at random in two states.
 BENCH_LIST    := $(SIM_DIR)/poppy/files.f
 
 sim-poppy: $(BENCH_CELLS)
+	$(if $(value simulate_rtl_four_state),,$(error simulate_rtl_four_state is not defined by the tools include))
 	mkdir -p $(SIM_DIR)/poppy
-	printf "%s\n" +define+FUNCTIONAL $(abspath $(BENCH_FILES)) > $(BENCH_LIST)
-	@failed=0; for run in $(RUN); do \
-	  start=$$(date +%s.%N); \
-	  $(SIM4_RUN) -f $(BENCH_LIST) --top $(BENCH_TOP) $(SIM4_RANDOM) +test=$$run +seed=$(BENCH_SEED) +period_ns=8.0 \
-	    > $(SIM_DIR)/poppy/$$run.log 2>&1; \
+	@printf "%s\n" +define+FUNCTIONAL $(abspath $(BENCH_FILES)) > $(BENCH_LIST)
+	@failed=0; for run in $(RUN); do for start in four random; do \
+	  log=$(SIM_DIR)/poppy/$$run.$$start.log; \
+	  if [ $$start = random ]; then extra="--two-state-module dlm"; else extra=""; fi; \
+	  begin=$$(date +%s.%N); \
+	  $(call simulate_rtl_four_state,$(BENCH_LIST),$(BENCH_TOP),$(BENCH_SEED),$$extra +test=$$run +seed=$(BENCH_SEED) +period_ns=8.0) \
+	    > $$log 2>&1; \
 	  status=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(SIM_DIR)/poppy/$$run.log)" = "BENCH PASS" ] \
-	     && ! grep -q "BENCH FAIL" $(SIM_DIR)/poppy/$$run.log; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
 	  then result=pass; else result=FAIL; failed=1; fi; \
-	  printf "%-14s %-5s %6.1f s  %s\n" $$run $$result $$seconds "$$(grep -h '^FIGURE' $(SIM_DIR)/poppy/$$run.log | tr '\n' ' ')"; \
-	done; exit $$failed
+	  printf "%-14s %-7s %-5s %6.1f s  %s\n" $$run $$start $$result $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; done; exit $$failed
 
 .PHONY: sim sim-poppy bench-build

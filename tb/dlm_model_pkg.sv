@@ -377,7 +377,7 @@ package dlm_model_pkg;
       int n;
       n = 0;
       for (int s = 0; s < MAX_STREAMS; s++) begin
-        foreach (expected[s][i]) begin
+        for (int i = 0; i < expected[s].size(); i++) begin
           if (!expected[s][i].optional) n++;
         end
         if (count_as_dropped) expected[s].delete();
