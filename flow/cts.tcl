@@ -18,7 +18,7 @@ foreach tap [instances_like core_tap_*] {
 set channels [channel_boxes]
 set branches {}
 foreach name {pending_west pending_east rows} {
-  lappend branches [dict get $channels $name] [$block findNet core_branch_$name]
+  lappend branches [dict get $channels $name] [[[$block findInst core_branch_$name] findITerm X] getNet]
 }
 
 proc inside {box x y} {
@@ -68,7 +68,7 @@ foreach name {u_clocks.u_test_1g u_clocks.u_test_2g5} {
     lappend others "$load/[[$iterm getMTerm] getName]"
   }
   if {[llength $others]} {
-    insert_buffer -buffer_cell $sink_buffer -load_pins $others -buffer_name ${name}_sinks -net_name ${name}_sinks
+    insert_buffer -buffer_cell $sink_buffer -load_pins $others -buffer_name ${name}_sinks -net_name ${name}_sinks_clock
   }
 }
 
@@ -84,7 +84,7 @@ foreach iterm [$divided getITerms] {
 }
 if {[llength $others]} {
   insert_buffer -buffer_cell $sink_buffer -load_pins $others -buffer_name u_clocks.divider_loads \
-    -net_name u_clocks.divider_loads
+    -net_name u_clocks.divider_loads_net
 }
 
 # CLOCK NETS
@@ -190,7 +190,7 @@ for {set round 0} {$round < 3} {incr round} {
     unset_dont_touch $root
     for {set index 0} {$index < $count} {incr index} {
       set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins [list $root/A] \
-        -buffer_name ${root}_delay -net_name ${root}_delay]
+        -buffer_name ${root}_delay -net_name ${root}_delay_clock]
       set_dont_touch [get_full_name $buffer]
       incr added
     }

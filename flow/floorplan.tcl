@@ -251,7 +251,7 @@ proc trunk_buffer {name x y input} {
   set buffer [odb::dbInst_create $block $trunk_master $name]
   place_cell $buffer $x $y
   [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   [$buffer findITerm X] connect $net
   return $net
 }

@@ -113,7 +113,7 @@ foreach members $chains {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_$lockups]
       set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_$lockups]
       set high [odb::dbNet_create $block scan_lockup_high_$lockups]
-      set held [odb::dbNet_create $block scan_lockup_$lockups]
+      set held [odb::dbNet_create $block scan_lockup_${lockups}_data]
       [$tie findITerm L_HI] connect $high
       [$latch findITerm RESET_B] connect $high
       [$latch findITerm D] connect $data
