@@ -116,6 +116,35 @@ $(FLOW)/dlm.gds: $(FLOW)/$(FINAL).odb $(FLOW)/dlm.lyt
 .PHONY: gds
 gds: $(FLOW)/dlm.gds
 
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, parasitics and constraints of each mode, a
+# Liberty view of each mode and corner, and the pin order. The timing
+# views read constraints without the input driver.
+HANDOFF      := $(BUILD)/handoff
+VIEW_CORNERS := slow typ fast
+view = DLM_FINAL=$(FINAL) DLM_HANDOFF=$(HANDOFF) DLM_VIEW=$(1) $(call place_and_route,flow/views.tcl)
+
+$(HANDOFF)/dlm.lef: $(FLOW)/$(FINAL).odb flow/views.tcl $(FLOW_SHARED)
+	@mkdir -p $(@D)
+	$(call view,layout) > $(HANDOFF)/layout.log 2>&1 || { tail -20 $(HANDOFF)/layout.log; exit 1; }
+
+$(HANDOFF)/views_%.sdc: flow/dlm_modes.sdc
+	@mkdir -p $(@D)
+	{ echo "set dlm_mode $*"; sed '/set_driving_cell/d' flow/dlm_modes.sdc; } > $@
+
+define timing_view
+$(HANDOFF)/dlm_$(1)_$(2).lib: $(FLOW)/$(FINAL).odb flow/views.tcl $(FLOW_SHARED) $(HANDOFF)/views_$(1).sdc
+	DLM_MODE=$(1) DLM_VIEW_CORNER=$(2) DLM_VIEW_SDC=$(HANDOFF)/views_$(1).sdc $$(call view,timing) \
+	  > $(HANDOFF)/timing_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF)/timing_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+.PHONY: handoff
+handoff: $(HANDOFF)/dlm.lef $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dlm_$(mode)_$(corner).lib)) \
+         $(FLOW)/dlm.gds flow/dlm.pins
+	cp $(FLOW)/dlm.gds flow/dlm.pins $(HANDOFF)/
+	@ls $(HANDOFF) | grep -v "\.log$$\|^views_"
+
 # SIGN-OFF
 # Every check of the command in all modes on the final layout, then the
 # own checks, which read its parasitics. Both run whatever the other

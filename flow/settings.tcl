@@ -8,6 +8,8 @@ set cell_lef   $platform/lef/sg13g2_stdcell.lef
 set macro_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set slow_libs  [concat [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
                   [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _slow_1p08V_125C.lib }]]
+set typ_libs   [concat [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib] \
+                  [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _typ_1p20V_25C.lib }]]
 set fast_libs  [concat [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] \
                   [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _fast_1p32V_m55C.lib }]]
 set site       CoreSite
