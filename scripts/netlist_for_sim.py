@@ -3,11 +3,6 @@ import argparse
 import re
 import sys
 
-# The layout names a trunk buffer or a lockup latch after the net it drives.
-# Verilog keeps nets and instances in one name space, so simulators refuse
-# the netlist; the copy gives such an instance a suffix.
-
-DECLARATION = re.compile(r"^\s*(?:wire|input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;")
 INSTANCE = re.compile(r"^(\s*)(\w+)(\s+)(\\\S+ |\w+)(\s*\()")
 PIN = re.compile(r"\.(\w+)\((\\\S+ |[^()]*)\)")
 KEYWORDS = ("module", "wire", "input", "output", "inout", "assign", "endmodule")
@@ -23,8 +18,8 @@ def verilog_name(name):
     return f"\\{name} "
 
 
+# instances as [name, first line, last line, {pin: net}]
 def read_blocks(lines):
-    """Instances as (name, first line, last line, {pin: net})."""
     blocks = []
     current = None
     for number, line in enumerate(lines):
@@ -107,24 +102,9 @@ def main():
             lines[number] = re.sub(rf"\.{pin}\((?:\\\S+ |[^()]*)\)", f".{pin}({verilog_name(net)})", lines[number])
         print(f"edit: {block[0]} {pin} now on {net}")
 
-    nets = set()
-    for line in lines:
-        if match := DECLARATION.match(line):
-            nets.add(match.group(1).strip())
-    renamed = 0
-    for block in blocks:
-        escaped = "\\" + block[0]
-        if block[0] in nets or escaped in nets:
-            line = lines[block[1]]
-            match = INSTANCE.match(line)
-            name = match.group(4)
-            new = f"{name.strip()}_cell " if name.startswith("\\") else f"{name}_cell"
-            lines[block[1]] = match.group(1) + match.group(2) + match.group(3) + new + line[match.start(5):]
-            renamed += 1
-
     with open(args.copy, "w") as out:
         out.writelines(lines)
-    print(f"{args.copy}: {len(blocks)} instances, {renamed} renamed apart from nets of the same name")
+    print(f"{args.copy}: {len(blocks)} instances, {len(edits)} pins changed")
 
 
 if __name__ == "__main__":
