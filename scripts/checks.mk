@@ -131,6 +131,7 @@ check-xstate-netlist:
 
 # apb_pready cut from its driver: the netlist run must see it unknown.
 check-xstate-case:
+	@mkdir -p $(CHECKS)
 	@if $(MAKE) --no-print-directory -f scripts/checks.mk check-xstate-netlist XCHECK_DIR=$(CHECKS)/xcheck_case \
 	    XCHECK_EDITS=tests/cases/xcheck_pready_floating.txt > $(CHECKS)/xcheck_case.log 2>&1; then \
 	  echo "check-xstate passed a floating apb_pready"; exit 1; fi
@@ -164,6 +165,7 @@ check-modeswitch:
 
 # The ref_2g5 gate of the tap mux held open: tap_clk must show short phases.
 check-modeswitch-case:
+	@mkdir -p $(CHECKS)
 	@if $(MAKE) --no-print-directory -f scripts/checks.mk check-modeswitch MODESWITCH_DIR=$(CHECKS)/modeswitch_case \
 	    MODESWITCH_EDITS=tests/cases/modeswitch_gate_open.txt > $(CHECKS)/modeswitch_case.log 2>&1; then \
 	  echo "check-modeswitch passed a tap mux with both gates open"; exit 1; fi
@@ -173,9 +175,8 @@ check-modeswitch-case:
 # CLOCK SKEW AND INSERTION
 # tap_clk and core_clk in g and x at slow and fast: latest minus earliest
 # arrival at register and memory clock pins within 0.6 ns, and arrival
-# from the reference pin within 2.7 ns. The layout is the latest stage DEF
-# of the flow, with the sign-off run's parasitics of each corner once they
-# exist, else an estimate from placement.
+# from the reference pin within 2.7 ns, on the latest stage DEF of the
+# flow.
 CLOCK_DIR        := $(CHECKS)/clock
 CHECK_DEF        ?= $(shell ls -v $(CHECK_FLOW)/[0-9]*_*.def 2>/dev/null | tail -1)
 CHECK_DEF        := $(CHECK_DEF)
@@ -220,9 +221,10 @@ check-clock-tree-case:
 
 # CURRENT DENSITY
 # Segment currents that the sign-off ir check writes, against the
-# technology LEF's DCCURRENTDENSITY.
+# technology LEF's DCCURRENTDENSITY, on the layout that the same run
+# exported.
 CURRENT_IR_DIR   ?= build/signoff/dlm/ir
-CURRENT_DEF      ?= $(CHECK_DEF)
+CURRENT_DEF      ?= build/signoff/dlm/layout/final.def
 CURRENT_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CURRENT_MACROS   := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
                       RM_IHPSG13_2P_256x32_c2_bm_bist,$(CHECK_KIT)/sg13g2_sram/lef/$(macro).lef)
@@ -234,6 +236,7 @@ check-current-density:
 
 # A rail and a via stack over their limits on a small grid of its own.
 check-current-density-case:
+	@mkdir -p $(CHECKS)
 	@if python3 scripts/current_density.py --ir tests/cases/current_density_over \
 	    --def tests/cases/current_density_over/grid.def --tech-lef $(CURRENT_TECH_LEF) > $(CHECKS)/current_case.log 2>&1; then \
 	  echo "check-current-density passed a rail and vias over their limits"; exit 1; fi
