@@ -4,12 +4,12 @@
 # only they start from two-state values that the seed draws, and every
 # other state starts unknown. In the RTL that is the module dlm_clocks.
 # $(1) file list, $(2) top, $(3) seed, $(4) plusargs
-simulate_rtl_four_state = poppy sim -f $(1) --top $(2) --seed $(3) \
+simulate_rtl_four_state = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(CHECK_THREADS) \
   --two-state=random:$(3) --two-state-module dlm_clocks $(4)
 
 # A netlist is flat, so the sequential cells of u_clocks are named one by
 # one, from a file of instance paths. The kit's cell models run without
 # their timing checks and paths.
 # $(1) file list, $(2) top, $(3) seed, $(4) file of instances, $(5) plusargs
-simulate_netlist_four_state = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify \
+simulate_netlist_four_state = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(CHECK_THREADS) -nospecify \
   --two-state=random:$(3) $$(sed 's/^/--two-state-scope /' $(4)) $(5)
