@@ -197,7 +197,7 @@ check-clock-tree:
 	@failed=0; for mode in g x; do for corner in slow fast; do \
 	  spef=$$( [ $$corner = slow ] && echo "$(CLOCK_SPEF_slow)" || echo "$(CLOCK_SPEF_fast)" ); \
 	  CLOCK_DEF=$(CHECK_DEF) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
-	    timeout 900 openroad -exit -no_init scripts/clock_tree.tcl > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1; \
+	    timeout 900 openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_tree.tcl > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1; \
 	  status=$$?; \
 	  grep -h "^ROW\|^    earliest\|^    latest\|^parasitics\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log | sed 's/^ROW //'; \
 	  if [ $$status -ne 0 ] || ! grep -q "^ROW" $(CLOCK_DIR)/$${mode}_$$corner.log \
@@ -212,7 +212,7 @@ check-clock-tree-case:
 	$(call need_file,$(CHECK_DEF),CLOCK)
 	@mkdir -p $(CHECKS)/clock_case
 	CLOCK_DEF=$(CHECK_DEF) CLOCK_CASE_DEF=$(CHECKS)/clock_case/delayed.def \
-	  openroad -exit -no_init tests/cases/clock_tree_sram_delay.tcl > $(CHECKS)/clock_case/edit.log 2>&1
+	  openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/clock_tree_sram_delay.tcl > $(CHECKS)/clock_case/edit.log 2>&1
 	@if $(MAKE) --no-print-directory -f scripts/checks.mk check-clock-tree CLOCK_DIR=$(CHECKS)/clock_case \
 	    CHECK_DEF=$(CHECKS)/clock_case/delayed.def CLOCK_SPEF_slow= CLOCK_SPEF_fast= > $(CHECKS)/clock_case.log 2>&1; then \
 	  echo "check-clock-tree passed a memory clock behind four delay cells"; exit 1; fi
