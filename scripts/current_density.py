@@ -8,11 +8,6 @@ import re
 import sys
 from collections import defaultdict
 
-# Segment currents of the static IR analysis (amperes, one CSV per supply
-# net) against DCCURRENTDENSITY of the technology LEF: mA per um of width
-# on wires, mA per cut on vias. Widths and cut counts come from the grid's
-# special wiring in the DEF and from the memories' supply pins in their LEF.
-
 BUCKET = 50.0   # um, spatial index
 NEAR = 6.0      # um, how far a via node may sit from the via's origin
 
@@ -118,6 +113,8 @@ def read_macro_pins(paths):
     return macros
 
 
+# The current files give only nodes and amperes, so widths and cut counts
+# come from the grid's special wiring and the memories' supply pins.
 def read_def(path, macros):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))

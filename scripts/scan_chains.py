@@ -3,9 +3,6 @@ import argparse
 import re
 import sys
 
-# Chain lengths measured by the shift simulation against the stitched ones,
-# and the balance between the chains.
-
 BALANCE_LIMIT = 5.0   # percent, longest over shortest
 
 
