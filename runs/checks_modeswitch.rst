@@ -29,7 +29,7 @@ Results
 -------
 
 On the routed netlist after the repair stage (``build/flow/10_eco.v``),
-seed 1, in about a minute (28 s on the placed netlist, which gave the same
+seed 1, in about 40 s (28 s on the placed netlist, which gave the same
 figures):
 
 ========  ====  =========  =======  ====

@@ -34,7 +34,7 @@ reset and is loaded only with a record, so it stays unknown while no
 record has left. The check fails on it, and the fix belongs to the record
 FIFO (a reset of the output register, or data forced to zero while
 rec_valid is low). The placed netlist (``7_place.v``) gave the same result.
-The four runs take about 10 s together.
+The four runs take about 18 s together on the routed netlist.
 
 Bad case
 --------
