@@ -79,7 +79,8 @@ module xcheck_tb;
 
   // UNKNOWN OUTPUTS
   // Armed once both resets have been released. scan_out carries no
-  // function outside shift and is left out.
+  // function outside shift and is left out, and rec_data counts only while
+  // rec_valid qualifies it, since the record stream's data has no reset.
   localparam int OUTPUTS = 6;
   localparam string NAMES [OUTPUTS] = '{"apb_pready", "apb_pslverr", "apb_prdata", "rec_valid", "rec_data",
                                         "core_clk_out"};
@@ -89,7 +90,7 @@ module xcheck_tb;
 
   task automatic look();
     bit [OUTPUTS-1:0] seen;
-    seen = {$isunknown(core_clk_out), $isunknown(rec_data), $isunknown(rec_valid), $isunknown(apb_prdata),
+    seen = {$isunknown(core_clk_out), rec_valid !== 1'b0 && $isunknown(rec_data), $isunknown(rec_valid), $isunknown(apb_prdata),
             $isunknown(apb_pslverr), $isunknown(apb_pready)};
     for (int index = 0; index < OUTPUTS; index++) begin
       if (seen[index]) begin
