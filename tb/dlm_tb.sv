@@ -626,8 +626,7 @@ module dlm_tb;
     frames[cur_id[t]] = f;
     in_header[t]      = 0;
     header_done_ts[t] = slot_ts;
-    if (f.kind != K_PROBE && f.kind != K_RXER) return;
-    if (f.kind == K_RXER) return;
+    if (f.kind != K_PROBE) return;
     if (f.role != ROLE_INGRESS && f.role != ROLE_EGRESS) return;
     offered_events[t]++;
     if (model_paused) return;
@@ -900,10 +899,16 @@ module dlm_tb;
   bit [63:0]   hold_data;
   realtime     last_record_time;
 
-  // from a random start a reset flop may already be low, so the record FIFO clears at its first clock edges
+  wire         rst_n_settled;    // rst_n as it was half a nanosecond ago
+
+  assign #0.5 rst_n_settled = rst_n;
+
+  // From a random start a reset flop may already be low, so the record FIFO clears at its first clock edges. An edge
+  // in the same instant as the assertion of rst_n is not judged.
   always @(posedge core_clk_out) begin
     if (rst_n === 1'b0) begin
-      if (rec_valid !== 1'b0 && $realtime > 200.0) fail("rec_valid is not low while rst_n is asserted");
+      if (rec_valid !== 1'b0 && rst_n_settled === 1'b0 && $realtime > 200.0)
+        fail("rec_valid is not low while rst_n is asserted");
       hold_valid = 0;
     end else if (rst_n === 1'b1 && clocks_started) begin
       if (hold_valid && (rec_valid !== 1'b1 || rec_data !== hold_data))
@@ -1115,8 +1120,12 @@ module dlm_tb;
   task automatic power_on_reset();
     bit [31:0] data;
     bit        error;
-    // a falling edge just after time 0, so that every asynchronous reset acts before the first clock edge
-    #0.1;
+    // Both resets are low from time 0 and fall once more just after it, so that every asynchronous reset acts before
+    // the first clock edge from any start state. No clock has an edge while they are high.
+    #0.05;
+    rst_n     = 1;
+    apb_rst_n = 1;
+    #0.05;
     rst_n     = 0;
     apb_rst_n = 0;
     clocks_started = 1;
@@ -1201,7 +1210,7 @@ module dlm_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // workload: sustained G traffic on all four taps
+  // WORKLOAD, sustained G traffic on all four taps
   // ---------------------------------------------------------------
   task automatic test_workload();
     longint  cycles_start;
@@ -1220,13 +1229,13 @@ module dlm_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // saturation in X: header-only frames on all four taps keep every FIFO full
+  // SATURATION IN X, header-only frames on every tap keep every FIFO full
   // ---------------------------------------------------------------
   localparam int SATURATION_FRAMES = 1400;
   localparam int WINDOW_CYCLES     = 6000;
 
   // events per 1000 core cycles between two reads of one counter
-  task automatic measure_rate(input int counter, output int rate);
+  task automatic measure_rate(input int counter, input bit [3:0] busy_taps, output int rate);
     bit [31:0] first;
     bit [31:0] last;
     longint    first_cycle;
@@ -1244,12 +1253,12 @@ module dlm_tb;
     $display("saturation window: %0d %s in %0d core cycles, %0d FIFO drops", last - first, counter_name(counter),
              last_cycle - first_cycle, drops_last - drops_first);
     if (drops_last == drops_first) fail("no FIFO dropped an event in the saturation window, so the FIFOs were not full");
-    if (!directed_pending()) fail("the bench ran out of frames inside the saturation window");
+    if (!directed_pending(busy_taps)) fail("the bench ran out of frames inside the saturation window");
   endtask
 
-  function automatic bit directed_pending();
+  function automatic bit directed_pending(bit [3:0] busy_taps);
     for (int t = 0; t < 4; t++) begin
-      if (directed[t].size() == 0) return 0;
+      if (busy_taps[t] && directed[t].size() == 0) return 0;
     end
     return 1;
   endfunction
@@ -1269,6 +1278,7 @@ module dlm_tb;
   task automatic test_saturate(input bit one_set);
     int        rate_insert;
     int        rate_lookup;
+    int        rate_mixed;
     int        rate;
     bit [31:0] count [COUNTERS];
     bit [31:0] base [4];
@@ -1299,7 +1309,7 @@ module dlm_tb;
       end
     end
     run_for(3000.0);
-    measure_rate(C_INGRESS, rate_insert);
+    measure_rate(C_INGRESS, 4'b1111, rate_insert);
     while (!loops_empty() || !taps_idle()) wait_taps(1);
     run_for(2000.0);
     flush_drop_counts(16'h4000, one_set, the_set);
@@ -1315,14 +1325,10 @@ module dlm_tb;
       end
     end
     run_for(3000.0);
-    measure_rate(C_EGRESS, rate_lookup);
+    measure_rate(C_EGRESS, 4'b1111, rate_lookup);
     while (!loops_empty() || !taps_idle()) wait_taps(1);
     run_for(2000.0);
     flush_drop_counts(16'h4000, one_set, the_set);
-
-    rate = (rate_insert < rate_lookup) ? rate_insert : rate_lookup;
-    $display("FIGURE events_per_kcycle %0d", rate);
-    if (rate < 333) fail($sformatf("%0d events per 1000 core cycles, below the specification's 333", rate));
 
     // totals once settled
     for (int c = 0; c < COUNTERS; c++) read_ok(counter_address(c), count[c]);
@@ -1363,10 +1369,53 @@ module dlm_tb;
     check_value("LOSS summed over the streams", sum_loss, count[C_EVICTIONS] + count[C_AGED]);
     check_value("latency histogram total", sum_latency, count[C_MATCHES]);
     check_value("jitter histogram total", sum_jitter, count[C_MATCHES] - streams_matched);
+
+    // two ingress taps alone fill the engine, so the egress FIFOs stay full and their drop counts saturate
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    for (int t = 0; t < 4; t++) begin
+      for (int k = 0; k < ((t < 2) ? SATURATION_FRAMES : 40); k++) begin
+        frame_t f;
+        f = probe(16'(t), one_set ? seq_in_set(16'(t), the_set, 21'(16'h2000 + k)) : base[t] + 32'(16'h2000 + k));
+        f.silent = 1;
+        directed[t].push_back(f);
+      end
+    end
+    run_for(3000.0);
+    read_ok(counter_address(C_EGRESS), count[C_EGRESS]);
+    measure_rate(C_INGRESS, 4'b0011, rate_mixed);
+    read_ok(counter_address(C_EGRESS), word);
+    check_value("lookups granted while two ingress taps keep their FIFOs full", word - count[C_EGRESS], 0);
+    while (!loops_empty() || !taps_idle()) wait_taps(1);
+    run_for(2000.0);
+    for (int t = 0; t < 2; t++) begin
+      frame_t f;
+      f = probe(16'(t), 32'h0200_0000 + 32'(t));
+      f.silent = 1;
+      directed[t].push_back(f);
+    end
+    while (!loops_empty() || !taps_idle()) wait_taps(1);
+    run_for(2000.0);
+    read_ok(counter_address(C_FIFO_DROP), count[C_FIFO_DROP]);
+    for (int t = 2; t < 4; t++) begin
+      frame_t f;
+      f = probe(16'(t), 32'h0200_0000 + 32'(t));
+      f.silent = 1;
+      directed[t].push_back(f);
+    end
+    while (!loops_empty() || !taps_idle()) wait_taps(1);
+    run_for(2000.0);
+    read_ok(counter_address(C_FIFO_DROP), word);
+    check_value("FIFO_DROPS carried by the first events after 32 drops on each egress tap", word - count[C_FIFO_DROP], 30);
+
+    rate = rate_insert;
+    if (rate_lookup < rate) rate = rate_lookup;
+    if (rate_mixed < rate) rate = rate_mixed;
+    $display("FIGURE events_per_kcycle %0d", rate);
+    if (rate < 333) fail($sformatf("%0d events per 1000 core cycles, below the specification's 333", rate));
   endtask
 
   // ---------------------------------------------------------------
-  // mode switches under traffic
+  // MODE SWITCHES UNDER TRAFFIC
   // ---------------------------------------------------------------
   task automatic test_modeswitch();
     bit [31:0] status;
@@ -1408,7 +1457,7 @@ module dlm_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // each reset alone in mid-traffic, an access in the first cycle after each
+  // EACH RESET ALONE IN MID-TRAFFIC
   // ---------------------------------------------------------------
   task automatic test_resets();
     bit [31:0] data;
@@ -1526,7 +1575,7 @@ module dlm_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // resets at their minimum length in each cycle of an APB-to-core access
+  // RESETS IN EACH CYCLE OF A CORE ACCESS, REGISTER MAP
   // ---------------------------------------------------------------
   task automatic check_register_map();
     bit [31:0] data;
@@ -1593,10 +1642,16 @@ module dlm_tb;
 
     check_register_map();
 
-    // rst_n in each cycle of a core write
-    for (int k = 0; k < 14; k++) begin
+    // rst_n in each cycle of a core write, from four cycles before its setup phase
+    for (int k = -4; k < 14; k++) begin
       write_ok(A_BIN_SHIFT, 32'h0000_0101);
       access_done = 0;
+      if (k < 0) begin
+        #(real'(random_range(1, 19)));
+        rst_n = 0;
+        reset_time = $realtime;
+        repeat (-k) @(posedge apb_clk);
+      end
       fork
         begin
           bit [31:0] unused;
@@ -1606,11 +1661,13 @@ module dlm_tb;
         end
       join_none
       wait (apb_in_access);
-      repeat (k) @(posedge apb_clk);
-      phase_ns = random_range(1, 19);
-      #(real'(phase_ns));
-      rst_n = 0;
-      reset_time = $realtime;
+      if (k >= 0) begin
+        repeat (k) @(posedge apb_clk);
+        phase_ns = random_range(1, 19);
+        #(real'(phase_ns));
+        rst_n = 0;
+        reset_time = $realtime;
+      end
       wait (access_done);
       if (!access_error && access_end > reset_time)
         fail($sformatf("a core write completed without PSLVERR %.1f ns after rst_n was asserted in its cycle %0d",
@@ -1677,7 +1734,7 @@ module dlm_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // reads during updates: the busiest bin and the streaming row, SUM_LO then SUM_HI across a carry
+  // READS DURING UPDATES
   // ---------------------------------------------------------------
   localparam int READS_AGE     = 400;
   localparam int READS_ORPHANS = 200;
@@ -1831,7 +1888,7 @@ module dlm_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // record back-pressure
+  // RECORD BACK-PRESSURE
   // ---------------------------------------------------------------
   task automatic test_backpressure();
     drops_allowed = 1;
@@ -1863,7 +1920,7 @@ module dlm_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // host clear during traffic, time load refused while a tap is on
+  // HOST CLEAR DURING TRAFFIC
   // ---------------------------------------------------------------
   task automatic test_clear();
     bit [31:0] data;
@@ -1906,7 +1963,7 @@ module dlm_tb;
     pause_starts();
     wait_core_ready();
     run_for(400.0);
-    check_records("records of matched before the clear");
+    check_records("records of matches before the clear");
     model.clear();
     guard_clear();
     check_cleared("after the clear", n_streams);
@@ -1921,7 +1978,7 @@ module dlm_tb;
     expect_read(A_TIME_LOAD_LO, 32'h1234_5678, "TIME_LOAD_LO after a clear");
     expect_read(A_TIME_LOAD_HI, 32'h0000_00AB, "TIME_LOAD_HI after a clear");
 
-    // the streams start again at 0: first matched, no reorder
+    // the streams start again at 0, as first matches with no reorder
     for (int s = 0; s < 16; s++) next_seq[s] = 0;
     model_paused = 0;
     starts_on = 1;
@@ -1932,11 +1989,11 @@ module dlm_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // aging: the sweep against the next event, then time loaded just below a carry into bit 37
+  // AGING AND TIME LOAD
   // ---------------------------------------------------------------
   localparam int RACE_SETS = 128;
 
-  // lag: slots of 12 tap cycles between an insert and the event that meets it, past the 819 ns age
+  // the lag, in slots of 12 tap cycles, puts the event that meets an entry past its age of at most 819 ns
   task automatic race_round(input int first_set, input int lag, output int aged_found);
     bit [31:0] count_start [COUNTERS];
     bit [31:0] count_end [COUNTERS];
@@ -1961,7 +2018,7 @@ module dlm_tb;
     read_ok(stats_address(1, 2, 0), count_b_before);
     records_before = records_seen;
 
-    // stream 0 fills set s at slot s; at slot s + lag, set s is looked up (even) or gets a stream 1 insert (odd)
+    // stream 0 fills set s at slot s, and at slot s + lag an even set is looked up and an odd one gets a stream 1 insert
     slot  = 12 * 64;
     start = tick_ts + ns_to_units(2000.0);
     for (int k = 0; k < RACE_SETS + lag; k++) begin
@@ -2034,7 +2091,7 @@ module dlm_tb;
     bit [25:0] coarse_low;
     bit [25:0] coarse_high;
 
-    // R1 in X, where core frames are exactly six tap cycles
+    // the sweep against the next event, in X, where a core frame is exactly six tap cycles
     loose_records = 1;
     switch_mode(1, 1);
     write_ok(A_AGE_TIMEOUT, 32'd0);
@@ -2046,7 +2103,7 @@ module dlm_tb;
     end
     if (aged_total == 0) fail("no entry aged in the race rounds, so the sweep never met the events");
 
-    // R5: taps off, time loaded 10 us below the carry into bit 37
+    // taps off, time loaded 10 us below the carry into bit 37, then traffic across it
     set_roles(ROLE_OFF, ROLE_OFF, ROLE_OFF, ROLE_OFF);
     switch_mode(0, 1);
     loose_records = 0;
@@ -2075,7 +2132,7 @@ module dlm_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // X traffic at 20 us of latency, and one set filled past four ways
+  // X TRAFFIC AT 20 US OF LATENCY
   // ---------------------------------------------------------------
   task automatic fill_one_set(input bit [15:0] sid, input bit [8:0] set, input int count);
     for (int k = 0; k < count; k++) begin
@@ -2125,7 +2182,7 @@ module dlm_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // loops at the latency floor, and sequence numbers across the 32-bit wrap
+  // LATENCY FLOOR, SEQUENCE WRAP AND DUPLICATES
   // ---------------------------------------------------------------
   task automatic floor_traffic(input real floor_ns, input string when);
     bit [31:0] matched;
@@ -2165,7 +2222,7 @@ module dlm_tb;
     if (model.counter[C_UNMATCHED] != 0) fail("the model has unmatched lookups at the floor in X");
     full_check("at the floor in X", 0, 2);
 
-    // R6: one stream across the wrap in order, another with 0xFFFF_FFFF overtaken by 0, 1 and 2
+    // one stream across the 32-bit wrap in order, another with 0xFFFF_FFFF overtaken by 0, 1 and 2
     generators_off();
     wrap_stream    = half_streams() - 1;
     reorder_stream = n_streams - 1;
@@ -2215,8 +2272,8 @@ module dlm_tb;
     void'($urandom(seed));
     watchdog_ns = 2_000_000.0;
 
-    rst_n       = 1;
-    apb_rst_n   = 1;
+    rst_n       = 0;
+    apb_rst_n   = 0;
     scan_mode   = 0;
     scan_en     = 0;
     scan_in     = 0;
