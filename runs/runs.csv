@@ -9,3 +9,6 @@ place_ties_gap80,detailed placement,x,0.46,0.00,,5672,,1903485,runs/congestion_p
 chains_by_x,global route,g,,,,48578,,1903485,runs/congestion_routing.rst
 chains_by_band,global route,g,-2.75,,,208,,,runs/congestion_routing.rst
 channel_regions,global route,g,0.44,0.00,,17,,,runs/congestion_routing.rst
+signoff_first,signoff,g,0.391,0.00,0.048,0,70,892750,runs/signoff_first.rst
+signoff_first,signoff,x,0.802,0.00,0.048,0,70,892750,runs/signoff_first.rst
+signoff_first,signoff,shift,17.403,0.00,-1.055,0,70,892750,runs/signoff_first.rst

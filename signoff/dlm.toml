@@ -53,3 +53,41 @@ scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["g", "x"]
 reason = "asserted at once, released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_fifo[*].u_fifo.rd_gray", "g_fifo[*].u_fifo.wr_gray", "g_fifo[*].u_fifo.rd_alive", "u_timebase.coarse_gray",
+        "u_apb.req_toggle", "u_regs.ack_toggle", "u_regs.time_load_toggle", "u_apb.tap_roles_en", "u_apb.mode_x_req",
+        "u_clocks.both_on_1g", "u_clocks.both_on_x", "u_clocks.u_core_mux.grant", "u_clocks.u_core_mux.on1",
+        "u_clocks.u_tap_mux.grant", "u_clocks.u_tap_mux.on1"]
+reason = "event FIFO Gray pointers and liveness, the Gray-coded coarse time, the APB request and acknowledge toggles, the tap role enable, the mode select and the clock mux handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_fifo[*].u_fifo.wr_alive"]
+reason = "the write side's reset state, asserted at once and released through a synchronizer on the read side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_fifo[*].u_fifo.g_entry[*].stored"]
+reason = "FIFO words, read only below the write pointer that arrives through its Gray synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_word", "u_apb.req_window", "u_apb.req_wdata"]
+reason = "request held from the request toggle until its acknowledge, and taken in the core domain on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "response held from the acknowledge toggle until the next request, and taken in the APB domain on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.time_load_high", "u_regs.time_load_low"]
+reason = "time load value held from its toggle, and taken in the tap domain on the synchronized toggle while every tap is off"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.tap_roles"]
+reason = "tap roles held while the role enable crosses through its synchronizer"
