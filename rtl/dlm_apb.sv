@@ -153,7 +153,7 @@ module dlm_apb #(
   end
 
   assign link_ready  = !core_reset && req_toggle == ack_seen;
-  assign start       = state == IDLE && psel;
+  assign start       = state == IDLE && psel && !penable;
   assign bad_access  = !(local_hit || core_hit) || (pwrite && !(local_writable || core_writable)) || refused;
   assign launch      = start && core_hit && !bad_access && link_ready;
   assign local_write = start && pwrite && local_writable && local_hit;

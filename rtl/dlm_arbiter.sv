@@ -125,7 +125,7 @@ module dlm_arbiter
   end
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       for (int t = 0; t < 4; t++) begin
         pop_valid_head: assert (!head_pop[t] || head_valid[t]);

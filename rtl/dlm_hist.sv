@@ -197,7 +197,7 @@ module dlm_hist #(
   end
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       update_when_ready: assert (!upd_valid || !(busy || init_start));
       init_when_drained: assert (!init_start || !(read_valid || access_valid || count_valid));

@@ -204,7 +204,7 @@ module dlm_latency
   assign hist_jit_addr  = {jitter_stream, jitter_bin};
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       tracker_aligned: assert (track_valid == measure_valid);
       stream_tracked: assert (!in_valid || 32'(in_match.stream) < N_STREAMS);

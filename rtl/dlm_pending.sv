@@ -242,7 +242,7 @@ module dlm_pending
   end
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       grant_in_first_phase: assert (!grant_valid || frame_phase == 2'd0);
       grant_after_init: assert (!grant_valid || (table_ready && !init_start));

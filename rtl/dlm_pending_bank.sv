@@ -156,7 +156,7 @@ module dlm_pending_bank
   // CHECKS
   // A masked entry is still valid in the event's read, or an event wrote it
   // after the sweep read it and the sweep should not have aged it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       invalidate_in_sweep_slot: assert (!invalidate_pending || frame_phase == 2'd1);
       masked_entry_live: assert (!(frame_phase == 2'd2 && event_active && event_masked) || read_entry.valid);

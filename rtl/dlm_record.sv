@@ -111,7 +111,7 @@ module dlm_record (
   end
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       store_behind_output: assert (rec_valid || stored == '0);
     end

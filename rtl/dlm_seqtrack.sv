@@ -148,7 +148,7 @@ module dlm_seqtrack
   end
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       match_spacing: assert (!in_valid || !(lookup_valid || classify_valid));
       stream_tracked: assert (!in_valid || 32'(in_stream) < N_STREAMS);

@@ -371,7 +371,7 @@ module dlm_stats
   end
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       match_spacing: assert (!upd_valid || !(match_phase != 2'd0 || busy || init_start));
       init_when_idle: assert (!init_start || !(match_phase != 2'd0 || host_taken));
