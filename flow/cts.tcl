@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_stage 7_place {g x} {slow fast}
+open_stage 7_place {g x shift} {slow fast}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 set db    [ord::get_db]
@@ -55,6 +55,7 @@ foreach iterm [$root getITerms] {
 puts "core_clk sinks moved to the taps: $moved"
 
 # MUX INPUTS
+set balanced {}
 # The clock gates of the muxes and the divider lie on every path of the
 # muxed clocks, so they stay on the test mux outputs alone; the
 # synchronizer flops beside them move behind a buffer of their own.
@@ -68,8 +69,20 @@ foreach name {u_clocks.u_test_1g u_clocks.u_test_2g5} {
     lappend others "$load/[[$iterm getMTerm] getName]"
   }
   if {[llength $others]} {
-    insert_buffer -buffer_cell $sink_buffer -load_pins $others -buffer_name ${name}_sinks -net_name ${name}_sinks_clock
+    set buffer [insert_buffer -buffer_cell $sink_buffer -load_pins $others -buffer_name ${name}_sinks \
+      -net_name ${name}_sinks_clock]
+    lappend balanced [get_full_name $buffer]
   }
+}
+
+# ROOT BUFFERS
+# The tap and APB trees start behind a buffer of their own, so that they
+# can be delayed to meet the core tree. In scan shift every tree carries
+# scan_clk, and the chains pass from one to the next.
+foreach {name driver} {tap_root u_clocks.u_tap_mux.u_join apb_root u_clocks.u_test_apb} {
+  set net [[[$block findInst $driver] findITerm X] getNet]
+  set buffer [insert_buffer -buffer_cell $trunk_cell -net [$net getName] -buffer_name $name -net_name ${name}_clock]
+  lappend balanced [get_full_name $buffer]
 }
 
 # The divider's output is the divided clock itself: it drives the test mux
@@ -118,6 +131,9 @@ foreach net [$block getNets] {
     }
   }
 }
+# scan_clk enters at the north edge and crosses the die to the APB test
+# mux by the east pins; given to the tree builder, that wire is buffered.
+lappend clock_nets [[[$block findBTerm scan_clk] getNet] getName]
 puts "clock nets for the tree builder: [llength $clock_nets]"
 
 # TREES
@@ -138,7 +154,46 @@ clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_size $tree_fanout -m
   -apply_ndr none
 clock_tree_synthesis -clk_nets $gate_feeders -sink_clustering_size $tree_fanout -max_skew $tree_skew \
   -apply_ndr none
-read_constraints_again {g x}
+read_constraints_again {g x shift}
+estimate_parasitics -placement
+
+# FANOUT
+# The tree builder can leave the root of a tree above the kit's fanout
+# limit. The loads of such a net are parted by place into groups, each
+# behind a buffer of its own, so that every load gains the same stage.
+proc clock_nets_over {limit} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] <= $limit} continue
+    foreach iterm $loads {
+      if {[is_sink $iterm] || [string match clkbuf* [[$iterm getInst] getName]]} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+foreach net [clock_nets_over $tree_fanout] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set groups [expr {([llength $loads] + $tree_fanout - 1) / $tree_fanout}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set start 0} {$start < [llength $loads]} {incr start $size} {
+    set pins [lmap load [lrange $loads $start [expr {$start + $size - 1}]] { lindex $load 2 }]
+    insert_buffer -buffer_cell $split_buffer -load_pins $pins -buffer_name [$net getName]_split \
+      -net_name [$net getName]_split_clock
+  }
+  puts "clock net [$net getName]: [llength $loads] loads in $groups groups"
+}
 estimate_parasitics -placement
 
 # BALANCE OF THE TAPS
@@ -176,7 +231,10 @@ proc latest_arrival {pins} {
   return $latest
 }
 
-set roots [lmap inst [concat [instances_like core_tap_*] [instances_like core_branch_*]] { $inst getName }]
+# Arrivals are read in shift, where every tree carries the same clock.
+set_mode shift
+set roots [concat [lmap inst [concat [instances_like core_tap_*] [instances_like core_branch_*]] { $inst getName }] \
+  $balanced]
 for {set round 0} {$round < 3} {incr round} {
   set latest {}
   foreach root $roots {

@@ -1,23 +1,36 @@
 source flow/common.tcl
 
-open_stage 9_route {g x} {slow fast}
+open_stage 9_route {g x shift} {slow fast}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_constraints_again {g x}
+read_constraints_again {g x shift}
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # PARASITICS
-# Sign-off's extraction of each corner where a run has left it, else our
-# own from the kit's rules.
+# Sign-off's extraction of each corner where a run has judged this very
+# layout, else our own from the kit's rules. A pass without edits writes
+# the routed DEF again unchanged, so the run's record of the final DEF
+# tells whether its parasitics belong to this layout.
+proc judged_here {} {
+  global signoff_parasitics build
+  set report [file join [file dirname $signoff_parasitics] report.json]
+  if {![file exists $report]} { return 0 }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  if {![regexp {"build/flow/10_eco.def": "([0-9a-f]+)"} $text -> judged]} { return 0 }
+  expr {$judged eq [lindex [exec sha256sum $build/9_route.def] 0]}
+}
+
 proc read_parasitics {{own 0}} {
   global signoff_parasitics build platform
   set found 0
-  foreach corner [expr {$own ? {} : {slow fast}}] {
+  foreach corner [expr {$own || ![judged_here] ? {} : {slow fast}}] {
     set files [glob -nocomplain $signoff_parasitics/${corner}*.spef]
     if {![llength $files]} continue
-    foreach scene_mode {g x} {
+    foreach scene_mode {g x shift} {
       read_spef -corner ${scene_mode}_$corner [lindex $files 0]
     }
     incr found

@@ -1,8 +1,8 @@
 source flow/common.tcl
 
-open_stage 8_cts {g x} {slow fast}
+open_stage 8_cts {g x shift} {slow fast}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_constraints_again {g x}
+read_constraints_again {g x shift}
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]

@@ -29,7 +29,7 @@ set row_channel     160.0     ;# between histogram and statistics rows, for both
 set macro_gap       40.0      ;# least channel between macros and to the keep-out
 set row_gap         80.0      ;# between the two macros of the histogram and statistics rows
 set mouth_depth     20.0      ;# soft blockage at the open ends of a channel
-set macro_halo      2.0
+set macro_halo      3.0       ;# cells clear of the memories' n-well by NW.b1's 1.8 um
 set tie_separation  1.0
 set unit_fanout_limit 24     ;# nets above it give no vote on a cell's unit
 
@@ -49,6 +49,7 @@ set mux_column      25.0      ;# distance of the clock muxes from the west edge
 # CLOCK TREES
 set sink_buffer     sg13g2_buf_4   ;# drives the flops beside the mux gates
 set divider_cell    sg13g2_sdfrbpq_2
+set split_buffer    sg13g2_buf_8   ;# parts the loads of a tree root over the fanout limit
 set balance_buffer  sg13g2_buf_2
 set balance_step    0.12      ;# about one balance buffer at the slow corner, ns
 set tree_skew       0.4       ;# of the 0.6 ns allowed, the rest for routing and corners
@@ -79,6 +80,7 @@ set tie_high        sg13g2_tiehi
 # PLACEMENT
 set place_density   0.62
 set place_seed      1
+set port_buffer     sg13g2_buf_4
 set wide_net_loads  64        ;# reset nets above it get a buffer tree, as scan_en does
 set wide_net_slew   0.4
 set tree_fanout     8         ;# the kit's fanout limit, clock nets included
