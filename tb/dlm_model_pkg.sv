@@ -37,7 +37,6 @@ package dlm_model_pkg;
     bit [31:0] seq;
     longint    latency_low;
     longint    latency_high;
-    bit        optional;    // may be absent without being a drop
     int        frame;
   } record_t;
 
@@ -204,7 +203,7 @@ package dlm_model_pkg;
       seen.clear();
     endfunction
 
-    // expected records that are still owed; after a reset they are forgotten
+    // records still owed, forgotten after a reset
     function void forget_records();
       for (int s = 0; s < MAX_STREAMS; s++) expected[s].delete();
     endfunction
@@ -223,13 +222,6 @@ package dlm_model_pkg;
 
     function void untracked();
       counter[C_UNTRACKED]++;
-    endfunction
-
-    function int occupancy(int set);
-      int n;
-      n = 0;
-      for (int w = 0; w < WAYS; w++) n += entries[set][w].valid;
-      return n;
     endfunction
 
     function void insert(bit [15:0] stream_id, bit [31:0] seq, longint ts, int frame);
@@ -255,9 +247,9 @@ package dlm_model_pkg;
       counter[C_INGRESS]++;
     endfunction
 
-    // returns 1 on a match; tolerance widens the expected latency downwards
-    function bit lookup(bit [15:0] stream_id, bit [31:0] seq, longint ts, int tap, int frame,
-                        longint tolerance = 0, bit optional = 0);
+    // Returns 1 on a match. A tolerance, for a lookup across a mode switch, widens the expected latency by the pause
+    // downwards and by two tap cycles of counting either way.
+    function bit lookup(bit [15:0] stream_id, bit [31:0] seq, longint ts, int tap, int frame, longint tolerance = 0);
       int        set;
       int        way;
       bit [31:0] latency;
@@ -319,8 +311,7 @@ package dlm_model_pkg;
       record.reordered    = reordered;
       record.first        = first;
       record.seq          = seq;
-      record.latency_high = latency;
-      record.optional     = optional;
+      record.latency_high = latency + ((tolerance > 0) ? 160 : 0);
       record.frame        = frame;
       expected[stream].push_back(record);
       return 1;
@@ -343,7 +334,7 @@ package dlm_model_pkg;
       return n;
     endfunction
 
-    // a record from the port; drops_allowed lets missing records count as dropped
+    // a record from the port, where drops_allowed lets missing ones count as dropped
     function bit receive(bit [63:0] data, bit drops_allowed);
       int      stream;
       record_t head;
@@ -359,7 +350,6 @@ package dlm_model_pkg;
           if (seen_from_records) seen.apply(stream, data[31:0], head.reordered);
           return 1;
         end
-        if (head.optional) continue;
         if (!drops_allowed) begin
           $sformat(message, "record %h, expected stream %0d tap %0d seq %h latency %0d..%0d reordered %0d first %0d (frame %0d)",
                    data, stream, head.tap, head.seq[23:0], head.latency_low, head.latency_high,
@@ -372,14 +362,12 @@ package dlm_model_pkg;
       return 0;
     endfunction
 
-    // expected records not yet seen; with drops allowed, they count as dropped
+    // expected records not yet seen, which count as dropped when drops are allowed
     function int owed(bit count_as_dropped);
       int n;
       n = 0;
       for (int s = 0; s < MAX_STREAMS; s++) begin
-        for (int i = 0; i < expected[s].size(); i++) begin
-          if (!expected[s][i].optional) n++;
-        end
+        n += expected[s].size();
         if (count_as_dropped) expected[s].delete();
       end
       if (count_as_dropped) counter[C_REC_DROP] += n;

@@ -175,8 +175,6 @@ module dlm_tb;
   // APB MASTER
   // ---------------------------------------------------------------
   bit      apb_abort;          // a reset of the APB side abandons the access
-  realtime apb_start_time;     // setup phase of the last access
-  realtime apb_end_time;
   realtime apb_ready_time;     // the edge before the one that completes the transfer
   longint  apb_start_cycle;    // core_clk_out cycle at that setup phase
   int      core_accesses;      // completed core accesses since the handshake was last reset
@@ -200,7 +198,6 @@ module dlm_tb;
     apb_pwrite      = write;
     apb_paddr       = address;
     apb_pwdata      = write ? wdata : $urandom;
-    apb_start_time  = $realtime;
     apb_start_cycle = core_cycles;
     @(posedge apb_clk);
     #1;
@@ -237,7 +234,6 @@ module dlm_tb;
     apb_psel      = 0;
     apb_penable   = 0;
     apb_in_access = 0;
-    apb_end_time  = $realtime;
     if (is_core_address(address) && !error) core_accesses++;
   endtask
 
@@ -331,7 +327,6 @@ module dlm_tb;
     int        preamble;
     int        payload;      // bytes after the sequence number
     int        gap;          // idle byte times after the frame
-    int        error_at;
     int        loop_tap;     // tap of the looped copy, -1 for none
     longint    loop_delay;   // ingress SFD to egress SFD, counter units
     int        origin;       // ingress copy of a looped frame, -1 for none
@@ -361,7 +356,6 @@ module dlm_tb;
 
   int          tb_role   [4];
   bit          starts_on;          // new frames may start
-  bit [7:0]    byte_gen_seed;
 
   // generator of each tap
   bit          gen_on          [4];
@@ -434,7 +428,6 @@ module dlm_tb;
     f.preamble   = preamble;
     f.payload    = payload;
     f.gap        = gap;
-    f.error_at   = -1;
     f.loop_tap   = -1;
     f.loop_delay = 0;
     f.origin     = -1;
@@ -643,7 +636,7 @@ module dlm_tb;
     end else begin
       tolerance = 0;
       if (f.origin >= 0 && frames[f.origin].epoch != f.epoch)
-        tolerance = span_cost(frames[f.origin].epoch, f.epoch) + 2 * 80;
+        tolerance = span_cost(frames[f.origin].epoch, f.epoch) + 160;
       void'(model.lookup(f.sid, f.seq, f.sfd_ts, t, f.id, tolerance));
       if (f.origin >= 0) begin
         release_t r;
@@ -873,7 +866,6 @@ module dlm_tb;
     f.preamble   = preamble;
     f.payload    = payload;
     f.gap        = gap;
-    f.error_at   = -1;
     f.loop_tap   = -1;
     f.loop_delay = 0;
     f.origin     = -1;
@@ -897,7 +889,6 @@ module dlm_tb;
   int          records_seen;
   bit          hold_valid;
   bit [63:0]   hold_data;
-  realtime     last_record_time;
 
   wire         rst_n_settled;    // rst_n as it was half a nanosecond ago
 
@@ -937,7 +928,6 @@ module dlm_tb;
     bit [27:0] key;
     longint    latency;
     records_seen++;
-    last_record_time = $realtime;
     if ($isunknown(data)) begin
       fail($sformatf("record with unknown bits %h", data));
       return;
@@ -1003,14 +993,15 @@ module dlm_tb;
   task automatic switch_mode(input bit x, input bit quiet = 0);
     bit [31:0] status;
     realtime   start;
-    realtime   settle;
     pause_starts();
     if (quiet) while (!taps_idle()) wait_taps(1);
     start = $realtime;
     write_ok(A_MODE, {31'd0, x});
+    read_ok(A_STATUS, status);
+    if (status[1] != 1) fail($sformatf("STATUS reads 0x%h just after a MODE write, without the switch bit", status));
     forever begin
-      read_ok(A_STATUS, status);
       if (status[1] == 0 && status[0] == x) break;
+      read_ok(A_STATUS, status);
       if ($realtime - start > 20000.0) begin
         fail($sformatf("mode switch to %s never finished (STATUS 0x%h)", x ? "X" : "G", status));
         break;
@@ -1020,7 +1011,6 @@ module dlm_tb;
     epoch++;
     tb_x = x;
     wait_taps(8);
-    settle = $realtime;
     @(posedge core_clk_out);
     @(posedge core_clk_out);
     @(posedge core_clk_out);
@@ -1029,10 +1019,9 @@ module dlm_tb;
     starts_on = 1;
   endtask
 
-  task automatic check_counters(input string when, input bit skip_fifo_drops = 0);
+  task automatic check_counters(input string when);
     bit [31:0] data;
     for (int c = 0; c < COUNTERS; c++) begin
-      if (c == C_FIFO_DROP && skip_fifo_drops) continue;
       read_ok(counter_address(c), data);
       if (data != model.counter[c])
         fail($sformatf("%s: %s is %0d, model %0d", when, counter_name(c), data, model.counter[c]));
@@ -1052,7 +1041,7 @@ module dlm_tb;
     end
   endtask
 
-  // bins of the streams; with only_used, the bins the model has counts in and their sums
+  // histogram bins of the streams, with only_used just those where the model has counts
   task automatic check_hist(input string when, input int first_stream, input int streams, input bit only_used = 0,
                             input bit use_fed = 0);
     bit [31:0] data;
@@ -1150,7 +1139,7 @@ module dlm_tb;
       fail("a control output is unknown after reset");
   endtask
 
-  // rst_n alone for its minimum length; the access in the first APB cycle after it must be refused
+  // rst_n alone for its minimum length, and a core access in the first APB cycle after it, which must be refused
   task automatic pulse_rst_n(input bit first_write = 1, input real length_ns = 1000.0);
     bit [31:0] data;
     bit        error;
@@ -1450,6 +1439,9 @@ module dlm_tb;
     starts_on = 1;
     run_for(3000.0);
 
+    // a write of the value MODE already holds is no switch
+    write_ok(A_MODE, 32'd0);
+    expect_read(A_STATUS, 32'd0, "STATUS after a MODE write that changed nothing");
     expect_read(A_MODE_SWITCHES, 32'd18, "MODE_SWITCHES");
     drain_traffic();
     $display("longest core_clk_out phase %.1f ns", core_longest_phase);
@@ -2188,18 +2180,36 @@ module dlm_tb;
     bit [31:0] matched;
     bit [31:0] unmatched;
     bit [31:0] lookups;
+    int        first_frame;
+    int        at_floor;
+    int        looped;
     // the last two streams of each half stay fresh for the wrap and duplicate cases
     gen_ethernet(0, 0, half_streams() - 2);
     gen_ethernet(1, half_streams(), n_streams - half_streams() - 2);
     gen_ethernet(2, 0, 1);
     gen_ethernet(3, 0, 1);
-    gen_on[2] = 0;
-    gen_on[3] = 0;
+    for (int t = 2; t < 4; t++) begin
+      gen_on[t]      = 0;
+      gen_gap_max[t] = gen_gap_min[t];
+    end
     gen_loop(0, 2, floor_ns, floor_ns);
     gen_loop(1, 3, floor_ns, floor_ns);
+    first_frame = frame_count;
     starts_on = 1;
     run_for(12000.0);
     drain_traffic();
+
+    // the looped copies must start right at the floor, not behind a busy egress tap
+    at_floor = 0;
+    looped   = 0;
+    foreach (frames[id]) begin
+      if (id >= first_frame && frames[id].origin >= 0 && frames[id].sent) begin
+        looped++;
+        if (frames[id].sfd_ts - frames[frames[id].origin].sfd_ts == ns_to_units(floor_ns)) at_floor++;
+      end
+    end
+    $display("%s: %0d of %0d looped frames at the floor of %.1f ns", when, at_floor, looped, floor_ns);
+    if (at_floor != looped || looped < 20) fail($sformatf("%s: only %0d of %0d looped frames at the floor", when, at_floor, looped));
     read_ok(counter_address(C_EGRESS), lookups);
     read_ok(counter_address(C_MATCHES), matched);
     read_ok(counter_address(C_UNMATCHED), unmatched);
