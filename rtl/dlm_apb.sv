@@ -153,7 +153,9 @@ module dlm_apb #(
   end
 
   assign link_ready  = !core_reset && req_toggle == ack_seen;
-  assign start       = state == IDLE && psel && !penable;
+  // A transfer starts on psel alone, so that one whose setup phase fell in
+  // this end's reset still completes; penable is not needed.
+  assign start       = state == IDLE && psel;
   assign bad_access  = !(local_hit || core_hit) || (pwrite && !(local_writable || core_writable)) || refused;
   assign launch      = start && core_hit && !bad_access && link_ready;
   assign local_write = start && pwrite && local_writable && local_hit;
