@@ -372,6 +372,7 @@ module dlm_tb;
   int          gen_loop_tap    [4];
   longint      gen_delay_min   [4];
   longint      gen_delay_max   [4];
+  bit          gen_delay_log   [4];   // delays spread over octaves from the minimum
   int          gen_drop_pct    [4];
   int          gen_reorder_pct [4];
   int          gen_noise_pct   [4];
@@ -560,7 +561,13 @@ module dlm_tb;
       guard_take(set_of(sid, seq));
       if (gen_loop_tap[t] >= 0 && !chance(gen_drop_pct[t])) begin
         f.loop_tap   = gen_loop_tap[t];
-        f.loop_delay = gen_delay_min[t] + longint'($urandom % (gen_delay_max[t] - gen_delay_min[t] + 1));
+        if (gen_delay_log[t]) begin
+          f.loop_delay = gen_delay_min[t] << random_range(0, 10);
+          f.loop_delay += longint'($urandom % f.loop_delay);
+          if (f.loop_delay > gen_delay_max[t]) f.loop_delay = gen_delay_max[t];
+        end else begin
+          f.loop_delay = gen_delay_min[t] + longint'($urandom % (gen_delay_max[t] - gen_delay_min[t] + 1));
+        end
         if (chance(gen_reorder_pct[t])) f.loop_delay += gen_delay_max[t];
       end
     end
@@ -817,6 +824,7 @@ module dlm_tb;
       gen_drop_pct[t]      = 0;
       gen_reorder_pct[t]   = 0;
       gen_spacing[t]       = 0;
+      gen_delay_log[t]     = 0;
     end
   endfunction
 
@@ -1204,16 +1212,24 @@ module dlm_tb;
   task automatic test_workload();
     longint  cycles_start;
     realtime time_start;
-    set_shifts(6, 4);
+
+    // loop delays from 100 ns to 60 us, binned unshifted and then shifted by 8, so that most bins see counts
+    set_shifts(0, 0);
     set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
-    start_loop_traffic(500.0, 3000.0, 80, 4, 2, 4, 50);
+    start_loop_traffic(100.0, 60000.0, 80, 4, 2, 4, 50);
+    gen_delay_log[0] = 1;
+    gen_delay_log[1] = 1;
     time_start   = $realtime;
     cycles_start = core_cycles;
-    run_for(60000.0);
-    drain_traffic();
+    run_for(40000.0);
     $display("FIGURE traffic_start_ns %0d", longint'(time_start));
     $display("FIGURE traffic_end_ns %0d", longint'($realtime));
     $display("FIGURE cycles %0d", core_cycles - cycles_start);
+    drain_traffic(1);
+    set_shifts(8, 8);
+    starts_on = 1;
+    run_for(40000.0);
+    drain_traffic();
     full_check("after the workload", 1);
   endtask
 
@@ -2158,6 +2174,19 @@ module dlm_tb;
     check_counters("after filling sets past four ways");
     if (model.counter[C_EVICTIONS] != 7) fail("the model does not count 7 evictions");
 
+    // every stream loses entries of every way, by eviction now and by aging at the end, in sets of the upper half
+    for (int s = 0; s < n_streams; s++) begin
+      guard_reserved[320 + 11 * s] = 1;
+      for (int k = 0; k < 8; k++) begin
+        frame_t f;
+        f = probe(16'(s), seq_in_set(16'(s), 9'(320 + 11 * s), 21'(1000 + k)), 3, 10, 40);
+        directed[0].push_back(f);
+      end
+    end
+    while (directed[0].size() > 0 || !taps_idle()) wait_taps(1);
+    run_for(1000.0);
+    check_counters("after the loss matrix");
+
     // two ingress taps of minimum frames, 20 us loop, random sets
     start_loop_traffic(20000.0, 20000.0, 44, 3, 3, 0, 30);
     for (int t = 0; t < 2; t++) begin
@@ -2218,12 +2247,58 @@ module dlm_tb;
                      model.counter[C_MATCHES]));
   endtask
 
+  // An insert whose header ends one or two core cycles after a lookup's is granted first, because the egress head
+  // waits two cycles. Into a full set it must evict, whatever the phase of the arbitration frame.
+  task automatic egress_wait_case();
+    bit [31:0] evictions_before;
+    bit [31:0] evictions_after;
+    longint    start;
+    generators_off();
+    loose_records = 1;
+    starts_on = 1;
+    read_ok(counter_address(C_EVICTIONS), evictions_before);
+    for (int j = 0; j < 12; j++) begin
+      bit [8:0]  set;
+      bit [15:0] sid;
+      frame_t    f;
+      set = 9'(40 + 3 * j);
+      sid = 16'(half_streams() - 3);
+      for (int k = 0; k < 4; k++) begin
+        f = probe(sid, seq_in_set(sid, set, 21'(k)), 1, 0, 4);
+        f.silent = 1;
+        directed[0].push_back(f);
+      end
+      while (directed[0].size() > 0 || !taps_idle()) wait_taps(1);
+      run_for(500.0);
+      start = tick_ts + ns_to_units(200.0) + 80 * (j % 3);
+      f = probe(sid, seq_in_set(sid, set, 21'(0)), 1, 0, 4);
+      f.silent   = 1;
+      f.start_ts = start;
+      directed[2].push_back(f);
+      f = probe(sid, seq_in_set(sid, set, 21'(9)), 1, 0, 4);
+      f.silent   = 1;
+      f.start_ts = start + 80 * (1 + j % 2);
+      directed[0].push_back(f);
+      while (directed[0].size() > 0 || directed[2].size() > 0 || !taps_idle()) wait_taps(1);
+      run_for(500.0);
+    end
+    read_ok(counter_address(C_EVICTIONS), evictions_after);
+    check_value("evictions by inserts that came one or two cycles behind a lookup into a full set",
+                evictions_after - evictions_before, 12);
+    write_ok(A_CONTROL, 32'h1);
+    wait_core_ready();
+    reset_bench_state();
+    loose_records = 0;
+  endtask
+
   task automatic test_floor();
     int wrap_stream;
     int reorder_stream;
     int duplicate_stream;
+    int window_stream;
     set_shifts(1, 1);
     set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    egress_wait_case();
     floor_traffic(24.0, "G");
     if (model.counter[C_UNMATCHED] != 0) fail("the model has unmatched lookups at the floor in G");
     full_check("at the floor in G", 0, 2);
@@ -2249,6 +2324,18 @@ module dlm_tb;
     end
 
     // duplicates: base, +1, +2, then base again, and +3 twice
+    // a stream whose window holds the oldest bits: base + 1 comes 30 behind, base + 0 again 31 behind
+    window_stream = n_streams - 2;
+    for (int k = 0; k < 34; k++) begin
+      frame_t    f;
+      bit [31:0] seq;
+      seq = 32'h0200_0000 + ((k == 0) ? 32'd0 : (k < 31) ? 32'(k + 1) : (k == 31) ? 32'd1 : (k == 32) ? 32'd0 : 32'd40);
+      f = probe(16'(window_stream), seq, 7, 44, 12);
+      f.loop_tap   = 3;
+      f.loop_delay = ns_to_units(1200.0);
+      directed[1].push_back(f);
+    end
+
     duplicate_stream = half_streams() - 2;
     for (int k = 0; k < 6; k++) begin
       frame_t f;
@@ -2264,8 +2351,9 @@ module dlm_tb;
     run_for(3000.0);
     expect_read(stats_address(wrap_stream, 2, 1), 0, "REORDER of the stream that wraps in order");
     expect_read(stats_address(reorder_stream, 2, 1), 1, "REORDER of the stream reordered across the wrap");
-    expect_read(counter_address(C_DUPLICATE), 2, "DUPLICATES");
-    if (model.counter[C_DUPLICATE] != 2) fail($sformatf("the model counts %0d duplicates, not 2", model.counter[C_DUPLICATE]));
+    expect_read(stats_address(window_stream, 2, 1), 1, "REORDER of the stream with a frame 30 behind");
+    expect_read(counter_address(C_DUPLICATE), 3, "DUPLICATES");
+    if (model.counter[C_DUPLICATE] != 3) fail($sformatf("the model counts %0d duplicates, not 3", model.counter[C_DUPLICATE]));
     full_check("after the wrap and duplicates", 1);
   endtask
 
