@@ -1213,7 +1213,7 @@ module dlm_tb;
     longint  cycles_start;
     realtime time_start;
 
-    // loop delays from 100 ns to 60 us, binned unshifted and then shifted by 8, so that most bins see counts
+    // loop delays from 100 ns to 60 us, binned unshifted (bins 9 to 19) and then shifted by 10 (bins 0 to 9)
     set_shifts(0, 0);
     set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
     start_loop_traffic(100.0, 60000.0, 80, 4, 2, 4, 50);
@@ -1226,7 +1226,7 @@ module dlm_tb;
     $display("FIGURE traffic_end_ns %0d", longint'($realtime));
     $display("FIGURE cycles %0d", core_cycles - cycles_start);
     drain_traffic(1);
-    set_shifts(8, 8);
+    set_shifts(10, 10);
     starts_on = 1;
     run_for(40000.0);
     drain_traffic();
@@ -1677,7 +1677,9 @@ module dlm_tb;
         reset_time = $realtime;
       end
       wait (access_done);
-      if (!access_error && access_end > reset_time)
+      // an answer already on its way may still end normally, within the
+      // three apb_clk cycles that the APB end takes to see rst_n
+      if (!access_error && access_end > reset_time + 3.0 * APB_PERIOD)
         fail($sformatf("a core write completed without PSLVERR %.1f ns after rst_n was asserted in its cycle %0d",
                        access_end - reset_time, k));
       pulse_rst_n(k % 2 == 0, 1000.0 - ($realtime - reset_time));
