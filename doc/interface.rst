@@ -352,7 +352,7 @@ other, running side samples. While the core end is in reset, and until the
 APB end has seen the core end out of reset, a core access ends with
 PSLVERR. A core access in flight when rst_n falls ends with PSLVERR, unless
 the core had already answered it, in which case it ends normally with
-correct data. An access in flight when apb_rst_n falls is abandoned, and a
+correct data within three ``apb_clk`` cycles of the fall. An access in flight when apb_rst_n falls is abandoned, and a
 transfer that the master holds through the reset runs again as a new one
 after release.
 
