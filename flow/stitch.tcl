@@ -56,12 +56,24 @@ foreach tree [lsort -unique [lmap key $keyed { lindex $key 0 }]] {
   set xs [lmap key $keyed { if {[lindex $key 0] ne $tree} continue; lindex [[lindex $key 3] getLocation] 0 }]
   lappend tree_order [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $tree]
 }
+# A tree's last flop feeds the lockup latch into the next tree, so it is
+# never the first stage of a synchronizer, which must feed its second
+# stage alone: such a flop swaps places with the last other one.
 set ordered {}
 foreach entry [lsort -real -index 0 $tree_order] {
   set tree [lindex $entry 1]
   set members [lmap key $keyed { if {[lindex $key 0] ne $tree} continue; set key }]
-  foreach key [lsort -integer -index 1 [lsort -integer -index 2 $members]] {
-    lappend ordered [list $tree [lindex $key 3]]
+  set members [lmap key [lsort -integer -index 1 [lsort -integer -index 2 $members]] { lindex $key 3 }]
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index > 0} {incr index -1} {
+    if {![string match *stage1* [[lindex $members $index] getName]]} break
+  }
+  if {$index != $last} {
+    set members [concat [lrange $members 0 [expr {$index - 1}]] [lrange $members [expr {$index + 1}] end] \
+      [list [lindex $members $index]]]
+  }
+  foreach flop $members {
+    lappend ordered [list $tree $flop]
   }
 }
 

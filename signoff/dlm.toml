@@ -91,3 +91,8 @@ reason = "time load value held from its toggle, and taken in the tap domain on t
 scheme = "qualified"
 from = ["u_apb.tap_roles"]
 reason = "tap roles held while the role enable crosses through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rec_ready", "u_record.rec_valid", "u_record.rec_data"]
+reason = "the record port is timed against core_clk_out, the core clock forwarded at its pin, which the search traces to the reference behind the core mux rather than to core_clk"
