@@ -153,7 +153,7 @@ handoff: $(HANDOFF)/dlm.lef $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORN
 signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
 	@status=0; \
 	signoff run signoff/dlm.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 # Slack and limits alone, in a folder of their own, between layouts.

@@ -266,7 +266,7 @@ report_clock_latency
 # Setup at the slow corner in g and x, hold at both corners. The margin
 # on hold covers the memories' data and address pins.
 repair_design
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

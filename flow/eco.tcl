@@ -54,20 +54,21 @@ proc report_state {} {
 
 read_parasitics
 report_state
-set misses [expr {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0}]
+set misses [expr {[worst_slack -max] < $setup_margin || [worst_slack -min] < 0.0}]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]], slew and load misses $limits"
 
 # REPAIR
 # Only a routed design that misses gets edits: new and resized cells are
 # placed among the others, and only the nets that they touch are routed
-# again.
+# again. Setup keeps its margin for sign-off's extraction; hold on
+# extracted wires is repaired where it misses alone.
 if {$misses || $limits} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0.0
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin 0.0
   detailed_placement
   filler_placement $fill_cells
   global_route -end_incremental

@@ -54,6 +54,7 @@ set balance_buffer  sg13g2_buf_2
 set balance_step    0.12      ;# about one balance buffer at the slow corner, ns
 set tree_skew       0.4       ;# of the 0.6 ns allowed, the rest for routing and corners
 set hold_margin     0.1       ;# the memories' input hold needs it
+set setup_margin    0.1       ;# sign-off's extraction read up to 0.09 ns worse than our own
 
 # ROUTING
 set signal_layers   {Metal1 Metal5}
