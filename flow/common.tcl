@@ -116,3 +116,16 @@ proc channel_boxes {} {
     [expr {$row_y1 - $macro_halo}]]
   return $channels
 }
+
+# Whether sign-off's last run judged the layout of this DEF, by the hash
+# that its report records for the final DEF.
+proc judged_by_signoff {def} {
+  global signoff_parasitics
+  set report [file join [file dirname $signoff_parasitics] report.json]
+  if {![file exists $report]} { return 0 }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  if {![regexp {"build/flow/10_eco.def": "([0-9a-f]+)"} $text -> judged]} { return 0 }
+  expr {$judged eq [lindex [exec sha256sum $def] 0]}
+}

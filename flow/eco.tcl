@@ -13,21 +13,10 @@ foreach {layer adjustment} $layer_adjustments {
 # layout, else our own from the kit's rules. A pass without edits writes
 # the routed DEF again unchanged, so the run's record of the final DEF
 # tells whether its parasitics belong to this layout.
-proc judged_here {} {
-  global signoff_parasitics build
-  set report [file join [file dirname $signoff_parasitics] report.json]
-  if {![file exists $report]} { return 0 }
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  if {![regexp {"build/flow/10_eco.def": "([0-9a-f]+)"} $text -> judged]} { return 0 }
-  expr {$judged eq [lindex [exec sha256sum $build/9_route.def] 0]}
-}
-
 proc read_parasitics {{own 0}} {
   global signoff_parasitics build platform
   set found 0
-  foreach corner [expr {$own || ![judged_here] ? {} : {slow fast}}] {
+  foreach corner [expr {$own || ![judged_by_signoff $build/9_route.def] ? {} : {slow fast}}] {
     set files [glob -nocomplain $signoff_parasitics/${corner}*.spef]
     if {![llength $files]} continue
     foreach scene_mode {g x shift} {

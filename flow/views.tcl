@@ -8,12 +8,12 @@ set final   $::env(DLM_FINAL)
 set handoff $::env(DLM_HANDOFF)
 set view    $::env(DLM_VIEW)
 
-# Sign-off's extraction of the corner where a run has left it, else our
-# own from the kit's rules.
+# Sign-off's extraction of the corner where its last run judged this
+# layout, else our own from the kit's rules, which has one corner only.
 proc read_parasitics {corner} {
-  global signoff_parasitics platform
+  global signoff_parasitics platform build final
   set files [glob -nocomplain $signoff_parasitics/${corner}*.spef]
-  if {[llength $files]} {
+  if {[llength $files] && [judged_by_signoff $build/$final.def]} {
     read_spef [lindex $files 0]
     return [lindex $files 0]
   }
@@ -22,7 +22,7 @@ proc read_parasitics {corner} {
 }
 
 if {$view eq "layout"} {
-  read_kit {slow fast typ}
+  read_kit
   read_db $build/$final.odb
 
   # LAYOUT
