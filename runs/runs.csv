@@ -12,3 +12,7 @@ channel_regions,global route,g,0.44,0.00,,17,,,runs/congestion_routing.rst
 signoff_first,signoff,g,0.391,0.00,0.048,0,70,892750,runs/signoff_first.rst
 signoff_first,signoff,x,0.802,0.00,0.048,0,70,892750,runs/signoff_first.rst
 signoff_first,signoff,shift,17.403,0.00,-1.055,0,70,892750,runs/signoff_first.rst
+signoff_second,signoff,g,0.132,0.00,0.058,0,0,897400,runs/signoff_second.rst
+signoff_second,signoff,x,0.658,0.00,0.058,0,0,897400,runs/signoff_second.rst
+signoff_second,signoff,shift,17.164,0.00,0.058,0,0,897400,runs/signoff_second.rst
+timing_checks_stitch_fix,signoff slack only,g,-0.003,-0.003,0.053,0,,,runs/signoff_second.rst
