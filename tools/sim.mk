@@ -13,3 +13,6 @@ simulate_rtl_four_state = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(C
 # $(1) file list, $(2) top, $(3) seed, $(4) file of instances, $(5) plusargs
 simulate_netlist_four_state = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(CHECK_THREADS) -nospecify \
   --two-state=random:$(3) $$(sed 's/^/--two-state-scope /' $(4)) $(5)
+
+# Unit tests: compile and run in one call, two threads.
+SIM_RUN = poppy sim --threads 2
