@@ -23,13 +23,19 @@ all: check-place check-floorplan
 # The flow's part of the landing checks.
 .PHONY: ci ci-flow
 ci-flow: check-place check-floorplan check-floorplan-case equiv early unit-clk-mux
-ci: ci-flow doc
+ci: ci-function ci-flow unit-hist doc
+
+# Lock, design, bench, coverage and mutants by the sign-off command, in a
+# folder of its own.
+.PHONY: ci-function
+ci-function:
+	signoff run signoff/dlm.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
 
 include tools/tools.mk
 -include tb/bench.mk
 -include doc/doc.mk
 -include scripts/checks.mk
--include scripts/checks.mk
+-include tests/unit/unit.mk
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates:
