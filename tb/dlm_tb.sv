@@ -1746,7 +1746,7 @@ module dlm_tb;
   // ---------------------------------------------------------------
   // READS DURING UPDATES
   // ---------------------------------------------------------------
-  localparam int READS_AGE     = 400;
+  localparam int READS_AGE     = 700;   // 287 us, past the longest loop
   localparam int READS_ORPHANS = 200;
 
   longint orphan_ts [$];
@@ -1822,7 +1822,7 @@ module dlm_tb;
     switch_mode(1, 1);
     set_shifts(0, 0);
     write_ok(A_AGE_TIMEOUT, READS_AGE);
-    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_OFF);
+    set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
 
     // stream 0 at one insert and one lookup per two frames, looped for about 115 us
     latency_units = 1500 * 12 * 64 + 6 * 64;
@@ -1845,11 +1845,21 @@ module dlm_tb;
       directed[1].push_back(f);
       guard_take(set_of(16'd0, 32'h2000_0000 + 32'(k)));
     end
+
+    // stream 1 frames looped for 250 us, whose latencies fall in bin 21
+    for (int k = 0; k < 4; k++) begin
+      frame_t f;
+      f = probe(16'd1, 32'(k), 1, 0, 3);
+      f.loop_tap   = 3;
+      f.loop_delay = ns_to_units(250000.0);
+      directed[1].push_back(f);
+      guard_take(set_of(16'd1, 32'(k)));
+    end
     starts_on = 1;
     wait (directed[1].size() == 0);
     wait_taps(20);
     foreach (frames[id]) begin
-      if (frames[id].tap == 1 && frames[id].sent) orphan_ts.push_back(frames[id].sfd_ts);
+      if (frames[id].tap == 1 && frames[id].sent && frames[id].sid == 0) orphan_ts.push_back(frames[id].sfd_ts);
     end
 
     // polls from the first match until the sum has crossed 2^32 and the orphans have aged
@@ -1894,7 +1904,8 @@ module dlm_tb;
     read_ok(stats_address(0, 3, 1), data);
     read_ok(hist_address(0, 0, 20), data);
     expect_read(stats_address(0, 1, 1), model.seen.sum[0][63:32], "SUM_HI after SUM_LO and reads of other words");
-    full_check("after the polls", 0, 1);
+    full_check("after the polls", 0, 2);
+    if (model.fed.hist_latency[1][21] != 4) fail("the long loops of stream 1 did not reach latency bin 21");
   endtask
 
   // ---------------------------------------------------------------
