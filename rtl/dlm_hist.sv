@@ -53,7 +53,7 @@ module dlm_hist #(
   logic          write_valid;
   logic [AW-1:0] write_addr;
   logic [31:0]   write_data;
-  logic [31:0]   written [2];  // counts written one and two cycles ago
+  logic [1:0][31:0] written;  // counts written one and two cycles ago
 
   // ENTRY
   logic          host_taken;

@@ -98,7 +98,7 @@ module dlm_latency
 
   // last latency per stream
   logic [N_STREAMS-1:0] last_known;
-  logic [31:0]          last_latency [N_STREAMS];
+  logic [N_STREAMS-1:0][31:0] last_latency;
   logic                 stream_first;
   logic [31:0]          previous;
   logic [32:0]          rise;

@@ -20,8 +20,8 @@ module dlm_seqtrack
 
   // STREAM STATE
   logic [N_STREAMS-1:0] known;
-  logic [SEQ_W-1:0]     highest [N_STREAMS];
-  logic [31:0]          window  [N_STREAMS];
+  logic [N_STREAMS-1:0][SEQ_W-1:0] highest;
+  logic [N_STREAMS-1:0][31:0]      window;
 
   // LOOKUP STAGE
   logic                lookup_valid;

@@ -60,7 +60,7 @@ module dlm_stats
   logic                apply_host;
   logic [1:0]          apply_forward;
   logic [63:0]         read_data;
-  logic [63:0]         written [2];  // rows applied one and two cycles ago
+  logic [1:0][63:0]    written;  // rows applied one and two cycles ago
 
   // MATCH SEQUENCE
   // A match reads its three rows in the three cycles after upd_valid. The
