@@ -401,6 +401,7 @@ module dlm_tb;
   // what the taps offered
   int          offered_events [4];   // probe frames on an enabled tap, counted at the header's end
   bit          model_paused;         // events are discarded by a clear
+  int          idle_rxer_pct;        // rxer noise in tap cycles that carry no frame byte
 
   function automatic longint byte_step();
     return tb_x ? 32 : 80;
@@ -726,12 +727,12 @@ module dlm_tb;
         lane1 = tap_slot(t, edge_ts + 32);
         next_rxd[t]  = {lane1[7:0], lane0[7:0]};
         next_rxdv[t] = {lane1[8], lane0[8]};
-        next_rxer[t] = lane0[9] | lane1[9];
+        next_rxer[t] = lane0[9] | lane1[9] | (!lane0[8] && !lane1[8] && chance(idle_rxer_pct));
       end else begin
         // lane 1 carries noise in G, which the tap must ignore
         next_rxd[t]  = {8'($urandom), lane0[7:0]};
         next_rxdv[t] = {1'($urandom), lane0[8]};
-        next_rxer[t] = lane0[9];
+        next_rxer[t] = lane0[9] | (!lane0[8] && chance(idle_rxer_pct));
       end
     end
   endfunction
@@ -1167,6 +1168,10 @@ module dlm_tb;
       apb_access(0, A_AGE_TIMEOUT, 0, data, error, 1);
       if (!error) fail("a core read in the first cycle after rst_n answered without PSLVERR");
     end
+
+    // the initialization sweep still runs, but STATUS shows rst_n alone
+    read_ok(A_STATUS, data);
+    if (data[2]) fail("STATUS bit 2 is set after rst_n rose, during the initialization sweep");
     wait_core_ready();
     core_accesses = 1;
     model.set_shifts(0, 0);
@@ -1217,8 +1222,10 @@ module dlm_tb;
     set_shifts(0, 0);
     set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
     start_loop_traffic(100.0, 60000.0, 80, 4, 2, 4, 50);
+    for (int t = 0; t < 4; t++) gen_pre_min[t] = 0;
     gen_delay_log[0] = 1;
     gen_delay_log[1] = 1;
+    idle_rxer_pct    = 3;
     time_start   = $realtime;
     cycles_start = core_cycles;
     run_for(40000.0);
@@ -1428,6 +1435,7 @@ module dlm_tb;
     set_shifts(5, 3);
     set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
     start_loop_traffic(300.0, 1500.0, 120, 2, 0, 3, 30);
+    idle_rxer_pct = 2;
     run_for(3000.0);
     for (int i = 0; i < 16; i++) begin
       switch_mode(!tb_x);
@@ -1536,8 +1544,8 @@ module dlm_tb;
     apb_rst_n = 1;
     core_accesses = 0;
     apb_access(0, A_AGE_TIMEOUT, 0, data, error, 1);
-    if (!error && data != 32'd3000)
-      fail($sformatf("first read after apb_rst_n in mid-read returned 0x%h, not AGE_TIMEOUT", data));
+    if (error || data != 32'd3000)
+      fail($sformatf("first read after apb_rst_n in mid-read returned 0x%h, error %0d, not AGE_TIMEOUT", data, error));
     wait_apb_cycles(4);
     expect_read(A_AGE_TIMEOUT, 32'd3000, "AGE_TIMEOUT after apb_rst_n alone");
     expect_read(A_MODE, 32'd0, "MODE after apb_rst_n");
@@ -1689,8 +1697,11 @@ module dlm_tb;
       expect_read(A_AGE_TIMEOUT, AGE_RESET, "AGE_TIMEOUT after the reset");
     end
 
-    // apb_rst_n in each cycle of a core read: the next reads return their own data
+    // apb_rst_n in each cycle of a core access, abandoned or held through the reset by the master
     for (int k = 0; k < 14; k++) begin
+      bit        held;
+      bit [31:0] held_data;
+      held = (k % 3 == 2);
       write_ok(A_BIN_SHIFT, 32'h0000_0101);
       write_ok(A_AGE_TIMEOUT, 32'd5000 + 32'(k));
       access_done = 0;
@@ -1699,6 +1710,7 @@ module dlm_tb;
           bit [31:0] value;
           apb_access(k % 2 == 0 ? 1'b0 : 1'b1, k % 2 == 0 ? A_AGE_TIMEOUT : A_BIN_SHIFT, 32'h0000_0202, value,
                      access_error);
+          held_data   = value;
           access_done = 1;
         end
       join_none
@@ -1706,17 +1718,26 @@ module dlm_tb;
       repeat (k) @(posedge apb_clk);
       #(real'(random_range(1, 19)));
       apb_rst_n = 0;
-      apb_abort = 1;
-      wait (access_done);
+      apb_abort = !held;
+      if (!held) wait (access_done);
       apb_abort = 0;
       repeat (8) @(posedge apb_clk);
       #1;
       apb_rst_n = 1;
       core_accesses = 0;
-      apb_access(0, A_BIN_SHIFT, 0, data, error, 1);
-      if (!error && data != 32'h0101 && data != 32'h0202)
-        fail($sformatf("first read after apb_rst_n in cycle %0d returned 0x%h, not BIN_SHIFT", k, data));
-      wait_apb_cycles(4);
+      if (held) begin
+        // the held transfer runs again as a new one
+        wait (access_done);
+        if (access_error || (k % 2 == 0 && held_data != 32'd5000 + 32'(k)))
+          fail($sformatf("a transfer held through apb_rst_n in cycle %0d ended with 0x%h, error %0d", k, held_data,
+                         access_error));
+        expect_read(A_BIN_SHIFT, (k % 2 == 0) ? 32'h0000_0101 : 32'h0000_0202, "BIN_SHIFT after a held transfer");
+      end else begin
+        apb_access(0, A_BIN_SHIFT, 0, data, error, 1);
+        if (error || (data != 32'h0101 && data != 32'h0202))
+          fail($sformatf("first read after apb_rst_n in cycle %0d returned 0x%h, error %0d, not BIN_SHIFT", k, data,
+                         error));
+      end
       read_ok(A_BIN_SHIFT, data);
       if (data != 32'h0101 && data != 32'h0202)
         fail($sformatf("BIN_SHIFT reads 0x%h after apb_rst_n in cycle %0d", data, k));
@@ -1959,6 +1980,10 @@ module dlm_tb;
     start_loop_traffic(300.0, 2000.0, 80, 2, 0, 0, 20);
     run_for(6000.0);
 
+    // CONTROL with neither bit does nothing
+    write_ok(A_CONTROL, 32'h0);
+    expect_read(counter_address(C_INGRESS), model.counter[C_INGRESS], "INGRESS_EVENTS after a write of 0 to CONTROL");
+
     // time load with taps on: refused, no clear, no load
     apb_access(1, A_CONTROL, 32'h2, unused, error);
     if (!error) fail("TIME_LOAD while taps are on did not end with PSLVERR");
@@ -2007,6 +2032,16 @@ module dlm_tb;
     drain_traffic();
     full_check("after the clear", 1);
     for (int s = 0; s < n_streams; s++) expect_read(stats_address(s, 2, 1), 0, "REORDER after restarting at 0");
+
+    // a time load alone, once the taps are off, loads the counter and clears
+    set_roles(ROLE_OFF, ROLE_OFF, ROLE_OFF, ROLE_OFF);
+    write_ok(A_CONTROL, 32'h2);
+    wait_core_ready();
+    reset_bench_state();
+    read_ok(A_TIME_COARSE, coarse);
+    if (coarse[25:0] < 26'(48'h00AB_1234_5678 >> 12) || coarse[25:0] > 26'((48'h00AB_1234_5678 + 48'd200000) >> 12))
+      fail($sformatf("TIME_COARSE reads 0x%h after a time load", coarse));
+    check_cleared("after a time load", n_streams);
   endtask
 
   // ---------------------------------------------------------------
@@ -2131,7 +2166,7 @@ module dlm_tb;
     load = 48'h20_0000_0000 - 48'(ns_to_units(10000.0));
     write_ok(A_TIME_LOAD_LO, load[31:0]);
     write_ok(A_TIME_LOAD_HI, {16'd0, load[47:32]});
-    write_ok(A_CONTROL, 32'h2);
+    write_ok(A_CONTROL, 32'h3);
     load_time = $realtime;
     wait_core_ready();
     reset_bench_state();
@@ -2202,10 +2237,12 @@ module dlm_tb;
 
     // two ingress taps of minimum frames, 20 us loop, random sets
     start_loop_traffic(20000.0, 20000.0, 44, 3, 3, 0, 30);
+    for (int t = 0; t < 4; t++) gen_pre_min[t] = 0;
     for (int t = 0; t < 2; t++) begin
       gen_seq_step[t] = 1000;
       gen_gap_max[t]  = 24;
     end
+    idle_rxer_pct = 3;
     run_for(40000.0);
     drain_traffic(0, 3000.0);
 
@@ -2410,6 +2447,7 @@ module dlm_tb;
     for (int t = 0; t < 4; t++) gen_short(t, 0, 1);
     generators_off();
     gen_guard    = 1;
+    idle_rxer_pct = 0;
     tb_x         = 0;
     tick_ts      = 0;
     epoch        = 0;
