@@ -16,3 +16,6 @@ signoff_second,signoff,g,0.132,0.00,0.058,0,0,897400,runs/signoff_second.rst
 signoff_second,signoff,x,0.658,0.00,0.058,0,0,897400,runs/signoff_second.rst
 signoff_second,signoff,shift,17.164,0.00,0.058,0,0,897400,runs/signoff_second.rst
 timing_checks_stitch_fix,signoff slack only,g,-0.003,-0.003,0.053,0,,,runs/signoff_second.rst
+signoff_third,signoff,g,-0.012,-0.012,0.068,0,0,897999,runs/signoff_third.rst
+signoff_third,signoff,x,0.879,0.00,0.068,0,0,897999,runs/signoff_third.rst
+signoff_third,signoff,shift,17.325,0.00,0.051,0,0,897999,runs/signoff_third.rst
