@@ -31,8 +31,9 @@ Plan review
        that reads that entry meanwhile treats it as invalid, and an entry
        that the event of the same frame writes is not aged by the stale read.
        Loss is counted once, when the sweep reads the entry.
-     - bench run ``sweep_race``: an aged entry followed by an insert and by
-       its late lookup in the frame after the sweep read
+     - bench run ``aging``: eight rounds of aged entries met by an insert
+       or by their late lookup around the sweep read, each entry counted
+       exactly once
    * - R2
      - With one way per set, two ingress taps of minimum frames in X and
        20 us of path latency keep about 149 entries pending in 2,048 slots,
@@ -40,8 +41,8 @@ Plan review
      - high
      - The four banks are the four ways of a 512-set table with a 21-bit tag
        and a 38-bit timestamp. False evictions fall to about 0.02%.
-     - bench run ``evict``: 20 us of latency in X with loss and unmatched
-       counts equal to the model's, and one set filled past four ways
+     - bench run ``xlatency``: 20 us of latency in X with loss and
+       unmatched counts equal to the model's, and sets filled past four ways
    * - R3
      - A histogram update reads a bin at t and writes it at t+4. An APB read
        of that bin placed in the free port-A cycle t+4 reads the address
@@ -52,29 +53,29 @@ Plan review
        that change nothing and take forwarded values. Every two-port wrapper
        asserts that port A never reads the address port B writes in the same
        cycle.
-     - bench run ``apb_poll`` with the wrapper assertion live in every run,
-       and the histogram unit test
+     - bench run ``reads`` with the wrapper assertion live in every run,
+       and the histogram unit test (``make unit-hist``)
    * - R4
      - Initialization zeroes the minimum, so min(0, latency) stays 0.
      - high
      - Initialization and host clear write MIN as all ones.
-     - bench runs ``workload`` and ``clear``: every stream's MIN after reset
-       and after a clear
+     - bench run ``clear``: every stream's MIN after reset and after a
+       clear
    * - R5
      - The only time counter runs on tap_clk. A binary sample in core_clk
        can catch a carry half done, and every entry then looks aged.
      - high
      - Time bits 37:12 cross in Gray code through a synchronizer. The
        counter is loadable only together with a clear.
-     - bench run ``time_load``: a load just below a carry into bit 37 with
-       traffic across it, no live entry aged; crossings check
+     - bench run ``aging``: a load 10 us below the carry into bit 37 with
+       traffic across it, no live entry aged; sign-off crossings check
    * - R6
      - After 0xFFFF_FFFF the next sequence number is 0, which a magnitude
        compare calls a reorder, and every later frame then counts as one.
      - medium
      - Serial-number comparison and a valid bit per stream.
-     - bench run ``seq_wrap``: a stream from 0xFFFF_FFF0 across the wrap
-       with no reorder, and one with a real reorder across it
+     - bench run ``floor``: a stream from 0xFFFF_FFF0 across the wrap with
+       no reorder, and one with a real reorder across it
    * - R7
      - Round robin over four FIFOs can leave an ingress event three frames
        behind its egress copy, which then misses, and the later insert ages
@@ -83,14 +84,15 @@ Plan review
      - Ingress is served ahead of egress, round robin within each role, and
        an egress head waits two core cycles after it becomes visible. The
        specification states a latency floor of three core cycles.
-     - bench run ``floor``: taps looped at the floor, every frame measured
+     - bench run ``floor``: taps looped exactly at the floor in G and X,
+       every frame measured
    * - R8
      - The plan tied only A_DLY high. The two-port datasheet requires every
        DLY input tied high, and the simulation model ignores DLY.
      - medium
      - Every SRAM wrapper ties A_DLY and B_DLY high.
-     - the floorplan check script, which fails on an untied DLY pin
-       (shown on a bad netlist in tests/cases)
+     - ``make check-floorplan``, which fails on an untied DLY pin
+       (``make check-floorplan-case`` on a bad netlist)
    * - R9
      - With reset synchronizers in a scan chain, the first 0 shifted into a
        last stage resets its domain and destroys the chain contents. The
@@ -99,8 +101,8 @@ Plan review
      - scan_mode bypasses each reset synchronizer with the raw pin, the
        divided clock is held low in shift, and the divided side's enable
        synchronizer runs on ref_2g5.
-     - scan shift simulation on the routed netlist; constraints check in
-       shift (first full pass)
+     - ``make check-scan`` on the routed netlist; sign-off constraints and
+       crossings in shift
    * - R10
      - apb_rst_n alone in mid-read clears the APB end of the toggle
        handshake, so the core sees a new request and the next read returns
@@ -110,9 +112,9 @@ Plan review
      - Either reset clears both ends, each release synchronized in its own
        domain, and the APB side answers PSLVERR until both ends are out of
        reset and request equals acknowledge.
-     - bench run ``resets``: apb_rst_n alone in mid-read and rst_n alone
-       after an odd number of accesses, each followed by an access in the
-       first cycle after release
+     - bench runs ``resets`` and ``reset_phases``: apb_rst_n alone in
+       mid-read and rst_n alone after an odd number of accesses, each
+       followed by an access in the first cycle after release
    * - R11
      - Clocking the SRAMs 0.5 ns early leaves 0.1 ns of the 0.6 ns skew for
        the registers and still misses data-in hold at slow by about 0.28 ns.
@@ -120,15 +122,15 @@ Plan review
      - SRAM clock pins are balanced with the register sinks, the read path
        closes without an offset, and about 700 delay cells are budgeted for
        SRAM input hold.
-     - skew script counting SRAM clock pins; sign-off hold at slow and fast
-       (first full pass)
+     - ``make check-clock-tree``, which counts SRAM clock pins; sign-off
+       hold at slow and fast
    * - R12
      - Two 512x32 two-port macros with a 40 um channel need 1,411 um, and
        two 256x32 need 1,446 um, against an east half of 1,245 um.
      - medium
      - The histogram and statistics rows run about 1,450 um west from the
        east edge at the north, and the central units sit below them.
-     - the floorplan check script (macro positions, orientations, channels)
+     - ``make check-floorplan`` (macro positions, orientations, channels)
    * - R13
      - The farthest core sinks are about 2.8 mm from the reference pins.
        After 1.1 ns of muxes a stock tree at 0.5 to 0.6 ns/mm arrives at
@@ -136,16 +138,16 @@ Plan review
      - high
      - A Metal5 trunk of sg13g2_buf_16 at about 400 um spacing along the
        die's mid-line, with the tree builder below its taps.
-     - trunk in the floorplan scripts; insertion and skew script per mode
-       and corner on the routed layout (first full pass)
+     - trunk in the floorplan and clock tree stages; ``make
+       check-clock-tree`` per mode and corner on the routed layout
    * - R14
      - The shortest legal phases of tap_clk (3.2 ns) and core_clk (4.0 ns)
        equal the limit, so there is no margin by construction.
      - low
      - None needed. The mode-switch simulation measures every phase and
        fails only below half the faster input's period.
-     - clock mux unit test; the 16-switch netlist simulation (first full
-       pass)
+     - ``make unit-clk-mux``; ``make check-modeswitch``, 16 switches on the
+       routed netlist
 
 Second review
 -------------
@@ -169,8 +171,9 @@ Second review
      - Each reset enters the other domain through a synchronizer for its
        assertion too and acts there as a synchronous clear. The held
        address and data flops have no reset.
-     - bench run ``resets``: apb_rst_n alone during histogram reads under
-       traffic, counts checked against the model afterwards
+     - bench runs ``resets`` and ``reset_phases``: apb_rst_n alone in each
+       cycle of a core access under traffic, counts checked against the
+       model afterwards
    * - S2
      - A host clear swept only the memories: the tracker kept the old run's
        highest sequence number, the first jitter used the old latency, and
@@ -190,16 +193,16 @@ Second review
      - A time load is accepted only while every tap is off, and it starts a
        clear, so no pending entry spans the load and the crossing settles
        during the sweep.
-     - bench run ``time_load``: a load refused with PSLVERR while a tap is
-       on, then accepted with taps off
+     - bench run ``clear``: a load refused with PSLVERR while a tap is on,
+       then accepted with taps off; bench run ``aging`` for the load itself
    * - S4
      - A 64-bit sum read as two words can be torn by a match between the
        reads, about 2^32 units too large.
      - medium
      - A SUM_LO read captures SUM_HI from the same row access, and a SUM_HI
        read returns the captured word.
-     - bench run ``apb_poll``: SUM_LO then SUM_HI polled across a carry of
-       the low word
+     - bench run ``reads``: SUM_LO read before a carry of the low word and
+       SUM_HI after it
    * - S5
      - rst_n falling in X mode reset the mux state asynchronously to
        ref_1g, cutting a core_clk pulse to about 1 ns, which core_clk_out
@@ -207,5 +210,5 @@ Second review
      - high
      - The mux state has no asynchronous reset. rst_n requests ref_1g
        through the normal handover, which settles from any start state.
-     - clock mux unit test with rst_n asserted in both modes; the bench's
-       phase check on core_clk_out
+     - ``make unit-clk-mux`` with rst_n asserted in both modes; ``make
+       check-modeswitch`` with rst_n asserted in X
