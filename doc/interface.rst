@@ -87,6 +87,8 @@ arbitration frame, is counted in ``UNTRACKED`` and has no other effect.
 Each event FIFO holds 8 events. An event that finds its FIFO full is
 dropped, and the next event written carries the number of drops since the
 last written event, saturating at 15. The core adds it to ``FIFO_DROPS``.
+Drops after the last event written are counted only once a later event is
+written.
 
 Pending table
 -------------
@@ -218,7 +220,8 @@ memories of the core domain are reached through a request and acknowledge
 handshake, so those accesses insert wait states (typically 6 to 10
 ``apb_clk`` cycles). Writes to read-only words and accesses to unmapped
 addresses end with PSLVERR and have no effect. Every core access ends with
-PSLVERR while the core is in reset or initializing.
+PSLVERR while the core is in reset or initializing. An access that ends with
+PSLVERR has no effect.
 
 ==========  ==============  ======  ======  ===================================================
 Address     Name            Access  Domain  Content
@@ -270,7 +273,8 @@ are cleared. The sweep takes 512 core cycles. Events that reach the core
 from the write of CLEAR until the sweep ends are discarded and not counted.
 BIN_SHIFT, AGE_TIMEOUT and the TIME_LOAD words keep their values. Core
 accesses during the clear end with PSLVERR. After reset the core runs the
-same sweep before it grants its first event.
+same sweep before it grants its first event, and events that reach it
+meanwhile are discarded in the same way.
 
 Time load
 ~~~~~~~~~
@@ -287,7 +291,8 @@ Reading the 64-bit sum
 A read of SUM_LO also captures the stream's SUM_HI from the same row access
 in a holding register, and a read of SUM_HI returns that holding register.
 Software reads SUM_LO first, then SUM_HI, so the pair is never torn by an
-update between the two reads.
+update between the two reads. The holding register keeps its value until
+the next SUM_LO read, whatever is read in between.
 
 Reads during updates
 ~~~~~~~~~~~~~~~~~~~~

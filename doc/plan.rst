@@ -627,8 +627,9 @@ reset must clear:
 - rst_n (1 us, 125 ref_1g cycles). The tap, core and record flops reset
   asynchronously and need no clock. The longest step is the handover of
   both muxes to ref_1g from any state, including a switch to X half done.
-  It takes a few synchronizer round trips between ref_1g and ref_2g5,
-  under 20 ref_1g cycles (estimate, measured by the clock mux unit test).
+  It takes a few synchronizer round trips between ref_1g and ref_2g5. The
+  clock mux unit test measured at most 13 ref_1g cycles over 40 random
+  start states, and counting along the handshake bounds it at about 20.
   The synchronous clear of the APB end takes two apb_clk edges. 1 us covers
   both with a wide margin.
 - apb_rst_n (8 apb_clk cycles, 160 ns). The APB domain resets
@@ -737,11 +738,21 @@ estimate below.
 ===================  =============  ====================
 Item                 Estimate       Measured at freeze
 ===================  =============  ====================
-cell area            0.91 mm2       set at RTL freeze
+cell area            0.91 mm2       0.708 mm2 with scan
 macro area           1.094 mm2      1.094 mm2
-core                 2,490 x 1,560  set at RTL freeze
-utilization          52%            52%
+core                 2,490 x 1,560  2,364 x 1,478 um
+die                                 2,384.16 x 1,500.66 um
+utilization          52%            52% at the floorplan
 ===================  =============  ====================
+
+The measured outline follows from the synthesized netlist at freeze. After
+the scan flop swap the cells take 0.708 mm2, so the core minus the
+keep-out is (0.708 + 1.094) / 0.52 = 3.466 mm2. The keep-out takes
+200 x 138.7 um of the core (its lowest 11.3 um lies in the die margin), so
+the core is 3.493 mm2, or 2,364 x 1,478 um at 1.6:1 (391 rows). With the
+margin to the die edge the die is 2,384.16 x 1,500.66 um, 3,577,813 um2.
+Repair buffers, tie cells and the clock trees raise the placed utilization
+to about 57% in the routed layout.
 
 Keep-out
 ~~~~~~~~
@@ -848,7 +859,15 @@ hold delay cells and about 21,000 other cells, the engine comes to about
 the last latency (32) and the loss accumulator (12) makes N_STREAMS move
 about 2,500 cells between 8 and 16 (estimate). N_STREAMS is set after the
 first synthesis of the complete RTL to the value that comes nearest 31,000
-cells, and this section then records it with the measured count.
+cells.
+
+The first synthesis of the complete RTL gave 25,529 cells (8,523 flops) at
+N_STREAMS = 16 and 23,056 cells (7,629 flops) at 8, so N_STREAMS is 16. Both
+stay well below 31,000. The flops come to 8,523 against the plan's 9,600,
+mostly because the event word is 91 bits, and the synthesis maps the
+remaining logic into about 17,000 cells instead of 21,000. Hold delay
+cells, tie cells and the clock trees are added later in the layout. We
+neither pad nor cut function to reach the estimate.
 
 Verification plan
 -----------------
