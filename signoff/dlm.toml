@@ -96,3 +96,9 @@ reason = "tap roles held while the role enable crosses through its synchronizer"
 scheme = "other"
 from = ["rec_ready", "u_record.rec_valid", "u_record.rec_data"]
 reason = "the record port is timed against core_clk_out, the core clock forwarded at its pin, which the search traces to the reference behind the core mux rather than to core_clk"
+
+# PORTS THAT THE LOGIC DOES NOT NEED
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-aligned, so the byte address bits are ignored as the specification states; a transfer starts on psel alone, so that one whose setup phase fell in the APB end's reset still completes, and penable carries no further information"
