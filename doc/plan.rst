@@ -776,13 +776,15 @@ orientation.
   120 = 503 um high.
 - The two histogram macros lie side by side along the north edge, flush
   with the east edge, pins facing south (R0). The two statistics macros lie
-  below them with pins facing north (MX), around a shared 120 um channel
-  that holds both pipelines.
-- Side by side with a 40 um channel, the histogram row is 2 x 685.49 + 40 =
-  1,411 um long and the statistics row 2 x 702.83 + 40 = 1,446 um. They
-  reach about 170 um and 200 um west of the centre line, and with their
-  channel they occupy y from about 1,083 um (1,560 - 219.77 - 120 - 136.97)
-  to the top.
+  below them with pins facing north (MX), around a shared channel that
+  holds both pipelines. The channel was planned at 120 um. Both pipelines
+  filled it to 62% at placement, so it is 160 um wide (47%) in the layout.
+- The plan put 40 um between the two macros of a row, giving rows of
+  2 x 685.49 + 40 = 1,411 um and 2 x 702.83 + 40 = 1,446 um. The layout
+  uses 80 um, which leaves room for the constant ties at the macro pins,
+  so the rows are about 1,450 and 1,490 um long and reach about 240 um and
+  270 um west of the centre line. With their channel they occupy the top
+  520 um of the core (219.77 + 160 + 136.97 um plus halos).
 
 Every macro channel is at least 40 um wide, with soft blockages at its
 mouths.
