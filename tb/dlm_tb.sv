@@ -1221,6 +1221,21 @@ module dlm_tb;
     // loop delays from 100 ns to 60 us, binned unshifted (bins 9 to 19) and then shifted by 10 (bins 0 to 9)
     set_shifts(0, 0);
     set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+
+    // Four frames loop for 450 us and 860 us, into latency bins 22 and 23. The timeout is raised to 1.6 ms so
+    // that no entry of the run ages while the drain waits for them.
+    write_ok(A_AGE_TIMEOUT, 32'd4000);
+    for (int k = 0; k < 4; k++) begin
+      frame_t    f;
+      bit [15:0] sid;
+      sid = (k < 2) ? 16'd2 : 16'd11;
+      f = probe(sid, next_seq[sid], 7, 44, 12);
+      f.loop_tap   = (k < 2) ? 2 : 3;
+      f.loop_delay = ns_to_units((k % 2 == 0) ? 450000.0 : 860000.0);
+      guard_take(set_of(sid, next_seq[sid]));
+      next_seq[sid]++;
+      directed[(k < 2) ? 0 : 1].push_back(f);
+    end
     start_loop_traffic(100.0, 60000.0, 80, 4, 2, 4, 50);
     for (int t = 0; t < 4; t++) gen_pre_min[t] = 0;
     gen_delay_log[0] = 1;
@@ -1233,6 +1248,12 @@ module dlm_tb;
     $display("FIGURE traffic_end_ns %0d", longint'($realtime));
     $display("FIGURE cycles %0d", core_cycles - cycles_start);
     drain_traffic(1);
+    for (int bin = 22; bin < 24; bin++) begin
+      if (model.fed.hist_latency[2][bin] != 1 || model.fed.hist_latency[11][bin] != 1)
+        fail($sformatf("the long loops did not reach latency bin %0d once on each stream", bin));
+    end
+    check_hist("after the long loops", 2, 1);
+    check_hist("after the long loops", 11, 1);
     set_shifts(10, 10);
     starts_on = 1;
     run_for(40000.0);
@@ -2207,6 +2228,8 @@ module dlm_tb;
     run_for(1000.0);
   endtask
 
+  localparam int LOSS_INSERTS = 2100;
+
   task automatic test_xlatency();
     switch_mode(1, 1);
     set_shifts(10, 6);
@@ -2234,6 +2257,27 @@ module dlm_tb;
     while (directed[0].size() > 0 || !taps_idle()) wait_taps(1);
     run_for(1000.0);
     check_counters("after the loss matrix");
+
+    // more than 2048 evictions on an even and an odd stream, two taps at once, with aging stopped
+    write_ok(A_AGE_TIMEOUT, 32'd0);
+    guard_reserved[140] = 1;
+    guard_reserved[141] = 1;
+    for (int k = 0; k < LOSS_INSERTS; k++) begin
+      frame_t f;
+      f = probe(16'd6, seq_in_set(16'd6, 9'd140, 21'(5000 + k)), 1, 0, 6);
+      directed[0].push_back(f);
+      f = probe(16'd9, seq_in_set(16'd9, 9'd141, 21'(5000 + k)), 1, 0, 6);
+      directed[1].push_back(f);
+    end
+    while (directed[0].size() > 0 || directed[1].size() > 0 || !taps_idle()) wait_taps(1);
+    run_for(1000.0);
+    if (model.seen.loss[6] <= 2048 || model.seen.loss[9] <= 2048)
+      fail($sformatf("the model has %0d and %0d losses on streams 6 and 9, not over 2048", model.seen.loss[6],
+                     model.seen.loss[9]));
+    check_counters("after the long eviction runs");
+    check_stats("after the long eviction runs", 6, 1);
+    check_stats("after the long eviction runs", 9, 1);
+    write_ok(A_AGE_TIMEOUT, 32'd100);
 
     // two ingress taps of minimum frames, 20 us loop, random sets
     start_loop_traffic(20000.0, 20000.0, 44, 3, 3, 0, 30);
