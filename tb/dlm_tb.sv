@@ -1120,12 +1120,17 @@ module dlm_tb;
     bit        error;
     // Both resets are low from time 0 and fall once more just after it, so that every asynchronous reset acts before
     // the first clock edge from any start state. No clock has an edge while they are high.
+    // scan_mode is held high until then, because the divided clock and the reset synchronizers start at random
+    // values. It holds the core clock low and passes the pin reset to every domain, so no core flop or check sees an
+    // edge before the reset has acted.
     #0.05;
     rst_n     = 1;
     apb_rst_n = 1;
     #0.05;
     rst_n     = 0;
     apb_rst_n = 0;
+    #0.05;
+    scan_mode = 0;
     clocks_started = 1;
     repeat (8) @(posedge apb_clk);
     #1;
@@ -2466,7 +2471,7 @@ module dlm_tb;
 
     rst_n       = 0;
     apb_rst_n   = 0;
-    scan_mode   = 0;
+    scan_mode   = 1;
     scan_en     = 0;
     scan_in     = 0;
     apb_psel    = 0;
