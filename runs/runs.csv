@@ -19,3 +19,6 @@ timing_checks_stitch_fix,signoff slack only,g,-0.003,-0.003,0.053,0,,,runs/signo
 signoff_third,signoff,g,-0.012,-0.012,0.068,0,0,897999,runs/signoff_third.rst
 signoff_third,signoff,x,0.879,0.00,0.068,0,0,897999,runs/signoff_third.rst
 signoff_third,signoff,shift,17.325,0.00,0.051,0,0,897999,runs/signoff_third.rst
+signoff_fourth,signoff,g,0.264,0.00,0.066,0,0,903464,runs/signoff_fourth.rst
+signoff_fourth,signoff,x,0.819,0.00,0.066,0,0,903464,runs/signoff_fourth.rst
+signoff_fourth,signoff,shift,17.234,0.00,0.066,0,0,903464,runs/signoff_fourth.rst
