@@ -59,7 +59,7 @@ x       fast    core_clk   0.202 ns  1.154 ns
 ======  ======  =========  ========  ===============
 
 The current density check judged every grid wire and via within its
-limit (TopVia1 at 2.0% is the highest), but it could not match 14 supply
+limit (the Metal1 rails of VDD at 15.3% are the highest), but it could not match 14 supply
 segments on a TopMetal1 strap at x = 1631.84 um, over the gap of the
 histogram row, to a wire of the grid, and a segment it cannot judge is a
 failure. It stands in ``signoff/pending``.

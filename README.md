@@ -47,7 +47,7 @@ the own checks on its layout, unless the row names another run.
 | Insertion within 2.7 ns from the block pin through the mux | 2.603 ns (core, X, slow); own check | met |
 | Tap input 40% of the tap period, hold 0.5 ns; record 50%; APB 10 ns | sign-off sdc and slack checks pass | met |
 | Static IR drop within 3% per rail | 0.103% (VDD), workload power 40.3 mW | met |
-| Grid within the LEF's DC current limits | every judged wire and via within its limit (highest 2.0%); 14 segments not judged | open |
+| Grid within the LEF's DC current limits | every judged wire and via within its limit (Metal1 rails 15.3% at worst); 14 segments not judged | open |
 | 8 scan chains within 5% of each other | 1,065 to 1,066 flops, 0.09%; scan shift passes every chain | met |
 | No tap_clk or core_clk phase below half the faster input's period in 16 switches | 3.200 ns tap, 4.000 ns core; no event lost beyond frames in flight | met |
 | One event per three core cycles (at least 333 per 1000) | 333 in both saturation runs | met |
