@@ -38,7 +38,7 @@ Run                                                 Result
 ``--only bench`` (build/signoff_lead_bench)         PASS, 18 of 18
 ``--only lock,design,bench,coverage,mutants``       PASS; mutants 2 of 2 items
 (landing checks on a clean clone)
-``--only gatesim`` (build/signoff_gatesim)          see below
+``--only gatesim`` (build/signoff_gatesim)          PASS, 24 of 24
 ==================================================  ===========================
 
 The own checks on this layout, with the sign-off run's parasitics::

@@ -32,7 +32,9 @@ command on the final layout ended `SIGNOFF FAIL` with 25 checks passed.
 Every layout, timing and logic check passed; the bench, coverage, mutant
 and gate-level checks failed only because the testbench changed while
 that run compiled it, and each passed again when run alone on the
-committed bench (see [runs/signoff_fourth.rst](runs/signoff_fourth.rst)).
+committed bench: bench 18 of 18, coverage, mutants, and gatesim 24 of 24
+on the synthesized and final netlists (see
+[runs/signoff_fourth.rst](runs/signoff_fourth.rst)).
 
 Figures below come from commit 6eae2f6: the fourth full sign-off run
 (`make signoff`, [runs/signoff_fourth.rst](runs/signoff_fourth.rst)) and
