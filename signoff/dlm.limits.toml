@@ -124,3 +124,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_min_events_per_kcycle"
 min = 333
+
+# GOALS: the outline fixed at RTL freeze, 52% starting utilization at 1.6:1
+# (die 2,384.16 x 1,500.66 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3577814
