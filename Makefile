@@ -62,10 +62,8 @@ $(FLOW)/synth/dlm.v: $(FLOW)/synth.stamp
 synth: $(FLOW)/synth/dlm.v
 
 # LAYOUT STAGES
-# The ECO stage repairs the routed design on sign-off's parasitics where a
-# run has left them, and passes it on unchanged where nothing misses.
-SIGNOFF_PARASITICS := build/signoff/dlm/parasitics
-
+# The ECO stage repairs the routed design on its own extraction, and
+# passes it on unchanged where nothing misses.
 # Each stage opens the database of the one before and saves its own.
 define stage
 $(FLOW)/$(1).stamp: $(3) FORCE
@@ -84,7 +82,7 @@ $(eval $(call stage,6_stitch,stitch,$(FLOW)/5_global_place.odb,))
 $(eval $(call stage,7_place,detail_place,$(FLOW)/6_stitch.odb,))
 $(eval $(call stage,8_cts,cts,$(FLOW)/7_place.odb,))
 $(eval $(call stage,9_route,route,$(FLOW)/8_cts.odb,))
-$(eval $(call stage,10_eco,eco,$(FLOW)/9_route.odb,$(wildcard $(SIGNOFF_PARASITICS)/*.spef)))
+$(eval $(call stage,10_eco,eco,$(FLOW)/9_route.odb,))
 
 .PHONY: floorplan pdn scan global-place stitch place cts route eco
 floorplan:    $(FLOW)/2_floorplan.odb

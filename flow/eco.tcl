@@ -1,24 +1,9 @@
 source flow/common.tcl
 
-# The stage starts from the routed design, or, where sign-off's last run
-# judged the ECO stage's own result and that result grew from the present
-# routed design, from that result and its parasitics, as one more round.
-proc file_hash {path} {
-  if {![file exists $path]} { return "" }
-  lindex [exec sha256sum $path] 0
-}
-
-set routed [file_hash $build/9_route.def]
-set grown_from ""
-if {[file exists $build/10_eco.base]} {
-  set handle [open $build/10_eco.base]
-  set grown_from [string trim [read $handle]]
-  close $handle
-}
-set base 9_route
-if {$grown_from eq $routed && [judged_by_signoff $build/10_eco.def]} { set base 10_eco }
-puts "eco: from $base"
-open_stage $base {g x shift} {slow fast}
+# The stage starts from the routed design and its own extraction alone, so
+# that the final layout follows from the committed files and never from
+# what an earlier sign-off run left in the build folder.
+open_stage 9_route {g x shift} {slow fast}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_constraints_again {g x shift}
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
@@ -27,29 +12,13 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # PARASITICS
-# Sign-off's extraction of each corner where its run judged this very
-# layout, else our own from the kit's rules. A pass without edits writes
-# the routed DEF again unchanged, so the run's record of the final DEF
-# tells whether its parasitics belong to this layout.
-proc read_parasitics {{own 0}} {
-  global signoff_parasitics build platform base
-  set found 0
-  foreach corner [expr {$own || ![judged_by_signoff $build/$base.def] ? {} : {slow fast}}] {
-    set files [glob -nocomplain $signoff_parasitics/${corner}*.spef]
-    if {![llength $files]} continue
-    foreach scene_mode {g x shift} {
-      read_spef -corner ${scene_mode}_$corner [lindex $files 0]
-    }
-    incr found
-  }
-  if {$found == 2} {
-    puts "parasitics from sign-off"
-    return
-  }
+# Our own extraction from the kit's rules. A pass without edits writes the
+# routed DEF again unchanged.
+proc read_parasitics {} {
+  global build platform
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $build/10_eco.spef
   read_spef $build/10_eco.spef
-  puts "parasitics from our own extraction"
 }
 
 proc report_state {} {
@@ -84,12 +53,9 @@ if {$misses || $limits} {
   check_antennas
   global_connect
   hook route
-  read_parasitics 1
+  read_parasitics
   report_state
 }
 
 save_stage 10_eco
-set handle [open $build/10_eco.base w]
-puts $handle $routed
-close $handle
 write_verilog $build/10_eco.v
