@@ -226,19 +226,21 @@ check-clock-tree-case:
 CURRENT_IR_DIR   ?= build/signoff/dlm/ir
 CURRENT_DEF      ?= build/signoff/dlm/layout/final.def
 CURRENT_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CURRENT_CELL_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 CURRENT_MACROS   := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
                       RM_IHPSG13_2P_256x32_c2_bm_bist,$(CHECK_KIT)/sg13g2_sram/lef/$(macro).lef)
 
 .PHONY: check-current-density check-current-density-case
 check-current-density:
 	python3 scripts/current_density.py --ir $(CURRENT_IR_DIR) --def $(CURRENT_DEF) \
-	  --tech-lef $(CURRENT_TECH_LEF) --macro-lef $(CURRENT_MACROS)
+	  --tech-lef $(CURRENT_TECH_LEF) --cell-lef $(CURRENT_CELL_LEF) --macro-lef $(CURRENT_MACROS)
 
 # A rail and a via stack over their limits on a small grid of its own.
 check-current-density-case:
 	@mkdir -p $(CHECKS)
 	@if python3 scripts/current_density.py --ir tests/cases/current_density_over \
-	    --def tests/cases/current_density_over/grid.def --tech-lef $(CURRENT_TECH_LEF) > $(CHECKS)/current_case.log 2>&1; then \
+	    --def tests/cases/current_density_over/grid.def --tech-lef $(CURRENT_TECH_LEF) --cell-lef $(CURRENT_CELL_LEF) \
+	    > $(CHECKS)/current_case.log 2>&1; then \
 	  echo "check-current-density passed a rail and vias over their limits"; exit 1; fi
 	grep "OVER" $(CHECKS)/current_case.log
 	@grep "CURRENT FAIL" $(CHECKS)/current_case.log

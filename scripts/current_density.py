@@ -48,6 +48,37 @@ def read_tech(path):
 class Shapes:
     def __init__(self):
         self.buckets = defaultdict(list)
+        self.pending = defaultdict(list)
+
+    def collect(self, layer, box, value):
+        self.pending[layer].append((box, value))
+
+    # A strap drawn as pieces that meet end to end is one wire: pieces of
+    # equal extent across the strap that touch or overlap along it are
+    # joined, keeping the narrower width.
+    def join(self):
+        for layer, pieces in self.pending.items():
+            for across, along in ((0, 1), (1, 0)):
+                groups = defaultdict(list)
+                for box, value in pieces:
+                    groups[(box[across], box[across + 2])].append((box, value))
+                pieces = []
+                for group in groups.values():
+                    group.sort(key=lambda item: item[0][along])
+                    box, value = group[0]
+                    for other, width in group[1:]:
+                        if other[along] <= box[along + 2] + 0.001:
+                            box = list(box)
+                            box[along + 2] = max(box[along + 2], other[along + 2])
+                            box = tuple(box)
+                            value = min(value, width)
+                        else:
+                            pieces.append((box, value))
+                            box, value = other, width
+                    pieces.append((box, value))
+            for box, value in pieces:
+                self.add(layer, box, value)
+        self.pending.clear()
 
     def add(self, layer, box, value):
         x0, y0, x1, y1 = box
@@ -113,6 +144,33 @@ def read_macro_pins(paths):
     return macros
 
 
+# Narrowest Metal1 supply pin shape of the standard cells. A segment that
+# runs into a cell's own pin is judged at this width.
+def narrowest_cell_pin(path):
+    narrowest = None
+    in_supply = False
+    layer = None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "PIN":
+            in_supply = False
+        elif words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+            in_supply = True
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and in_supply and layer == "Metal1":
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            width = min(abs(x1 - x0), abs(y1 - y0))
+            narrowest = width if narrowest is None else min(narrowest, width)
+        elif words[0] == "OBS":
+            in_supply = False
+    if narrowest is None:
+        fail(f"{path}: no Metal1 supply pin")
+    return narrowest
+
+
 # The current files give only nodes and amperes, so widths and cut counts
 # come from the grid's special wiring and the memories' supply pins.
 def read_def(path, macros):
@@ -154,7 +212,7 @@ def read_def(path, macros):
         for (x0, y0), (x1, y1) in zip(coordinates, coordinates[1:]):
             half = width / 2
             box = (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
-            wires.add(layer, box, width)
+            wires.collect(layer, box, width)
 
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
     for name, master, x, y, orient in re.findall(
@@ -167,7 +225,8 @@ def read_def(path, macros):
             p = transform((a, b), origin, orient, size)
             q = transform((c, d), origin, orient, size)
             box = (min(p[0], q[0]), min(p[1], q[1]), max(p[0], q[0]), max(p[1], q[1]))
-            wires.add(layer, box, min(box[2] - box[0], box[3] - box[1]))
+            wires.collect(layer, box, min(box[2] - box[0], box[3] - box[1]))
+    wires.join()
     return wires, placed_vias
 
 
@@ -176,15 +235,17 @@ def main():
     parser.add_argument("--ir", required=True, help="folder with NET.current.csv of the sign-off run")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--macro-lef", nargs="*", default=[])
     parser.add_argument("--nets", default="VDD,VSS")
     args = parser.parse_args()
 
-    for path in [args.layout, args.tech_lef] + args.macro_lef:
+    for path in [args.layout, args.tech_lef, args.cell_lef] + args.macro_lef:
         if not os.path.isfile(path):
             fail(f"missing input {path}")
     limits, cuts = read_tech(args.tech_lef)
     wires, placed_vias = read_def(args.layout, read_macro_pins(args.macro_lef))
+    pin_width = narrowest_cell_pin(args.cell_lef)
 
     failures = 0
     for net in args.nets.split(","):
@@ -211,12 +272,14 @@ def main():
                               if inside(box, x0, y0) and inside(box, x1, y1)]
                     if not widths and lower == "Metal1" and not (on_grid(wires, lower, x0, y0) and on_grid(wires, lower, x1, y1)):
                         pin_stubs += 1
-                        continue
-                    if not widths or lower not in limits:
+                        key, ratio = "Metal1 pins", milliamperes / pin_width / limits[lower]
+                        figure = f"{milliamperes:.3f} mA over {pin_width:.2f} um"
+                    elif not widths or lower not in limits:
                         unmatched.append(row)
                         continue
-                    key, ratio = lower, milliamperes / max(widths) / limits[lower]
-                    figure = f"{milliamperes:.3f} mA over {max(widths):.2f} um"
+                    else:
+                        key, ratio = lower, milliamperes / max(widths) / limits[lower]
+                        figure = f"{milliamperes:.3f} mA over {max(widths):.2f} um"
                 else:
                     if (lower, upper) not in cuts:
                         lower, upper = upper, lower
@@ -234,13 +297,14 @@ def main():
                     worst[key] = (ratio, f"{figure} at ({x1:.2f}, {y1:.2f})")
 
         print(f"{net}: {segments} segments from {os.path.basename(path)}, {pin_stubs} of them in or into a cell's own "
-              f"supply pin, which is not the grid's")
-        print(f"  {'layer':<10} {'limit':>12} {'worst share':>11}  where")
+              f"supply pin, judged at the narrowest cell pin width")
+        print(f"  {'layer':<11} {'limit':>12} {'worst share':>11}  where")
         for layer in sorted(worst, key=lambda name: -worst[name][0]):
             ratio, where = worst[layer]
             unit = "mA/cut" if layer.startswith(("Via", "TopVia")) else "mA/um"
             mark = "  OVER" if ratio > 1.0 else ""
-            print(f"  {layer:<10} {limits[layer]:>5g} {unit:<6} {100 * ratio:>10.1f}%  {where}{mark}")
+            limit = limits[layer.split()[0]]
+            print(f"  {layer:<11} {limit:>5g} {unit:<6} {100 * ratio:>10.1f}%  {where}{mark}")
             if ratio > 1.0:
                 failures += 1
         if unmatched:
@@ -252,7 +316,7 @@ def main():
 
     if failures:
         fail(f"{failures} layers over DCCURRENTDENSITY or segments not judged")
-    print("CURRENT PASS  every wire and via of the grid within the technology LEF's DCCURRENTDENSITY")
+    print("CURRENT PASS  every supply segment within the technology LEF's DCCURRENTDENSITY")
 
 
 if __name__ == "__main__":
