@@ -153,10 +153,13 @@ handoff: $(HANDOFF)/dlm.lef $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORN
 # Every check of the command in all modes on the final layout, then the
 # own checks, which read its parasitics. Both run whatever the other
 # gives, and either fails the target.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
 	@status=0; \
-	signoff run signoff/dlm.toml -j $(THREADS) || status=1; \
+	signoff run signoff/dlm.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
