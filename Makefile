@@ -123,33 +123,89 @@ $(FLOW)/dlm.gds: $(FLOW)/$(FINAL).odb $(FLOW)/dlm.lyt
 gds: $(FLOW)/dlm.gds
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, parasitics and constraints of each mode, a
-# Liberty view of each mode and corner, and the pin order. The timing
-# views read constraints without the input driver.
-HANDOFF      := $(BUILD)/handoff
-VIEW_CORNERS := slow typ fast
-view = DLM_FINAL=$(FINAL) DLM_HANDOFF=$(HANDOFF) DLM_VIEW=$(1) $(call place_and_route,flow/views.tcl)
+# What the chip takes, from the final layout and the sign-off run's
+# extraction of that layout, with a manifest. Logs and intermediate files
+# stay in the work folder beside it.
+HANDOFF        := $(BUILD)/handoff
+VIEW_WORK      := $(BUILD)/views
+VIEW_CORNERS   := slow typ fast
+VIEW_THREADS   := 2
+SIGNOFF_LAYOUT := build/signoff/dlm/layout/final.def
+view = DLM_FINAL=$(FINAL) DLM_HANDOFF=$(HANDOFF) DLM_VIEW_WORK=$(VIEW_WORK) DLM_VIEW=$(1) \
+  DLM_VIEW_THREADS=$(VIEW_THREADS) $(call place_and_route,flow/views.tcl)
 
-$(HANDOFF)/dlm.lef: $(FLOW)/$(FINAL).odb flow/views.tcl $(FLOW_SHARED)
-	@mkdir -p $(@D)
-	$(call view,layout) > $(HANDOFF)/layout.log 2>&1 || { tail -20 $(HANDOFF)/layout.log; exit 1; }
+VIEW_LAYOUT := $(HANDOFF)/dlm.lef $(HANDOFF)/dlm.v $(HANDOFF)/dlm_lvs.v
+VIEW_SDC    := $(foreach mode,$(MODES),$(HANDOFF)/dlm_$(mode).sdc)
+VIEW_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dlm_$(mode)_$(corner).lib))
+VIEW_FILES  := $(HANDOFF)/dlm.gds $(VIEW_LAYOUT) $(VIEW_SDC) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dlm_$(corner).spef) \
+               $(VIEW_TIMING) $(HANDOFF)/dlm.pins
 
-$(HANDOFF)/views_%.sdc: flow/dlm_modes.sdc
+# Sign-off extracts the layout that it exported, so its parasitics serve
+# only if that export is the final layout. The two DEFs are compared by
+# the die area and everything from the vias on. The header, rows and
+# tracks are left out, since they do not change the extraction.
+layout_digest = sed -n '/^DIEAREA /p; /^\(VIAS\|COMPONENTS\) /,/^END DESIGN/p' $(1) | sha256sum | cut -d' ' -f1
+signoff_spef  = $(wildcard $(SIGNOFF_PARASITICS)/$(1)_*.spef)
+
+$(VIEW_WORK)/extraction.txt: $(FLOW)/$(FINAL).odb $(SIGNOFF_LAYOUT) $(wildcard $(SIGNOFF_PARASITICS)/*.spef)
 	@mkdir -p $(@D)
-	{ echo "set dlm_mode $*"; sed '/set_driving_cell/d' flow/dlm_modes.sdc; } > $@
+	@final=$$($(call layout_digest,$(FLOW)/$(FINAL).def)); \
+	extracted=$$($(call layout_digest,$(SIGNOFF_LAYOUT))); \
+	if [ "$$final" != "$$extracted" ]; then \
+	  echo "FAIL  $(SIGNOFF_LAYOUT) is not the final layout $(FLOW)/$(FINAL).def; run sign-off on it first"; exit 1; fi; \
+	echo "$$final $(FLOW)/$(FINAL).def $(SIGNOFF_LAYOUT)" > $@
+
+$(HANDOFF)/dlm_%.spef: $(VIEW_WORK)/extraction.txt
+	@mkdir -p $(@D)
+	@test $(words $(call signoff_spef,$*)) -eq 1 || { echo "FAIL  no single $* extraction in $(SIGNOFF_PARASITICS)"; exit 1; }
+	cp $(call signoff_spef,$*) $@
+
+$(HANDOFF)/dlm.gds: $(FLOW)/dlm.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_LAYOUT) &: $(FLOW)/$(FINAL).odb flow/views.tcl $(FLOW_SHARED)
+	@mkdir -p $(VIEW_WORK) $(HANDOFF)
+	$(call view,layout) > $(VIEW_WORK)/layout.log 2>&1 || { tail -20 $(VIEW_WORK)/layout.log; exit 1; }
+
+$(HANDOFF)/dlm_%.sdc: $(FLOW)/$(FINAL).odb $(HANDOFF)/dlm_slow.spef flow/views.tcl $(FLOW_SHARED)
+	@mkdir -p $(VIEW_WORK)
+	DLM_MODE=$* $(call view,constraints) > $(VIEW_WORK)/constraints_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/constraints_$*.log; exit 1; }
+	@$(call names_found,$(VIEW_WORK)/constraints_$*.log)
+
+# The timing views take the hand-off constraints without the input driver.
+$(VIEW_WORK)/timing_%.sdc: $(HANDOFF)/dlm_%.sdc
+	sed '/^set_driving_cell /d' $< > $@
+	@! grep -q set_driving_cell $@
 
 define timing_view
-$(HANDOFF)/dlm_$(1)_$(2).lib: $(FLOW)/$(FINAL).odb flow/views.tcl $(FLOW_SHARED) $(HANDOFF)/views_$(1).sdc
-	DLM_MODE=$(1) DLM_VIEW_CORNER=$(2) DLM_VIEW_SDC=$(HANDOFF)/views_$(1).sdc $$(call view,timing) \
-	  > $(HANDOFF)/timing_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF)/timing_$(1)_$(2).log; exit 1; }
+$(HANDOFF)/dlm_$(1)_$(2).lib: $(FLOW)/$(FINAL).odb $(HANDOFF)/dlm_$(2).spef $(VIEW_WORK)/timing_$(1).sdc flow/views.tcl $(FLOW_SHARED)
+	DLM_MODE=$(1) DLM_VIEW_CORNER=$(2) DLM_VIEW_SDC=$(VIEW_WORK)/timing_$(1).sdc $$(call view,timing) \
+	  > $(VIEW_WORK)/timing_$(1)_$(2).log 2>&1 || { tail -20 $(VIEW_WORK)/timing_$(1)_$(2).log; exit 1; }
+	@$$(call names_found,$(VIEW_WORK)/timing_$(1)_$(2).log)
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
+$(HANDOFF)/dlm.pins: flow/dlm.pins
+	@mkdir -p $(@D)
+	{ printf "# West edge in the PCS order, north to south: %s\n" \
+	    "$$(awk '$$1 == "west" { sub(/_rx.*/, "", $$2); printf "%s%s", sep, $$2; sep = ", " }' $<)"; cat $<; } > $@
+
+# Size, SHA-256 and name of every view, and the commit of the sources,
+# marked dirty where the work tree has changes. A file that is not a view
+# stops it, so that the folder holds exactly what the manifest lists.
+$(HANDOFF)/manifest.txt: $(VIEW_FILES) FORCE
+	@stray=$$(ls $(HANDOFF) | grep -vxF $(foreach file,$(VIEW_FILES) $@,-e $(notdir $(file))) | sed 's/^/ /' | tr -d '\n'); \
+	test -z "$$stray" || { echo "FAIL  files in $(HANDOFF) that are not views:$$stray"; exit 1; }
+	@{ commit=$$(git rev-parse HEAD); test -z "$$(git status --porcelain)" || commit=$$commit-dirty; \
+	  echo "commit $$commit"; \
+	  for file in $(VIEW_FILES); do printf "%12d  %s  %s\n" $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$(basename $$file); done; \
+	} > $@.new
+	@mv $@.new $@
+	@cat $@
+
 .PHONY: handoff
-handoff: $(HANDOFF)/dlm.lef $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dlm_$(mode)_$(corner).lib)) \
-         $(FLOW)/dlm.gds flow/dlm.pins
-	cp $(FLOW)/dlm.gds flow/dlm.pins $(HANDOFF)/
-	@ls $(HANDOFF) | grep -v "\.log$$\|^views_"
+handoff: $(HANDOFF)/manifest.txt
 
 # SIGN-OFF
 # Every check of the command in all modes on the final layout, then the
