@@ -207,6 +207,34 @@ $(HANDOFF)/manifest.txt: $(VIEW_FILES) FORCE
 .PHONY: handoff
 handoff: $(HANDOFF)/manifest.txt
 
+# OWN CHECK OF THE VIEWS
+# The abstract against the RTL ports, the pin order and the keep-out, and
+# the Liberty models at slow and fast against the full layout with the
+# same parasitics, one corner to a timer session.
+view_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+            $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(2).lib)
+check_views = python3 scripts/check_views.py --handoff $(HANDOFF) --rtl rtl/dlm.sv --pins flow/dlm.pins \
+  --settings flow/settings.tcl --modes $(MODES) --threads $(VIEW_THREADS) --jobs 3 \
+  --libs-slow $(call view_libs,slow_1p08V_125C,slow_1p08V_125C) \
+  --libs-fast $(call view_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+.PHONY: check-views check-views-case
+check-views: $(HANDOFF)/manifest.txt
+	$(check_views) --work $(VIEW_WORK)/check
+
+# A tap pin on the north edge, an APB pin on Metal2, obstructions in the
+# keep-out and on TopMetal2, and the fast g model standing for the slow
+# one: each must fail.
+check-views-case: $(HANDOFF)/manifest.txt
+	@if $(check_views) --work $(VIEW_WORK)/check_case --edits tests/cases/views_faults.txt \
+	    > $(VIEW_WORK)/check_case.log 2>&1; then \
+	  echo "check-views passed the views of tests/cases/views_faults.txt"; exit 1; fi
+	grep "^FAIL  pin side: .*tap0_rxd\[3\]" $(VIEW_WORK)/check_case.log
+	grep "^FAIL  pin layer: .*apb_prdata\[0\]" $(VIEW_WORK)/check_case.log
+	grep "^FAIL  keep-out open: .*Metal2" $(VIEW_WORK)/check_case.log
+	grep "^FAIL  no TopMetal2" $(VIEW_WORK)/check_case.log
+	grep "^FAIL  model g slow" $(VIEW_WORK)/check_case.log
+
 # SIGN-OFF
 # Every check of the command in all modes on the final layout, then the
 # own checks, which read its parasitics. Both run whatever the other
