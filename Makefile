@@ -106,11 +106,14 @@ KIT_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/
              $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(FLOW)/dlm.lyt: Makefile
+# The technology file is rewritten only when its content changes, so that
+# an edit elsewhere in this file does not stream the GDS again.
+$(FLOW)/dlm.lyt: FORCE
 	@mkdir -p $(@D)
-	sed -e 's#<lef-files></lef-files>#$(foreach lef,$(KIT_LEF),<lef-files>$(lef)</lef-files>)#' \
+	@sed -e 's#<lef-files></lef-files>#$(foreach lef,$(KIT_LEF),<lef-files>$(lef)</lef-files>)#' \
 	  -e 's#<map-file>sg13g2.map</map-file>#<map-file>$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map</map-file>#' \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $@
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW)/dlm.gds: $(FLOW)/$(FINAL).odb $(FLOW)/dlm.lyt
 	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=dlm -rd in_def=$(FLOW)/$(FINAL).def \
@@ -129,6 +132,7 @@ VIEW_WORK      := $(BUILD)/views
 VIEW_CORNERS   := slow typ fast
 VIEW_THREADS   := 2
 SIGNOFF_LAYOUT := build/signoff/dlm/layout/final.def
+SIGNOFF_PARASITICS := build/signoff/dlm/parasitics
 view = DLM_FINAL=$(FINAL) DLM_HANDOFF=$(HANDOFF) DLM_VIEW_WORK=$(VIEW_WORK) DLM_VIEW=$(1) \
   DLM_VIEW_THREADS=$(VIEW_THREADS) $(call place_and_route,flow/views.tcl)
 
