@@ -14,5 +14,15 @@ simulate_rtl_four_state = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(C
 simulate_netlist_four_state = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(CHECK_THREADS) -nospecify \
   --two-state=random:$(3) $$(sed 's/^/--two-state-scope /' $(4)) $(5)
 
+# A netlist with the layout's delays from SDF and the cell models' timing
+# checks on. Negative hold limits stay negative (+neg_tchk). A violation
+# leaves the flop's value alone and is written to the report, which the
+# check reads. The two-state start above can't go with SDF, so a testbench
+# sets the clock mux state itself.
+# $(1) file list, $(2) top, $(3) seed, $(4) min or max, $(5) SDF files,
+# $(6) report of violations, $(7) plusargs
+simulate_netlist_timed = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(CHECK_THREADS) +neg_tchk \
+  $(foreach sdf,$(5),-sdf $(4):$(2).dut=$(sdf)) -tchk_report $(6) $(7)
+
 # Unit tests: compile and run in one call, two threads.
 SIM_RUN = poppy sim --threads 2
