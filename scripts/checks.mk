@@ -75,6 +75,43 @@ check-scan-case: $(CHECK_CELL_MODELS)
 	grep "chain 1 shifts" $(CHECKS)/scan_case.log
 	@grep "SCAN FAIL" $(CHECKS)/scan_case.log
 
+# SCAN SHIFT WITH DELAYS
+# The same shift in the four-state simulator with the fast corner's early
+# delays and the cells' timing checks, for hold between neighbours of a
+# chain on the routed trees. No timing check may fail.
+SCAN_SDF_DIR      := $(CHECKS)/scan_sdf
+SCAN_SDF_EXTRA    ?=
+
+.PHONY: check-scan-sdf check-scan-sdf-case
+check-scan-sdf: $(CHECKS)/sdf/fast.sdf
+	$(call need_file,$(CHECK_NETLIST),SCAN)
+	$(call need_file,$(CHECK_CHAINS),SCAN)
+	@mkdir -p $(SCAN_SDF_DIR)
+	@echo "scan shift with the fast corner's delays on $(CHECK_NETLIST)"
+	python3 scripts/netlist_for_sim.py $(CHECK_NETLIST) $(SCAN_SDF_DIR)/netlist.v --chains $(CHECK_CHAINS)
+	@printf "%s\n" +define+FUNCTIONAL $(CHECK_KIT_CELLS) $(CHECK_SRAM_MODELS) $(abspath $(SCAN_SDF_DIR)/netlist.v \
+	  tests/scan/scan_tb.sv) > $(SCAN_SDF_DIR)/files.f
+	@rm -f $(SCAN_SDF_DIR)/violations.txt
+	timeout 1200 $(call simulate_netlist_timed,$(SCAN_SDF_DIR)/files.f,scan_tb,1,$(SDF_DELAYS_fast),$(CHECKS)/sdf/fast.sdf $(SCAN_SDF_EXTRA),$(SCAN_SDF_DIR)/violations.txt,\
+	  +max_length=$$(awk '/^chain/ { if ($$4 > n) n = $$4 } END { print 2 * n }' $(CHECK_CHAINS))) \
+	  > $(SCAN_SDF_DIR)/sim.log 2>&1 || { tail -20 $(SCAN_SDF_DIR)/sim.log; echo "SCAN FAIL  simulation"; exit 1; }
+	@$(call sdf_taken,$(SCAN_SDF_DIR)/sim.log,$(CHECKS)/sdf/fast.sdf) || { echo "SCAN FAIL  $(CHECKS)/sdf/fast.sdf not taken whole"; exit 1; }
+	@test -f $(SCAN_SDF_DIR)/violations.txt || { echo "SCAN FAIL  no timing check report"; exit 1; }
+	@violations=$$(($$(wc -l < $(SCAN_SDF_DIR)/violations.txt) - 1)); echo "timing checks: $$violations violations"; \
+	  if [ $$violations -ne 0 ]; then head -6 $(SCAN_SDF_DIR)/violations.txt; echo "SCAN FAIL  timing checks"; exit 1; fi
+	python3 scripts/scan_chains.py --chains $(CHECK_CHAINS) --log $(SCAN_SDF_DIR)/sim.log
+
+# The clock of one chain flop 2 ns late (an SDF on top of the layout's):
+# the flop before it overruns it, so its chain must come out one short.
+check-scan-sdf-case: $(CHECKS)/sdf/fast.sdf
+	@mkdir -p $(CHECKS)
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk check-scan-sdf SCAN_SDF_DIR=$(CHECKS)/scan_sdf_case \
+	    SCAN_SDF_EXTRA=tests/cases/scan_hold_clock_late.sdf > $(CHECKS)/scan_sdf_case.log 2>&1; then \
+	  echo "check-scan-sdf passed a chain flop with its clock 2 ns late"; exit 1; fi
+	grep -h "^\[sdf\] tests/cases/scan_hold_clock_late.sdf .* cells 1/1 matched" $(CHECKS)/scan_sdf_case/sim.log | cut -c 1-120
+	grep "chain [0-7] shifts" $(CHECKS)/scan_sdf_case.log
+	@grep "SCAN FAIL" $(CHECKS)/scan_sdf_case.log
+
 # FOUR-STATE RESET
 # Every state starts unknown except the clock muxes, both resets are
 # applied at their minimum lengths, and no output may be unknown after
@@ -146,6 +183,14 @@ check-xstate-case:
 MODESWITCH_DIR   := $(CHECKS)/modeswitch
 MODESWITCH_EDITS ?=
 MODESWITCH_SEED  ?= 1
+MODESWITCH_LINES := "^switches\|^role\|^ingress\|^egress\|^pairs\|^point\|^tap_clk\|^core_clk\|^ERROR"
+
+# $(1) log, $(2) exit status of the run; prints the verdict, false on a fail
+define modeswitch_verdict
+verdict=$$(grep -ho "MODESWITCH \(PASS\|FAIL\): .*" $(1) | tail -1); \
+if [ $(2) -eq 0 ] && [ "$${verdict%%:*}" = "MODESWITCH PASS" ]; then echo "MODESWITCH PASS  $${verdict#*: }"; \
+else verdict=$${verdict#*: }; echo "MODESWITCH FAIL  $${verdict:-exit $(2), no verdict}"; false; fi
+endef
 
 .PHONY: check-modeswitch check-modeswitch-case
 check-modeswitch:
@@ -158,10 +203,8 @@ check-modeswitch:
 	  tests/modeswitch/modeswitch_tb.sv) > $(MODESWITCH_DIR)/files.f
 	@timeout 1800 $(call simulate_netlist_four_state,$(MODESWITCH_DIR)/files.f,modeswitch_tb,$(MODESWITCH_SEED),$(MODESWITCH_DIR)/clock_state.txt,) \
 	  > $(MODESWITCH_DIR)/sim.log 2>&1; status=$$?; \
-	grep -h "^switches\|^role\|^ingress\|^egress\|^pairs\|phases\|^ERROR" $(MODESWITCH_DIR)/sim.log | head -40; \
-	verdict=$$(grep -ho "MODESWITCH \(PASS\|FAIL\): .*" $(MODESWITCH_DIR)/sim.log | tail -1); \
-	if [ $$status -eq 0 ] && [ "$${verdict%%:*}" = "MODESWITCH PASS" ]; then echo "MODESWITCH PASS  $${verdict#*: }"; \
-	else verdict=$${verdict#*: }; echo "MODESWITCH FAIL  $${verdict:-exit $$status, no verdict}"; exit 1; fi
+	grep -h $(MODESWITCH_LINES) $(MODESWITCH_DIR)/sim.log | head -40; \
+	$(call modeswitch_verdict,$(MODESWITCH_DIR)/sim.log,$$status)
 
 # The ref_2g5 gate of the tap mux held open: tap_clk must show short phases.
 check-modeswitch-case:
@@ -171,6 +214,102 @@ check-modeswitch-case:
 	  echo "check-modeswitch passed a tap mux with both gates open"; exit 1; fi
 	grep -m 3 "tap_clk .* phase of" $(CHECKS)/modeswitch_case.log
 	@grep "MODESWITCH FAIL" $(CHECKS)/modeswitch_case.log
+
+# LAYOUT DELAYS
+# SDF of the routed netlist at a corner, from the sign-off extraction. A
+# SPEF older than the netlist belongs to an earlier layout and stops here.
+SDF_DIR        := $(CHECKS)/sdf
+SDF_SPEF_DIR   ?= build/signoff/dlm/parasitics
+SDF_SPEF_slow  := $(SDF_SPEF_DIR)/slow_1p08V_125C.spef
+SDF_SPEF_fast  := $(SDF_SPEF_DIR)/fast_1p32V_m40C.spef
+SDF_DELAYS_slow := max
+SDF_DELAYS_fast := min
+
+define sdf_rule
+$(SDF_DIR)/$(1).sdf: $(CHECK_NETLIST) $(SDF_SPEF_$(1)) scripts/write_sdf.tcl flow/settings.tcl
+	$$(call need_file,$(CHECK_NETLIST),SDF)
+	@test $(SDF_SPEF_$(1)) -nt $(CHECK_NETLIST) || { echo "SDF FAIL  $(SDF_SPEF_$(1)) is older than $(CHECK_NETLIST)"; exit 1; }
+	@mkdir -p $$(@D)
+	SDF_NETLIST=$(CHECK_NETLIST) SDF_SPEF=$(SDF_SPEF_$(1)) SDF_CORNER=$(1) SDF_OUT=$$@.new \
+	  timeout 900 openroad -exit -no_init -threads 1 scripts/write_sdf.tcl > $(SDF_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(SDF_DIR)/$(1).log; echo "SDF FAIL  $(1)"; exit 1; }
+	@! grep -E "^\[(WARNING|ERROR) (STA|ORD)-" $(SDF_DIR)/$(1).log || { echo "SDF FAIL  $(1): warnings above"; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach corner,slow fast,$(eval $(call sdf_rule,$(corner))))
+
+# Whether the simulator took every cell of an SDF: $(1) log, $(2) SDF
+sdf_taken = grep -h "^\[sdf\] $(2) " $(1) | grep -q "cells \([0-9]*\)/\1 matched (0 not found, 0 CELLTYPE mismatch).* parse errors 0"
+
+# Timing check violations from a time on, other than at the first stage
+# of a synchronizer, which samples an asynchronous input by design.
+# $(1) report, $(2) time in ps
+late_violations = awk -F'\t' -v from=$(2) 'NR > 1 && $$1 >= from && $$2 !~ /\.stage1\$$/' $(1)
+
+# MODE SWITCHES WITH DELAYS
+# The same testbench on the netlist with the layout's delays and the cells'
+# timing checks, at the slow corner with the late delays and at the fast
+# one with the early delays, over several seeds. Every flop of the clock
+# muxes starts from a value that the seed draws (clock_start.svh). After
+# the first release of rst_n only synchronizer first stages may violate a
+# timing check.
+MODESWITCH_SDF_DIR     := $(CHECKS)/modeswitch_sdf
+MODESWITCH_SDF_SEEDS   ?= 1 2 3
+MODESWITCH_SDF_CORNERS ?= slow fast
+
+.PHONY: check-modeswitch-sdf check-modeswitch-sdf-case
+check-modeswitch-sdf: $(foreach corner,$(MODESWITCH_SDF_CORNERS),$(SDF_DIR)/$(corner).sdf)
+	$(call need_file,$(CHECK_NETLIST),MODESWITCH)
+	@mkdir -p $(MODESWITCH_SDF_DIR)
+	@echo "mode switches with the layout's delays on $(CHECK_NETLIST)"
+	python3 scripts/netlist_for_sim.py $(CHECK_NETLIST) $(MODESWITCH_SDF_DIR)/netlist.v $(if $(MODESWITCH_EDITS),--edits $(MODESWITCH_EDITS))
+	$(call clock_state,$(MODESWITCH_SDF_DIR)/netlist.v,modeswitch_tb,$(MODESWITCH_SDF_DIR)/clock_state.txt)
+	@rm -f $(MODESWITCH_SDF_DIR)/failed
+	@for corner in $(MODESWITCH_SDF_CORNERS); do for seed in $(MODESWITCH_SDF_SEEDS); do \
+	  run=$(MODESWITCH_SDF_DIR)/$${corner}_$$seed; mkdir -p $$run; \
+	  grep -v '\.u_cell$$' $(MODESWITCH_SDF_DIR)/clock_state.txt | awk -v seed=$$seed 'BEGIN { srand(seed) } \
+	    { sub(/^modeswitch_tb\.dut\./, ""); cell[n++] = $$0 } \
+	    END { print "task automatic hold_clock_state();"; \
+	          for (i = 0; i < n; i++) printf "  force dut.\\%s .int_fwire_d = 1'"'"'b%d;\n", cell[i], int(rand() * 2); \
+	          print "endtask\n\ntask automatic release_clock_state();"; \
+	          for (i = 0; i < n; i++) printf "  release dut.\\%s .int_fwire_d;\n", cell[i]; \
+	          print "endtask" }' > $$run/clock_start.svh; \
+	  printf "%s\n" +define+FUNCTIONAL +define+CLOCK_START +incdir+$(abspath $(MODESWITCH_SDF_DIR))/$${corner}_$$seed \
+	    $(CHECK_KIT_CELLS) $(CHECK_SRAM_MODELS) $(abspath $(MODESWITCH_SDF_DIR)/netlist.v tests/modeswitch/modeswitch_tb.sv) \
+	    > $$run/files.f; \
+	  case $$corner in slow) delays=$(SDF_DELAYS_slow);; *) delays=$(SDF_DELAYS_fast);; esac; \
+	  echo "== $$corner corner, $$delays delays, seed $$seed"; \
+	  start=$$(date +%s); \
+	  timeout 1200 $(call simulate_netlist_timed,$$run/files.f,modeswitch_tb,$$seed,$$delays,$(SDF_DIR)/$$corner.sdf,$$run/violations.txt,) \
+	    > $$run/sim.log 2>&1; status=$$?; \
+	  grep -h $(MODESWITCH_LINES) $$run/sim.log | grep -v "^ERROR: \(tap\|core\)_clk" | head -40; \
+	  $(call modeswitch_verdict,$$run/sim.log,$$status) || touch $(MODESWITCH_SDF_DIR)/failed; \
+	  if ! $(call sdf_taken,$$run/sim.log,$(SDF_DIR)/$$corner.sdf); then \
+	    echo "MODESWITCH FAIL  $(SDF_DIR)/$$corner.sdf not taken whole"; touch $(MODESWITCH_SDF_DIR)/failed; fi; \
+	  from=$$(sed -n 's/^timing checks count from \([0-9]*\) ps$$/\1/p' $$run/sim.log); \
+	  if [ -z "$$from" ] || [ ! -f $$run/violations.txt ]; then \
+	    echo "MODESWITCH FAIL  no timing check report"; touch $(MODESWITCH_SDF_DIR)/failed; \
+	  else \
+	    late=$$($(call late_violations,$$run/violations.txt,$$from) | wc -l); \
+	    echo "timing checks: $$(($$(wc -l < $$run/violations.txt) - 1)) violations, $$late after the first reset off a synchronizer first stage"; \
+	    if [ $$late -ne 0 ]; then $(call late_violations,$$run/violations.txt,$$from) | head -5; \
+	      touch $(MODESWITCH_SDF_DIR)/failed; fi; \
+	  fi; \
+	  echo "run time $$(( $$(date +%s) - start )) s"; \
+	done; done
+	@test ! -e $(MODESWITCH_SDF_DIR)/failed
+
+# The same open gate with delays, at the slow corner: besides the tree's
+# own duty cycle (no phase under 3.1 ns on the good layout), tap_clk must
+# show phases under 3 ns.
+check-modeswitch-sdf-case: $(SDF_DIR)/slow.sdf
+	@mkdir -p $(CHECKS)
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk check-modeswitch-sdf MODESWITCH_SDF_DIR=$(CHECKS)/modeswitch_sdf_case \
+	    MODESWITCH_EDITS=tests/cases/modeswitch_gate_open.txt MODESWITCH_SDF_CORNERS=slow MODESWITCH_SDF_SEEDS=1 \
+	    > $(CHECKS)/modeswitch_sdf_case.log 2>&1; then \
+	  echo "check-modeswitch-sdf passed a tap mux with both gates open"; exit 1; fi
+	grep -m 3 -E "tap_clk (high|low) phase of [0-2]\.[0-9]+ ns" $(CHECKS)/modeswitch_sdf_case/slow_1/sim.log
+	@grep "MODESWITCH FAIL" $(CHECKS)/modeswitch_sdf_case.log
 
 # CLOCK SKEW AND INSERTION
 # tap_clk and core_clk in g and x at slow and fast: latest minus earliest

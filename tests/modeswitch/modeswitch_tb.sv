@@ -67,68 +67,132 @@ module modeswitch_tb;
     .scan_out    ()
   );
 
-  // The mux outputs by the names of their join cells, which the layout keeps.
+  // The mux outputs by the names of their join cells, which the layout keeps,
+  // and a register clock pin at the far end of each tree.
   wire tap_clk  = dut.\u_clocks.u_tap_mux.u_join .X;
   wire core_clk = dut.\u_clocks.u_core_mux.u_join .X;
+  wire tap_leaf  = dut.\g_tap[3].u_tap.rxd_q[0]$_DFF_P_ .CLK;
+  wire core_leaf = dut.\u_record.rec_valid$_DFFE_PP0P_ .CLK;
 
   // CLOCKS, with a random phase between the references
+  // Before each switch the reference that is about to be selected gets one
+  // longer high phase, so that every switch meets a new phase offset. It is
+  // gated off at both muxes then, and a longer phase is never a hazard.
+  real ref_1g_stretch  = 0.0;
+  real ref_2g5_stretch = 0.0;
+
   initial begin
     #($urandom_range(0, 7999) / 1000.0);
-    forever #(REF_1G_PERIOD / 2) ref_1g = !ref_1g;
+    forever begin
+      ref_1g = 1'b1;
+      #(REF_1G_PERIOD / 2 + ref_1g_stretch);
+      ref_1g_stretch = 0.0;
+      ref_1g = 1'b0;
+      #(REF_1G_PERIOD / 2);
+    end
   end
 
   initial begin
     #($urandom_range(0, 6399) / 1000.0);
-    forever #(REF_2G5_PERIOD / 2) ref_2g5 = !ref_2g5;
+    forever begin
+      ref_2g5 = 1'b1;
+      #(REF_2G5_PERIOD / 2 + ref_2g5_stretch);
+      ref_2g5_stretch = 0.0;
+      ref_2g5 = 1'b0;
+      #(REF_2G5_PERIOD / 2);
+    end
   end
 
   initial forever #(APB_PERIOD / 2) apb_clk = !apb_clk;
 
   // PHASES
+  // A phase that ends while a switch or the rst_n handover is in progress
+  // is counted apart from those of steady running, so that a hazard of the
+  // handover is not confused with the duty cycle of the trees.
   bit  armed;
+  bit  handover;
   int  short_phases;
+  int  short_handover;
 
   class phase_monitor;
     string name;
     real   limit;
     real   last;
-    real   shortest;
+    real   shortest_high;
+    real   shortest_low;
+    real   shortest_handover;
     int    phases;
+    int    short_count;
 
     function new(string name, real limit);
-      this.name     = name;
-      this.limit    = limit;
-      this.last     = -1.0;
-      this.shortest = 1.0e9;
+      this.name              = name;
+      this.limit             = limit;
+      this.last              = -1.0;
+      this.shortest_high     = 1.0e9;
+      this.shortest_low      = 1.0e9;
+      this.shortest_handover = 1.0e9;
     endfunction
 
     function void edge_seen(logic level);
       real now = $realtime;
       if ($isunknown(level)) begin
         if (armed) begin
-          $display("ERROR: %s unknown at %0.3f ns", name, now);
+          if (short_count++ < 10) $display("ERROR: %s unknown at %0.3f ns", name, now);
           short_phases++;
         end
       end else if (armed && last >= 0.0) begin
         real width = now - last;
         phases++;
-        if (width < shortest) shortest = width;
+        if (level && width < shortest_low) shortest_low = width;
+        if (!level && width < shortest_high) shortest_high = width;
+        if (handover && width < shortest_handover) shortest_handover = width;
         if (width < limit - 0.001) begin
-          $display("ERROR: %s %s phase of %0.3f ns at %0.3f ns", name, level ? "low" : "high", width, now);
+          if (short_count++ < 10) begin
+            $display("ERROR: %s %s phase of %0.3f ns at %0.3f ns%s", name, level ? "low" : "high", width, now,
+                     handover ? " in a handover" : "");
+          end
           short_phases++;
+          if (handover) short_handover++;
         end
       end
       last = now;
+    endfunction
+
+    function real shortest();
+      return shortest_high < shortest_low ? shortest_high : shortest_low;
+    endfunction
+
+    function void show();
+      $display("%-14s %7d %9.3f %9.3f %9.3f %6.1f", name, phases, shortest_high, shortest_low, shortest_handover, limit);
     endfunction
   endclass
 
   phase_monitor tap_phases  = new("tap_clk", TAP_LIMIT);
   phase_monitor core_phases = new("core_clk", CORE_LIMIT);
   phase_monitor out_phases  = new("core_clk_out", CORE_LIMIT);
+  phase_monitor tap_leaf_phases  = new("tap_clk leaf", TAP_LIMIT);
+  phase_monitor core_leaf_phases = new("core_clk leaf", CORE_LIMIT);
 
   always @(tap_clk) tap_phases.edge_seen(tap_clk);
   always @(core_clk) core_phases.edge_seen(core_clk);
   always @(core_clk_out) out_phases.edge_seen(core_clk_out);
+  always @(tap_leaf) tap_leaf_phases.edge_seen(tap_leaf);
+  always @(core_leaf) core_leaf_phases.edge_seen(core_leaf);
+
+  // CLOCK MUX START
+  // With cell delays every clock net is unknown until its first edge
+  // arrives, so the mux state would capture X and never settle. Each mux
+  // flop is held on a value drawn from the seed until both resets are
+  // asserted (clock_start.svh, written by the check).
+`ifdef CLOCK_START
+  `include "clock_start.svh"
+
+  initial begin
+    hold_clock_state();
+    #500;
+    release_clock_state();
+  end
+`endif
 
   // SWITCH WINDOWS
   // From the MODE write until the switch is seen done and four more tap
@@ -277,7 +341,11 @@ module modeswitch_tb;
 
   task automatic switch_to(bit to_x);
     int tries = 0;
+    if (to_x) ref_2g5_stretch = $urandom_range(0, 6399) / 1000.0;
+    else ref_1g_stretch = $urandom_range(0, 7999) / 1000.0;
+    #20;
     window = 1'b1;
+    handover = 1'b1;
     access(1'b1, 16'h0004, {31'd0, to_x});
     do begin
       access(1'b0, 16'h0008, 32'd0);
@@ -288,6 +356,7 @@ module modeswitch_tb;
     mode_x = to_x;
     repeat (4) @(posedge tap_clk);
     window = 1'b0;
+    handover = 1'b0;
   endtask
 
   // SEQUENCE
@@ -308,6 +377,7 @@ module modeswitch_tb;
     apb_rst_n = 1'b1;
     rst_n     = 1'b1;
     armed     = 1'b1;
+    $display("timing checks count from %0.0f ps", $realtime * 1000.0);
     read_core(16'h0080, ingress_events);
     access(1'b1, 16'h000C, 32'h0000_00A5);
     traffic_on = 1'b1;
@@ -335,12 +405,12 @@ module modeswitch_tb;
     // rst_n alone in x: the muxes hand over to ref_1g and back
     switch_to(1'b1);
     #500;
-    out_phases.phases   = 0;
-    out_phases.shortest = 1.0e9;
+    handover = 1'b1;
     rst_n = 1'b0;
     #1000;
     rst_n = 1'b1;
     #3000;
+    handover = 1'b0;
     access(1'b0, 16'h0008, 32'd0);
     if (read_data[0] !== 1'b1 || read_data[1] !== 1'b0) begin
       $display("ERROR: muxes not back on x after rst_n, STATUS %h", read_data);
@@ -393,16 +463,19 @@ module modeswitch_tb;
   endtask
 
   task automatic report();
-    $display("tap_clk phases %0d, shortest %0.3f ns (limit %0.1f)", tap_phases.phases, tap_phases.shortest, TAP_LIMIT);
-    $display("core_clk phases %0d, shortest %0.3f ns (limit %0.1f)", core_phases.phases, core_phases.shortest,
-             CORE_LIMIT);
-    $display("core_clk_out phases through rst_n in x %0d, shortest %0.3f ns (limit %0.1f)", out_phases.phases,
-             out_phases.shortest, CORE_LIMIT);
+    $display("%-14s %7s %9s %9s %9s %6s", "point", "phases", "high", "low", "handover", "limit");
+    tap_phases.show();
+    core_phases.show();
+    out_phases.show();
+    tap_leaf_phases.show();
+    core_leaf_phases.show();
     if (short_phases != 0 || failed != 0) begin
-      $error("MODESWITCH FAIL: %0d short or unknown phases, %0d event checks failed", short_phases, failed);
+      $error("MODESWITCH FAIL: %0d short or unknown phases (%0d in a handover), %0d event checks failed",
+             short_phases, short_handover, failed);
     end else begin
-      $display("MODESWITCH PASS: %0d switches, shortest tap_clk %0.3f ns, core_clk %0.3f ns, core_clk_out %0.3f ns",
-               SWITCHES, tap_phases.shortest, core_phases.shortest, out_phases.shortest);
+      $display("MODESWITCH PASS: %0d switches, shortest tap_clk %0.3f ns, core_clk %0.3f ns, core_clk_out %0.3f ns, leaves %0.3f and %0.3f ns",
+               SWITCHES, tap_phases.shortest(), core_phases.shortest(), out_phases.shortest(),
+               tap_leaf_phases.shortest(), core_leaf_phases.shortest());
     end
   endtask
 
