@@ -24,5 +24,13 @@ simulate_netlist_four_state = poppy sim -f $(1) --top $(2) --seed $(3) --threads
 simulate_netlist_timed = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(CHECK_THREADS) +neg_tchk \
   $(foreach sdf,$(5),-sdf $(4):$(2).dut=$(sdf)) -tchk_report $(6) $(7)
 
+# Whether the simulator took every cell of an SDF: $(1) log, $(2) SDF
+sdf_taken = grep -h "^\[sdf\] $(2) " $(1) | grep -q "cells \([0-9]*\)/\1 matched (0 not found, 0 CELLTYPE mismatch).* parse errors 0"
+
+# Timing check violations in the simulator's report from a time on, other
+# than at the first stage of a synchronizer, which samples an asynchronous
+# input by design. $(1) report, $(2) time in ps
+late_violations = awk -F'\t' -v from=$(2) 'NR > 1 && $$1 >= from && $$2 !~ /\.stage1\$$/' $(1)
+
 # Unit tests: compile and run in one call, two threads.
 SIM_RUN = poppy sim --threads 2
