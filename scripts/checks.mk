@@ -14,6 +14,8 @@ include tools/sim.mk
 CHECK_NETLIST     ?= $(shell ls -v $(CHECK_FLOW)/[0-9]*_*.v 2>/dev/null | tail -1)
 CHECK_NETLIST     := $(CHECK_NETLIST)
 CHECK_CHAINS      ?= $(CHECK_FLOW)/chains.txt
+CHECK_DEF         ?= $(shell ls -v $(CHECK_FLOW)/[0-9]*_*.def 2>/dev/null | tail -1)
+CHECK_DEF         := $(CHECK_DEF)
 
 CHECK_KIT         ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_SRAM_MODELS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
@@ -21,10 +23,11 @@ CHECK_SRAM_MODELS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_
                        RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: own-checks own-checks-cases
-own-checks: check-scan check-xstate check-modeswitch check-clock-tree check-current-density
+own-checks: check-scan check-scan-sdf check-xstate check-modeswitch check-modeswitch-sdf check-clock-tree \
+            check-current-density
 
-own-checks-cases: check-scan-case check-xstate-case check-modeswitch-case check-clock-tree-case \
-                  check-current-density-case
+own-checks-cases: check-scan-case check-scan-sdf-case check-xstate-case check-modeswitch-case check-modeswitch-sdf-case \
+                  check-clock-tree-case check-current-density-case
 
 # A check that has no input fails rather than passing on nothing.
 need_file = @test -s $(1) || { echo "$(2) FAIL  missing input $(1)"; exit 1; }
@@ -216,19 +219,25 @@ check-modeswitch-case:
 	@grep "MODESWITCH FAIL" $(CHECKS)/modeswitch_case.log
 
 # LAYOUT DELAYS
-# SDF of the routed netlist at a corner, from the sign-off extraction. A
-# SPEF older than the netlist belongs to an earlier layout and stops here.
+# SDF of the routed netlist at a corner, from the sign-off extraction. An
+# extraction of another layout than the flow's last stops here: the layout
+# that sign-off exported must match the flow's DEF from the vias on.
 SDF_DIR        := $(CHECKS)/sdf
 SDF_SPEF_DIR   ?= build/signoff/dlm/parasitics
+SDF_LAYOUT     ?= build/signoff/dlm/layout/final.def
+sdf_digest      = sed -n '/^DIEAREA /p; /^\(VIAS\|COMPONENTS\) /,/^END DESIGN/p' $(1) | sha256sum | cut -d' ' -f1
 SDF_SPEF_slow  := $(SDF_SPEF_DIR)/slow_1p08V_125C.spef
 SDF_SPEF_fast  := $(SDF_SPEF_DIR)/fast_1p32V_m40C.spef
 SDF_DELAYS_slow := max
 SDF_DELAYS_fast := min
 
 define sdf_rule
-$(SDF_DIR)/$(1).sdf: $(CHECK_NETLIST) $(SDF_SPEF_$(1)) scripts/write_sdf.tcl flow/settings.tcl
+$(SDF_DIR)/$(1).sdf: $(CHECK_NETLIST) $(SDF_SPEF_$(1)) $(SDF_LAYOUT) scripts/write_sdf.tcl flow/settings.tcl
 	$$(call need_file,$(CHECK_NETLIST),SDF)
-	@test $(SDF_SPEF_$(1)) -nt $(CHECK_NETLIST) || { echo "SDF FAIL  $(SDF_SPEF_$(1)) is older than $(CHECK_NETLIST)"; exit 1; }
+	$$(call need_file,$(CHECK_DEF),SDF)
+	$$(call need_file,$(SDF_LAYOUT),SDF)
+	@test "$$$$($$(call sdf_digest,$(SDF_LAYOUT)))" = "$$$$($$(call sdf_digest,$(CHECK_DEF)))" \
+	  || { echo "SDF FAIL  $(SDF_SPEF_$(1)) is the extraction of $(SDF_LAYOUT), not of $(CHECK_DEF)"; exit 1; }
 	@mkdir -p $$(@D)
 	SDF_NETLIST=$(CHECK_NETLIST) SDF_SPEF=$(SDF_SPEF_$(1)) SDF_CORNER=$(1) SDF_OUT=$$@.new \
 	  timeout 900 openroad -exit -no_init -threads 1 scripts/write_sdf.tcl > $(SDF_DIR)/$(1).log 2>&1 \
@@ -237,14 +246,6 @@ $(SDF_DIR)/$(1).sdf: $(CHECK_NETLIST) $(SDF_SPEF_$(1)) scripts/write_sdf.tcl flo
 	@mv $$@.new $$@
 endef
 $(foreach corner,slow fast,$(eval $(call sdf_rule,$(corner))))
-
-# Whether the simulator took every cell of an SDF: $(1) log, $(2) SDF
-sdf_taken = grep -h "^\[sdf\] $(2) " $(1) | grep -q "cells \([0-9]*\)/\1 matched (0 not found, 0 CELLTYPE mismatch).* parse errors 0"
-
-# Timing check violations from a time on, other than at the first stage
-# of a synchronizer, which samples an asynchronous input by design.
-# $(1) report, $(2) time in ps
-late_violations = awk -F'\t' -v from=$(2) 'NR > 1 && $$1 >= from && $$2 !~ /\.stage1\$$/' $(1)
 
 # MODE SWITCHES WITH DELAYS
 # The same testbench on the netlist with the layout's delays and the cells'
@@ -317,8 +318,6 @@ check-modeswitch-sdf-case: $(SDF_DIR)/slow.sdf
 # from the reference pin within 2.7 ns, on the latest stage DEF of the
 # flow.
 CLOCK_DIR        := $(CHECKS)/clock
-CHECK_DEF        ?= $(shell ls -v $(CHECK_FLOW)/[0-9]*_*.def 2>/dev/null | tail -1)
-CHECK_DEF        := $(CHECK_DEF)
 CLOCK_SPEF_DIR   ?= build/signoff/dlm/parasitics
 
 # The sign-off run's SPEF of a corner if it is newer than the layout, else
