@@ -1,75 +1,17 @@
 Integration notes
 =================
 
-``dlm`` is handed to chip integration as one hard block. The four receive
-taps and the two reference clocks enter on the west edge, APB and the record
-stream leave on the east edge, and scan is on the north edge. The block
-needs ref_1g, ref_2g5 and apb_clk from the chip, and it forwards its core
-clock to the host's record receiver as core_clk_out. What the block does at
-its ports and registers is specified in Ports and registers, and its
-structure and budgets in Plan.
+``dlm`` is handed to chip integration as one hard block of 2,384.16 x
+1,500.66 um. The four receive taps and the two reference clocks enter on
+the west edge, APB and the record stream leave on the east edge, and scan
+is on the north edge. The block needs ref_1g, ref_2g5 and apb_clk from the
+chip, and it forwards its core clock to the host's record receiver as
+core_clk_out. What the block does at its ports and registers, with every
+port budget and register table, is specified in Ports and registers. Its
+structure and budgets are derived in Plan.
 
-Views
------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 52 30
-
-   * - View
-     - Content
-     - Available
-   * - pin order
-     - pins per edge in order, the committed file that the floorplan reads
-     - now
-   * - SDC
-     - one file per mode (g, x, shift), with the port budgets
-     - now
-   * - netlist
-     - Verilog, synthesized and placed
-     - flow through placement, routed with the first full pass
-   * - LEF
-     - outline, pins, obstructions and the TopMetal1 supply pins
-     - first full pass
-   * - Liberty
-     - one timing model per corner (slow 1.08 V 125 C, typical, fast) and
-       per mode (g, x, shift)
-     - first full pass
-   * - SPEF
-     - parasitics per corner
-     - first full pass
-   * - GDS
-     - the layout merged with the kit's cells and the SRAM macros
-     - first full pass
-
-The pin order and the SDC are committed files. The Makefile builds the
-other views from a clean checkout. The flow through global placement,
-which CI runs on every change, gives the placed netlist. ``make signoff``
-rebuilds the block to GDS, writes the routed netlist, LEF, Liberty and SPEF
-and runs the sign-off checks. Until the first full pass, the outline is the
-estimate of Plan, section Floorplan.
-
-Pins and supplies
------------------
-
-=====  ======  =====  ========================================================
-Edge   Layer   Pins   Order
-=====  ======  =====  ========================================================
-west   Metal3  79     north to south: tap0, tap1, ref_1g, ref_2g5, rst_n, tap2,
-                      tap3, each tap's pins together (PCS pin order)
-east   Metal3  154    north to south: APB, records, apb_clk, apb_rst_n,
-                      core_clk_out
-north  Metal4  19     west to east: scan_clk, scan_mode, scan_en, scan_in,
-                      scan_out
-=====  ======  =====  ========================================================
-
-The block routes its signals on Metal1 to Metal5. VDD and VSS are the
-TopMetal1 straps that run north-south across the block, and the chip
-connects to them from above. TopMetal2 belongs to the chip.
-
-A keep-out of 200 x 150 um is centred on the south edge for the chip's
-process and temperature monitor. The block leaves it free of cells, routing
-and grid on every layer.
+These notes describe the layout of the release named in the README and the
+sign-off run given there.
 
 Clocks
 ------
@@ -84,34 +26,42 @@ apb_clk    50 MHz       always running, asynchronous to both references
 scan_clk   25 MHz       in scan test only, may be stopped otherwise
 =========  ===========  ===============================================
 
-Both references must run at all times, because each clock mux hands over
-only while both of its sources run, and rst_n returns the block to ref_1g
-through that handover.
+Inside the block two glitch-free muxes form the tap and core clocks:
 
-core_clk_out is the core clock at the east pin, 8.0 ns in G and 12.8 ns in
-X. Across a mode switch it pauses and changes its period, with no phase
-shorter than 4.0 ns. In shift it carries scan_clk and has no function.
+=====  =====================  ========================
+Mode   tap_clk                core_clk, core_clk_out
+=====  =====================  ========================
+G      ref_1g, 125 MHz        ref_1g, 125 MHz
+X      ref_2g5, 156.25 MHz    ref_2g5 / 2, 78.125 MHz
+shift  scan_clk               scan_clk
+=====  =====================  ========================
 
-The host's record receiver is clocked by core_clk_out and uses its rising
-edge. The block's record outputs settle within 50% of the period after that
-edge at the pin, and rec_ready must arrive at the pin within 50% of the
-period after it. Both budgets have a minimum of 0 ns at the pins, so the
-chip routes core_clk_out together with the record signals and keeps their
-skew small.
+Both references must run at all times, because each mux hands over only
+while both of its sources run, and rst_n returns the block to ref_1g through
+that handover. The clock trees add duty-cycle distortion: with references
+at exactly 50% duty, the low phase of tap_clk in X is 3.103 ns and that of
+core_clk in G 3.901 ns at the slow corner (Open items).
 
-Record interface
-----------------
+Switching modes
+~~~~~~~~~~~~~~~
 
-A record moves on every rising edge of core_clk_out at which rec_valid and
-rec_ready are both high, and rec_data is held while rec_valid is high and
-rec_ready low. Records leave in match order through an 8-entry FIFO.
-Back-pressure never stalls the engine. A record that finds the FIFO full is
-dropped and counted in RECORD_DROPS. rec_valid is low while rst_n is
-asserted. The record format is in Ports and registers, section Record
-stream.
+Software selects G or X with MODE bit 0 (0 for G, 1 for X) and polls STATUS
+until bit 1 is low, after which STATUS bit 0 shows the sources in use. Each
+mux gates its old source off before it gates the new one on, so the switch
+makes no phase shorter than the running clock's own. The clocks pause
+during the handover, whose end STATUS shows. All four PCS ports must change
+rate together.
 
-Resets
-------
+Traffic in flight is treated as follows. Each tap drops the frame it is
+receiving at the switch and ignores its pins for four tap cycles in the new
+mode. Every event already in an event FIFO is kept and processed. The time
+counter stops while tap_clk is stopped, so a latency measured across a
+switch reads short by at most the pause. In the mode-switch simulation of
+16 switches under traffic, the events lost were always fewer than the
+frames in flight.
+
+Resets and power-on
+-------------------
 
 Both resets are active low and asserted asynchronously. Either may be
 asserted alone, and the effect of each is listed in Ports and registers,
@@ -124,24 +74,19 @@ rst_n      1 us
 apb_rst_n  8 apb_clk cycles (160 ns)
 =========  =====================================
 
-The clocks must run during a reset. After rst_n rises the core runs its
+At power-on, rst_n and apb_rst_n are held low from the moment the supply is
+up, with scan_mode and scan_en low, and the references and apb_clk must run
+for at least the minimum low time before the resets are released. The two
+may be released in either order. The mux state has no reset of its own and
+settles to ref_1g through the handover while rst_n is low, within 13 ref_1g
+cycles from any state in simulation. After rst_n rises the core runs its
 initialization sweep of about 520 core cycles (4.2 us in G), and core
 accesses end with PSLVERR until it is done.
 
-Mode switching
---------------
-
-Software selects G or X with MODE bit 0 (0 for G, 1 for X) and then polls
-STATUS until bit 1 is low, after which STATUS bit 0 shows the sources in
-use. All four PCS ports must change rate together. The taps drop a frame
-that is being received at the switch and keep the events already taken.
-
 Software start-up
------------------
+~~~~~~~~~~~~~~~~~
 
-#. With ref_1g, ref_2g5 and apb_clk running and scan_mode and scan_en low,
-   hold rst_n and apb_rst_n low for at least their minimum lengths, then
-   release them.
+#. Release both resets as above.
 #. Read a core register (BIN_SHIFT) until the access ends without PSLVERR,
    which shows that the initialization sweep has finished.
 #. For X, write MODE with 1 and poll STATUS until bit 1 is low.
@@ -151,23 +96,112 @@ Software start-up
    core accesses end without PSLVERR again.
 #. Write TAP_ROLE to start the taps.
 
+Interfaces
+----------
+
+The port budgets are those of Ports and registers. The hand-off SDC gives
+each as an input or output delay that counts from a register clock pin of
+the block near the mean arrival of its clock, so the chip's timer sees the
+budget against the clock as it arrives inside the block.
+
+- Taps: data and valid are sampled on tap_clk. They must arrive within 40%
+  of the tap period after the reference edge (3.2 ns in G, 2.56 ns in X)
+  and be held 0.5 ns.
+- APB: every input may arrive 10 ns after the rising edge of apb_clk, and
+  every output is valid 10 ns after it.
+- Records: the host's receiver is clocked by core_clk_out and uses its
+  rising edge. rec_valid and rec_data settle within 50% of the core period
+  after that edge at the pin, and rec_ready must arrive within 50% of the
+  period after it. Both budgets have a minimum of 0 ns at the pins, so the
+  chip routes core_clk_out together with the record signals and keeps their
+  skew small. A record moves on every rising edge at which rec_valid and
+  rec_ready are both high. Records that find the 8-entry FIFO full are
+  dropped and counted in RECORD_DROPS, so back-pressure never stalls the
+  engine.
+
 Scan
 ----
 
-The block has 8 scan chains, from scan_in[i] to scan_out[i], of about 1,200
-flops each (estimate). scan_mode is held high for the whole test. It sends
-scan_clk into every clock tree and lets the reset pins drive the flops
-directly. scan_en is high to shift and low to capture. Inputs and outputs
-have 16 ns each way of the 40 ns scan period. In functional use scan_mode
-and scan_en are held low.
+The block has 8 chains, from scan_in[i] to scan_out[i], of 1,065 or 1,066
+flops each, with 4 lockup latches where a chain passes between clock trees.
+scan_mode is held high for the whole test. It sends scan_clk into every
+clock tree and lets the reset pins drive the flops directly. scan_en is
+high to shift and low to capture. scan_clk runs at 40 ns, and scan_in,
+scan_en and scan_out have 16 ns each way. Both ends of every chain are on
+the north edge. In functional use scan_mode and scan_en are held low.
 
-IR drop
--------
+Floorplan, power and keep-out
+-----------------------------
 
-The specification limits the static IR drop to 3% of the supply per rail.
-The block uses the whole 3% from its TopMetal1 pins to its cells and
-macros. Drops add in a hierarchy, so the chip must keep its own drop, from
-the pads to those pins, within a budget of its own on top of the block's.
+=====  ======  =====  ========================================================
+Edge   Layer   Pins   Order
+=====  ======  =====  ========================================================
+west   Metal3  79     north to south: tap0, tap1, ref_1g, ref_2g5, rst_n, tap2,
+                      tap3, each tap's pins together (PCS pin order)
+east   Metal3  154    north to south: APB, records, apb_clk, apb_rst_n,
+                      core_clk_out
+north  Metal4  19     west to east: scan_clk, scan_mode, scan_en, scan_in,
+                      scan_out
+=====  ======  =====  ========================================================
+
+The block routes its signals on Metal1 to Metal5. Its grid is Metal1 rails,
+Metal5 straps (1.2 um at a 75.6 um pitch) and TopMetal1 straps (2.2 um at a
+75.6 um pitch) that run north-south across the block. VDD and VSS are the
+TopMetal1 straps, and the chip connects to them from TopMetal2. TopMetal2
+holds nothing of the block and belongs to the chip.
+
+On the workload the block draws 40.3 mW at the typical corner, about
+34 mA on each of VDD and VSS at 1.2 V. Its own static IR drop is 0.10% of
+the supply from the TopMetal1 pins, fed over every strap. The specification
+allows 3% per rail for the whole chip, so the chip's share is what remains
+after the block's.
+
+A keep-out of 200 x 150 um is centred on the south edge (x from 1,092.08
+to 1,292.08 um, y up to 150 um) for the chip's process and temperature
+monitor. It holds no cell, wire or grid shape of the block on any layer,
+and the abstract is open there on every layer, so that the monitor can be
+placed inside and routed from the south.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final layout into
+``build/handoff`` and writes ``manifest.txt`` with each file's size,
+SHA-256 and the commit it was built from. No view is committed.
+
+==================  ==========================================================
+View                How it is made
+==================  ==========================================================
+dlm.gds             the final routed layout streamed with the kit's cell and
+                    SRAM layouts
+dlm.lef             the router's abstract of the final layout, obstructed on
+                    Metal1 to TopMetal1 except in the keep-out, signal pins on
+                    the edges and layers of the pin order, VDD and VSS on the
+                    TopMetal1 straps, nothing on TopMetal2
+dlm.v               routed netlist without fill, decap and tap cells, for
+                    simulation and timing (antenna diodes stay, since the
+                    SPEF connects them)
+dlm_lvs.v           routed netlist with every cell and its supply
+                    connections, for LVS
+dlm_{slow,typ,      the sign-off run's extraction of the final layout, copied
+fast}.spef          only when the layout that sign-off read is the final one
+dlm_{g,x,shift}     each mode's constraints written from the layout in a
+.sdc                session of its own, needing no other file
+dlm_{mode}_         one timing model per mode and corner, each written in a
+{corner}.lib        session of its own with that corner's SPEF and the mode's
+                    SDC without the input driver
+dlm.pins            the committed pin order, headed by the PCS order of the
+                    west edge
+==================  ==========================================================
+
+The Liberty models already include the block's clock tree and its 5% OCV
+derate in their setup and hold arcs. Read them with propagated clocks and
+the chip's own derates; with ideal clocks, the timer adds the clock tree
+again. ``make check-views`` reads the LEF back against the RTL ports, the
+pin order and the keep-out, and compares the models at slow and fast with
+the full layout under the same parasitics: the setup and hold of a tap
+input, rec_data and apb_prdata in G and X were within 4 ps of the full
+layout, against a tolerance of 20 ps.
 
 What the chip must not do
 -------------------------
@@ -179,3 +213,22 @@ What the chip must not do
   length.
 - Change the rate of one PCS port without the others.
 - Drive scan_mode or scan_en high outside scan test.
+
+Open items
+----------
+
+- With the layout's delays, the steady low phase of the faster clock on
+  each tree is shorter than half the input period by the clock path's
+  duty-cycle distortion: tap_clk 3.103 ns in X and core_clk 3.901 ns in G
+  at the slow corner, against 3.2 and 4.0 ns. No switch makes a shorter
+  phase. The chip's timing of the block's ports is not affected, since the
+  timer sees the same distortion, but a reference whose duty cycle is
+  below 50% adds to it.
+- The X timing models have no arc from core_clk_out, so the record port
+  in X cannot be timed against the forwarded clock from the Liberty alone.
+  Use the SDC and SPEF with the netlist for that port.
+- The models leave out exceptions that end at a port (the bounds on
+  scan_out in G and X, and on the functional outputs in shift), so those
+  arcs may be tighter than the block's constraints.
+- The typical-corner models and LVS of ``dlm_lvs.v`` against the GDS have
+  not been checked by the project.
