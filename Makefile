@@ -212,7 +212,9 @@ handoff: $(HANDOFF)/manifest.txt
 # OWN CHECK OF THE VIEWS
 # The abstract against the RTL ports, the pin order and the keep-out, and
 # the Liberty models at slow and fast against the full layout with the
-# same parasitics, one corner to a timer session.
+# same parasitics, one corner to a timer session. The record port is timed
+# against core_clk_out as the chip times it, which needs the models' arc
+# to that pin.
 view_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
             $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(2).lib)
 check_views = python3 scripts/check_views.py --handoff $(HANDOFF) --rtl rtl/dlm.sv --pins flow/dlm.pins \
@@ -225,8 +227,9 @@ check-views: $(HANDOFF)/manifest.txt
 	$(check_views) --work $(VIEW_WORK)/check
 
 # A tap pin on the north edge, an APB pin on Metal2, obstructions in the
-# keep-out and on TopMetal2, and the fast g model standing for the slow
-# one: each must fail.
+# keep-out and on TopMetal2, the fast g model standing for the slow one,
+# and the x models' core_clk_out arc removed at slow and 30 ps late at
+# fast: each must fail.
 check-views-case: $(HANDOFF)/manifest.txt
 	@if $(check_views) --work $(VIEW_WORK)/check_case --edits tests/cases/views_faults.txt \
 	    > $(VIEW_WORK)/check_case.log 2>&1; then \
@@ -236,6 +239,9 @@ check-views-case: $(HANDOFF)/manifest.txt
 	grep "^FAIL  keep-out open: .*Metal2" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  no TopMetal2" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  model g slow" $(VIEW_WORK)/check_case.log
+	grep "^FAIL  forwarded clock x slow" $(VIEW_WORK)/check_case.log
+	grep "^FAIL  model x fast" $(VIEW_WORK)/check_case.log
+	grep "^FAIL  forwarded clock x fast" $(VIEW_WORK)/check_case.log
 
 # SIGN-OFF
 # Every check of the command in all modes on the final layout, then the

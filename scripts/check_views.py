@@ -7,7 +7,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 TOLERANCE = 0.020  # ns, between the model and the layout on one path
-COMPARED_PORTS = ["tap0_rxd[0]", "rec_data[0]", "apb_prdata[0]", "scan_in[0]", "scan_out[0]"]
+COMPARED_PORTS = ["tap0_rxd[0]", "rec_data[0]", "rec_ready", "apb_prdata[0]", "scan_in[0]", "scan_out[0]"]
 SESSION_TIMEOUT = 900
 ABSTRACT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 CHIP_LAYER = "TopMetal2"
@@ -132,7 +132,7 @@ def read_edits(path):
         for line in open(path):
             words = line.split("#")[0].split()
             if words:
-                if words[0] not in ("pin", "obstruct", "model"):
+                if words[0] not in ("pin", "obstruct", "model", "arc"):
                     raise SystemExit(f"FAIL  unknown edit in {path}: {line.strip()}")
                 edits.append(words)
     return edits
@@ -268,12 +268,30 @@ puts "SESSION DONE"
 """
 
 SLACKS = """\
-foreach {{port direction}} {{{ports}}} {{
-  foreach side {{max min}} {{
-    set paths [find_timing_paths -$direction [get_ports $port] -path_delay $side -group_path_count 1]
-    if {{![llength $paths]}} {{ puts "SLACK $port $side none"; continue }}
-    set worst [tcl::mathfunc::min {{*}}[lmap path $paths {{ get_property $path slack }}]]
-    puts "SLACK $port $side $worst"
+foreach crpr {{{crpr}}} {{
+  set sta_crpr_enabled $crpr
+  foreach {{port direction}} {{{ports}}} {{
+    foreach side {{max min}} {{
+      set paths [find_timing_paths -$direction [get_ports $port] -path_delay $side -group_path_count 1]
+      if {{![llength $paths]}} {{ puts "SLACK $port $side $crpr none"; continue }}
+      set worst [tcl::mathfunc::min {{*}}[lmap path $paths {{ get_property $path slack }}]]
+      puts "SLACK $port $side $crpr $worst"
+    }}
+  }}
+}}
+"""
+
+# Arrivals of each forwarded clock at its own pin, less the clock's edge.
+ARRIVALS = """\
+sta::find_timing
+foreach {{clock port}} {{{clocks}}} {{
+  set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+  foreach edge {{rise fall}} edge_time [[get_clocks $clock] waveform] {{
+    foreach side {{max min}} {{
+      set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+      if {{$path eq "NULL"}} {{ puts "ARRIVAL $clock $edge $side none"; continue }}
+      puts "ARRIVAL $clock $edge $side [expr {{([$path arrival] - $edge_time) * 1e9}}]"
+    }}
   }}
 }}
 """
@@ -291,8 +309,10 @@ def commands(path):
 
 
 def port_clocks(lines):
-    """Each clock's name against the clock at the block pin that it derives from."""
-    on_port, derived, source_of = {}, {}, {}
+    """Each clock's name against the clock at the block pin that it derives from, the
+    clocks on block pins, the generated clocks on output pins and each clock's division
+    from its root."""
+    on_port, derived, source_of, divided, forwarded = {}, {}, {}, {}, {}
     for line in lines:
         name = re.search(r"-name (\S+)", line)
         if line.startswith("create_clock"):
@@ -300,10 +320,17 @@ def port_clocks(lines):
         elif line.startswith("create_generated_clock"):
             master = re.search(r"-master_clock \[get_clocks \{(\S+)\}\]", line)
             source = re.search(r"-source \[get_(ports|pins) \{(\S+)\}\]", line)
+            division = re.search(r"-divide_by (\d+)", line)
+            if not division or re.search(r"-(multiply_by|edges|invert|duty_cycle|combinational)\b", line):
+                raise SystemExit(f"FAIL  unparsed generated clock: {line}")
+            divided[name.group(1)] = int(division.group(1))
             if master:
                 derived[name.group(1)] = master.group(1)
             else:
                 source_of[name.group(1)] = source.group(2)
+            target = re.search(r"\[get_ports \{(\S+)\}\]$", line)
+            if target:
+                forwarded[name.group(1)] = target.group(1)
     port_clock = {port: clock for clock, port in on_port.items()}
     for clock, source in source_of.items():
         derived[clock] = port_clock[source]
@@ -313,21 +340,53 @@ def port_clocks(lines):
             clock = derived[clock]
         return clock
 
-    return {clock: root(clock) for clock in list(on_port) + list(derived)}, on_port
+    def division(clock):
+        return divided[clock] * division(derived[clock]) if clock in derived else 1
+
+    clocks = list(on_port) + list(derived)
+    return ({clock: root(clock) for clock in clocks}, on_port, forwarded,
+            {clock: division(clock) for clock in clocks})
 
 
-def compared_delays(lines, roots):
-    """The budgets of the compared ports, counted from the clock edge at its block pin."""
+def compared_delays(lines, roots, forwarded):
+    """The budgets of the compared ports, counted from the clock edge at its block pin,
+    or at the output pin that forwards the clock."""
     delays = {}
     for line in lines:
         found = re.fullmatch(r"set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay"
                              r"(?: -reference_pin \[get_pins \{\S+\}\])? \[get_ports \{(\S+)\}\]", line)
         if found and found.group(5) in COMPARED_PORTS:
             direction, value, clock, side, port = found.groups()
-            delays.setdefault(port, []).append((direction, value, roots[clock], side))
+            delays.setdefault(port, []).append((direction, value, clock if clock in forwarded else roots[clock], side))
         elif line.startswith(("set_input_delay", "set_output_delay")) and any(f"{{{port}}}" in line for port in COMPARED_PORTS):
             raise SystemExit(f"FAIL  unparsed delay of a compared port: {line}")
     return delays
+
+
+def forwarded_clock_lines(lines, clock, root, root_port, port, division):
+    """The forwarded clock as the chip defines it on the model's pin."""
+    result = [f"create_generated_clock -name {clock} -source [get_ports {{{root_port}}}] -master_clock [get_clocks {{{root}}}] "
+              f"-divide_by {division} [get_ports {{{port}}}]"]
+    found = []
+    for line in lines:
+        uncertainty = re.fullmatch(rf"set_clock_uncertainty -(setup|hold) (\S+) {re.escape(clock)}", line)
+        if uncertainty:
+            side, value = uncertainty.groups()
+            found.append(side)
+            result += [line, f"set_clock_uncertainty -from [get_clocks {{{clock}}}] -to [get_clocks {{{root}}}] -{side} {value}"]
+    if sorted(found) != ["hold", "setup"]:
+        raise SystemExit(f"FAIL  no setup and hold uncertainty of {clock} in the hand-off constraints")
+
+    # The model relates the registers behind these budgets to the root
+    # clock, but they run on the period of the clock that the pin forwards.
+    # Paths into them take that clock's uncertainty, and a divided clock
+    # launches and captures only on the root edges on which it rises.
+    if division > 1:
+        result += [f"set_multicycle_path {division} -setup -start -from [get_clocks {{{root}}}] -to [get_clocks {{{clock}}}]",
+                   f"set_multicycle_path {division - 1} -hold -start -from [get_clocks {{{root}}}] -to [get_clocks {{{clock}}}]",
+                   f"set_multicycle_path {division} -setup -end -from [get_clocks {{{clock}}}] -to [get_clocks {{{root}}}]",
+                   f"set_multicycle_path {division - 1} -hold -end -from [get_clocks {{{clock}}}] -to [get_clocks {{{root}}}]"]
+    return result
 
 
 def delay_lines(delays):
@@ -351,17 +410,58 @@ def run_session(name, script, work, threads):
     if status != 0 or "SESSION DONE" not in text or problems:
         return name, None, f"exit {status}, {len(problems)} warnings or errors, see {log}" + (f": {problems[0]}" if problems else "")
     slacks = {}
-    for port, side, value in re.findall(r"^SLACK (\S+) (max|min) (\S+)$", text, re.M):
-        slacks[(port, side)] = None if value == "none" else float(value)
+    for port, side, crpr, value in re.findall(r"^SLACK (\S+) (max|min) ([01]) (\S+)$", text, re.M):
+        slacks[(port, side, crpr)] = None if value == "none" else float(value)
+    arrivals = {}
+    for clock, edge, side, value in re.findall(r"^ARRIVAL (\S+) (rise|fall) (max|min) (\S+)$", text, re.M):
+        arrivals[(clock, edge, side)] = None if value == "none" else float(value)
     worst = dict(re.findall(r"^worst slack (max|min) (\S+)$", text, re.M))
-    return name, {"slacks": slacks, "worst": worst}, None
+    return name, {"slacks": slacks, "arrivals": arrivals, "worst": worst}, None
+
+
+def edit_arcs(source, target, pin, change):
+    """A copy of a model in which the timing groups of one pin are removed, or their
+    delays moved by a number of ns."""
+    kept, found, depth, in_pin, group, table = [], 0, 0, False, None, None
+    for line in open(source):
+        if not in_pin and re.match(rf'\s*pin\("{re.escape(pin)}"\)\s*\{{', line):
+            in_pin, depth = True, 0
+        if in_pin:
+            if group is None and re.match(r"\s*timing\(\)\s*\{", line):
+                group, found = depth, found + 1
+            if group is not None:
+                name = re.match(r"\s*(\w+)\(", line)
+                if name and name.group(1) != "values":
+                    table = name.group(1)
+                if change != "remove" and table in ("cell_rise", "cell_fall") and '"' in line:
+                    line = re.sub(r'"([^"]*)"', lambda row: '"' + ",".join(
+                        f"{float(value) + float(change):.5f}" for value in row.group(1).split(",")) + '"', line)
+            depth += line.count("{") - line.count("}")
+            keep = group is None or change != "remove"
+            if group is not None and depth <= group:
+                group, table = None, None
+            if depth <= 0:
+                in_pin = False
+            if not keep:
+                continue
+        kept.append(line)
+    if not found:
+        raise SystemExit(f"FAIL  no timing group on pin {pin} in {source} to edit")
+    with open(target, "w") as handle:
+        handle.writelines(kept)
+    return target
 
 
 def check_timing(args, ports, edits, report):
     work = os.path.abspath(args.work)
     handoff = os.path.abspath(args.handoff)
     libs = {"slow": args.libs_slow, "fast": args.libs_fast}
-    models = {(edit[1], edit[2]): edit[3] for edit in edits if edit[0] == "model"}
+    models = {(edit[1], edit[2]): os.path.join(handoff, edit[3]) for edit in edits if edit[0] == "model"}
+    for edit in edits:
+        if edit[0] == "arc":
+            mode, corner, pin, change = edit[1:]
+            source = models.get((mode, corner), os.path.join(handoff, f"dlm_{mode}_{corner}.lib"))
+            models[(mode, corner)] = edit_arcs(source, os.path.join(work, f"edited_{mode}_{corner}.lib"), pin, change)
 
     # the model's harness
     wrapper = os.path.join(work, "dlm_model.v")
@@ -377,12 +477,14 @@ def check_timing(args, ports, edits, report):
 
     sessions = {}
     plan = {}
+    forwarded_plan = {}
     for mode in args.modes:
         handoff_sdc = os.path.join(handoff, f"dlm_{mode}.sdc")
         lines = commands(handoff_sdc)
-        roots, on_port = port_clocks(lines)
-        delays = compared_delays(lines, roots)
+        roots, on_port, forwarded, division = port_clocks(lines)
+        delays = compared_delays(lines, roots, forwarded)
         plan[mode] = sorted(delays)
+        forwarded_plan[mode] = sorted({clock for items in delays.values() for _, _, clock, _ in items if clock in forwarded})
 
         # The hand-off constraints as they are, in a fresh timer.
         sessions[f"sdc_{mode}"] = FULL_SESSION.format(libs=" ".join(libs["slow"]), netlist=os.path.join(handoff, "dlm.v"),
@@ -405,21 +507,30 @@ def check_timing(args, ports, edits, report):
         with open(model_sdc, "w") as handle:
             model_lines = [line for line in lines if line.startswith("create_clock")]
             model_lines += [line for line in lines if line.startswith("set_clock_uncertainty") and line.split()[-1] in on_port]
+            for clock in forwarded_plan[mode]:
+                model_lines += forwarded_clock_lines(lines, clock, roots[clock], on_port[roots[clock]], forwarded[clock],
+                                                     division[clock])
             model_lines += ["set_propagated_clock [all_clocks]"]
             model_lines += [line for line in lines if line.startswith("set_timing_derate")]
+            loaded = set(delays) | {forwarded[clock] for clock in forwarded_plan[mode]}
             model_lines += [line for line in lines if line.startswith("set_load")
-                            and re.search(r"\{(\S+)\}\]$", line).group(1) in delays]
+                            and re.search(r"\{(\S+)\}\]$", line).group(1) in loaded]
             handle.write("\n".join(model_lines + delay_lines(delays)) + "\n")
 
-        report_slacks = SLACKS.format(ports=" ".join(
-            f"{{{port}}} {'from' if ports[port] == 'INPUT' else 'to'}" for port in sorted(delays)))
+        # The full layout is also timed without the credit for the clock path
+        # that launch and capture share, because the model cannot see that
+        # path once a budget counts from a clock that the block forwards.
+        port_list = " ".join(f"{{{port}}} {'from' if ports[port] == 'INPUT' else 'to'}" for port in sorted(delays))
+        clock_list = " ".join(f"{clock} {{{forwarded[clock]}}}" for clock in forwarded_plan[mode])
+        full_report = SLACKS.format(ports=port_list, crpr="0 1") + ARRIVALS.format(clocks=clock_list)
+        model_report = SLACKS.format(ports=port_list, crpr="1") + ARRIVALS.format(clocks=clock_list)
         for corner in ("slow", "fast"):
             sessions[f"full_{mode}_{corner}"] = FULL_SESSION.format(
                 libs=" ".join(libs[corner]), netlist=os.path.join(handoff, "dlm.v"),
-                spef=os.path.join(handoff, f"dlm_{corner}.spef"), sdc=full_sdc, report=report_slacks)
-            model = os.path.join(handoff, models.get((mode, corner), f"dlm_{mode}_{corner}.lib"))
+                spef=os.path.join(handoff, f"dlm_{corner}.spef"), sdc=full_sdc, report=full_report)
+            model = models.get((mode, corner), os.path.join(handoff, f"dlm_{mode}_{corner}.lib"))
             sessions[f"model_{mode}_{corner}"] = MODEL_SESSION.format(model=model, wrapper=wrapper, sdc=model_sdc,
-                                                                      report=report_slacks)
+                                                                      report=model_report)
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = {name: (result, problem) for name, result, problem in
@@ -433,7 +544,7 @@ def check_timing(args, ports, edits, report):
                                 f"{result['worst'].get('max')} ns, hold {result['worst'].get('min')} ns")
 
     # model against layout
-    print(f"{'mode':6} {'corner':6} {'port':14} {'check':6} {'layout':>8} {'model':>8} {'diff':>7}")
+    print(f"{'mode':6} {'corner':6} {'port':14} {'check':6} {'layout':>8} {'model':>8} {'diff':>7} {'credit':>7}")
     for mode in args.modes:
         for corner in ("slow", "fast"):
             full, full_problem = results[f"full_{mode}_{corner}"]
@@ -441,23 +552,47 @@ def check_timing(args, ports, edits, report):
             name = f"model {mode} {corner}"
             if full is None or model is None:
                 report.check(name, False, full_problem or model_problem)
+                if forwarded_plan[mode]:
+                    report.check(f"forwarded clock {mode} {corner}", False, full_problem or model_problem)
                 continue
-            worst, missing = 0.0, []
+            worst, missing, optimistic = 0.0, [], []
             for port in plan[mode]:
                 for side, label in (("max", "setup"), ("min", "hold")):
-                    layout_slack = full["slacks"].get((port, side))
-                    model_slack = model["slacks"].get((port, side))
-                    if layout_slack is None or model_slack is None:
+                    layout_slack = full["slacks"].get((port, side, "0"))
+                    credited_slack = full["slacks"].get((port, side, "1"))
+                    model_slack = model["slacks"].get((port, side, "1"))
+                    if layout_slack is None or credited_slack is None or model_slack is None:
                         missing.append(f"{port} {label}")
                         continue
                     difference = model_slack - layout_slack
                     worst = max(worst, abs(difference))
-                    print(f"{mode:6} {corner:6} {port:14} {label:6} {layout_slack:8.3f} {model_slack:8.3f} {difference:+7.3f}")
+                    if model_slack - credited_slack > TOLERANCE:
+                        optimistic.append(f"{port} {label}")
+                    print(f"{mode:6} {corner:6} {port:14} {label:6} {layout_slack:8.3f} {model_slack:8.3f} "
+                          f"{difference:+7.3f} {credited_slack - layout_slack:7.3f}")
             enough = len(plan[mode]) >= 2 and not missing
-            report.check(name, enough and worst <= TOLERANCE,
+            report.check(name, enough and worst <= TOLERANCE and not optimistic,
                          f"{len(plan[mode])} ports, largest difference {worst * 1000:.0f} ps against {TOLERANCE * 1000:.0f} ps"
                          + (f", no path: {listed(missing)}" if missing else "")
+                         + (f", above the layout's credited slack: {listed(optimistic)}" if optimistic else "")
                          + ("" if len(plan[mode]) >= 2 else ", fewer than two ports with a budget"))
+
+            # forwarded clock at its pin
+            for clock in forwarded_plan[mode]:
+                worst, missing, figures = 0.0, [], []
+                for edge in ("rise", "fall"):
+                    for side in ("max", "min"):
+                        layout_arrival = full["arrivals"].get((clock, edge, side))
+                        model_arrival = model["arrivals"].get((clock, edge, side))
+                        if layout_arrival is None or model_arrival is None:
+                            missing.append(f"{edge} {side}")
+                            continue
+                        worst = max(worst, abs(model_arrival - layout_arrival))
+                        figures.append(f"{edge} {side} {layout_arrival:.3f}/{model_arrival:.3f}")
+                report.check(f"forwarded clock {mode} {corner}", not missing and worst <= TOLERANCE,
+                             f"{clock} at its pin, layout/model ns: {', '.join(figures)}, largest difference "
+                             f"{worst * 1000:.0f} ps against {TOLERANCE * 1000:.0f} ps"
+                             + (f", no arrival: {listed(missing)}" if missing else ""))
 
 
 def main():
