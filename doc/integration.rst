@@ -197,11 +197,31 @@ dlm.pins            the committed pin order, headed by the PCS order of the
 The Liberty models already include the block's clock tree and its 5% OCV
 derate in their setup and hold arcs. Read them with propagated clocks and
 the chip's own derates; with ideal clocks, the timer adds the clock tree
-again. ``make check-views`` reads the LEF back against the RTL ports, the
-pin order and the keep-out, and compares the models at slow and fast with
-the full layout under the same parasitics: the setup and hold of a tap
-input, rec_data and apb_prdata in G and X were within 4 ps of the full
-layout, against a tolerance of 20 ps.
+again.
+
+In X the record registers run on ref_2g5 divided by two, which a Liberty
+model cannot describe, so the X models relate the record port to ref_2g5
+and carry an arc from ref_2g5 to core_clk_out (rising edge), taken from the
+timer on the full layout. To time the record port in X from the models, the
+chip adds:
+
+- core_clk_out as a generated clock of ref_2g5, divided by 2, at the pin;
+- a multicycle of 2 for setup and 1 for hold, with ``-start`` from ref_2g5
+  to core_clk_out and with ``-end`` from core_clk_out to ref_2g5;
+- a clock uncertainty from core_clk_out to ref_2g5 of 0.384 ns for setup
+  and 0.05 ns for hold, the constraints' 3% of the 12.8 ns core period.
+
+The models cannot see the clock path that the record registers and
+core_clk_out share, so the record slack that they give is lower than the
+full layout's by that path's credit: 160 ps at slow and 69 ps at fast in X,
+102 and 46 ps in G.
+
+``make check-views`` reads the LEF back against the RTL ports, the pin
+order and the keep-out, and compares the models at slow and fast with the
+full layout under the same parasitics: the setup and hold of a tap input,
+apb_prdata, rec_data and rec_ready, and the arrival of core_clk_out at its
+pin, in G and X, were within 4 ps of the full layout (without its credit),
+against a tolerance of 20 ps.
 
 What the chip must not do
 -------------------------
@@ -224,9 +244,6 @@ Open items
   phase. The chip's timing of the block's ports is not affected, since the
   timer sees the same distortion, but a reference whose duty cycle is
   below 50% adds to it.
-- The X timing models have no arc from core_clk_out, so the record port
-  in X cannot be timed against the forwarded clock from the Liberty alone.
-  Use the SDC and SPEF with the netlist for that port.
 - The models leave out exceptions that end at a port (the bounds on
   scan_out in G and X, and on the functional outputs in shift), so those
   arcs may be tighter than the block's constraints.
