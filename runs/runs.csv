@@ -22,3 +22,6 @@ signoff_third,signoff,shift,17.325,0.00,0.051,0,0,897999,runs/signoff_third.rst
 signoff_fourth,signoff,g,0.264,0.00,0.066,0,0,903464,runs/signoff_fourth.rst
 signoff_fourth,signoff,x,0.819,0.00,0.066,0,0,903464,runs/signoff_fourth.rst
 signoff_fourth,signoff,shift,17.234,0.00,0.066,0,0,903464,runs/signoff_fourth.rst
+signoff_fifth,signoff,g,0.264,0.00,0.066,0,0,903464,runs/signoff_fifth.rst
+signoff_fifth,signoff,x,0.819,0.00,0.066,0,0,903464,runs/signoff_fifth.rst
+signoff_fifth,signoff,shift,17.234,0.00,0.066,0,0,903464,runs/signoff_fifth.rst
