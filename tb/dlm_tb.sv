@@ -1542,9 +1542,38 @@ module dlm_tb;
     starts_on = 1;
     run_for(5000.0);
 
-    // apb_rst_n alone in mid-read, in X, so that it also sends the clocks back to G
+    // rst_n alone in X: both muxes are back on ref_1g before its minimum length ends, then follow MODE again
     switch_mode(1);
     run_for(5000.0);
+    pause_starts();
+    rst_n = 0;
+    start = $realtime;
+    run_for(900.0);
+    @(posedge core_clk_out);
+    @(posedge core_clk_out);
+    if (core_period_seen < 7.9 || core_period_seen > 8.1)
+      fail($sformatf("core_clk_out period %.2f ns at the end of rst_n in X, not ref_1g's", core_period_seen));
+    pulse_rst_n(1, 1000.0 - ($realtime - start));
+    reset_bench_state();
+    expect_read(A_MODE, 32'h1, "MODE after rst_n alone in X");
+    forever begin
+      read_ok(A_STATUS, data);
+      if (data[1:0] == 2'b01) break;
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("the clocks did not return to X after rst_n alone (STATUS 0x%h)", data));
+        break;
+      end
+    end
+    wait_taps(8);
+    @(posedge core_clk_out);
+    @(posedge core_clk_out);
+    if (core_period_seen < 12.7 || core_period_seen > 12.9)
+      fail($sformatf("core_clk_out period %.2f ns once the muxes follow MODE again after rst_n", core_period_seen));
+    set_shifts(3, 2);
+    starts_on = 1;
+    run_for(5000.0);
+
+    // apb_rst_n alone in mid-read, in X, so that it also sends the clocks back to G
     write_ok(A_AGE_TIMEOUT, 32'd3000);
     read_ok(counter_address(C_MATCHES), matches_value);
     pause_starts();
