@@ -659,6 +659,7 @@ module dlm_tb;
   typedef struct { longint ingress_ts; longint egress_ts; int egress_tap; bit has_ingress; bit has_egress; } loose_t;
   loose_t loose [bit [27:0]];
   bit     loose_first_seen [MAX_STREAMS];
+  bit     loose_matched [bit [27:0]];
 
   function automatic void silent_event(frame_t f);
     bit [27:0] key;
@@ -953,6 +954,7 @@ module dlm_tb;
       if (data[56] != !loose_first_seen[data[63:60]])
         fail($sformatf("record %h has the first-match bit wrong", data));
       loose_first_seen[data[63:60]] = 1;
+      loose_matched[key] = 1;
       return;
     end
     if (!model.receive(data, drops_allowed)) fail(model.message);
@@ -2193,6 +2195,68 @@ module dlm_tb;
              first_set + RACE_SETS - 1, matched_a, loss_a - loss_a_before, matched_b, loss_b - loss_b_before);
   endtask
 
+  // Sweep order. Every fourth set holds one entry, all past the timeout from the moment aging is switched on, and
+  // lookups follow in set order at one per two frames, faster than the sweep's four or five frames between them.
+  // A lookup then finds the entry gone exactly where the sweep has been first, so the aged sets form one unbroken
+  // run in set order, counted cyclically.
+  localparam int ORDER_ENTRIES = SETS / 4;
+
+  task automatic sweep_order_round(input int round, input real lead_ns, output int aged_found);
+    bit [31:0] seq [ORDER_ENTRIES];
+    bit [31:0] count_start [COUNTERS];
+    bit [31:0] count_end [COUNTERS];
+    bit        gone [ORDER_ENTRIES];
+    int        changes;
+    longint    start;
+
+    write_ok(A_AGE_TIMEOUT, 32'd0);
+    for (int i = 0; i < ORDER_ENTRIES; i++) begin
+      frame_t f;
+      seq[i] = seq_in_set(16'd2, 9'(4 * i), 21'(16'h1000 + ORDER_ENTRIES * round + i));
+      f = probe(16'd2, seq[i], 1, 0, 3);
+      f.silent = 1;
+      directed[i % 2].push_back(f);
+    end
+    while (!loops_empty() || !taps_idle()) wait_taps(1);
+    run_for(2000.0);
+    for (int c = 0; c < COUNTERS; c++) read_ok(counter_address(c), count_start[c]);
+
+    write_ok(A_AGE_TIMEOUT, 32'd1);
+    start = tick_ts + ns_to_units(lead_ns);
+    for (int i = 0; i < ORDER_ENTRIES; i++) begin
+      frame_t f;
+      f = probe(16'd2, seq[i], 1, 0, 1);
+      f.start_ts = start + i * 12 * 64;
+      f.silent   = 1;
+      directed[2 + i % 2].push_back(f);
+    end
+    while (!loops_empty() || !taps_idle()) wait_taps(1);
+    run_for(2000.0);
+    write_ok(A_AGE_TIMEOUT, 32'd0);
+    for (int c = 0; c < COUNTERS; c++) read_ok(counter_address(c), count_end[c]);
+
+    aged_found = 0;
+    for (int i = 0; i < ORDER_ENTRIES; i++) begin
+      gone[i] = !loose_matched.exists({4'd2, seq[i][23:0]});
+      if (gone[i]) aged_found++;
+    end
+    changes = 0;
+    for (int i = 0; i < ORDER_ENTRIES; i++) begin
+      if (gone[i] != gone[(i + 1) % ORDER_ENTRIES]) changes++;
+    end
+    check_value("sweep order: lookups", count_end[C_EGRESS] - count_start[C_EGRESS], ORDER_ENTRIES);
+    check_value("sweep order: AGED", count_end[C_AGED] - count_start[C_AGED], aged_found);
+    check_value("sweep order: MATCHES", count_end[C_MATCHES] - count_start[C_MATCHES], ORDER_ENTRIES - aged_found);
+    check_value("sweep order: UNMATCHED", count_end[C_UNMATCHED] - count_start[C_UNMATCHED], aged_found);
+    if (changes > 2) begin
+      string pattern;
+      pattern = "";
+      for (int i = 0; i < ORDER_ENTRIES; i++) pattern = {pattern, gone[i] ? "a" : "m"};
+      fail($sformatf("sweep order: the aged entries are not one run in set order (sets 0, 4, 8 .. 508: %s)", pattern));
+    end
+    $display("sweep order round %0d: %0d of %0d entries aged ahead of their lookups", round, aged_found, ORDER_ENTRIES);
+  endtask
+
   task automatic test_aging();
     int        aged;
     int        aged_total;
@@ -2213,6 +2277,17 @@ module dlm_tb;
       aged_total += aged;
     end
     if (aged_total == 0) fail("no entry aged in the race rounds, so the sweep never met the events");
+
+    // sweep order from an empty table, four times at different distances between lookups and sweep
+    write_ok(A_CONTROL, 32'h1);
+    wait_core_ready();
+    reset_bench_state();
+    aged_total = 0;
+    for (int round = 0; round < 4; round++) begin
+      sweep_order_round(round, 300.0 + 2300.0 * round, aged);
+      aged_total += aged;
+    end
+    if (aged_total == 0) fail("no entry aged in the sweep order rounds");
 
     // taps off, time loaded 10 us below the carry into bit 37, then traffic across it
     set_roles(ROLE_OFF, ROLE_OFF, ROLE_OFF, ROLE_OFF);
