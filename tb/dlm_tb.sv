@@ -179,6 +179,7 @@ module dlm_tb;
   longint  apb_start_cycle;    // core_clk_out cycle at that setup phase
   int      core_accesses;      // completed core accesses since the handshake was last reset
   bit      apb_in_access;
+  realtime apb_setup_edge;     // the edge at which the slave first sees psel
 
   function automatic bit is_core_address(bit [15:0] address);
     return address >= 16'h0040;
@@ -200,6 +201,7 @@ module dlm_tb;
     apb_pwdata      = write ? wdata : $urandom;
     apb_start_cycle = core_cycles;
     @(posedge apb_clk);
+    apb_setup_edge = $realtime;
     #1;
     apb_penable = 1;
     waits = 0;
@@ -380,6 +382,7 @@ module dlm_tb;
   int          gen_inject_pct  [4];
   longint      gen_spacing     [4];   // minimum time between frame starts
   longint      gen_last_start  [4];
+  int          gen_extra_gap   [4];   // bytes added once, to the gap after the next generated frame
   bit          gen_guard;             // keep every set at four pending entries or less
   bit [31:0]   next_seq        [16];
   int          guard_pending   [SETS];
@@ -556,7 +559,9 @@ module dlm_tb;
       next_seq[sid] = seq + 32'(random_range(1, gen_seq_step[t]));
     end
     id = new_frame(kind, sid, seq, random_range(gen_pre_min[t], gen_pre_max[t]),
-                   random_range(gen_payload_min[t], gen_payload_max[t]), random_range(gen_gap_min[t], gen_gap_max[t]));
+                   random_range(gen_payload_min[t], gen_payload_max[t]),
+                   random_range(gen_gap_min[t], gen_gap_max[t]) + gen_extra_gap[t]);
+    gen_extra_gap[t] = 0;
     f = frames[id];
     if (kind == K_PROBE && sid < n_streams && tb_role[t] == ROLE_INGRESS) begin
       guard_take(set_of(sid, seq));
@@ -641,11 +646,15 @@ module dlm_tb;
     end
     if (f.role == ROLE_INGRESS) begin
       model.insert(f.sid, f.seq, f.sfd_ts, f.id);
+      if (f.sid == 0 && t == 0) ingress_end_time.push_back($realtime);
     end else begin
       tolerance = 0;
       if (f.origin >= 0 && frames[f.origin].epoch != f.epoch)
         tolerance = span_cost(frames[f.origin].epoch, f.epoch) + 160;
-      void'(model.lookup(f.sid, f.seq, f.sfd_ts, t, f.id, tolerance));
+      if (model.lookup(f.sid, f.seq, f.sfd_ts, t, f.id, tolerance)) begin
+        if (f.sid == 0) match_end_time.push_back($realtime);
+        else other_match_times.push_back($realtime);
+      end
       if (f.origin >= 0) begin
         release_t r;
         r.when = slot_ts + ns_to_units(1000.0);
@@ -654,6 +663,11 @@ module dlm_tb;
       end
     end
   endfunction
+
+  // header ends of stream 0 inserts on tap 0 and of matches, stream 0 apart from the others
+  realtime ingress_end_time [$];
+  realtime match_end_time [$];
+  realtime other_match_times [$];
 
   // frames the model does not follow: the bench keeps its own map for the record check
   typedef struct { longint ingress_ts; longint egress_ts; int egress_tap; bit has_ingress; bit has_egress; } loose_t;
@@ -1871,12 +1885,15 @@ module dlm_tb;
     last_polled[address] = data;
   endtask
 
+  realtime poll_sum_setup_edge;
+
   task automatic poll_sum(input real hold_ns, output bit [31:0] low_word, output bit [31:0] high_word);
     bit [63:0] low;
     bit [63:0] high;
     bit [63:0] value;
     low = model.seen.sum[0];
     read_ok(stats_address(0, 1, 0), low_word);
+    poll_sum_setup_edge = apb_setup_edge;
     high = model.fed.sum[0];
     if (hold_ns > 0.0) run_for(hold_ns);
     read_ok(stats_address(0, 1, 1), high_word);
@@ -1889,6 +1906,20 @@ module dlm_tb;
     last_polled[-1] = low_word;
   endtask
 
+  // A COUNT read includes a match of the regular stream 0 traffic exactly when its setup edge comes at least a
+  // fixed time after that match's header end. Each read narrows that time to the window (offset_low, offset_high].
+  real offset_low;
+  real offset_high;
+
+  task automatic place_count_read(input bit [31:0] count, input realtime setup_edge);
+    if (count == 0 || count >= match_end_time.size()) return;
+    foreach (other_match_times[i]) begin
+      if (other_match_times[i] > setup_edge - 2000.0 && other_match_times[i] < setup_edge + 1000.0) return;
+    end
+    if (setup_edge - match_end_time[count] > offset_low) offset_low = setup_edge - match_end_time[count];
+    if (setup_edge - match_end_time[count - 1] < offset_high) offset_high = setup_edge - match_end_time[count - 1];
+  endtask
+
   task automatic test_reads();
     longint  latency_units;
     bit      straddled;
@@ -1896,17 +1927,25 @@ module dlm_tb;
     bit [31:0] high_word;
     int      polls;
     bit [31:0] data;
+    int        carry_match;
+    bit        carry_planned;
+    realtime   carry_end;
+    realtime   carry_setup;
+    bit        error;
+    bit [63:0] sum_before;
+    bit [63:0] value;
 
     switch_mode(1, 1);
     set_shifts(0, 0);
     write_ok(A_AGE_TIMEOUT, READS_AGE);
     set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
 
-    // stream 0 at one insert and one lookup per two frames, looped for about 115 us
-    latency_units = 1500 * 12 * 64 + 6 * 64;
+    // Stream 0 at one insert and one lookup per three frames, looped for about 115 us. The arbiter keeps a free
+    // frame in every three, so no lookup waits behind an insert and each match comes a fixed time after its header.
+    latency_units = 1000 * 18 * 64 + 6 * 64;
     gen_short(0, 0, 1);
-    gen_gap_min[0] = 2;
-    gen_gap_max[0] = 2;
+    gen_gap_min[0] = 14;
+    gen_gap_max[0] = 14;
     gen_short(2, 0, 1);
     gen_gap_min[2] = 2;
     gen_gap_max[2] = 2;
@@ -1940,15 +1979,63 @@ module dlm_tb;
       if (frames[id].tap == 1 && frames[id].sent && frames[id].sid == 0) orphan_ts.push_back(frames[id].sfd_ts);
     end
 
-    // polls from the first match until the sum has crossed 2^32 and the orphans have aged
+    // Polls from the first match until the sum has crossed 2^32 and the orphans have aged. Every match adds the
+    // same latency, so the match that carries into SUM_HI is known in advance. Its SUM_LO read is placed so that
+    // the request reaches the core in the last cycle before that match, and the bench shifts the stream 0 frames
+    // by whole periods until an APB edge falls there. COUNT and SUM reads start after a random number of APB cycles,
+    // so that between them they meet the matches at every phase.
+    carry_match   = int'((64'h1_0000_0000 + latency_units - 1) / latency_units);
+    carry_planned = 0;
+    offset_low    = -1.0e9;
+    offset_high   = 1.0e9;
     while (model.seen.count[0] == 0) run_for(500.0);
     straddled = 0;
     polls = 0;
     forever begin
-      if (!straddled && model.fed.sum[0] >= 64'h1_0000_0000 - 12 * latency_units) begin
-        // SUM_LO just before the carry, SUM_HI well after it: the pair must still be the captured one
-        while (model.fed.sum[0] < 64'h1_0000_0000 - 3 * latency_units) wait_taps(1);
-        poll_sum(1500.0, low_word, high_word);
+      if (!carry_planned && ingress_end_time.size() >= carry_match - 40) begin
+        real period;
+        int  shift;
+        period = ingress_end_time[$] - ingress_end_time[ingress_end_time.size() - 2];
+        if (period < 18 * 6.4 - 0.01 || period > 18 * 6.4 + 0.01)
+          fail($sformatf("stream 0 inserts come %.1f ns apart, not every 18 tap cycles", period));
+        if (offset_high - offset_low > 12.0 || offset_high <= offset_low)
+          fail($sformatf("COUNT reads left the read-to-match offset open between %.1f and %.1f ns", offset_low,
+                         offset_high));
+        for (shift = 0; shift < 25; shift++) begin
+          realtime earliest;
+          carry_end   = ingress_end_time[$] + real'(carry_match - ingress_end_time.size() + shift) * period +
+                        real'(latency_units) / real'(UNITS_PER_NS);
+          earliest    = carry_end + offset_high - 12.8 + 0.2;
+          carry_setup = apb_setup_edge + APB_PERIOD * $ceil((earliest - apb_setup_edge) / APB_PERIOD);
+          if (carry_setup <= carry_end + offset_low - 0.2) break;
+        end
+        if (shift == 25) fail("no stream 0 shift puts an APB edge in the cycle before the carrying match");
+        gen_extra_gap[0] = 36 * shift;
+        carry_planned = 1;
+        $display("carry at match %0d, header end %.1f ns, SUM_LO setup edge %.1f ns, offset in (%.1f, %.1f] ns, shift %0d",
+                 carry_match, carry_end, carry_setup, offset_low, offset_high, shift);
+      end
+      if (carry_planned && !straddled && $realtime > carry_setup - 1500.0) begin
+        // SUM_LO in the cycle before the carrying match, SUM_HI well after it: the pair must be the captured one
+        #(carry_setup - APB_PERIOD - $realtime - 1.0);
+        @(posedge apb_clk);
+        #1;
+        sum_before = model.seen.sum[0];
+        apb_access(0, stats_address(0, 1, 0), 0, low_word, error, 1);
+        if (error) fail("the SUM_LO read before the carry ended with PSLVERR");
+        if (apb_setup_edge < carry_setup - 0.01 || apb_setup_edge > carry_setup + 0.01)
+          fail($sformatf("the SUM_LO read started at %.1f ns, not %.1f ns", apb_setup_edge, carry_setup));
+        run_for(1500.0);
+        read_ok(stats_address(0, 1, 1), high_word);
+        value = {high_word, low_word};
+        if (value < sum_before || value > model.fed.sum[0])
+          fail($sformatf("SUM_LO then SUM_HI across the carry read 0x%h, outside 0x%h..0x%h", value, sum_before,
+                         model.fed.sum[0]));
+        if (match_end_time.size() < carry_match || match_end_time[carry_match - 1] < carry_end - 0.01 ||
+            match_end_time[carry_match - 1] > carry_end + 0.01)
+          fail("the carrying match did not come at its planned time");
+        last_polled[-2] = high_word;
+        last_polled[-1] = low_word;
         straddled = 1;
         if (model.seen.sum[0] < 64'h1_0000_0000) fail("the sum had not crossed 2^32 when SUM_HI was read");
         if (high_word != 0) fail("SUM_LO was read after the carry, so the pair across it was not tested");
@@ -1957,8 +2044,16 @@ module dlm_tb;
       case (polls % 6)
         0: poll_word(hist_address(0, 0, 20), "busiest latency bin", 0);
         1: poll_word(hist_address(1, 0, 0), "busiest jitter bin", 1);
-        2: poll_word(stats_address(0, 2, 0), "COUNT", 2);
-        3: poll_sum(0.0, low_word, high_word);
+        2: begin
+          if (!carry_planned) wait_apb_cycles(random_range(0, 5));
+          poll_word(stats_address(0, 2, 0), "COUNT", 2);
+          if (!carry_planned) place_count_read(last_polled[stats_address(0, 2, 0)], apb_setup_edge);
+        end
+        3: begin
+          if (!carry_planned) wait_apb_cycles(random_range(0, 5));
+          poll_sum(0.0, low_word, high_word);
+          if (!carry_planned) place_count_read(32'({high_word, low_word} / latency_units), poll_sum_setup_edge);
+        end
         4: poll_word(stats_address(0, 3, 0), "LOSS", 5);
         default: begin
           poll_word(stats_address(0, 0, 1), "MAX", 3);
@@ -2595,6 +2690,7 @@ module dlm_tb;
       gap_left[t] = 0;
       offered_events[t] = 0;
       gen_last_start[t] = 0;
+      gen_extra_gap[t]  = 0;
     end
     for (int s = 0; s < 16; s++) next_seq[s] = $urandom;
     for (int t = 0; t < 4; t++) gen_short(t, 0, 1);
