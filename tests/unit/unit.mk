@@ -51,3 +51,47 @@ unit-hist-sim-%:
 	cd $(UNIT_DIR)/sim_$* && timeout $(UNIT_TIMEOUT) $(SIM_RUN) -GDEPTH=$* $(HIST_COMPILE) $(HIST_ARGS) \
 	  > $(abspath $(UNIT_DIR))/hist_$*_sim.log 2>&1; \
 	  $(call HIST_CHECK,$(abspath $(UNIT_DIR))/hist_$*_sim.log)
+
+# LATENCY UNIT: every bin and the clip, which the top-level bench cannot reach in its time
+LATENCY_RTL     ?= rtl/dlm_latency.sv
+LATENCY_COMPILE  = -DFUNCTIONAL --timescale 1ns/1ps --top latency_tb \
+  +libext+.sv+.v -y $(CURDIR)/rtl -y $(CURDIR)/tb/models \
+  $(CURDIR)/rtl/dlm_pkg.sv $(CURDIR)/tb/dlm_model_pkg.sv \
+  $(abspath $(LATENCY_RTL)) \
+  $(CURDIR)/tests/unit/latency_tb.sv
+
+LATENCY_CHECK = status=$$?; tail -n 4 $(1); \
+  if test $$status -ne 0 || grep -q '%Error' $(1) || ! grep -q '^PASS latency_tb' $(1); then \
+    echo "FAIL latency_tb: exit status $$status, $$(grep -c '%Error' $(1)) error reports, see $(1)"; exit 1; \
+  fi
+
+.PHONY: unit-latency unit-latency-sim unit-latency-case
+
+unit-latency:
+	mkdir -p $(UNIT_DIR)/latency
+	timeout $(UNIT_TIMEOUT) verilator --binary --timing -j $(UNIT_THREADS) \
+	  --x-assign unique --x-initial unique -Wno-fatal \
+	  -Mdir $(UNIT_DIR)/latency -o latency_tb $(LATENCY_COMPILE) \
+	  > $(UNIT_DIR)/latency/build.log 2>&1 || { tail -n 30 $(UNIT_DIR)/latency/build.log; exit 1; }
+	timeout $(UNIT_TIMEOUT) $(UNIT_DIR)/latency/latency_tb +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEED) \
+	  +verilator+error+limit+1000000 +seed=$(UNIT_SEED) > $(UNIT_DIR)/latency.log 2>&1; \
+	  $(call LATENCY_CHECK,$(UNIT_DIR)/latency.log)
+
+unit-latency-sim:
+	@test -n "$(SIM_RUN)" || { echo "FAIL latency_tb: SIM_RUN is not set, so the simulator run cannot start"; exit 1; }
+	mkdir -p $(UNIT_DIR)/latency_sim
+	cd $(UNIT_DIR)/latency_sim && timeout $(UNIT_TIMEOUT) $(SIM_RUN) $(LATENCY_COMPILE) +seed=$(UNIT_SEED) \
+	  > $(abspath $(UNIT_DIR))/latency_sim.log 2>&1; \
+	  $(call LATENCY_CHECK,$(abspath $(UNIT_DIR))/latency_sim.log)
+
+# The same test on a copy of the unit that sends bin 27 to bin 31 must fail on that bin.
+unit-latency-case:
+	mkdir -p $(UNIT_DIR)/latency_case
+	sed -f tests/cases/latency_bin27_as_31.sed rtl/dlm_latency.sv > $(UNIT_DIR)/latency_case/dlm_latency.sv
+	! cmp -s rtl/dlm_latency.sv $(UNIT_DIR)/latency_case/dlm_latency.sv
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit-latency UNIT_DIR=$(UNIT_DIR)/latency_case \
+	  LATENCY_RTL=$(UNIT_DIR)/latency_case/dlm_latency.sv > $(UNIT_DIR)/latency_case.log 2>&1; \
+	  status=$$?; \
+	  if test $$status -eq 0; then echo "FAIL unit-latency-case: the test passed on a unit that bins 27 as 31"; exit 1; fi
+	grep -q 'expected bin 27' $(UNIT_DIR)/latency_case/latency.log
+	@echo "PASS unit-latency-case: the test fails on a unit that bins 27 as 31"
