@@ -212,3 +212,46 @@ Second review
        through the normal handover, which settles from any start state.
      - ``make unit-clk-mux`` with rst_n asserted in both modes; ``make
        check-modeswitch`` with rst_n asserted in X
+
+Mutant survivors
+----------------
+
+The sign-off command's mutant check draws 30 mutants over all modules and
+20 in control logic. Four survived the bench of the RTL freeze. Each got a
+test, and three are now caught by the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - Why it survived
+     - Test
+   * - ``u_clocks`` core mux, a stage of the release synchronizer
+     - rst_n alone was applied only in G, where the core mux already runs
+       on ref_1g
+     - bench run ``resets``: rst_n alone in X, core_clk_out at 8.0 ns before
+       the reset's minimum length ends and at 12.8 ns again once STATUS
+       shows X
+   * - ``u_pending.u_bank[0]`` set index, bit 2 inverted
+     - The bit is inverted at every access, writes included, so it only
+       renames the sets: evictions, collisions and matches are unchanged
+     - bench run ``aging``: entries in every fourth set, looked up in set
+       order faster than the sweep moves; the aged entries must form one
+       run in set order, as the sweep visits the sets in order
+   * - ``u_stats.host_take`` stuck at 0
+     - The read is issued again in each free cycle until it is taken, so
+       the SUM_HI holding register takes a later row access. It shows only
+       when a carrying match lands one cycle after the SUM_LO read
+     - bench run ``reads``: stream 0 is shifted until the SUM_LO read lands
+       one cycle before the carrying match
+   * - ``dlm_latency``, bin 27 sent to bin 31
+     - Not equivalent. Bin 27 needs a latency of 13.4 ms, bin 31 214.7 ms
+       and the clip 429.5 ms. A time load starts a clear and a mode switch
+       only shortens latencies, so the top-level bench would need about
+       40 s for bin 27 alone, past its budget of 40 s for every run
+     - unit test ``make unit-latency`` (both simulators): every leading-one
+       position of the 38-bit difference, the clip, the wrap and jitter bins
+       against the reference model; it fails on a unit that bins 27 as 31
+       (``make unit-latency-case``). The command's mutant check does not
+       count this test, so the mutant stays a survivor there

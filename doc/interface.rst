@@ -379,8 +379,10 @@ After rst_n rises the core runs the initialization sweep (about 520 core
 cycles) before it grants its first event, and core accesses end with
 PSLVERR until it is done. Local registers answer as usual.
 
-The APB end leaves reset on the second ``apb_clk`` edge after apb_rst_n
-rises. An access that starts before then, in the first cycle after the
+The tap and core ends leave reset on the second ``tap_clk`` and
+``core_clk`` edge after rst_n rises, and the clock muxes see the release on
+the second ``ref_1g`` edge, after which they follow MODE. The APB end
+leaves reset on the second ``apb_clk`` edge after apb_rst_n rises. An access that starts before then, in the first cycle after the
 release for example, gets wait states and then completes as usual. After
 apb_rst_n alone, core accesses are served from the first access on.
 
