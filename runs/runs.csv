@@ -25,3 +25,6 @@ signoff_fourth,signoff,shift,17.234,0.00,0.066,0,0,903464,runs/signoff_fourth.rs
 signoff_fifth,signoff,g,0.264,0.00,0.066,0,0,903464,runs/signoff_fifth.rst
 signoff_fifth,signoff,x,0.819,0.00,0.066,0,0,903464,runs/signoff_fifth.rst
 signoff_fifth,signoff,shift,17.234,0.00,0.066,0,0,903464,runs/signoff_fifth.rst
+signoff_release,signoff,g,0.264,0.00,0.066,0,0,903464,runs/signoff_release.rst
+signoff_release,signoff,x,0.819,0.00,0.066,0,0,903464,runs/signoff_release.rst
+signoff_release,signoff,shift,17.234,0.00,0.066,0,0,903464,runs/signoff_release.rst
