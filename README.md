@@ -21,62 +21,92 @@ the west band, and the APB and record ports on the east edge
 
 ## Status
 
-RTL freeze is declared at commit 6eae2f6. The frozen netlist sets the
+RTL freeze is declared at commit 6eae2f6. The frozen netlist set the
 outline at 52% starting utilization and 1.6:1: core 2,364 x 1,478 um, die
-2,384.16 x 1,500.66 um (3,577,813 um2); the derivation is in
-[doc/plan.rst](doc/plan.rst), section Floorplan. Later RTL changes need a
-reason from a report, a review or a failing test.
+2,384.16 x 1,500.66 um (3,577,813 um2, within the die-area goal of
+3,577,814 um2); the derivation is in [doc/plan.rst](doc/plan.rst), section
+Floorplan. No RTL has changed since.
 
-The design is **not signed off**. The last full run of the sign-off
-command on the final layout ended `SIGNOFF FAIL` with 25 checks passed.
-Every layout, timing and logic check passed; the bench, coverage, mutant
-and gate-level checks failed only because the testbench changed while
-that run compiled it, and each passed again when run alone on the
-committed bench: bench 18 of 18, coverage, mutants, and gatesim 24 of 24
-on the synthesized and final netlists (see
-[runs/signoff_fourth.rst](runs/signoff_fourth.rst)).
+The design is **signed off by the sign-off command**: the release run of
+commit d701bda, `make signoff` from a clean checkout and an empty build
+folder, gave `SIGNOFF PASS dlm` with g, x and shift on one layout. On that
+layout every own check passed but one. The mode-switch simulation passes
+without delays, and with the layout's delays it loses no event beyond the
+frames in flight and shows no pulse made by a switch, but it fails the
+specification's limit as written: the faster clock of each tree already
+runs below half its input period in steady running, by the clock path's
+duty-cycle distortion (tap_clk low phase 3.103 ns against 3.2 ns at slow).
+A limit of exactly half the input period leaves no room for any distortion,
+so we read it as misstated; the item stands in `signoff/pending` and in
+the list below.
 
-Figures below come from commit 6eae2f6: the fourth full sign-off run
-(`make signoff`, [runs/signoff_fourth.rst](runs/signoff_fourth.rst)) and
-the own checks on its layout, unless the row names another run.
+Figures below come from the release run of commit d701bda
+([runs/signoff_release.rst](runs/signoff_release.rst)): `make signoff`
+from a clean checkout and an empty build folder, the sign-off command and
+the own checks on one layout, final DEF sha256 355448dd...
 
 | Target (specification) | Measured | Status |
 |---|---|---|
 | Setup, G, slow corner, OCV 5%, uncertainty 3% | +0.264 ns (fast +0.944 ns) | met |
-| Setup, X, slow corner | +0.819 ns | met |
+| Setup, X, slow corner | +0.819 ns (fast +2.534 ns) | met |
 | Hold, slow and fast, every mode | +0.066 ns worst (fast), +0.249 ns slow | met |
 | Skew within 0.6 ns, tap and core domains, SRAM clock pins included | core 0.394 ns, tap 0.156 ns (slow); own check | met |
 | Insertion within 2.7 ns from the block pin through the mux | 2.603 ns (core, X, slow); own check | met |
 | Tap input 40% of the tap period, hold 0.5 ns; record 50%; APB 10 ns | sign-off sdc and slack checks pass | met |
 | Static IR drop within 3% per rail | 0.103% (VDD), workload power 40.3 mW | met |
-| Grid within the LEF's DC current limits | every judged wire and via within its limit (Metal1 rails 15.3% at worst); 14 segments not judged | open |
-| 8 scan chains within 5% of each other | 1,065 to 1,066 flops, 0.09%; scan shift passes every chain | met |
-| No tap_clk or core_clk phase below half the faster input's period in 16 switches | 3.200 ns tap, 4.000 ns core; no event lost beyond frames in flight | met |
+| Grid within the LEF's DC current limits | every supply segment judged; Metal1 rails 15.3%, segments into cell pins 49.7% at the narrowest pin width; own check | met |
+| 8 scan chains within 5% of each other | 1,065 to 1,066 flops, 0.09%; shift passes every chain, also with fast-corner delays | met |
+| No tap_clk or core_clk phase below half the faster input's period in 16 switches, no event lost beyond frames in flight | without delays: 3.200 ns tap, 4.000 ns core, no event lost; with the layout's delays: no event lost, no phase in a switch shorter than the steady one, but steady low phases of 3.103 ns (tap_clk, X) and 3.901 ns (core_clk, G) at slow | met without delays; missed with delays (limit misstated, open) |
 | One event per three core cycles (at least 333 per 1000) | 333 in both saturation runs | met |
-| Starting utilization 52%, 1.6:1 | 52% at the floorplan, 57.2% routed | met |
+| Starting utilization 52%, 1.6:1; die area at most 3,577,814 um2 | 52% at the floorplan, 57.2% routed; 3,577,813 um2 | met |
 | DRC and LVS with the kit's decks | 0 markers; LVS clean | met |
 | Cells (planned about 31,000, ceiling 62,000) | 25,586 synthesized at N_STREAMS = 16 (23,056 at 8) | below plan |
 
+## Releases
+
+Release 1.0 is tagged `v1.0`. Its design, flow and check files are those
+of commit d701bda, on which the release run ran; later commits add only
+the run records and this README.
+
+- Sign-off: `SIGNOFF PASS dlm`, 29 checks passed, g, x and shift on one
+  layout; final DEF sha256 355448ddd9b9..., the same from an empty and a
+  long-lived build folder ([runs/signoff_release.rst](runs/signoff_release.rst)).
+- Figures: the targets table above.
+- Views: `make signoff` and then `make handoff` rebuild them into
+  `build/handoff`: GDS merged with the kit's layouts, abstract LEF, netlists
+  for simulation and for LVS, SPEF at slow, typical and fast, SDC of g, x
+  and shift, Liberty of each mode at slow, typical and fast, and the pin
+  order, with `manifest.txt` giving each file's size, SHA-256 and commit.
+  `make check-views` checks them. How each view is made and how the chip
+  reads them is in [doc/integration.rst](doc/integration.rst). No view is
+  committed.
+- Open at release: the list below.
+
 ## What is open
 
-- Closed: the specification, the reference model and the full-size RTL and
-  testbench (12 runs, BENCH PASS in Verilator and the four-state
-  simulator, coverage and mutants passing), the constraints of g, x and
-  shift, the flow from synthesis through clock trees, routing, the ECO
-  stage and GDS, hand-off views from `make handoff`, and the landing checks.
-- Open: `signoff/pending` lists what is not met. The current density check
-  cannot match 14 supply segments on one TopMetal1 strap to a grid wire,
-  and the sign-off command's record (`runs/signoff.csv`) has not been
-  written, since no run has passed yet.
-- Open: a full sign-off run on one unchanged tree. The last full run read
-  a half-edited bench; its function checks passed again alone, but not in
-  the same run as the layout checks.
-- Known weaknesses: insertion of core_clk in X is 0.1 ns inside its limit;
-  the netlist simulations (scan shift, mode switch) run without cell
-  delays; four mutants survive (a high latency bin beyond the bench's
-  longest latency, a reset-release synchronizer stage, a permutation of
-  one bank's set index, and the statistics unit's host-read flag), which
-  no test answers yet, though the bars of 26 of 30 and 14 of 20 are met.
+- Open: the mode-switch simulation with the layout's delays
+  (`check-modeswitch-sdf` in `signoff/pending`). Its short phases are the
+  clock paths' steady duty-cycle distortion with references of exactly 50%
+  duty, which the specification's limit of exactly half the input period
+  leaves no room for. No switch makes a shorter phase and no event is lost
+  beyond frames in flight ([runs/checks_modeswitch.rst](runs/checks_modeswitch.rst)).
+- Open: one mutant of the sign-off command's draw survives (a latency of
+  bin 27 sent to bin 31), since the top-level bench would need 13.4 ms of
+  tap time to reach it. The latency unit test catches it; the design review
+  table gives the argument. The bars are met: 29 of 30 and 20 of 20.
+- Closed since the fourth run: the current density check's unmatched
+  TopMetal1 segments (strap pieces that meet end to end are now joined, and
+  segments into cell pins are judged too); the sign-off record; a full run
+  on one unchanged tree; three of the four surviving mutants; the final
+  layout now follows from committed files alone; delayed mode-switch and
+  scan-shift simulations; the hand-off views with their own check; the
+  forwarded clock in the X timing models.
+- Weaknesses: core insertion in X is 0.097 ns inside its limit and fast
+  hold 0.066 ns; the delayed simulations check the memories' clock to
+  output but not their input setup and hold; the delayed mode-switch bench
+  sets the clock mux state through a net inside the kit's cell model; the
+  Liberty models leave out exceptions that end at a port; the typical-corner
+  models and LVS of the LVS netlist are not checked by the project.
 - The sign-off command is the project's sign-off; no 'tool:' item is
   open.
 
@@ -86,18 +116,28 @@ the own checks on its layout, unless the row names another run.
 make ci          # the landing checks (what .ci/run calls)
 make place       # synthesis to detailed placement
 make signoff     # every stage to GDS, the sign-off command and the own checks
-make handoff     # GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC
+make handoff     # the hand-off views and their manifest, after make signoff
+make check-views # the own check of the hand-off views
 make sim         # the top-level testbench, every run
 make unit-hist   # histogram unit test at both depths
+make unit-latency  # latency unit test
 make doc         # builds the documents
 ```
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench and mutant checks, the flow through detailed placement with its
-checks of constraints, macros, supplies, floorplan and scan targets, the
-equivalence proof of the placed netlist against the RTL, the sign-off
-command's early check on the placed layout, the clock-mux and histogram
-unit tests, and the document build.
+bench, coverage and mutant checks, the flow through detailed placement with
+its checks of constraints, macros, supplies, floorplan and scan targets,
+the equivalence proof of the placed netlist against the RTL, the sign-off
+command's early check on the placed layout, the clock-mux, histogram and
+latency unit tests, and the document build.
+
+`make signoff` rebuilds every stage from synthesis to GDS, runs the
+sign-off command on all checks, and then the own checks on the same layout
+with the command's parasitics: scan shift through 8 chains without and with
+the fast corner's delays, four-state reset, 16 mode switches without and
+with the layout's delays, clock skew and insertion per mode and corner, and
+grid current density. `SIGNOFF_FLAGS=--record` writes the command's record
+to `runs/signoff.csv`. The layout repeats exactly at `THREADS=8`.
 
 Tools the project needs, all installed on the build machine: the sign-off
 command `signoff`, the synthesis, place-and-route, simulation and
@@ -112,9 +152,9 @@ the four design tools lives in [tools/](tools/).
 | rtl/ | SystemVerilog RTL, one module per file, top `dlm` |
 | tb/ | reference model and self-checking top-level testbench |
 | tests/ | unit tests, own-check benches and the bad inputs each check must reject |
-| flow/ | constraints per mode and one Tcl script per layout stage |
-| tools/ | tool layer: make include, synthesis script, equivalence job, tool notes |
-| scripts/ | own checks: floorplan and scan targets, scan shift, reset, mode switch, clock tree, current density |
+| flow/ | constraints per mode, one Tcl script per layout stage, the hand-off views |
+| tools/ | tool layer: make includes, synthesis script, equivalence job, tool notes |
+| scripts/ | own checks: floorplan and scan targets, scan shift, reset, mode switch, clock tree, current density, SDF, views |
 | signoff/ | sign-off configuration, the specification's limits and the open items |
 | doc/ | plan (specification), ports and registers, integration notes, design review |
-| runs/ | table of runs and a record of each run that decided something |
+| runs/ | table of runs, a record of each run that decided something, and the command's record |
