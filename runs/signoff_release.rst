@@ -110,6 +110,18 @@ slow), not pulses made by a switch; ``checks_modeswitch.rst`` gives the
 figures and the reading of the specification's limit. The item stands in
 ``signoff/pending``. Every other own check passed.
 
+As a new user
+-------------
+
+The run followed the README's commands on a fresh checkout: ``make
+signoff``, then ``make handoff`` and ``make check-views``. Nothing needed a
+step that the README does not give, and the build folder was created by
+make. Two things a new user meets are stated in the README: ``make
+signoff`` ends with an error status (2) while the delayed mode-switch check
+stays open, although the command's verdict is SIGNOFF PASS, and ``make
+handoff`` refuses to run before ``make signoff`` has extracted the final
+layout.
+
 Hand-off views
 --------------
 

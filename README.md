@@ -138,6 +138,10 @@ the fast corner's delays, four-state reset, 16 mode switches without and
 with the layout's delays, clock skew and insertion per mode and corner, and
 grid current density. `SIGNOFF_FLAGS=--record` writes the command's record
 to `runs/signoff.csv`. The layout repeats exactly at `THREADS=8`.
+While the delayed mode-switch check is open, `make signoff` ends with an
+error status after the command's verdict. `make handoff` needs the sign-off
+run's extraction of the final layout, so it comes after `make signoff`, and
+it stops if that extraction is of another layout.
 
 Tools the project needs, all installed on the build machine: the sign-off
 command `signoff`, the synthesis, place-and-route, simulation and
