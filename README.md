@@ -27,10 +27,11 @@ outline at 52% starting utilization and 1.6:1: core 2,364 x 1,478 um, die
 3,577,814 um2); the derivation is in [doc/plan.rst](doc/plan.rst), section
 Floorplan. No RTL has changed since.
 
-The design is **signed off by the sign-off command**: the release run of
-commit d701bda, `make signoff` from a clean checkout and an empty build
-folder, gave `SIGNOFF PASS dlm` with g, x and shift on one layout. On that
-layout every own check passed but one. The mode-switch simulation passes
+The sign-off command **passes**: the release run of commit d701bda, `make
+signoff` from a clean checkout and an empty build folder, gave `SIGNOFF
+PASS dlm` with g, x and shift on one layout. The design counts as signed
+off only when the own checks pass on that layout as well, and one of them
+does not, so sign-off is **not complete**. The mode-switch simulation passes
 without delays, and with the layout's delays it loses no event beyond the
 frames in flight and shows no pulse made by a switch, but it fails the
 specification's limit as written: the faster clock of each tree already
