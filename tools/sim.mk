@@ -7,6 +7,10 @@
 simulate_rtl_four_state = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(CHECK_THREADS) \
   --two-state=random:$(3) --two-state-module dlm_clocks $(4)
 
+# Options that start one module from two-state values that the seed draws.
+# $(1) module
+random_start = --two-state-module $(1)
+
 # A netlist is flat, so the sequential cells of u_clocks are named one by
 # one, from a file of instance paths. The kit's cell models run without
 # their timing checks and paths.
