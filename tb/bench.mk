@@ -1,5 +1,5 @@
 # Top-level testbench: every run in Verilator (make sim), in the four-state
-# simulator (make sim-poppy), or one of them (make sim RUN=reads).
+# simulator (make sim-four-state), or one of them (make sim RUN=reads).
 
 BENCH_RUNS    := workload saturate saturate_set modeswitch resets reset_phases \
                  reads backpressure clear aging xlatency floor
@@ -62,15 +62,15 @@ sim: $(BENCH_BIN)
 
 # FOUR-STATE SIMULATOR: simulate_rtl_four_state comes from the tools include. Each run goes once from the
 # four-state start and once with the whole design drawn at random in two states.
-BENCH_LIST    := $(SIM_DIR)/poppy/files.f
+BENCH_LIST    := $(SIM_DIR)/four_state/files.f
 
-sim-poppy: $(BENCH_CELLS)
+sim-four-state: $(BENCH_CELLS)
 	$(if $(value simulate_rtl_four_state),,$(error simulate_rtl_four_state is not defined by the tools include))
-	mkdir -p $(SIM_DIR)/poppy
+	mkdir -p $(SIM_DIR)/four_state
 	@printf "%s\n" +define+FUNCTIONAL $(abspath $(BENCH_FILES)) > $(BENCH_LIST)
 	@failed=0; for run in $(RUN); do for start in four random; do \
-	  log=$(SIM_DIR)/poppy/$$run.$$start.log; \
-	  if [ $$start = random ]; then extra="--two-state-module dlm"; else extra=""; fi; \
+	  log=$(SIM_DIR)/four_state/$$run.$$start.log; \
+	  if [ $$start = random ]; then extra="$(call random_start,dlm)"; else extra=""; fi; \
 	  begin=$$(date +%s.%N); \
 	  $(call simulate_rtl_four_state,$(BENCH_LIST),$(BENCH_TOP),$(BENCH_SEED),$$extra +test=$$run +seed=$(BENCH_SEED) +period_ns=8.0) \
 	    > $$log 2>&1; \
@@ -81,4 +81,4 @@ sim-poppy: $(BENCH_CELLS)
 	  printf "%-14s %-7s %-5s %6.1f s  %s\n" $$run $$start $$result $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; done; exit $$failed
 
-.PHONY: sim sim-poppy bench-build
+.PHONY: sim sim-four-state bench-build
