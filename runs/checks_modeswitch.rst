@@ -156,7 +156,7 @@ Records equal matches, drops and untracked events are 0, MODE_SWITCHES is
 16, and the muxes return to X after rst_n in every run.
 
 The simulator cannot start the clock mux flops from random two-state values
-when it reads SDF, so the bench forces each mux flop's data input (the cell
+when it reads SDF (its message is in the tool notes), so the bench forces each mux flop's data input (the cell
 model's internal ``int_fwire_d``) to a value that the seed draws for the
 first 500 ns and then releases it. That ties the bench to a net name inside
 the kit's cell model. The memories take their clock-to-output delays from
