@@ -1233,15 +1233,101 @@ module dlm_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // WORKLOAD, sustained G traffic on all four taps
+  // SUSTAINED WINDOWS, every probe matched and rec_ready high
+  // ---------------------------------------------------------------
+  localparam real G_WINDOW_NS     = 24000.0;   // 3,000 core cycles
+  localparam int  X_WINDOW_CYCLES = 6000;
+
+  // Header-only probes without preamble, ingress taps 0 and 1 looped to egress taps 2 and 3. A spacing of zero
+  // sends at the taps' line rate.
+  task automatic start_matched_traffic(input real delay_min_ns, input real delay_max_ns, input real spacing_ns);
+    gen_short(0, 0, half_streams());
+    gen_short(1, half_streams(), n_streams - half_streams());
+    gen_short(2, 0, half_streams());
+    gen_short(3, half_streams(), n_streams - half_streams());
+    for (int t = 0; t < 4; t++) begin
+      gen_pre_min[t]       = 0;
+      gen_pre_max[t]       = 0;
+      gen_noise_pct[t]     = 0;
+      gen_untracked_pct[t] = 0;
+      gen_drop_pct[t]      = 0;
+      gen_reorder_pct[t]   = 0;
+      gen_inject_pct[t]    = 0;
+      gen_delay_log[t]     = 0;
+      gen_spacing[t]       = (t < 2) ? ns_to_units(spacing_ns) : 0;
+      gen_on[t]            = t < 2;
+      gen_loop_tap[t]      = -1;
+    end
+    gen_loop(0, 2, delay_min_ns, delay_max_ns);
+    gen_loop(1, 3, delay_min_ns, delay_max_ns);
+    idle_rxer_pct = 0;
+    starts_on     = 1;
+  endtask
+
+  // every event the core took, read with the core cycle of the first read
+  task automatic read_events(output longint events, output longint cycle, output bit [31:0] drops);
+    bit [31:0] word;
+    read_ok(counter_address(C_INGRESS), word);
+    cycle  = apb_start_cycle;
+    events = word;
+    read_ok(counter_address(C_EGRESS), word);
+    events += word;
+    read_ok(counter_address(C_UNTRACKED), word);
+    events += word;
+    read_ok(counter_address(C_FIFO_DROP), drops);
+  endtask
+
+  // events per 1000 core cycles in a window, with its FIGURE lines
+  task automatic sustained_window(input string name, input real length_ns, input int length_cycles, output int rate,
+                                  output longint cycles);
+    longint    events_first;
+    longint    events_last;
+    longint    cycle_first;
+    longint    cycle_last;
+    bit [31:0] drops_first;
+    bit [31:0] drops_last;
+    int        matches_first;
+    realtime   time_first;
+    time_first    = $realtime;
+    matches_first = model.counter[C_MATCHES];
+    read_events(events_first, cycle_first, drops_first);
+    if (length_cycles > 0) while (core_cycles < cycle_first + length_cycles) @(posedge core_clk_out);
+    else run_for(length_ns);
+    read_events(events_last, cycle_last, drops_last);
+    cycles = cycle_last - cycle_first;
+    rate   = int'(((events_last - events_first) * 1000) / cycles);
+    $display("%s window: %0d events, %0d matches in %0d core cycles, %0d FIFO drops", name, events_last - events_first,
+             model.counter[C_MATCHES] - matches_first, cycle_last - cycle_first, drops_last - drops_first);
+    $display("FIGURE %s_window_start_ns %0d", name, longint'(time_first));
+    $display("FIGURE %s_window_end_ns %0d", name, longint'($realtime));
+    if (drops_last != drops_first) fail($sformatf("%0d events dropped in the %s window", drops_last - drops_first, name));
+    if (model.counter[C_MATCHES] - matches_first < (events_last - events_first) / 2 - 8)
+      fail($sformatf("the %s window had %0d matches for %0d events", name, model.counter[C_MATCHES] - matches_first,
+                     events_last - events_first));
+  endtask
+
+  // ---------------------------------------------------------------
+  // WORKLOAD, sustained traffic in G and X, then loops of every length
   // ---------------------------------------------------------------
   task automatic test_workload();
-    longint  cycles_start;
-    realtime time_start;
+    int     rate;
+    longint cycles;
 
-    // loop delays from 100 ns to 60 us, binned unshifted (bins 9 to 19) and then shifted by 10 (bins 0 to 9)
+    // G: four taps at the line rate of the shortest probe, 22 byte times, so 4000 / 22 events per 1000 cycles
     set_shifts(0, 0);
     set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
+    start_matched_traffic(300.0, 1000.0, 0.0);
+    run_for(3000.0);
+    sustained_window("g", G_WINDOW_NS, 0, rate, cycles);
+    $display("FIGURE cycles %0d", cycles);
+    $display("FIGURE g_events_per_kcycle %0d", rate);
+    // the pending-set guard skips a start now and then, so the taps offer a little under 181.8
+    if (rate < 175) fail($sformatf("%0d events per 1000 core cycles in G, well below the taps' 181.8", rate));
+    drain_traffic();
+    full_check("after the G window", 1);
+
+    // loop delays from 100 ns to 60 us, binned unshifted (bins 9 to 19) and then shifted by 10 (bins 0 to 9)
+    generators_off();
 
     // Four frames loop for 450 us and 860 us, into latency bins 22 and 23. The timeout is raised to 1.6 ms so
     // that no entry of the run ages while the drain waits for them.
@@ -1262,12 +1348,7 @@ module dlm_tb;
     gen_delay_log[0] = 1;
     gen_delay_log[1] = 1;
     idle_rxer_pct    = 3;
-    time_start   = $realtime;
-    cycles_start = core_cycles;
     run_for(40000.0);
-    $display("FIGURE traffic_start_ns %0d", longint'(time_start));
-    $display("FIGURE traffic_end_ns %0d", longint'($realtime));
-    $display("FIGURE cycles %0d", core_cycles - cycles_start);
     drain_traffic(1);
     for (int bin = 22; bin < 24; bin++) begin
       if (model.fed.hist_latency[2][bin] != 1 || model.fed.hist_latency[11][bin] != 1)
@@ -1280,6 +1361,20 @@ module dlm_tb;
     run_for(40000.0);
     drain_traffic();
     full_check("after the workload", 1);
+
+    // X: the ingress taps send every 153.6 ns (12 core cycles) and their copies return, so four events come in each
+    // 12 core cycles and the core grants one in every three. The loop delays spread by less than one spacing, so
+    // the FIFOs stay within a few events.
+    generators_off();
+    switch_mode(1);
+    set_shifts(0, 0);
+    start_matched_traffic(400.0, 500.0, 153.6);
+    run_for(10000.0);
+    sustained_window("x", 0.0, X_WINDOW_CYCLES, rate, cycles);
+    $display("FIGURE events_per_kcycle %0d", rate);
+    if (rate < 333) fail($sformatf("%0d events per 1000 core cycles in X, below one per three cycles", rate));
+    drain_traffic();
+    full_check("after the X window");
   endtask
 
   // ---------------------------------------------------------------
@@ -2666,7 +2761,7 @@ module dlm_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", ref_1g_period)) ref_1g_period = 8.0;
     void'($urandom(seed));
-    watchdog_ns = 2_000_000.0;
+    watchdog_ns = (test_name == "workload") ? 2_500_000.0 : 2_000_000.0;
 
     rst_n       = 0;
     apb_rst_n   = 0;
