@@ -210,8 +210,9 @@ $(HANDOFF)/manifest.txt: $(VIEW_FILES) FORCE
 handoff: $(HANDOFF)/manifest.txt
 
 # OWN CHECK OF THE VIEWS
-# The abstract against the RTL ports, the pin order and the keep-out, and
-# the Liberty models at slow and fast against the full layout with the
+# The abstract against the RTL ports, the pin order and the keep-out, the
+# LVS netlist's instances and connections against the final DEF, and the
+# Liberty models at slow and fast against the full layout with the
 # same parasitics, one corner to a timer session. The record port is timed
 # against core_clk_out as the chip times it, which needs the models' arc
 # to that pin.
@@ -219,6 +220,7 @@ view_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
             $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(2).lib)
 check_views = python3 scripts/check_views.py --handoff $(HANDOFF) --rtl rtl/dlm.sv --pins flow/dlm.pins \
   --settings flow/settings.tcl --modes $(MODES) --threads $(VIEW_THREADS) --jobs 3 \
+  --layout $(FLOW)/$(FINAL).def --lefs $(KIT_LEF) \
   --libs-slow $(call view_libs,slow_1p08V_125C,slow_1p08V_125C) \
   --libs-fast $(call view_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
@@ -227,9 +229,10 @@ check-views: $(HANDOFF)/manifest.txt
 	$(check_views) --work $(VIEW_WORK)/check
 
 # A tap pin on the north edge, an APB pin on Metal2, obstructions in the
-# keep-out and on TopMetal2, the fast g model standing for the slow one,
-# and the x models' core_clk_out arc removed at slow and 30 ps late at
-# fast: each must fail.
+# keep-out and on TopMetal2, two SRAM pins' nets exchanged and a filler
+# dropped in a copy of the LVS netlist, the fast g model standing for the
+# slow one, and the x models' core_clk_out arc removed at slow and 30 ps
+# late at fast: each must fail.
 check-views-case: $(HANDOFF)/manifest.txt
 	@if $(check_views) --work $(VIEW_WORK)/check_case --edits tests/cases/views_faults.txt \
 	    > $(VIEW_WORK)/check_case.log 2>&1; then \
@@ -238,6 +241,8 @@ check-views-case: $(HANDOFF)/manifest.txt
 	grep "^FAIL  pin layer: .*apb_prdata\[0\]" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  keep-out open: .*Metal2" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  no TopMetal2" $(VIEW_WORK)/check_case.log
+	grep "^FAIL  LVS instances: .*layout only: FILLER_0_0 (" $(VIEW_WORK)/check_case.log
+	grep "^FAIL  LVS connections: .*u_hist_jitter.u_ram.g_512.u_macro/A_REN on .*FILLER_0_0/VDD on VDD" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  model g slow" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  forwarded clock x slow" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  model x fast" $(VIEW_WORK)/check_case.log

@@ -132,8 +132,11 @@ def read_edits(path):
         for line in open(path):
             words = line.split("#")[0].split()
             if words:
-                if words[0] not in ("pin", "obstruct", "model", "arc"):
+                if words[0] not in ("pin", "obstruct", "model", "arc", "lvs"):
                     raise SystemExit(f"FAIL  unknown edit in {path}: {line.strip()}")
+                if words[0] == "lvs" and words[1:2] not in (["swap"], ["drop"]) or \
+                        words[1:2] == ["swap"] and len(words) != 6 or words[1:2] == ["drop"] and len(words) != 3:
+                    raise SystemExit(f"FAIL  unparsed netlist edit in {path}: {line.strip()}")
                 edits.append(words)
     return edits
 
@@ -245,6 +248,366 @@ def check_abstract(args, edits, report):
     report.check("obstructions", not open_layers, f"open outside the keep-out: {listed(open_layers)}" if open_layers
                  else f"{'/'.join(ABSTRACT_LAYERS)} closed outside the keep-out")
     return ports
+
+
+# LVS NETLIST
+VERILOG_TOKEN = re.compile(r"\s*(?://[^\n]*|/\*.*?\*/|\\(\S+)\s|([A-Za-z_][\w$]*)|(\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+)|(\S))", re.S)
+ESCAPED, IDENTIFIER, NUMBER, PUNCTUATION = 1, 2, 3, 4
+DEF_ESCAPED = re.compile(r"([\[\]/\\])")
+
+
+def def_name(kind, text):
+    """A Verilog identifier as the layout writes it: the brackets, divider and
+    backslash of an escaped name are escaped, a bit select is not."""
+    return DEF_ESCAPED.sub(r"\\\1", text) if kind == ESCAPED else text
+
+
+def verilog_name(name):
+    if re.fullmatch(r"[A-Za-z_][\w$]*", name):
+        return name
+    return "\\" + re.sub(r"\\(.)", r"\1", name) + " "
+
+
+def read_cell_pins(paths):
+    """Pin names and uses of every macro in the kit's LEFs, and the bits of each bus pin."""
+    cells = {}
+    for path in paths:
+        macro, pin = None, None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if len(words) < 2:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                cells[macro] = {"pins": {}, "buses": {}}
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+                cells[macro]["pins"][pin] = "SIGNAL"
+            elif macro and pin and words[0] == "USE":
+                cells[macro]["pins"][pin] = words[1]
+            elif macro and words[0] == "END" and words[1] == pin:
+                pin = None
+            elif macro and words[0] == "END" and words[1] == macro:
+                macro = None
+    for cell in cells.values():
+        for pin in cell["pins"]:
+            bit = re.fullmatch(r"(.+)\[(\d+)\]", pin)
+            if bit:
+                cell["buses"].setdefault(bit.group(1), []).append(int(bit.group(2)))
+        for bits in cell["buses"].values():
+            bits.sort(reverse=True)
+    return cells
+
+
+def edit_netlist(source, target, edits):
+    """A copy of the LVS netlist with instances dropped or two pins' nets exchanged."""
+    text = open(source).read()
+
+    def statement(instance):
+        found = list(re.finditer(rf"^[ \t]*\S+[ \t]+{re.escape(verilog_name(instance))}\s*\(", text, re.M))
+        if len(found) != 1:
+            raise SystemExit(f"FAIL  {len(found)} instances {instance} in {source} to edit")
+        return found[0].start(), text.index(";", found[0].end()) + 1
+
+    for edit in edits:
+        if edit[1] == "drop":
+            start, end = statement(edit[2])
+            text = text[:start] + text[end:].lstrip("\n")
+            continue
+        spans = []
+        for instance, pin in (edit[2:4], edit[4:6]):
+            start, end = statement(instance)
+            found = re.compile(rf"\.{re.escape(verilog_name(pin))}\s*\(([^(){{}}]*)\)").search(text, start, end)
+            if not found:
+                raise SystemExit(f"FAIL  no single-bit pin {pin} on {instance} in {source} to edit")
+            spans.append(found.span(1))
+        nets = [text[start:end] for start, end in spans]
+        if nets[0].strip() == nets[1].strip():
+            raise SystemExit(f"FAIL  {' '.join(edit)}: both pins are on {nets[0].strip()}, so the swap changes nothing")
+        for (start, end), net in sorted(zip(spans, reversed(nets)), reverse=True):
+            text = text[:start] + net + text[end:]
+    with open(target, "w") as handle:
+        handle.write(text)
+    return target
+
+
+def read_lvs_netlist(path, cells, problems):
+    """Instances with their masters, and every pin's net with the ports as their own nets."""
+    instances, connections, ranges = {}, {}, {}
+    statement, module, ended = [], None, False
+    text = open(path).read()
+
+    def bits(items):
+        """The nets of one connection, most significant first."""
+        if not items:
+            return []
+        if items[0] == (PUNCTUATION, "{") and items[-1] == (PUNCTUATION, "}"):
+            parts, part = [], []
+            for item in items[1:-1]:
+                if item == (PUNCTUATION, ","):
+                    parts.append(part)
+                    part = []
+                else:
+                    part.append(item)
+            return [net for part in parts + [part] for net in bits(part)]
+        if len(items) == 1 and items[0][0] == NUMBER:
+            return [items[0][1]]
+        if items[0][0] not in (ESCAPED, IDENTIFIER):
+            return None
+        name = def_name(*items[0])
+        rest = [value for _, value in items[1:]]
+        if not rest:
+            if name in ranges:
+                high, low = ranges[name]
+                step = -1 if high >= low else 1
+                return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+            return [name]
+        if len(rest) == 3 and rest[0] == "[" and rest[1].isdigit() and rest[2] == "]":
+            return [f"{name}[{rest[1]}]"]
+        return None
+
+    def declare(words):
+        kind = words[0][1]
+        words = words[1:]
+        width = None
+        if words[:1] == [(PUNCTUATION, "[")]:
+            if len(words) < 5 or [value for _, value in words[2:5:2]] != [":", "]"]:
+                return False
+            width = (int(words[1][1]), int(words[3][1]))
+            words = words[5:]
+        for position, (token_kind, value) in enumerate(words):
+            if position % 2:
+                if value != ",":
+                    return False
+                continue
+            if token_kind not in (ESCAPED, IDENTIFIER):
+                return False
+            name = def_name(token_kind, value)
+            if width:
+                ranges[name] = width
+            if kind != "wire":
+                for bit in bits([(token_kind, value)]):
+                    connections[(None, bit)] = bit
+        return True
+
+    def instance(words):
+        if len(words) < 4 or words[0][0] not in (ESCAPED, IDENTIFIER) or words[1][0] not in (ESCAPED, IDENTIFIER) \
+                or words[2] != (PUNCTUATION, "(") or words[-1] != (PUNCTUATION, ")"):
+            return False
+        master, name = words[0][1], def_name(*words[1])
+        if name in instances:
+            problems.append(f"instance {name} twice")
+        instances[name] = master
+        cell = cells.get(master)
+        body, depth, pins = words[3:-1], 0, [[]]
+        for item in body:
+            depth += {"(": 1, ")": -1, "{": 1, "}": -1}.get(item[1], 0) if item[0] == PUNCTUATION else 0
+            if item == (PUNCTUATION, ",") and depth == 0:
+                pins.append([])
+            else:
+                pins[-1].append(item)
+        for pin in pins if body else []:
+            if len(pin) < 4 or pin[0] != (PUNCTUATION, ".") or pin[2] != (PUNCTUATION, "(") or pin[-1] != (PUNCTUATION, ")"):
+                return False
+            pin_name = def_name(*pin[1])
+            nets = bits(pin[3:-1])
+            if nets is None:
+                return False
+            if cell and pin_name in cell["buses"]:
+                names = [f"{pin_name}[{bit}]" for bit in cell["buses"][pin_name]]
+            else:
+                names = [pin_name]
+            if nets and len(nets) != len(names):
+                problems.append(f"{len(nets)} nets on the {len(names)} bits of {name}/{pin_name}")
+            for pin_bit, net in zip(names, nets):
+                if (name, pin_bit) in connections:
+                    problems.append(f"pin {name}/{pin_bit} connected twice")
+                connections[(name, pin_bit)] = net
+        return True
+
+    for found in VERILOG_TOKEN.finditer(text):
+        kind = found.lastindex
+        if kind is None:
+            continue
+        token = (kind, found.group(kind))
+        if ended:
+            problems.append(f"{path}: text after endmodule")
+            break
+        if token == (IDENTIFIER, "endmodule") and not statement:
+            ended = True
+            continue
+        if token != (PUNCTUATION, ";"):
+            statement.append(token)
+            continue
+        head = statement[0] if statement else (None, None)
+        if head == (IDENTIFIER, "module"):
+            if module:
+                problems.append(f"{path}: more than one module")
+            module = statement[1][1]
+            parsed = True
+        elif head[1] in ("input", "output", "inout", "wire") and head[0] == IDENTIFIER:
+            parsed = declare(statement)
+        else:
+            parsed = instance(statement)
+        if not parsed:
+            shown = " ".join(value for _, value in statement)
+            problems.append(f"{path}: unparsed statement {shown[:120]}")
+        statement = []
+    if not ended or statement:
+        problems.append(f"{path}: no endmodule")
+    return module, instances, connections
+
+
+def read_layout(path, cells, problems):
+    """Components, the net of every connected pin, wildcards of special nets resolved by
+    the kit's pin names, and the net of every port."""
+    components, connections, ports, counts, wildcards = {}, {}, {}, {}, []
+    section, counted, name, words, open_statement = None, 0, None, [], False
+
+    def connect(key, net, where):
+        if connections.get(key, net) != net:
+            problems.append(f"{key[0]}/{key[1]} on {connections[key]} and {net} in {where}")
+        connections[key] = net
+
+    for line in open(path):
+        stripped = line.strip()
+        if section is None:
+            header = re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS) (\d+) ;", stripped)
+            if header:
+                section, counted = header.group(1), 0
+                counts[section] = int(header.group(2))
+            continue
+        if stripped == f"END {section}":
+            if counted != counts[section]:
+                problems.append(f"{path}: {counted} {section} read, {counts[section]} declared")
+            section = None
+            continue
+        if stripped.startswith("- "):
+            counted += 1
+            words = stripped.split()
+            name = words[1]
+            if section == "COMPONENTS":
+                if len(words) < 3 or name in components:
+                    problems.append(f"{path}: component {name} without a master or twice")
+                components[name] = words[2] if len(words) > 2 else None
+                continue
+            open_statement = True
+            words = words[2:]
+        elif section == "COMPONENTS" or not open_statement:
+            continue
+        else:
+            words = stripped.split()
+
+        # connections of a net, up to its first property
+        if section == "PINS":
+            if "+ NET " in stripped:
+                ports[name] = words[words.index("NET") + 1]
+                open_statement = False
+            elif ";" in words:
+                problems.append(f"{path}: pin {name} without a net")
+                open_statement = False
+            continue
+        position = 0
+        while position < len(words):
+            word = words[position]
+            if word == "(":
+                if ")" not in words[position:]:
+                    problems.append(f"{path}: connection of net {name} split over lines: {stripped[:80]}")
+                    break
+                end = words.index(")", position)
+                owner, pin = words[position + 1], words[position + 2]
+                if owner == "PIN":
+                    connect((None, pin), name, section)
+                elif owner == "*":
+                    wildcards.append((pin, name))
+                else:
+                    connect((owner, pin), name, section)
+                position = end + 1
+            elif word in ("+", ";"):
+                open_statement = False
+                break
+            else:
+                problems.append(f"{path}: unparsed connection of net {name}: {stripped[:80]}")
+                open_statement = False
+                break
+
+    for section in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        if section not in counts:
+            problems.append(f"{path}: no {section} section")
+
+    # wildcards
+    by_pin = {}
+    for component, master in components.items():
+        if master not in cells:
+            problems.append(f"master {master} of {component} not in the kit's LEFs")
+            continue
+        for pin in cells[master]["pins"]:
+            by_pin.setdefault(pin, []).append(component)
+    for pin, net in wildcards:
+        for component in by_pin.get(pin, []):
+            connect((component, pin), net, "SPECIALNETS wildcard")
+
+    # ports against the nets that name them
+    for port, net in ports.items():
+        if connections.get((None, port), net) != net:
+            problems.append(f"port {port} on {net} in PINS and on {connections[(None, port)]} in the nets")
+        connections[(None, port)] = net
+    return components, connections
+
+
+def check_lvs_netlist(args, edits, report):
+    netlist = os.path.join(args.handoff, "dlm_lvs.v")
+    absent = [path for path in [netlist, args.layout] + args.lefs if not os.path.isfile(path)]
+    if absent:
+        report.check("LVS netlist read", False, f"no file {listed(absent)}")
+        return
+    lvs_edits = [edit for edit in edits if edit[0] == "lvs"]
+    if lvs_edits:
+        copy = os.path.join(os.path.abspath(args.work), "dlm_lvs.v")
+        if copy == os.path.abspath(netlist):
+            raise SystemExit(f"FAIL  the edited netlist would overwrite {netlist}")
+        netlist = edit_netlist(netlist, copy, lvs_edits)
+    problems = []
+    cells = read_cell_pins(args.lefs)
+    module, instances, netlist_connections = read_lvs_netlist(netlist, cells, problems)
+    components, layout_connections = read_layout(args.layout, cells, problems)
+    print(f"LVS netlist {netlist}, module {module}, against {args.layout}")
+    report.check("LVS netlist read", module == "dlm" and not problems,
+                 (f"module {module}, not dlm; " if module != "dlm" else "") +
+                 (listed(problems) if problems else f"{len(instances)} instances and {len(components)} components"))
+
+    # instances
+    netlist_only = [f"{name} ({master})" for name, master in instances.items() if name not in components]
+    layout_only = [f"{name} ({master})" for name, master in components.items() if name not in instances]
+    other = [f"{name} {master} (layout {components[name]})"
+             for name, master in instances.items() if name in components and components[name] != master]
+    physical = {name for name, cell in cells.items() if all(use in ("POWER", "GROUND") for use in cell["pins"].values())}
+    without_signals = sum(1 for master in instances.values() if master in physical)
+    report.check("LVS instances", bool(instances) and not netlist_only and not layout_only and not other,
+                 f"{len(instances)} in the netlist, {len(components)} in the layout"
+                 + (f", in the netlist only: {listed(netlist_only)}" if netlist_only else "")
+                 + (f", in the layout only: {listed(layout_only)}" if layout_only else "")
+                 + (f", other master: {listed(other)}" if other else "")
+                 + ("" if netlist_only or layout_only or other else
+                    f", each with the same master ({without_signals} without signal pins)"))
+
+    # connections
+    def shown(key):
+        return f"port {key[1]}" if key[0] is None else f"{key[0]}/{key[1]}"
+
+    netlist_only = [f"{shown(key)} on {net}" for key, net in netlist_connections.items() if key not in layout_connections]
+    layout_only = [f"{shown(key)} on {net}" for key, net in layout_connections.items() if key not in netlist_connections]
+    differ = [f"{shown(key)} on {net} (layout {layout_connections[key]})"
+              for key, net in netlist_connections.items() if key in layout_connections and layout_connections[key] != net]
+    supply_count = sum(1 for (owner, pin) in netlist_connections if owner is not None
+                       and cells.get(instances.get(owner), {"pins": {}})["pins"].get(pin) in ("POWER", "GROUND"))
+    port_count = sum(1 for owner, _ in netlist_connections if owner is None)
+    report.check("LVS connections", bool(netlist_connections) and not netlist_only and not layout_only and not differ,
+                 f"{len(netlist_connections) - port_count} pins ({supply_count} supply) and {port_count} ports"
+                 + (f", differ: {listed(differ)}" if differ else "")
+                 + (f", in the netlist only: {listed(netlist_only)}" if netlist_only else "")
+                 + (f", in the layout only: {listed(layout_only)}" if layout_only else "")
+                 + ("" if differ or netlist_only or layout_only else " on the same nets as in the final layout"))
 
 
 # TIMING
@@ -596,24 +959,27 @@ def check_timing(args, ports, edits, report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Checks the hand-off abstract and timing models.")
+    parser = argparse.ArgumentParser(description="Checks the hand-off abstract, LVS netlist and timing models.")
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--layout", required=True, help="the final DEF that the views were written from")
+    parser.add_argument("--lefs", nargs="+", required=True, help="the kit's LEFs, for the cells' pins")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--libs-slow", nargs="+", required=True)
     parser.add_argument("--libs-fast", nargs="+", required=True)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--edits", help="faults that make a bad abstract or model for the check's own case")
+    parser.add_argument("--edits", help="faults that make a bad abstract, netlist or model for the check's own case")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
     edits = read_edits(args.edits)
     report = Report()
     ports = check_abstract(args, edits, report)
+    check_lvs_netlist(args, edits, report)
     check_timing(args, ports, edits, report)
     print(f"{report.failures} failed")
     return 1 if report.failures else 0
