@@ -221,7 +221,9 @@ order and the keep-out, and compares the models at slow and fast with the
 full layout under the same parasitics: the setup and hold of a tap input,
 apb_prdata, rec_data and rec_ready, and the arrival of core_clk_out at its
 pin, in G and X, were within 4 ps of the full layout (without its credit),
-against a tolerance of 20 ps.
+against a tolerance of 20 ps. It also compares every instance of
+dlm_lvs.v, with its master, and every pin's net, supplies and ports
+included, with the final DEF in both directions.
 
 What the chip must not do
 -------------------------
@@ -247,5 +249,6 @@ Open items
 - The models leave out exceptions that end at a port (the bounds on
   scan_out in G and X, and on the functional outputs in shift), so those
   arcs may be tighter than the block's constraints.
-- The typical-corner models and LVS of ``dlm_lvs.v`` against the GDS have
-  not been checked by the project.
+- The typical-corner models have not been checked by the project.
+  ``dlm_lvs.v`` is compared with the final DEF by name, but the project
+  does not run LVS of it against the GDS.

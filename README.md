@@ -107,7 +107,8 @@ the run records and this README.
   output but not their input setup and hold; the delayed mode-switch bench
   sets the clock mux state through a net inside the kit's cell model; the
   Liberty models leave out exceptions that end at a port; the typical-corner
-  models and LVS of the LVS netlist are not checked by the project.
+  models are not checked by the project, and the LVS netlist is compared
+  with the final DEF by name but not run through LVS against the GDS.
 - The sign-off command is the project's sign-off; no 'tool:' item is
   open.
 
