@@ -879,7 +879,9 @@ Verification plan
   histogram words and statistics words.
 - The self-checking testbench drives the four taps, APB and the record
   port and compares everything against the model. Its runs cover a
-  sustained G workload (which also gives the activity for power),
+  sustained workload (four taps in G at the line rate of header-only
+  probes, whose window gives the activity for power, and one event per
+  three core cycles in X, every lookup matched in both),
   saturation in X at mixed sets and in one set, X traffic and mode switches
   under traffic, each reset alone in mid-traffic and at its minimum length,
   host reads during updates, record back-pressure, a clear under traffic,
