@@ -28,3 +28,6 @@ signoff_fifth,signoff,shift,17.234,0.00,0.066,0,0,903464,runs/signoff_fifth.rst
 signoff_release,signoff,g,0.264,0.00,0.066,0,0,903464,runs/signoff_release.rst
 signoff_release,signoff,x,0.819,0.00,0.066,0,0,903464,runs/signoff_release.rst
 signoff_release,signoff,shift,17.234,0.00,0.066,0,0,903464,runs/signoff_release.rst
+signoff_release_1_0_1,signoff,g,0.264,0.00,0.066,0,0,903464,runs/signoff_release_1_0_1.rst
+signoff_release_1_0_1,signoff,x,0.819,0.00,0.066,0,0,903464,runs/signoff_release_1_0_1.rst
+signoff_release_1_0_1,signoff,shift,17.234,0.00,0.066,0,0,903464,runs/signoff_release_1_0_1.rst
