@@ -150,9 +150,13 @@ Metal5 straps (1.2 um at a 75.6 um pitch) and TopMetal1 straps (2.2 um at a
 TopMetal1 straps, and the chip connects to them from TopMetal2. TopMetal2
 holds nothing of the block and belongs to the chip.
 
-On the workload the block draws 40.3 mW at the typical corner, about
-34 mA on each of VDD and VSS at 1.2 V. Its own static IR drop is 0.10% of
-the supply from the TopMetal1 pins, fed over every strap. The specification
+At sustained traffic in G (four taps at the line rate of header-only
+probes, every lookup matched) the block draws 67.5 mW at the typical
+corner, about 56 mA on each of VDD and VSS at 1.2 V, and 57.0 mW in X at
+one event per three core cycles. Both figures include the memories' access
+energy that the timer leaves out (see the sign-off configuration). Its own
+static IR drop is 0.11% of the supply in G and 0.12% in X, from the
+TopMetal1 pins, fed over every strap. The specification
 allows 3% per rail for the whole chip, so the chip's share is what remains
 after the block's.
 

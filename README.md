@@ -27,9 +27,9 @@ outline at 52% starting utilization and 1.6:1: core 2,364 x 1,478 um, die
 3,577,814 um2); the derivation is in [doc/plan.rst](doc/plan.rst), section
 Floorplan. No RTL has changed since.
 
-The sign-off command **passes**: the release run of commit d701bda, `make
-signoff` from a clean checkout and an empty build folder, gave `SIGNOFF
-PASS dlm` with g, x and shift on one layout. The design counts as signed
+The sign-off command **passes**: the release run of commit b680d0d
+(release 1.0.1), `make signoff` from a clean checkout and an empty build
+folder, gave `SIGNOFF PASS dlm` with g, x and shift on one layout. The design counts as signed
 off only when the own checks pass on that layout as well, and one of them
 does not, so sign-off is **not complete**. The mode-switch simulation passes
 without delays, and with the layout's delays it loses no event beyond the
@@ -41,10 +41,13 @@ A limit of exactly half the input period leaves no room for any distortion,
 so we read it as misstated; the item stands in `signoff/pending` and in
 the list below.
 
-Figures below come from the release run of commit d701bda
-([runs/signoff_release.rst](runs/signoff_release.rst)): `make signoff`
-from a clean checkout and an empty build folder, the sign-off command and
-the own checks on one layout, final DEF sha256 355448dd...
+Figures below come from the release run of commit b680d0d
+([runs/signoff_release_1_0_1.rst](runs/signoff_release_1_0_1.rst)): `make
+signoff` from a clean checkout and an empty build folder, the sign-off
+command and the own checks on one layout, final DEF sha256 355448dd...
+Power, IR drop and grid current are taken over the workload run's
+sustained G window (four taps at the line rate of header-only probes,
+every lookup matched, rec_ready high).
 
 | Target (specification) | Measured | Status |
 |---|---|---|
@@ -54,34 +57,44 @@ the own checks on one layout, final DEF sha256 355448dd...
 | Skew within 0.6 ns, tap and core domains, SRAM clock pins included | core 0.394 ns, tap 0.156 ns (slow); own check | met |
 | Insertion within 2.7 ns from the block pin through the mux | 2.603 ns (core, X, slow); own check | met |
 | Tap input 40% of the tap period, hold 0.5 ns; record 50%; APB 10 ns | sign-off sdc and slack checks pass | met |
-| Static IR drop within 3% per rail | 0.103% (VDD), workload power 40.3 mW | met |
-| Grid within the LEF's DC current limits | every supply segment judged; Metal1 rails 15.3%, segments into cell pins 49.7% at the narrowest pin width; own check | met |
+| Static IR drop within 3% per rail | 0.114% (VDD) at 67.5 mW, G sustained window (X window: 0.124% at 57.0 mW) | met |
+| Grid within the LEF's DC current limits | every supply segment judged at the G window's currents; Metal1 rails 15.3%, segments into cell pins 49.7% at the narrowest pin width; own check | met |
 | 8 scan chains within 5% of each other | 1,065 to 1,066 flops, 0.09%; shift passes every chain, also with fast-corner delays | met |
 | No tap_clk or core_clk phase below half the faster input's period in 16 switches, no event lost beyond frames in flight | without delays: 3.200 ns tap, 4.000 ns core, no event lost; with the layout's delays: no event lost, no phase in a switch shorter than the steady one, but steady low phases of 3.103 ns (tap_clk, X) and 3.901 ns (core_clk, G) at slow | met without delays; missed with delays (limit misstated, open) |
-| One event per three core cycles (at least 333 per 1000) | 333 in both saturation runs | met |
+| One event per three core cycles (at least 333 per 1000) | 333 in the workload's X window (every lookup matched) and in both saturation runs; 181 in its G window, the taps' line rate there | met |
 | Starting utilization 52%, 1.6:1; die area at most 3,577,814 um2 | 52% at the floorplan, 57.2% routed; 3,577,813 um2 | met |
 | DRC and LVS with the kit's decks | 0 markers; LVS clean | met |
 | Cells (planned about 31,000, ceiling 62,000) | 25,586 synthesized at N_STREAMS = 16 (23,056 at 8) | below plan |
 
 ## Releases
 
-Release 1.0 is tagged `v1.0`. Its design, flow and check files are those
-of commit d701bda, on which the release run ran; later commits add only
-the run records and this README.
+Each release is named by the commit on which its release run ran. The
+repository holds no release tags.
 
-- Sign-off: `SIGNOFF PASS dlm`, 29 checks passed, g, x and shift on one
-  layout; final DEF sha256 355448ddd9b9..., the same from an empty and a
-  long-lived build folder ([runs/signoff_release.rst](runs/signoff_release.rst)).
-- Figures: the targets table above.
-- Views: `make signoff` and then `make handoff` rebuild them into
-  `build/handoff`: GDS merged with the kit's layouts, abstract LEF, netlists
-  for simulation and for LVS, SPEF at slow, typical and fast, SDC of g, x
-  and shift, Liberty of each mode at slow, typical and fast, and the pin
-  order, with `manifest.txt` giving each file's size, SHA-256 and commit.
-  `make check-views` checks them. How each view is made and how the chip
-  reads them is in [doc/integration.rst](doc/integration.rst). No view is
-  committed.
-- Open at release: the list below.
+- Release 1.0.1, commit b680d0d, on which its release run ran; later
+  commits add only the run records and this README. The same layout as
+  release 1.0 (final DEF sha256 355448ddd9b9...). Changed: the workload run now holds a
+  sustained G window and an X window at one event per three core cycles,
+  every lookup matched, and power, IR drop and grid current are taken over
+  the G window, with the memories' access energy that the timer leaves out
+  added per macro. Power is 67.5 mW in G (40.3 mW in release 1.0, which
+  averaged a run that was 97% drain), IR drop 0.114% (was 0.103%), and the
+  worst supply segment stays at 49.7% of its limit. `make check-views`
+  also compares the LVS netlist with the final DEF. Sign-off `SIGNOFF PASS
+  dlm` ([runs/signoff_release_1_0_1.rst](runs/signoff_release_1_0_1.rst)).
+- Release 1.0, commit d701bda. `SIGNOFF PASS dlm`, 29 checks passed, g, x
+  and shift on one layout; final DEF sha256 355448ddd9b9..., the same from
+  an empty and a long-lived build folder
+  ([runs/signoff_release.rst](runs/signoff_release.rst)).
+
+Views: `make signoff` and then `make handoff` rebuild them into
+`build/handoff`: GDS merged with the kit's layouts, abstract LEF, netlists
+for simulation and for LVS, SPEF at slow, typical and fast, SDC of g, x and
+shift, Liberty of each mode at slow, typical and fast, and the pin order,
+with `manifest.txt` giving each file's size, SHA-256 and commit. `make
+check-views` checks them. How each view is made and how the chip reads
+them is in [doc/integration.rst](doc/integration.rst). No view is
+committed. Open at release: the list below.
 
 ## What is open
 
@@ -95,6 +108,14 @@ the run records and this README.
   bin 27 sent to bin 31), since the top-level bench would need 13.4 ms of
   tap time to reach it. The latency unit test catches it; the design review
   table gives the argument. The bars are met: 29 of 30 and 20 of 20.
+- Closed in release 1.0.1: power, IR drop and grid current at the
+  sustained workload rather than over a run that was mostly drain; the
+  LVS netlist's instances and connections against the final DEF.
+- Not possible as asked: one event per three core cycles in G. The
+  shortest frame a tap accepts takes 22 byte times, so four taps offer at
+  most 4000 / 22 = 181.8 events per 1000 core cycles in G. The workload's
+  G window runs at that line rate (181 measured, no event dropped), and its
+  X window, where the taps are fast enough, measures the 333.
 - Closed since the fourth run: the current density check's unmatched
   TopMetal1 segments (strap pieces that meet end to end are now joined, and
   segments into cell pins are judged too); the sign-off record; a full run
@@ -109,6 +130,14 @@ the run records and this README.
   Liberty models leave out exceptions that end at a port; the typical-corner
   models are not checked by the project, and the LVS netlist is compared
   with the final DEF by name but not run through LVS against the GDS.
+- Weakness of the power figure: the timer weighs a memory's access energy
+  by the product of its enables' probabilities, which counts about a
+  tenth of the histogram accesses. The missing energy is added per memory
+  type in `signoff/dlm.toml` from the G window's access counts at the
+  busiest instance (11.1 mW in all). The memories then draw 29.7 mW in
+  G, against 25.1 to 28.2 mW estimated from their access counts and the
+  kit's read and write energies. X uses the same additions. Glitch power is left out,
+  since the activity comes from a simulation without cell delays.
 - The sign-off command is the project's sign-off; no 'tool:' item is
   open.
 
