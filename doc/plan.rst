@@ -335,8 +335,12 @@ same row access in a holding register, which a SUM_HI read returns, so the
 registers, sections Reads during updates and Reading the 64-bit sum.
 
 The testbench measures throughput as ``FIGURE events_per_kcycle N``, the
-events accepted per 1000 core cycles while every event FIFO holds an event.
-Every saturation run prints it, one of them with every event in one set.
+events accepted per 1000 core cycles while the event FIFOs never run dry.
+Every saturation run prints it, one of them with every event in one set,
+and so does the workload run's X window, where every lookup matches. The
+workload's G window prints ``g_events_per_kcycle``, the taps' line rate of
+header-only probes (4000 / 22 = 181.8), which is all that four G ports can
+offer.
 
 Memories
 --------
