@@ -138,6 +138,7 @@ module dlm #(
   dlm_timebase u_timebase (
     .clk         (tap_clk),
     .rst_n       (tap_rst_n),
+    .scan_en     (scan_en),
     .mode_x      (mode_x_tap),
     .load_toggle (time_load_toggle),
     .load_value  (time_load_value),
@@ -149,6 +150,7 @@ module dlm #(
     dlm_tap u_tap (
       .clk         (tap_clk),
       .rst_n       (tap_rst_n),
+      .scan_en     (scan_en),
       .mode_x      (mode_x_tap),
       .role_en     (tap_roles_en),
       .role        (tap_roles[2*t +: 2]),
@@ -216,6 +218,7 @@ module dlm #(
   ) u_arbiter (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .hold          (engine_hold | flush_urgent),
     .discard       (engine_discard),
     .head_valid    (head_valid),
@@ -250,6 +253,7 @@ module dlm #(
   dlm_pending u_pending (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .frame_phase  (frame_phase),
     .grant_valid  (grant_valid),
     .grant_event  (grant_event),
@@ -349,6 +353,7 @@ module dlm #(
   ) u_hist_latency (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .init_start(init_start),
     .busy      (hist_lat_busy),
     .upd_valid (hist_lat_valid),
@@ -364,6 +369,7 @@ module dlm #(
   ) u_hist_jitter (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .init_start(init_start),
     .busy      (hist_jit_busy),
     .upd_valid (hist_jit_valid),
@@ -379,6 +385,7 @@ module dlm #(
   ) u_stats (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .init_start   (init_start),
     .busy         (stats_busy),
     .upd_valid    (stats_valid),
@@ -422,6 +429,7 @@ module dlm #(
   ) u_apb (
     .clk            (apb_clk_int),
     .rst_n          (apb_rst_n_int),
+    .scan_en        (scan_en),
     .core_reset     (apb_core_reset),
     .paddr          (apb_paddr),
     .psel           (apb_psel),

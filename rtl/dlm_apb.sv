@@ -4,6 +4,7 @@ module dlm_apb #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_reset,      // rst_n seen in clk, synchronous clear
   input  logic [15:0] paddr,
   input  logic        psel,

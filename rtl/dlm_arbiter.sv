@@ -6,6 +6,7 @@ module dlm_arbiter
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              hold,
   input  logic              discard,
   input  logic              head_valid [4],

@@ -4,6 +4,7 @@ module dlm_hist #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     init_start,
   output logic                     busy,
   input  logic                     upd_valid,

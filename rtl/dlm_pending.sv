@@ -4,6 +4,7 @@ module dlm_pending
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [1:0]          frame_phase,
   input  logic                grant_valid,
   input  tap_event_t          grant_event,

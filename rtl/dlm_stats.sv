@@ -6,6 +6,7 @@ module dlm_stats
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                init_start,
   output logic                busy,
   input  logic                upd_valid,

@@ -4,6 +4,7 @@ module dlm_tap
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              mode_x,
   input  logic              role_en,      // apb domain
   input  logic [1:0]        role,         // apb domain, qualified by role_en

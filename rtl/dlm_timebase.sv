@@ -4,6 +4,7 @@ module dlm_timebase
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                mode_x,
   input  logic                load_toggle,  // core domain, one toggle per load
   input  logic [TIME_W-1:0]   load_value,   // core domain, held around the toggle
