@@ -82,3 +82,44 @@ sim-four-state: $(BENCH_CELLS)
 	done; done; exit $$failed
 
 .PHONY: sim sim-four-state bench-build
+
+# MEMORY ACCESSES
+# The workload again, with a monitor bound to every memory port that counts
+# its enable states over each power window. scripts/memory_power.py turns
+# the counts into the memory power that the sign-off timer leaves out, and
+# writes signoff/memory_WINDOW.toml.
+POWER_DIR     := build/power
+POWER_BIN     := $(POWER_DIR)/obj/V$(BENCH_TOP)
+POWER_MONITOR := tests/power/memory_access.sv
+POWER_WINDOWS := g x whole
+
+$(POWER_BIN): $(BENCH_FILES) $(POWER_MONITOR)
+	mkdir -p $(POWER_DIR)
+	verilator $(BENCH_VFLAGS) -Mdir $(POWER_DIR)/obj $(BENCH_FILES) $(POWER_MONITOR) > $(POWER_DIR)/build.log 2>&1 \
+	  || (tail -40 $(POWER_DIR)/build.log; exit 1)
+
+$(POWER_DIR)/workload.log: $(POWER_BIN)
+	$(POWER_BIN) +test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +period_ns=8.0 > $@ 2>&1
+	grep -qx "BENCH PASS" $@
+
+# window bounds from the run's own FIGURE lines; the whole run starts at 1 ns
+window_bound = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" { print $$3 }' $(POWER_DIR)/workload.log)
+
+$(POWER_DIR)/access_%.log: $(POWER_DIR)/workload.log
+	case $* in \
+	  g) from=$(call window_bound,g_window_start_ns); to=$(call window_bound,g_window_end_ns) ;; \
+	  x) from=$(call window_bound,x_window_start_ns); to=$(call window_bound,x_window_end_ns) ;; \
+	  whole) from=1; to=1e15 ;; \
+	esac; \
+	test -n "$$from" && test -n "$$to" && \
+	$(POWER_BIN) +test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +period_ns=8.0 \
+	  +access_from_ns=$$from +access_to_ns=$$to > $@ 2>&1
+	grep -qx "BENCH PASS" $@
+
+memory-power: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/access_$(window).log) $(FLOW)/synth/dlm.v
+	for window in $(POWER_WINDOWS); do \
+	  python3 scripts/memory_power.py $(POWER_DIR)/access_$$window.log $(FLOW)/synth/dlm.v --window $$window \
+	    > signoff/memory_$$window.toml || exit 1; \
+	done
+
+.PHONY: memory-power
