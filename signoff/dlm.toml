@@ -1,4 +1,4 @@
-include = "signoff/dlm.limits.toml"
+include = ["signoff/dlm.limits.toml", "signoff/power_$power_window.toml", "signoff/memory_$power_window.toml"]
 design = "design.json"
 
 [files]
@@ -7,30 +7,19 @@ def = "build/flow/10_eco.def"
 gds = "build/flow/dlm.gds"
 
 # POWER
-# The workload's sustained G window: four taps at the line rate of the
-# shortest probe, every event matched, rec_ready high. The X window is
-# taken with -D power_mode=x -D power_from=x_window_start_ns
-# -D power_to=x_window_end_ns.
+# Power, IR drop and grid current are taken over a window of the workload
+# run: g (the sustained G window, by default), x (the X window, with
+# -D power_window=x -D power_mode=x) or whole (the whole run, near idle,
+# with -D power_window=whole). signoff/power_WINDOW.toml holds the window
+# and its goal, and signoff/memory_WINDOW.toml the memory access energy
+# that the timer leaves out (make memory-power).
 [vars]
+power_window = "g"
 power_mode = "g"
-power_from = "g_window_start_ns"
-power_to = "g_window_end_ns"
 
 [power]
 workload = "test=workload"
 mode = "$power_mode"
-from_ns = "$power_from"
-to_ns = "$power_to"
-
-# The timer weighs each memory's access energy by the product of its enables'
-# probabilities, as if they were independent. In the wrappers they are one
-# net (two-port) or a net and its inverse (single-port), so it counts about
-# a tenth of the histogram accesses. The access energy that it leaves out in
-# the G window (duty of the enable x 125 MHz x the kit's read and write
-# energy, less the timer's figure, at the busiest instance) is added here.
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.65
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.80
-macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.45
 
 # MODES
 [[mode]]
