@@ -210,15 +210,28 @@ module dlm_tap
   // HEADER FIELDS
   // The last eight header bytes are type, stream and sequence number.
   logic [63:0] header;
+  logic [63:0] header_next;
+  logic        header_clk;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (take0 && take1) begin
-      header <= {header[47:0], rxd_q[7:0], rxd_q[15:8]};
+      header_next = {header[47:0], rxd_q[7:0], rxd_q[15:8]};
     end else if (take0) begin
-      header <= {header[55:0], rxd_q[7:0]};
-    end else if (take1) begin
-      header <= {header[55:0], rxd_q[15:8]};
+      header_next = {header[55:0], rxd_q[7:0]};
+    end else begin
+      header_next = {header[55:0], rxd_q[15:8]};
     end
+  end
+
+  dlm_clk_gate u_gate_header (
+    .clk        (clk),
+    .enable     (take0 || take1),
+    .test_enable(scan_en),
+    .gated_clk  (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= header_next;
   end
 
   // SFD AND TIMESTAMP
