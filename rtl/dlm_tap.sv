@@ -240,6 +240,7 @@ module dlm_tap
   logic            egress_q;
   logic [TS_W-1:0] back;
   logic [TS_W-1:0] timestamp;
+  logic            timestamp_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,10 +267,15 @@ module dlm_tap
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sfd_q) begin
-      timestamp <= time_now[TS_W-1:0] - back;
-    end
+  dlm_clk_gate u_gate_timestamp (
+    .clk        (clk),
+    .enable     (sfd_q),
+    .test_enable(scan_en),
+    .gated_clk  (timestamp_clk)
+  );
+
+  always_ff @(posedge timestamp_clk) begin
+    timestamp <= time_now[TS_W-1:0] - back;
   end
 
   // EVENT WRITE
