@@ -115,11 +115,23 @@ module dlm_arbiter
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The grant registers load in every last phase with a head waiting, also
+  // when nothing is granted, because the exact grant condition comes from the
+  // FIFO words too late for a clock gate. They are read only with grant_valid.
+  logic grant_clk;
+
+  dlm_clk_gate u_gate_grant (
+    .clk        (clk),
+    .enable     (frame_phase == 2'd2 && (head_valid[0] || head_valid[1] || head_valid[2] || head_valid[3])),
+    .test_enable(scan_en),
+    .gated_clk  (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_event <= '0;
       grant_tap <= 2'd0;
-    end else if (take && !untracked[chosen]) begin
+    end else begin
       grant_event <= head_data[chosen];
       grant_tap <= chosen;
     end
