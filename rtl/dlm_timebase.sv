@@ -40,16 +40,16 @@ module dlm_timebase
 
   // COUNTER
   logic [TIME_W-1:0] step;
+  logic [TIME_W-1:0] time_next;
 
   assign step = mode_x ? STEP_X : STEP_G;
+  assign time_next = load ? load_value : time_now + step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_now <= '0;
-    end else if (load) begin
-      time_now <= load_value;
     end else begin
-      time_now <= time_now + step;
+      time_now <= time_next;
     end
   end
 
@@ -57,15 +57,41 @@ module dlm_timebase
   // Bits 37:12 move by at most one per cycle, so their registered Gray code
   // changes one bit at a time and each bit can be synchronized on its own.
   logic [COARSE_W-1:0] coarse;
+  logic                coarse_moved;  // bits 37:12 changed at the last edge
+  logic                coarse_clk;
 
   assign coarse = time_now[TS_W-1:TS_W-COARSE_W];
 
+  // A step is below 4096, so without a load bits 37:12 change only with a
+  // carry into bit 12, and that carry always flips bit 12.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coarse_moved <= 1'b0;
+    end else begin
+      coarse_moved <= load || (time_next[TS_W-COARSE_W] != time_now[TS_W-COARSE_W]);
+    end
+  end
+
+  dlm_clk_gate u_gate_coarse (
+    .clk        (clk),
+    .enable     (coarse_moved),
+    .test_enable(scan_en),
+    .gated_clk  (coarse_clk)
+  );
+
+  always_ff @(posedge coarse_clk or negedge rst_n) begin
     if (!rst_n) begin
       coarse_gray <= '0;
     end else begin
       coarse_gray <= coarse ^ (coarse >> 1);
-      assert ($past(load) || $countones(coarse_gray ^ coarse ^ (coarse >> 1)) <= 1);
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      coarse_one_step: assert ($past(load) || $countones(coarse_gray ^ coarse ^ (coarse >> 1)) <= 1);
+      coarse_current: assert (coarse_moved || coarse_gray == (coarse ^ (coarse >> 1)));
     end
   end
 
