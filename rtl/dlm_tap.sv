@@ -211,15 +211,21 @@ module dlm_tap
   // The last eight header bytes are type, stream and sequence number.
   logic [63:0] header;
   logic [63:0] header_next;
+  logic        header_pair;  // both lanes taken
   logic        header_clk;
 
+  // The gate opens only when a byte is taken, and then lane 0 is taken
+  // exactly when the parser starts the cycle in HEADER. The lanes are chosen
+  // from the registered state, so the 64 multiplexers wait for no SFD detect.
+  assign header_pair = parse.state == HEADER && mode_previous && rxdv_q[1] && parse.count != 5'(HEADER_BYTES - 1);
+
   always_comb begin
-    if (take0 && take1) begin
-      header_next = {header[47:0], rxd_q[7:0], rxd_q[15:8]};
-    end else if (take0) begin
-      header_next = {header[55:0], rxd_q[7:0]};
-    end else begin
+    if (parse.state != HEADER) begin
       header_next = {header[55:0], rxd_q[15:8]};
+    end else if (header_pair) begin
+      header_next = {header[47:0], rxd_q[7:0], rxd_q[15:8]};
+    end else begin
+      header_next = {header[55:0], rxd_q[7:0]};
     end
   end
 
@@ -309,5 +315,13 @@ module dlm_tap
   assign event_data.ts     = timestamp;
   assign event_data.stream = header[47:32];
   assign event_data.seq    = header[31:0];
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n && (take0 || take1)) begin
+      header_lane0: assert (take0 == (parse.state == HEADER));
+      header_lanes: assert ((take0 && take1) == header_pair);
+    end
+  end
 
 endmodule
