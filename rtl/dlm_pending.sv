@@ -118,6 +118,7 @@ module dlm_pending
   dlm_pending_bank u_bank [WAYS-1:0] (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .frame_phase (frame_phase),
     .init_start  (init_start),
     .init_active (init_active),

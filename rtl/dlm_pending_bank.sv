@@ -4,6 +4,7 @@ module dlm_pending_bank
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [1:0]          frame_phase,
   input  logic                init_start,
   input  logic                init_active,
@@ -52,7 +53,7 @@ module dlm_pending_bank
           sram_addr = read_set;
         end
         2'd1: begin
-          sram_enable = sweep_run;
+          sram_enable = sweep_run && (aging_on || invalidate_pending);
           sram_write = invalidate_pending;
         end
         default: begin
@@ -78,12 +79,35 @@ module dlm_pending_bank
   );
 
   // READ REGISTER
-  // Loads every cycle with no logic in front, because the macro's clock to
-  // out leaves under a nanosecond. It holds the event's entry in phase 2 and
-  // the sweep's entry in phase 0.
+  // No logic in front, because the macro's clock to out leaves under a
+  // nanosecond. It is clocked only in the cycle after a read and holds the
+  // event's entry in phase 2 and the sweep's entry in phase 0. The sweep
+  // does not read while aging is off, since nothing looks at its entry then.
   entry_t read_entry;
+  logic   sweep_read;
+  logic   read_issued;
+  logic   read_done;
+  logic   read_clk;
 
-  always_ff @(posedge clk) begin
+  assign sweep_read = sweep_run && !invalidate_pending && aging_on;
+  assign read_issued = !init_active && (frame_phase == 2'd0 ? read_enable : frame_phase == 2'd1 && sweep_read);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read_issued;
+    end
+  end
+
+  dlm_clk_gate u_gate_read (
+    .clk        (clk),
+    .enable     (read_done),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_entry <= sram_rdata;
   end
 
@@ -100,18 +124,21 @@ module dlm_pending_bank
   // invalidates an aged entry in the phase 1 after that. The event of that
   // frame read the entry before the write, so the entry is masked for it. An
   // entry written by the event of the read's own frame is not aged, because
-  // the sweep saw it before that write.
+  // the sweep saw it before that write. A set whose slot passed while aging
+  // was off is not aged in this pass, even if aging is on at the decision.
   logic                sweep_was_read;
+  logic                sweep_loaded;
   logic                event_wrote;
   logic [COARSE_W-1:0] age;
 
   assign age = coarse_time - read_entry.ts[TS_W-1 -: COARSE_W];
-  assign aged = frame_phase == 2'd0 && sweep_was_read && !init_start && read_entry.valid && !event_wrote && aging_on && age > COARSE_W'(age_timeout);
+  assign aged = frame_phase == 2'd0 && sweep_loaded && !init_start && read_entry.valid && !event_wrote && aging_on && age > COARSE_W'(age_timeout);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_set <= '0;
       sweep_was_read <= 1'b0;
+      sweep_loaded <= 1'b0;
       invalidate_pending <= 1'b0;
       event_masked <= 1'b0;
       event_wrote <= 1'b0;
@@ -119,6 +146,7 @@ module dlm_pending_bank
     end else if (init_start) begin
       sweep_set <= '0;
       sweep_was_read <= 1'b0;
+      sweep_loaded <= 1'b0;
       invalidate_pending <= 1'b0;
       event_masked <= 1'b0;
       event_wrote <= 1'b0;
@@ -128,6 +156,7 @@ module dlm_pending_bank
       case (frame_phase)
         2'd0: begin
           sweep_was_read <= 1'b0;
+          sweep_loaded <= 1'b0;
           invalidate_pending <= aged;
           if (aged) begin
             loss_stream <= read_entry.stream;
@@ -138,6 +167,7 @@ module dlm_pending_bank
         end
         2'd1: begin
           sweep_was_read <= sweep_run && !invalidate_pending;
+          sweep_loaded <= sweep_read;
           invalidate_pending <= 1'b0;
           event_masked <= invalidate_pending && event_active && event_set == sweep_set;
           if (invalidate_pending) begin
