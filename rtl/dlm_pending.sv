@@ -28,11 +28,23 @@ module dlm_pending
 
   // COARSE TIME
   // The Gray decode in front of coarse_now is a long XOR chain, so the sweep
-  // compares against a registered copy.
+  // compares against a registered copy. Only the sweep's decision in phase 0
+  // reads it, so it loads at the end of phase 2.
   logic [COARSE_W-1:0] coarse_time;
+  logic                coarse_enable;
+  logic                coarse_clk;
   logic                aging_on;
 
-  always_ff @(posedge clk) begin
+  assign coarse_enable = frame_phase == 2'd2;
+
+  dlm_clk_gate u_gate_coarse (
+    .clk        (clk),
+    .enable     (coarse_enable),
+    .test_enable(scan_en),
+    .gated_clk  (coarse_clk)
+  );
+
+  always_ff @(posedge coarse_clk) begin
     coarse_time <= coarse_now;
   end
 
@@ -89,14 +101,23 @@ module dlm_pending
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic event_clk;
+
+  dlm_clk_gate u_gate_event (
+    .clk        (clk),
+    .enable     (grant_valid),
+    .test_enable(scan_en),
+    .gated_clk  (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_set <= '0;
       event_stream <= '0;
       event_seq <= '0;
       event_ts <= '0;
       event_tap <= 2'd0;
-    end else if (grant_valid) begin
+    end else begin
       event_set <= read_set;
       event_stream <= grant_event.stream[STREAM_W-1:0];
       event_seq <= grant_event.seq;
@@ -220,10 +241,22 @@ module dlm_pending
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ingress_enable;
+  logic ingress_clk;
+
+  assign ingress_enable = event_finish && !event_insert;
+
+  dlm_clk_gate u_gate_ingress (
+    .clk        (clk),
+    .enable     (ingress_enable),
+    .test_enable(scan_en),
+    .gated_clk  (ingress_clk)
+  );
+
+  always_ff @(posedge ingress_clk or negedge rst_n) begin
     if (!rst_n) begin
       ingress_ts <= '0;
-    end else if (event_finish && !event_insert) begin
+    end else begin
       ingress_ts <= matched_ts;
     end
   end
