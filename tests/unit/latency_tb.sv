@@ -118,6 +118,9 @@ module latency_tb;
     if (e.has_jitter) jitter_expected.push_back(e);
     bins_seen[e.latency_bin]++;
 
+    // Drive on the falling edge, because the simulator may otherwise let the
+    // ungated stages see a change at the rising edge that made it.
+    @(negedge clk);
     in_valid            <= 1'b1;
     reordered_in        <= reordered;
     in_match.stream     <= stream;
@@ -125,9 +128,9 @@ module latency_tb;
     in_match.seq        <= seq;
     in_match.ingress_ts <= TS_W'(ingress);
     in_match.egress_ts  <= TS_W'(egress);
-    @(posedge clk);
+    @(negedge clk);
     in_valid <= 1'b0;
-    repeat (2) @(posedge clk);
+    @(negedge clk);
     match_count++;
   endtask
 
