@@ -58,7 +58,16 @@ module dlm_latency
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic match_clk;
+
+  dlm_clk_gate u_gate_match (
+    .clk        (clk),
+    .enable     (in_valid),
+    .test_enable(scan_en),
+    .gated_clk  (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
     match_stream  <= in_match.stream;
     match_tap     <= in_match.tap;
     match_seq     <= in_match.seq[23:0];
@@ -89,7 +98,16 @@ module dlm_latency
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic measure_clk;
+
+  dlm_clk_gate u_gate_measure (
+    .clk        (clk),
+    .enable     (match_valid),
+    .test_enable(scan_en),
+    .gated_clk  (measure_clk)
+  );
+
+  always_ff @(posedge measure_clk) begin
     measure_stream  <= match_stream;
     measure_tap     <= match_tap;
     measure_seq     <= match_seq;
@@ -104,6 +122,8 @@ module dlm_latency
   logic [32:0]          rise;
   logic [32:0]          fall;
   logic [31:0]          jitter;
+  logic                 known_enable;
+  logic                 known_clk;
 
   assign stream_first = !last_known[measure_stream[SW-1:0]];
   assign previous     = last_latency[measure_stream[SW-1:0]];
@@ -111,12 +131,21 @@ module dlm_latency
   assign fall         = {1'b0, previous} - {1'b0, measure_latency};
   assign jitter       = rise[32] ? fall[31:0] : rise[31:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign known_enable = init_start || measure_valid;
+
+  dlm_clk_gate u_gate_known (
+    .clk        (clk),
+    .enable     (known_enable),
+    .test_enable(scan_en),
+    .gated_clk  (known_clk)
+  );
+
+  always_ff @(posedge known_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_known <= '0;
     end else if (init_start) begin
       last_known <= '0;
-    end else if (measure_valid) begin
+    end else begin
       last_known[measure_stream[SW-1:0]] <= 1'b1;
     end
   end
@@ -162,7 +191,16 @@ module dlm_latency
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  dlm_clk_gate u_gate_result (
+    .clk        (clk),
+    .enable     (measure_valid),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     result_stream      <= measure_stream;
     result_tap         <= measure_tap;
     result_seq         <= measure_seq;
@@ -195,7 +233,16 @@ module dlm_latency
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic jitter_clk;
+
+  dlm_clk_gate u_gate_jitter (
+    .clk        (clk),
+    .enable     (result_jitter_valid),
+    .test_enable(scan_en),
+    .gated_clk  (jitter_clk)
+  );
+
+  always_ff @(posedge jitter_clk) begin
     jitter_stream <= result_stream;
     jitter_bin    <= bin_of(result_jitter, jitter_shift);
   end
