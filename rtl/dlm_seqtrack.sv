@@ -36,7 +36,16 @@ module dlm_seqtrack
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic lookup_clk;
+
+  dlm_clk_gate u_gate_lookup (
+    .clk        (clk),
+    .enable     (in_valid),
+    .test_enable(scan_en),
+    .gated_clk  (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
     lookup_stream <= in_stream;
     lookup_seq    <= in_seq;
   end
@@ -59,7 +68,16 @@ module dlm_seqtrack
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic classify_clk;
+
+  dlm_clk_gate u_gate_classify (
+    .clk        (clk),
+    .enable     (lookup_valid),
+    .test_enable(scan_en),
+    .gated_clk  (classify_clk)
+  );
+
+  always_ff @(posedge classify_clk) begin
     classify_stream <= lookup_stream;
     classify_seq    <= lookup_seq;
     distance        <= lookup_seq - highest[lookup_stream[SW-1:0]];
@@ -103,12 +121,24 @@ module dlm_seqtrack
   assign cnt_duplicate = classify_valid && stream_known && (same || (behind && near && seen));
 
   // STATE UPDATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic known_enable;
+  logic known_clk;
+
+  assign known_enable = init_start || classify_valid;
+
+  dlm_clk_gate u_gate_known (
+    .clk        (clk),
+    .enable     (known_enable),
+    .test_enable(scan_en),
+    .gated_clk  (known_clk)
+  );
+
+  always_ff @(posedge known_clk or negedge rst_n) begin
     if (!rst_n) begin
       known <= '0;
     end else if (init_start) begin
       known <= '0;
-    end else if (classify_valid) begin
+    end else begin
       known[classify_stream[SW-1:0]] <= 1'b1;
     end
   end
