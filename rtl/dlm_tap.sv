@@ -217,7 +217,9 @@ module dlm_tap
   // The gate opens only when a byte is taken, and then lane 0 is taken
   // exactly when the parser starts the cycle in HEADER. The lanes are chosen
   // from the registered state, so the 64 multiplexers wait for no SFD detect.
-  assign header_pair = parse.state == HEADER && mode_previous && rxdv_q[1] && parse.count != 5'(HEADER_BYTES - 1);
+  // A pair also shifts in an invalid lane 1, because a header cut short is
+  // never read.
+  assign header_pair = parse.state == HEADER && mode_previous && parse.count != 5'(HEADER_BYTES - 1);
 
   always_comb begin
     if (parse.state != HEADER) begin
@@ -320,7 +322,7 @@ module dlm_tap
   always @(posedge clk) begin
     if (rst_n && (take0 || take1)) begin
       header_lane0: assert (take0 == (parse.state == HEADER));
-      header_lanes: assert ((take0 && take1) == header_pair);
+      header_lanes: assert ((take0 && take1) == (header_pair && rxdv_q[1]));
     end
   end
 
