@@ -227,12 +227,19 @@ module dlm_regs #(
   end
 
   // request fields, stable while the request is open
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      op_window <= req_addr[13:12];
-      op_word   <= req_addr[10:2];
-      op_write  <= req_write;
-    end
+  logic op_clk;
+
+  dlm_clk_gate u_gate_op (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gated_clk  (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    op_window <= req_addr[13:12];
+    op_word   <= req_addr[10:2];
+    op_write  <= req_write;
   end
 
   assign hist_host_addr  = op_word;
@@ -372,22 +379,48 @@ module dlm_regs #(
   end
 
   // in address order from 0x080
+  logic        counted   [COUNTERS];  // counter steps at the next edge
   logic [3:0]  increment [COUNTERS];
   logic [31:0] counter   [COUNTERS];
 
-  assign increment[0] = {3'd0, insert_q};
-  assign increment[1] = {3'd0, lookup_q};
-  assign increment[2] = {3'd0, match_q};
-  assign increment[3] = {3'd0, unmatched_q};
-  assign increment[4] = {3'd0, untracked_q};
-  assign increment[5] = {3'd0, evict_q};
+  assign counted[0] = insert_q;
+  assign counted[1] = lookup_q;
+  assign counted[2] = match_q;
+  assign counted[3] = unmatched_q;
+  assign counted[4] = untracked_q;
+  assign counted[5] = evict_q;
+  assign counted[6] = aged_q != 3'd0;
+  assign counted[7] = fifo_drops_q != 4'd0;
+  assign counted[8] = record_drop_q;
+  assign counted[9] = duplicate_q;
+
+  assign increment[0] = 4'd1;
+  assign increment[1] = 4'd1;
+  assign increment[2] = 4'd1;
+  assign increment[3] = 4'd1;
+  assign increment[4] = 4'd1;
+  assign increment[5] = 4'd1;
   assign increment[6] = {1'd0, aged_q};
   assign increment[7] = fifo_drops_q;
-  assign increment[8] = {3'd0, record_drop_q};
-  assign increment[9] = {3'd0, duplicate_q};
+  assign increment[8] = 4'd1;
+  assign increment[9] = 4'd1;
 
+  // initializing is high from the first clock edge in reset, so the gates
+  // also pass the reset and the clear.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic counter_enable;
+    logic counter_clk;
+
+    assign counter_enable = initializing || counted[i];
+
+    dlm_clk_gate u_gate_counter (
+      .clk        (clk),
+      .enable     (counter_enable),
+      .test_enable(scan_en),
+      .gated_clk  (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[i] <= 32'd0;
       end else if (initializing) begin
@@ -432,13 +465,22 @@ module dlm_regs #(
   end
 
   // Held data without reset: read across the crossing only after the toggle.
-  always_ff @(posedge clk) begin
-    if (op_state == OP_DECODE) begin
-      ack_rdata <= register_rdata;
-      ack_error <= initializing;
-    end else if (op_state == OP_MEMORY && memory_ack) begin
-      ack_rdata <= memory_rdata;
-    end
+  // A memory read leaves ack_error low, as the decode that sent it did.
+  logic answer_enable;
+  logic answer_clk;
+
+  assign answer_enable = op_state == OP_DECODE || (op_state == OP_MEMORY && memory_ack);
+
+  dlm_clk_gate u_gate_answer (
+    .clk        (clk),
+    .enable     (answer_enable),
+    .test_enable(scan_en),
+    .gated_clk  (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    ack_rdata <= (op_state == OP_DECODE) ? register_rdata : memory_rdata;
+    ack_error <= op_state == OP_DECODE && initializing;
   end
 
 endmodule
