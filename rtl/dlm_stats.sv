@@ -86,13 +86,39 @@ module dlm_stats
     end
   end
 
+  logic match_clk;
+  logic sum_enable;
+  logic sum_clk;
+
+  dlm_clk_gate u_gate_match (
+    .clk        (clk),
+    .enable     (upd_valid),
+    .test_enable(scan_en),
+    .gated_clk  (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    match_stream    <= upd_stream;
+    match_latency   <= upd_latency;
+    match_reordered <= upd_reordered;
+  end
+
+  // Copied in phase 2, before the next match can load match_latency, and
+  // held until the sum row is applied two cycles later.
+  assign sum_enable = match_phase == 2'd2;
+
+  dlm_clk_gate u_gate_sum (
+    .clk        (clk),
+    .enable     (sum_enable),
+    .test_enable(scan_en),
+    .gated_clk  (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_latency <= match_latency;
+  end
+
   always_ff @(posedge clk) begin
-    if (upd_valid) begin
-      match_stream    <= upd_stream;
-      match_latency   <= upd_latency;
-      match_reordered <= upd_reordered;
-    end
-    sum_latency       <= match_latency;
     reordered_late[0] <= match_reordered;
     reordered_late[1] <= reordered_late[0];
   end
@@ -102,6 +128,9 @@ module dlm_stats
   logic [2:0]           loss_count  [N_STREAMS];
   logic [N_STREAMS-1:0] accumulator_high;
   logic                 flush_clear;
+  logic                 loading;
+  logic                 accumulator_enable;
+  logic                 accumulator_clk;
 
   always_comb begin
     for (int s = 0; s < N_STREAMS; s++) begin
@@ -115,8 +144,27 @@ module dlm_stats
     end
   end
 
-  // Losses of the flush cycle land in the cleared accumulator.
+  // The accumulators take their reset through the gate as well, because a
+  // simulator that starts with rst_n already low shows them no falling edge.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loading <= 1'b1;
+    end else begin
+      loading <= 1'b0;
+    end
+  end
+
+  assign accumulator_enable = loading || init_start || (|loss_valid) || flush_clear;
+
+  dlm_clk_gate u_gate_accumulator (
+    .clk        (clk),
+    .enable     (accumulator_enable),
+    .test_enable(scan_en),
+    .gated_clk  (accumulator_clk)
+  );
+
+  // Losses of the flush cycle land in the cleared accumulator.
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < N_STREAMS; s++) begin
         accumulator[s] <= '0;
@@ -221,10 +269,22 @@ module dlm_stats
   end
 
   always_ff @(posedge clk) begin
-    read_stream    <= entry_stream;
-    read_row       <= entry_row;
-    read_host      <= host_take;
-    read_forward   <= entry_forward;
+    read_stream  <= entry_stream;
+    read_row     <= entry_row;
+    read_host    <= host_take;
+    read_forward <= entry_forward;
+  end
+
+  logic access_clk;
+
+  dlm_clk_gate u_gate_access (
+    .clk        (clk),
+    .enable     (read_valid),
+    .test_enable(scan_en),
+    .gated_clk  (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     access_stream  <= read_stream;
     access_row     <= read_row;
     access_host    <= read_host;
@@ -308,8 +368,43 @@ module dlm_stats
     end
     apply_host    <= access_host && !initializing;
     apply_forward <= access_forward;
-    written[0]    <= row_next;
-    written[1]    <= written[0];
+  end
+
+  // FORWARDED ROWS
+  // written[1] follows written[0] one cycle after each applied row, so it
+  // holds the row applied two cycles earlier whenever that one was valid.
+  logic written_valid;
+  logic written_new_clk;
+  logic written_old_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_valid <= 1'b0;
+    end else begin
+      written_valid <= apply_valid;
+    end
+  end
+
+  dlm_clk_gate u_gate_written_new (
+    .clk        (clk),
+    .enable     (apply_valid),
+    .test_enable(scan_en),
+    .gated_clk  (written_new_clk)
+  );
+
+  dlm_clk_gate u_gate_written_old (
+    .clk        (clk),
+    .enable     (written_valid),
+    .test_enable(scan_en),
+    .gated_clk  (written_old_clk)
+  );
+
+  always_ff @(posedge written_new_clk) begin
+    written[0] <= row_next;
+  end
+
+  always_ff @(posedge written_old_clk) begin
+    written[1] <= written[0];
   end
 
   // HOST ANSWER
@@ -317,6 +412,10 @@ module dlm_stats
   logic        host_word;
   logic [31:0] host_value;
   logic [31:0] sum_high_held;
+  logic        host_data_enable;
+  logic        host_data_clk;
+  logic        sum_high_enable;
+  logic        sum_high_clk;
 
   assign host_word = host_addr[0];
 
@@ -337,13 +436,29 @@ module dlm_stats
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign host_data_enable = apply_valid && apply_host;
+  assign sum_high_enable  = init_start || (host_data_enable && apply_row == ROW_SUM && !host_word);
+
+  dlm_clk_gate u_gate_host_data (
+    .clk        (clk),
+    .enable     (host_data_enable),
+    .test_enable(scan_en),
+    .gated_clk  (host_data_clk)
+  );
+
+  dlm_clk_gate u_gate_sum_high (
+    .clk        (clk),
+    .enable     (sum_high_enable),
+    .test_enable(scan_en),
+    .gated_clk  (sum_high_clk)
+  );
+
+  always_ff @(posedge host_data_clk) begin
     host_data <= host_value;
-    if (init_start) begin
-      sum_high_held <= '0;
-    end else if (apply_valid && apply_host && apply_row == ROW_SUM && !host_word) begin
-      sum_high_held <= base_high;
-    end
+  end
+
+  always_ff @(posedge sum_high_clk) begin
+    sum_high_held <= init_start ? '0 : base_high;
   end
 
   // MEMORIES
@@ -367,7 +482,17 @@ module dlm_stats
     .wdata     (row_next)
   );
 
-  always_ff @(posedge clk) begin
+  // port A data is taken at the end of the access stage
+  logic read_data_clk;
+
+  dlm_clk_gate u_gate_read_data (
+    .clk        (clk),
+    .enable     (access_valid),
+    .test_enable(scan_en),
+    .gated_clk  (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     read_data <= ram_rdata;
   end
 
