@@ -103,10 +103,31 @@ module dlm_hist #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_addr        <= entry_addr;
-    read_host        <= !upd_valid;
-    read_forward     <= entry_forward;
+  // A merge needs read_valid, so the access stage loads on it alone.
+  logic read_clk;
+  logic access_clk;
+
+  dlm_clk_gate u_gate_read (
+    .clk        (clk),
+    .enable     (entry_valid),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  dlm_clk_gate u_gate_access (
+    .clk        (clk),
+    .enable     (read_valid),
+    .test_enable(scan_en),
+    .gated_clk  (access_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_addr    <= entry_addr;
+    read_host    <= !upd_valid;
+    read_forward <= entry_forward;
+  end
+
+  always_ff @(posedge access_clk) begin
     access_addr      <= read_addr;
     access_host      <= read_host || (merge && !upd_valid);
     access_increment <= 2'(!read_host) + 2'(merge && upd_valid);
@@ -114,6 +135,7 @@ module dlm_hist #(
   end
 
   // COUNT STAGE
+  logic [31:0] ram_rdata;
   logic [31:0] base;
   logic [31:0] count_next;
 
@@ -130,14 +152,36 @@ module dlm_hist #(
 
   assign count_next = base + 32'(count_increment);
 
-  always_ff @(posedge clk) begin
+  // port A data joins the count stage at the end of the access stage
+  logic count_clk;
+  logic result_clk;
+
+  dlm_clk_gate u_gate_count (
+    .clk        (clk),
+    .enable     (access_valid),
+    .test_enable(scan_en),
+    .gated_clk  (count_clk)
+  );
+
+  dlm_clk_gate u_gate_result (
+    .clk        (clk),
+    .enable     (count_valid),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     count_addr      <= access_addr;
     count_host      <= access_host;
     count_increment <= access_increment;
     count_forward   <= access_forward;
-    result_addr     <= count_addr;
-    result_host     <= count_host;
-    result_data     <= count_next;
+    read_data       <= ram_rdata;
+  end
+
+  always_ff @(posedge result_clk) begin
+    result_addr <= count_addr;
+    result_host <= count_host;
+    result_data <= count_next;
   end
 
   assign host_ack  = result_valid && result_host;
@@ -146,8 +190,14 @@ module dlm_hist #(
   // WRITE STAGE
   // During initialization the write stage counts through every address.
   logic init_last;
+  logic write_enable;
+  logic write_clk;
+  logic written_valid;
+  logic written_new_clk;
+  logic written_old_clk;
 
-  assign init_last = busy && write_addr == AW'(DEPTH - 1);
+  assign init_last    = busy && write_addr == AW'(DEPTH - 1);
+  assign write_enable = init_start || busy || result_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,7 +213,14 @@ module dlm_hist #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  dlm_clk_gate u_gate_write (
+    .clk        (clk),
+    .enable     (write_enable),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (init_start) begin
       write_addr <= '0;
       write_data <= '0;
@@ -174,13 +231,42 @@ module dlm_hist #(
       write_addr <= result_addr;
       write_data <= result_data;
     end
+  end
+
+  // FORWARDED COUNTS
+  // written[1] follows written[0] one cycle after each write, so it holds
+  // the count written two cycles earlier whenever that one was valid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_valid <= 1'b0;
+    end else begin
+      written_valid <= write_valid;
+    end
+  end
+
+  dlm_clk_gate u_gate_written_new (
+    .clk        (clk),
+    .enable     (write_valid),
+    .test_enable(scan_en),
+    .gated_clk  (written_new_clk)
+  );
+
+  dlm_clk_gate u_gate_written_old (
+    .clk        (clk),
+    .enable     (written_valid),
+    .test_enable(scan_en),
+    .gated_clk  (written_old_clk)
+  );
+
+  always_ff @(posedge written_new_clk) begin
     written[0] <= write_data;
+  end
+
+  always_ff @(posedge written_old_clk) begin
     written[1] <= written[0];
   end
 
   // MEMORY
-  logic [31:0] ram_rdata;
-
   dlm_sram_2p #(
     .DEPTH(DEPTH)
   ) u_ram (
@@ -192,10 +278,6 @@ module dlm_hist #(
     .write_addr(write_addr),
     .wdata     (write_data)
   );
-
-  always_ff @(posedge clk) begin
-    read_data <= ram_rdata;
-  end
 
   // CHECKS
   always @(posedge clk) begin

@@ -85,6 +85,7 @@ module hist_tb #(
   ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .init_start(init_start),
     .busy      (busy),
     .upd_valid (upd_valid),
