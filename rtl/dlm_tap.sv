@@ -211,7 +211,7 @@ module dlm_tap
   // The last eight header bytes are type, stream and sequence number.
   logic [63:0] header;
   logic [63:0] header_next;
-  logic        header_pair;  // both lanes taken
+  logic        header_pair;  // two bytes shift in
   logic        header_clk;
 
   // The gate opens only when a byte is taken, and then lane 0 is taken
