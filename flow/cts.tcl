@@ -136,24 +136,84 @@ foreach net [$block getNets] {
 lappend clock_nets [[[$block findBTerm scan_clk] getNet] getName]
 puts "clock nets for the tree builder: [llength $clock_nets]"
 
-# TREES
-# The trees behind the clock gates come first. The nets that feed the
-# gates are then built again, so that their trees count the time behind
-# each gate and balance the gated registers with the others.
-set gate_feeders {}
-foreach name $clock_nets {
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {![$iterm isOutputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gate_feeders $name
-      break
-    }
-  }
+# GATES AT THE LEAVES
+# Each clock gate is copied until every copy drives at most eight loads,
+# each copy near its group, so that a gate takes the place of a leaf
+# buffer. A gate with its own tree behind it came a gate and a tree later
+# than the other registers and set the insertion of the whole domain.
+proc split_by_place {loads count} {
+  if {[llength $loads] <= $count} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set half [expr {(([llength $loads] + $count - 1) / $count + 1) / 2 * $count}]
+  concat [split_by_place [lrange $loads 0 [expr {$half - 1}]] $count] [split_by_place [lrange $loads $half end] $count]
 }
 
-clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_size $tree_fanout -max_skew $tree_skew \
+set copies 0
+foreach gate [instances_like *] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
+  if {[string match u_clocks.* [$gate getName]]} continue
+  set out_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] <= $tree_fanout} continue
+  set part 0
+  foreach group [split_by_place $loads $tree_fanout] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+    if {$part == 0} {
+      $gate setLocation $x $y
+      incr part
+      continue
+    }
+    set name "[$gate getName]_part$part"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr part
+    incr copies
+  }
+}
+global_connect
+puts "clock gate copies: $copies"
+
+set gated_nets {}
+foreach gate [instances_like *] {
+  if {[string match sg13g2_slgcp* [[$gate getMaster] getName]] && ![string match u_clocks.* [$gate getName]]} {
+    lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+}
+set clock_nets [lmap name $clock_nets { if {$name in $gated_nets} continue; set name }]
+
+# TREES
+# The nets behind the gates need no tree. The others take each gate as a
+# sink with the time behind it, so that the gated registers meet the rest.
+# The core trees are built of the strongest buffer: with the gates at the
+# leaves, the tree builder's smaller stages left the core domain 0.15 ns
+# later at the slow corner. The tap and APB trees, built first, keep its
+# own choice, which is shorter for them.
+set core_nets [lsearch -all -inline -glob $clock_nets core_*]
+set other_nets [lsearch -all -inline -not -glob $clock_nets core_*]
+clock_tree_synthesis -clk_nets $other_nets -sink_clustering_size $tree_fanout -max_skew $tree_skew \
   -apply_ndr none
-clock_tree_synthesis -clk_nets $gate_feeders -sink_clustering_size $tree_fanout -max_skew $tree_skew \
-  -apply_ndr none
+clock_tree_synthesis -clk_nets $core_nets -sink_clustering_size $tree_fanout -max_skew $tree_skew \
+  -apply_ndr none -tree_buf $core_tree_buffer
 read_constraints_again {g x shift}
 estimate_parasitics -placement
 
@@ -200,7 +260,9 @@ estimate_parasitics -placement
 # The taps and branches reach their registers at different times, since
 # they stand at different places along the spine and their trees differ
 # in depth. Each one that is early gets a chain of buffers ahead of its
-# own buffer until it meets the latest.
+# own buffer until it meets the latest of the core domain. The tap and APB
+# trees meet it too but never set it, since no path joins them to the core
+# domain's registers in a mode that is timed.
 proc subtree_sinks {net} {
   set sinks {}
   set queue [list $net]
@@ -235,13 +297,27 @@ proc latest_arrival {pins} {
 set_mode shift
 set roots [concat [lmap inst [concat [instances_like core_tap_*] [instances_like core_branch_*]] { $inst getName }] \
   $balanced]
+
+# A tap whose loads were split drives only its splits. Delays go ahead of
+# the splits alone, since a delay ahead of the tap as well would reach the
+# split's registers twice and raise the target in every round.
+proc feeds_root {root roots} {
+  set net [[[[ord::get_db_block] findInst $root] findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getInst] getName] in $roots} { return 1 }
+  }
+  return 0
+}
+set roots [lmap root $roots { if {[feeds_root $root $roots]} continue; set root }]
+puts "balanced roots: [llength $roots]"
 for {set round 0} {$round < 3} {incr round} {
   set latest {}
   foreach root $roots {
     set sinks [subtree_sinks [[[$block findInst $root] findITerm X] getNet]]
     if {[llength $sinks]} { dict set latest $root [latest_arrival $sinks] }
   }
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  set target [tcl::mathfunc::max {*}[dict values [dict filter $latest key core_*]]]
   set added 0
   dict for {root arrival} $latest {
     set count [expr {int(($target - $arrival) / $balance_step)}]

@@ -50,6 +50,7 @@ set mux_column      25.0      ;# distance of the clock muxes from the west edge
 set sink_buffer     sg13g2_buf_4   ;# drives the flops beside the mux gates
 set divider_cell    sg13g2_sdfrbpq_2
 set split_buffer    sg13g2_buf_8   ;# parts the loads of a tree root over the fanout limit
+set core_tree_buffer sg13g2_buf_16 ;# every stage of the core trees
 set balance_buffer  sg13g2_buf_2
 set balance_step    0.12      ;# about one balance buffer at the slow corner, ns
 set tree_skew       0.4       ;# of the 0.6 ns allowed, the rest for routing and corners
