@@ -213,6 +213,75 @@ Second review
      - ``make unit-clk-mux`` with rst_n asserted in both modes; ``make
        check-modeswitch`` with rst_n asserted in X
 
+Clock gating review
+-------------------
+
+Release 1.1 gates the clocks of register groups that load rarely
+(``runs/power_analysis.rst``) and changes the clock tree to carry the new
+gates. These cases were found by working the change through the first
+layouts and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With a tree of its own behind each new gate, the registers behind a
+       gate arrive a gate delay and three or four tree stages after the
+       others, and the tree builder delays every other register of the
+       domain to them: the first layout of the gated RTL had a core
+       insertion of 3.10 ns in X at the slow corner, over the 2.7 ns limit.
+     - high
+     - Each gate is copied until every copy drives at most eight registers
+       near it, so that a gate takes the place of a leaf buffer. The core
+       trees are built of the strongest buffer, after the tap and APB trees.
+     - own check ``make check-clock-tree`` at both corners in g and x;
+       the release run's record
+   * - G2
+     - The balancing of the core taps delays a tap whose loads were split
+       and each of its splits, so the split's registers get both delays.
+       The latest root then moves later in each round (3.06, 3.11, 3.24 ns
+       in the estimate of the first gated layout).
+     - medium
+     - Only roots that feed no other root are delayed, and the target is
+       the latest root of the core domain. The tap and APB trees meet it but
+       never set it.
+     - the balance lines of the tree stage's log; ``make check-clock-tree``
+   * - G3
+     - The sweep skips its read while AGE_TIMEOUT is zero. When AGE_TIMEOUT
+       is written non-zero between a set's sweep slot and the decision one
+       cycle later, that set is not aged in this pass but in the next, at
+       least 1,536 core cycles later.
+     - low
+     - The interface states that the sweep reads only while aging is on,
+       and that a set passed while aging was off is judged on the next
+       pass. No entry is lost or counted twice.
+     - bench run ``aging``, which turns aging off and on around pending
+       entries (seeds 1 to 5)
+   * - G4
+     - A gate samples its enable before its registers' clock edge. An
+       enable made late by logic (the loss accumulators' enable comes from
+       the pending banks beside the monitor keep-out) would miss the gate's
+       setup.
+     - medium
+     - Every enable is a register or two to three gates from registers.
+       The gates' setup is timed with the rest at both corners in every
+       mode.
+     - the sign-off command's setup check; the release run's record
+   * - G5
+     - A gate enable stuck high gives back the ungated design, whose extra
+       loads nothing reads, so no test at the ports can catch it.
+     - low
+     - None needed: the function is unchanged. The command's mutant check
+       replaces such a mutant when its proof finishes; the others stay as
+       survivors within the bars.
+     - the command's mutant check
+
 Mutant survivors
 ----------------
 

@@ -549,6 +549,15 @@ We therefore build the core tree on a designed trunk:
 - The tree builder builds only the levels below the trunk's taps, with
   about 0.7 ns left for them.
 
+Below the taps, every clock gate is a leaf. A gate with a tree of its own
+behind it (a gate delay of about 0.3 ns and three or four stages) made its
+registers the latest of the domain, and the tree builder then delayed all
+the others to them. Each gate is therefore copied until every copy drives
+at most eight registers near it, in the place of a leaf buffer, and the
+core trees are built of sg13g2_buf_16, which gave them fewer stages than
+the tree builder's own choice. Early taps and branches get delay buffers until they meet
+the latest root of the core domain.
+
 The tap tree covers only the west band and needs no trunk. Each muxed tree
 serves two sources, and in G tap and core share ref_1g, so one physical
 tree per clock must meet the skew limit of 0.6 ns and the insertion limit
@@ -837,8 +846,11 @@ Scan and clock gating
 - No chain ends on a synchronizer's first stage, because that stage must
   drive only its second stage to keep the full cycle for settling.
 - Clock gates are sg13g2_slgcp_1 with the test enable on scan_en. They
-  gate the FIFO and record entries, the tracker windows, the last-latency
-  registers and the register file.
+  gate the FIFO and record entries, the tracker windows and stages, the
+  taps' header and timestamp registers, the arbiter's grant, the coarse
+  Gray time, the pending table's read registers and event stage, the
+  latency unit's stages, the histograms' and the statistics unit's stages
+  and accumulators, and the register file's counters and response.
 - In shift, scan_mode bypasses every reset synchronizer with the raw pin
   and holds the divided clock low.
 
