@@ -42,7 +42,7 @@ puts "eco: setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slac
 if {$misses || $limits} {
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design -cap_margin $load_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin 0.0
   detailed_placement

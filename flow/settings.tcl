@@ -56,6 +56,7 @@ set balance_step    0.12      ;# about one balance buffer at the slow corner, ns
 set tree_skew       0.4       ;# of the 0.6 ns allowed, the rest for routing and corners
 set hold_margin     0.1       ;# the memories' input hold needs it
 set setup_margin    0.1       ;# sign-off's extraction read up to 0.09 ns worse than our own
+set load_margin     10        ;# percent of each capacitance limit, since sign-off's extraction read 3% more
 
 # ROUTING
 set signal_layers   {Metal1 Metal5}
