@@ -23,7 +23,8 @@ all: check-place check-floorplan
 # The flow's part of the landing checks.
 .PHONY: ci ci-flow
 ci-flow: check-place check-floorplan check-floorplan-case equiv early unit-clk-mux
-ci: ci-function ci-flow unit-hist unit-latency unit-latency-sim unit-latency-case doc
+ci: ci-function ci-flow unit-hist unit-latency unit-latency-sim unit-latency-case \
+  unit-pending-bank unit-pending-bank-sim unit-pending-bank-case doc
 
 # Lock, design, bench, coverage and mutants by the sign-off command, in a
 # folder of its own.

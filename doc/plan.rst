@@ -906,6 +906,11 @@ Verification plan
   streaks, recurring bins and host reads, at depths 512 and 256.
 - A unit test of the clock mux measures every phase through 16 switches
   and at rst_n assertion in both modes.
+- A unit test of one pending bank ages a run of consecutive sets and
+  expects each of them once, in set order, two frames apart. It also
+  covers the masking around an aged entry, an event write in the frame of
+  the sweep read, and slots that pass while aging is off. It must fail on
+  a copy of the bank whose sweep steps twice after each invalidate.
 - Sign-off runs the testbench on the RTL and the netlists, with coverage and
   mutants, and proves the netlist equal to the RTL.
 - Our own simulations on the routed netlist shift through every scan chain,

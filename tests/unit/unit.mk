@@ -95,3 +95,51 @@ unit-latency-case:
 	  if test $$status -eq 0; then echo "FAIL unit-latency-case: the test passed on a unit that bins 27 as 31"; exit 1; fi
 	grep -q 'expected bin 27' $(UNIT_DIR)/latency_case/latency.log
 	@echo "PASS unit-latency-case: the test fails on a unit that bins 27 as 31"
+
+# PENDING BANK: the sweep's set order and the masking around an aged entry
+PENDING_BANK_RTL     ?= rtl/dlm_pending_bank.sv
+PENDING_BANK_COMPILE  = -DFUNCTIONAL --timescale 1ns/1ps --top pending_bank_tb \
+  +libext+.sv+.v -y $(CURDIR)/rtl -y $(CURDIR)/tb/models \
+  $(CURDIR)/rtl/dlm_pkg.sv \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(abspath $(PENDING_BANK_RTL)) \
+  $(CURDIR)/tests/unit/pending_bank_tb.sv
+
+PENDING_BANK_CHECK = status=$$?; tail -n 6 $(1); \
+  if test $$status -ne 0 || grep -q '%Error' $(1) || ! grep -q '^PASS pending_bank_tb' $(1); then \
+    echo "FAIL pending_bank_tb: exit status $$status, $$(grep -c '%Error' $(1)) error reports, see $(1)"; exit 1; \
+  fi
+
+.PHONY: unit-pending-bank unit-pending-bank-sim unit-pending-bank-case
+
+unit-pending-bank:
+	mkdir -p $(UNIT_DIR)/pending_bank
+	timeout $(UNIT_TIMEOUT) verilator --binary --timing --assert -j $(UNIT_THREADS) \
+	  --x-assign unique --x-initial unique -Wno-fatal \
+	  -Mdir $(UNIT_DIR)/pending_bank -o pending_bank_tb $(PENDING_BANK_COMPILE) \
+	  > $(UNIT_DIR)/pending_bank/build.log 2>&1 || { tail -n 30 $(UNIT_DIR)/pending_bank/build.log; exit 1; }
+	timeout $(UNIT_TIMEOUT) $(UNIT_DIR)/pending_bank/pending_bank_tb +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEED) \
+	  +verilator+error+limit+1000000 +seed=$(UNIT_SEED) > $(UNIT_DIR)/pending_bank.log 2>&1; \
+	  $(call PENDING_BANK_CHECK,$(UNIT_DIR)/pending_bank.log)
+
+unit-pending-bank-sim:
+	@test -n "$(SIM_RUN)" || { echo "FAIL pending_bank_tb: SIM_RUN is not set, so the simulator run cannot start"; exit 1; }
+	mkdir -p $(UNIT_DIR)/pending_bank_sim
+	cd $(UNIT_DIR)/pending_bank_sim && timeout $(UNIT_TIMEOUT) $(SIM_RUN) $(PENDING_BANK_COMPILE) +seed=$(UNIT_SEED) \
+	  > $(abspath $(UNIT_DIR))/pending_bank_sim.log 2>&1; \
+	  $(call PENDING_BANK_CHECK,$(abspath $(UNIT_DIR))/pending_bank_sim.log)
+
+# The same test on a copy of the bank whose sweep steps twice after each
+# invalidate, so the set after an aged entry waits a whole pass.
+unit-pending-bank-case:
+	mkdir -p $(UNIT_DIR)/pending_bank_case
+	sed -f tests/cases/pending_sweep_skip.sed rtl/dlm_pending_bank.sv > $(UNIT_DIR)/pending_bank_case/dlm_pending_bank.sv
+	test "$$(diff rtl/dlm_pending_bank.sv $(UNIT_DIR)/pending_bank_case/dlm_pending_bank.sv | grep -c '^>')" -eq 1
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit-pending-bank UNIT_DIR=$(UNIT_DIR)/pending_bank_case \
+	  PENDING_BANK_RTL=$(UNIT_DIR)/pending_bank_case/dlm_pending_bank.sv > $(UNIT_DIR)/pending_bank_case.log 2>&1; \
+	  status=$$?; \
+	  if test $$status -eq 0; then echo "FAIL unit-pending-bank-case: the test passed on a bank whose sweep skips the set after an aged entry"; exit 1; fi
+	grep -q 'not aged within one pass' $(UNIT_DIR)/pending_bank_case/pending_bank.log
+	@grep -m 3 'not aged within one pass' $(UNIT_DIR)/pending_bank_case/pending_bank.log
+	@echo "PASS unit-pending-bank-case: the test fails on a bank whose sweep skips the set after an aged entry"

@@ -152,6 +152,7 @@ make check-views # the own check of the hand-off views
 make sim         # the top-level testbench, every run
 make unit-hist   # histogram unit test at both depths
 make unit-latency  # latency unit test
+make unit-pending-bank  # pending bank unit test
 make doc         # builds the documents
 ```
 
@@ -159,8 +160,8 @@ The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks, the flow through detailed placement with
 its checks of constraints, macros, supplies, floorplan and scan targets,
 the equivalence proof of the placed netlist against the RTL, the sign-off
-command's early check on the placed layout, the clock-mux, histogram and
-latency unit tests, and the document build.
+command's early check on the placed layout, the clock-mux, histogram,
+latency and pending bank unit tests, and the document build.
 
 `make signoff` rebuilds every stage from synthesis to GDS, runs the
 sign-off command on all checks, and then the own checks on the same layout
