@@ -140,7 +140,9 @@ puts "clock nets for the tree builder: [llength $clock_nets]"
 # Each clock gate is copied until every copy drives at most eight loads,
 # each copy near its group, so that a gate takes the place of a leaf
 # buffer. A gate with its own tree behind it came a gate and a tree later
-# than the other registers and set the insertion of the whole domain.
+# than the other registers and set the insertion of the whole domain. The
+# gate's weak output then drives one buffer beside it, which keeps the
+# registers' clock edges within sign-off's 150 ps at the typical corner.
 proc split_by_place {loads count} {
   if {[llength $loads] <= $count} { return [list $loads] }
   set xs [lmap load $loads { lindex $load 1 }]
@@ -152,42 +154,46 @@ proc split_by_place {loads count} {
 }
 
 set copies 0
+set leaf_master [$db findMaster $gate_buffer]
 foreach gate [instances_like *] {
   if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
   if {[string match u_clocks.* [$gate getName]]} continue
-  set out_net [[$gate findITerm GCLK] getNet]
   set loads {}
-  foreach iterm [$out_net getITerms] {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [[$iterm getInst] getLocation] x y
     lappend loads [list $iterm $x $y]
   }
-  if {[llength $loads] <= $tree_fanout} continue
+  if {![llength $loads]} continue
   set part 0
   foreach group [split_by_place $loads $tree_fanout] {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
-    if {$part == 0} {
-      $gate setLocation $x $y
-      incr part
-      continue
-    }
     set name "[$gate getName]_part$part"
-    set copy [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    if {$part == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect [odb::dbNet_create $block ${name}_clock]
+      incr copies
     }
-    set net [odb::dbNet_create $block ${name}_clock]
-    [$copy findITerm GCLK] connect $net
+    set leaf [odb::dbInst_create $block $leaf_master ${name}_leaf]
+    [$leaf findITerm A] connect [[$copy findITerm GCLK] getNet]
+    set net [odb::dbNet_create $block ${name}_leaf_clock]
+    [$leaf findITerm X] connect $net
     foreach load $group {
       set iterm [lindex $load 0]
       $iterm disconnect
       $iterm connect $net
     }
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
+    foreach inst [list $copy $leaf] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
     incr part
-    incr copies
   }
 }
 global_connect

@@ -44,7 +44,7 @@ foreach scene_mode {g x shift} {
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $load_margin
 repair_timing -setup -setup_margin 0.0
 detailed_placement
 check_placement -verbose

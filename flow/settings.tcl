@@ -51,12 +51,13 @@ set sink_buffer     sg13g2_buf_4   ;# drives the flops beside the mux gates
 set divider_cell    sg13g2_sdfrbpq_2
 set split_buffer    sg13g2_buf_8   ;# parts the loads of a tree root over the fanout limit
 set core_tree_buffer sg13g2_buf_16 ;# every stage of the core trees
+set gate_buffer     sg13g2_buf_8   ;# drives the registers behind a clock gate
 set balance_buffer  sg13g2_buf_2
 set balance_step    0.12      ;# about one balance buffer at the slow corner, ns
 set tree_skew       0.4       ;# of the 0.6 ns allowed, the rest for routing and corners
 set hold_margin     0.1       ;# the memories' input hold needs it
 set setup_margin    0.1       ;# sign-off's extraction read up to 0.09 ns worse than our own
-set load_margin     10        ;# percent of each capacitance limit, since sign-off's extraction read 3% more
+set load_margin     20        ;# percent of each capacitance limit, since sign-off's extraction read 12% more
 
 # ROUTING
 set signal_layers   {Metal1 Metal5}
