@@ -287,7 +287,8 @@ Mutant survivors
 
 The sign-off command's mutant check draws 30 mutants over all modules and
 20 in control logic. Four survived the bench of the RTL freeze. Each got a
-test, and three are now caught by the bench.
+test, and three are now caught by the bench. One more survived the clock
+gating of release 1.1 and got a unit test.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +315,16 @@ test, and three are now caught by the bench.
        when a carrying match lands one cycle after the SUM_LO read
      - bench run ``reads``: stream 0 is shifted until the SUM_LO read lands
        one cycle before the carrying match
+   * - ``u_pending.u_bank[2]``, ``sweep_was_read`` stuck at 1 in phase 1
+     - Since release 1.1 the sweep's decision takes its own flag of a
+       completed read, so this flag only steps the set index. Stuck at 1 it
+       steps twice after each invalidate, and the set after an aged entry
+       is judged one pass later, which no run of the top-level bench waits
+       for
+     - unit test ``make unit-pending-bank`` (both simulators): twelve
+       consecutive sets aged once each, in set order, two frames apart; it
+       fails on a bank with this mutant (``make unit-pending-bank-case``).
+       The command's mutant check does not count this test
    * - ``dlm_latency``, bin 27 sent to bin 31
      - Not equivalent. Bin 27 needs a latency of 13.4 ms, bin 31 214.7 ms
        and the clip 429.5 ms. A time load starts a clear and a mode switch

@@ -120,8 +120,8 @@ Each bank sweeps its 512 sets in order. In each arbitration frame it either
 reads the next entry or writes the invalidate of the entry it found aged in
 the frame before, so a pass over the table takes at least 1,536 core cycles.
 While ``AGE_TIMEOUT`` is zero the sweep still steps through the sets in the
-same frames but leaves the memory idle, and a set whose slot passes then is
-judged on the next pass.
+same frames but does not read them (an invalidate found before is still
+written), and a set whose slot passes then is judged on the next pass.
 An entry is aged when
 ``AGE_TIMEOUT`` is not zero and
 

@@ -246,9 +246,13 @@ before, so a pass takes between 1,536 and 3,072 core cycles (12.3 us to
 the sweep reads it. The sweep then holds the set and way until its write.
 
 - An event that reads that entry in the meantime treats it as invalid.
-- An event that writes the entry in the meantime cancels the sweep's write.
+- The invalidate is written in phase 1, ahead of the event's own write in
+  phase 2 of that frame, so it never removes an entry that an event wrote.
 - An entry that an event writes in the frame of the sweep read is not aged
   by that read.
+- While AGE_TIMEOUT is zero the sweep steps through its sets in the same
+  frames without reading them, and a set whose slot passes then is judged
+  on the next pass. An invalidate found before is still written.
 
 Every entry is therefore counted once, as matched, evicted or aged.
 
