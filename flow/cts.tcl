@@ -220,6 +220,19 @@ clock_tree_synthesis -clk_nets $other_nets -sink_clustering_size $tree_fanout -m
   -apply_ndr none
 clock_tree_synthesis -clk_nets $core_nets -sink_clustering_size $tree_fanout -max_skew $tree_skew \
   -apply_ndr none -tree_buf $core_tree_buffer
+# LOCKUP LATCHES
+# A scan lockup latch clocked behind a gate stands by the next chain, away
+# from the gate's registers, so the buffer that drives it is made the
+# strongest to keep its clock edge sharp over the longer wire.
+foreach latch [instances_like scan_lockup_*] {
+  if {![string match sg13g2_dll* [[$latch getMaster] getName]]} continue
+  foreach iterm [[[$latch findITerm GATE_N] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *_leaf [[$iterm getInst] getName]]} {
+      [$iterm getInst] swapMaster [$db findMaster $core_tree_buffer]
+    }
+  }
+}
+
 read_constraints_again {g x shift}
 estimate_parasitics -placement
 
