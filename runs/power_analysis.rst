@@ -197,3 +197,18 @@ Not done
 - Per-unit combinational power could not be split, as above.
 - The estimates are the analysis's; the measured figures are in the
   release record.
+
+After the first gated layouts
+-----------------------------
+
+The first power run of the gated RTL (G window, 55.1 mW) showed one more
+candidate. The event FIFOs' registers drew 4.40 mW in G against 0.97 mW
+over the near-idle run, although their 2,912 word registers were gated in
+release 1.0.1 already: the tap's header shifts on every byte of a frame,
+and the write bus carries it to the data pins of all eight words of each
+FIFO. Passing the word to the entries only in the cycle of a write
+(operand isolation, 91 AND gates per FIFO) should save about 3 mW in G.
+It was tried on the gated RTL: its layout came out of the tree builder
+with a core insertion of 3.48 ns in X, against 2.56 ns without it, since
+the tree builder's result moves with small changes of the placement (see
+the release record). It is not in this release, and stays a candidate.
