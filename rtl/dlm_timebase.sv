@@ -88,10 +88,12 @@ module dlm_timebase
   end
 
   // CHECKS
+  // Until the first reset the flag is unknown in a four-state run, and the
+  // second check waits for it; with the flag known it compares all bits.
   always @(posedge clk) begin
     if (rst_n) begin
       coarse_one_step: assert ($past(load) || $countones(coarse_gray ^ coarse ^ (coarse >> 1)) <= 1);
-      coarse_current: assert (coarse_moved || coarse_gray == (coarse ^ (coarse >> 1)));
+      coarse_current: assert (coarse_moved !== 1'b0 || coarse_gray === (coarse ^ (coarse >> 1)));
     end
   end
 
