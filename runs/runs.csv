@@ -31,3 +31,6 @@ signoff_release,signoff,shift,17.234,0.00,0.066,0,0,903464,runs/signoff_release.
 signoff_release_1_0_1,signoff,g,0.264,0.00,0.066,0,0,903464,runs/signoff_release_1_0_1.rst
 signoff_release_1_0_1,signoff,x,0.819,0.00,0.066,0,0,903464,runs/signoff_release_1_0_1.rst
 signoff_release_1_0_1,signoff,shift,17.234,0.00,0.066,0,0,903464,runs/signoff_release_1_0_1.rst
+signoff_release_1_1,signoff,g,0.276,0.00,0.060,0,0,894777,runs/signoff_release_1_1.rst
+signoff_release_1_1,signoff,x,0.942,0.00,0.060,0,0,894777,runs/signoff_release_1_1.rst
+signoff_release_1_1,signoff,shift,17.597,0.00,0.060,0,0,894777,runs/signoff_release_1_1.rst

@@ -6,16 +6,16 @@ dlm,bench_g_window_end_ns,34463
 dlm,bench_g_window_start_ns,8876
 dlm,bench_x_window_end_ns,1.7013e+06
 dlm,bench_x_window_start_ns,1.6236e+06
-dlm,cell_area_um2,903464
+dlm,cell_area_um2,894777
 dlm,core_area_um2,3.49394e+06
 dlm,die_area_um2,3.57781e+06
-dlm,excepted_endpoints,4835
+dlm,excepted_endpoints,4917
 dlm,exceptions,18
-dlm,hold_slack_ns,0.065921
+dlm,hold_slack_ns,0.059525
 dlm,max_delays_ns,67.2
 dlm,period_ns,8
-dlm,power_mw,67.4781
-dlm,setup_slack_ns,0.263508
-dlm,synth_cells,25586
-dlm,timed_endpoints,57490
-dlm,wire_length_um,2.94307e+06
+dlm,power_mw,54.2657
+dlm,setup_slack_ns,0.276384
+dlm,synth_cells,24332
+dlm,timed_endpoints,60325
+dlm,wire_length_um,2.98306e+06
