@@ -146,8 +146,8 @@ are measured: a lookup whose start frame delimiter reaches the egress pins
 at least that long after its ingress copy's reaches the ingress pins finds
 the entry. Shorter paths are outside the specification.
 
-Jitter is ``|latency - last|``, where ``last`` is the stream's previous
-latency. The first match of a stream after reset or a clear sets ``last``
+Jitter is ``|latency - last|``, where ``last`` is the latency of the
+stream's previous match that was not a duplicate. The first match of a stream after reset or a clear sets ``last``
 and gives no jitter update.
 
 Each value is binned as the position of the leading one of
@@ -170,8 +170,32 @@ clear
 d >= 2^31, b >= 32                 reordered: REORDER of the stream
 =================================  ===================================================
 
-Every match, duplicate or not, updates both histograms (jitter as above),
-the statistics and the record stream.
+A match that the tracker finds duplicate still counts in ``DUPLICATES``
+and still gives a record, with bits 57 and 56 both set. No other match
+gives that pair, since a stream's first match is never reordered. It
+updates neither histogram, no statistics word (MIN, MAX, SUM, COUNT,
+REORDER) and not the stream's last latency, so the jitter of the stream's
+next match is taken against the last latency that was not a duplicate.
+Every other match updates the latency histogram, the jitter histogram (as
+above), the statistics and the record stream.
+
+A duplicate here is one of the two tracker cases above, which needs a
+second pending entry of the same stream and sequence number, that is, a
+second ingress copy. The figures then keep the first match in grant order,
+which is the copy that arrived first when the copies share one egress tap,
+as the singleton definition of A One-Way Delay Metric for IP Performance
+Metrics, section 3, asks. Two egress copies of one ingress frame give one
+match and one lookup counted in ``UNMATCHED``, whichever is granted first.
+An older copy more than 31 numbers behind the highest is counted as
+reordered and updates every figure, since the window no longer holds its
+number.
+
+The statistics frame of a duplicate is free, so a host read or a loss flush
+may take it as in a frame without a match.
+
+Release 1.1 updates both histograms, the statistics and the stream's last
+latency on every match, duplicate or not, and marks a duplicate's record
+like any other match (bit 57 clear, bit 56 clear).
 
 Statistics
 ----------
@@ -183,7 +207,8 @@ Row  Word 0       Word 1       Update on a match
 ===  ===========  ===========  ================================================
 0    MIN          MAX          minimum and maximum latency
 1    SUM_LO       SUM_HI       64-bit sum of latencies, wrapping
-2    COUNT        REORDER      matches, and matches counted reordered
+2    COUNT        REORDER      matches that are not duplicates, and matches
+                               counted reordered
 3    LOSS         reserved     evictions and aged entries of the stream
 ===  ===========  ===========  ================================================
 
@@ -193,15 +218,16 @@ every other word is 0. Row 3 word 1 always reads 0.
 Record stream
 -------------
 
-Each match gives one record.
+Each match gives one record, a duplicate included.
 
 =======  ==============================================================
 Bits     Field
 =======  ==============================================================
 63:60    stream
 59:58    egress tap
-57       reordered, as counted in REORDER
-56       first match of the stream since reset or clear (no jitter)
+57       reordered, as counted in REORDER; set with bit 56 for a duplicate
+56       first match of the stream since reset or clear (no jitter); set
+         with bit 57 for a duplicate
 55:32    sequence number bits 23:0
 31:0     latency
 =======  ==============================================================
@@ -229,7 +255,7 @@ PSLVERR has no effect.
 ==========  ==============  ======  ======  ===================================================
 Address     Name            Access  Domain  Content
 ==========  ==============  ======  ======  ===================================================
-0x000       ID              RO      APB     0x444C_4D01
+0x000       ID              RO      APB     0x444C_4D02 (release 1.1: 0x444C_4D01)
 0x004       MODE            RW      APB     bit 0: 0 selects G, 1 selects X; reset 0
 0x008       STATUS          RO      APB     bit 0 muxes on the X sources, bit 1 switch in
                                             progress, bit 2 core in reset

@@ -5,8 +5,9 @@ Plan
 1G/2.5G network test probe (Bauska-DLM). It timestamps probe frames on four
 receive taps, pairs each egress frame with its ingress copy in a hashed
 pending table, and turns every pair into a latency, a jitter value, two
-histogram counts, per-stream statistics and a 64-bit record for the host.
-Entries that stay unmatched past a timeout are counted as lost.
+histogram counts, per-stream statistics and a 64-bit record for the host. A
+pair that the sequence tracker finds duplicate gives only its record and its
+counts. Entries that stay unmatched past a timeout are counted as lost.
 
 The engine is one flat level on IHP SG13G2, with a 125 MHz core clock,
 about 31,000 cells (estimate) and 8 SRAM macros. We keep it flat. At this
@@ -190,7 +191,11 @@ The latency is the egress timestamp minus the ingress timestamp modulo
 2^38, clipped to 32 bits (429 ms). Jitter is the magnitude of the change
 from the stream's previous latency, which the latency unit keeps in flops.
 The first match of a stream after reset or a clear sets the previous
-latency and gives no jitter update.
+latency and gives no jitter update. A match that the tracker finds
+duplicate counts in the counters and gives a record, but leaves both
+histograms, the statistics and the previous latency as they are (release
+1.2, made as an ECO on release 1.1's layout, see `ECO of release 1.2
+<eco.html>`_).
 
 A value is binned at the position of its leading one after a right shift
 that the host sets for each histogram (BIN_SHIFT), which gives 32
