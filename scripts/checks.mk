@@ -122,6 +122,7 @@ check-scan-sdf-case: $(CHECKS)/sdf/fast.sdf
 XCHECK_DIR        := $(CHECKS)/xcheck
 XCHECK_EDITS      ?=
 XCHECK_SEED       ?= 1
+XCHECK_BENCH      ?= tests/xcheck/xcheck_tb.sv
 CHECK_RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_KIT_CELLS   := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
@@ -151,7 +152,7 @@ check-xstate-rtl: $(CHECK_CELL_MODELS)
 	@mkdir -p $(XCHECK_DIR)/rtl
 	@rm -f $(XCHECK_DIR)/rtl/failed
 	@printf "%s\n" +define+FUNCTIONAL $(abspath $(CHECK_RTL) $(CHECK_CELL_MODELS)) $(CHECK_SRAM_MODELS) \
-	  $(abspath tests/xcheck/xcheck_tb.sv) > $(XCHECK_DIR)/rtl/files.f
+	  $(abspath $(XCHECK_BENCH)) > $(XCHECK_DIR)/rtl/files.f
 	@$(call xcheck_run,$(XCHECK_DIR)/rtl/rtl_g.log,$(call simulate_rtl_four_state,$(XCHECK_DIR)/rtl/files.f,xcheck_tb,$(XCHECK_SEED),+mode=g))
 	@$(call xcheck_run,$(XCHECK_DIR)/rtl/rtl_x.log,$(call simulate_rtl_four_state,$(XCHECK_DIR)/rtl/files.f,xcheck_tb,$(XCHECK_SEED),+mode=x))
 	@test ! -e $(XCHECK_DIR)/rtl/failed
@@ -164,7 +165,7 @@ check-xstate-netlist:
 	python3 scripts/netlist_for_sim.py $(CHECK_NETLIST) $(XCHECK_DIR)/netlist/netlist.v $(if $(XCHECK_EDITS),--edits $(XCHECK_EDITS))
 	$(call clock_state,$(XCHECK_DIR)/netlist/netlist.v,xcheck_tb,$(XCHECK_DIR)/netlist/clock_state.txt)
 	@printf "%s\n" +define+FUNCTIONAL $(CHECK_KIT_CELLS) $(CHECK_SRAM_MODELS) $(abspath $(XCHECK_DIR)/netlist/netlist.v \
-	  tests/xcheck/xcheck_tb.sv) > $(XCHECK_DIR)/netlist/files.f
+	  $(XCHECK_BENCH)) > $(XCHECK_DIR)/netlist/files.f
 	@$(call xcheck_run,$(XCHECK_DIR)/netlist/netlist_g.log,$(call simulate_netlist_four_state,$(XCHECK_DIR)/netlist/files.f,xcheck_tb,$(XCHECK_SEED),$(XCHECK_DIR)/netlist/clock_state.txt,+mode=g))
 	@$(call xcheck_run,$(XCHECK_DIR)/netlist/netlist_x.log,$(call simulate_netlist_four_state,$(XCHECK_DIR)/netlist/files.f,xcheck_tb,$(XCHECK_SEED),$(XCHECK_DIR)/netlist/clock_state.txt,+mode=x))
 	@test ! -e $(XCHECK_DIR)/netlist/failed
