@@ -282,6 +282,90 @@ layouts and the specification.
        survivors within the bars.
      - the command's mutant check
 
+Release 1.2 review
+------------------
+
+Before the ECO script was written, the changed specification and the patch
+plan (`ECO of release 1.2 <eco.html>`_) were read against release 1.1's
+RTL by a reader who had not seen the patch, through the tracker's classify
+stage, the latency unit's stages, the histogram loop, the statistics
+frames and flushes, the record FIFO and the clock gates. The pipeline
+change was found sound. The faults were in the specification's wording
+and in one step of the netlist recipe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - One ingress copy, two egress copies on taps 2 and 3, the earlier one
+       queued behind older lookups on tap 2. The arbiter serves the egress
+       taps in turn, so the later copy matches first and its latency enters
+       the figures; the earlier copy finds no entry and counts in
+       ``UNMATCHED``. The draft said that the figures keep the first copy
+       to arrive.
+     - medium
+     - Specification: a duplicate needs a second ingress copy; the figures
+       keep the first match in grant order, which is the first copy to
+       arrive only when the copies share one egress tap; egress copies of
+       one ingress frame give one match and unmatched lookups. The design
+       is unchanged.
+     - text of Ports and registers, section Latency, jitter and tracker;
+       the behaviour is release 1.1's and no test was added for it
+   * - E2
+     - A second copy of sequence number 1 after matches up to 40 is 39
+       behind the highest, outside the window, so it counts as reordered
+       and updates every figure, against the draft's claim that a
+       duplicated probe's figures are its first copy's.
+     - low
+     - Specification: a copy more than 31 numbers behind the highest is
+       counted as reordered and updates every figure.
+     - text of the same section; the tracker's cases are release 1.1's
+   * - E3
+     - Latencies 100, then a duplicate of 500, then 120 on one stream. The
+       jitter definition still read "the stream's previous latency", which
+       gives 380 where the rest of the section gives 20.
+     - low
+     - Jitter is taken against the latency of the stream's previous match
+       that was not a duplicate.
+     - bench run ``floor`` of the ECO's bench: a match after a duplicate
+       whose latency lies in another jitter bin
+   * - E4
+     - The recipe for ID bit 1 adds the decode of word 0 from
+       ``apb_paddr[7:2]`` alone. If the local read data bit were not
+       qualified by the page decode after that point, a read of the
+       unmapped 0x0100 would load 0x2 into PRDATA at its start.
+     - low
+     - The edit is made on the local read data bit ahead of the page and
+       start qualification, which the script finds as the widest net of the
+       bit's cone fed only by address bits and APB page registers; the
+       ECO's netlist is then proved against the patched RTL.
+     - the ECO configuration's equiv check (proved) and the netlist cone
+       comparison after the layout stage
+   * - E5
+     - The plan's opening said that every pair gives histogram counts and
+       statistics, and its latency section that a duplicate gives "a record
+       and nothing else", though a duplicate also counts in ``MATCHES``,
+       ``EGRESS_EVENTS`` and ``DUPLICATES``. The draft cited the delay
+       metric by its number.
+     - low
+     - Both sentences corrected; the metric is cited by title and section.
+     - documents only
+
+The reader also named three weaknesses without a failing case. The
+duplicate flag is taken from the counter register's D pin, and the gated
+enables drive 64 clock gate copies: the ECO's layout stage reports the
+flag's paths, gates each enable next to its copies, and sign-off times
+every copy. The bench's cases of a duplicate between two updates of one
+bin leave the first update written before the second is read, so they meet
+neither merge nor forwarding; host reads of that bin in the gap would, and
+they are not in the bench yet (listed as open in the README).
+
 Mutant survivors
 ----------------
 
