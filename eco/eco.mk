@@ -126,8 +126,10 @@ endif
 # SIGN-OFF OF THE ECO
 ECO_SIGNOFF := build/signoff/dlm_eco
 
-.PHONY: eco-signoff
-eco-signoff: $(ECO_LAYOUT)/dlm.gds $(ECO)/synth/dlm.v eco-sources
+.PHONY: eco-ready eco-signoff
+eco-ready: $(ECO_LAYOUT)/dlm.gds $(ECO)/synth/dlm.v eco-sources
+
+eco-signoff: eco-ready
 	signoff run signoff/dlm_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # OWN CHECKS ON THE ECO'S LAYOUT
