@@ -363,8 +363,13 @@ enables drive 64 clock gate copies: the ECO's layout stage reports the
 flag's paths, gates each enable next to its copies, and sign-off times
 every copy. The bench's cases of a duplicate between two updates of one
 bin leave the first update written before the second is read, so they meet
-neither merge nor forwarding; host reads of that bin in the gap would, and
-they are not in the bench yet (listed as open in the README).
+neither merge nor forwarding. The ECO's bench now reads that bin back to
+back over APB through the sequence and checks each value against the
+model's counts before and after the read; at seed 1 one read lands in the
+gap of the stream's own duplicate (value 4 of 6) and is most likely
+forwarded the update before it. The other gap is not met at seed 1. On a
+copy of the histogram unit with forwarding turned off, for every read or
+for host reads alone, the floor run fails on the read after the gap.
 
 Mutant survivors
 ----------------

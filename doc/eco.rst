@@ -143,4 +143,7 @@ applied. Its duplicates case covers a duplicate right after a stream's
 first match, a duplicate of a reordered number (window bit set), a
 duplicate between two updates of one histogram bin, a duplicate in a frame
 where a loss flush is due, and a match after a duplicate whose jitter uses
-the earlier latency. The latency unit's test is patched the same way.
+the earlier latency. Through that sequence the bench reads the latency bin
+of the updates around the duplicates over APB, back to back, and checks
+every value against the model's counts before and after the read. The
+latency unit's test is patched the same way.

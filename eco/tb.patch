@@ -125,7 +125,7 @@
      $display("race on sets %0d..%0d: stream 0 %0d matched, %0d aged; stream 1 %0d matched, %0d aged", first_set,
               first_set + RACE_SETS - 1, matched_a, loss_a - loss_a_before, matched_b, loss_b - loss_b_before);
    endtask
-@@ -2684,6 +2725,181 @@
+@@ -2684,6 +2725,257 @@
      loose_records = 0;
    endtask
  
@@ -159,6 +159,76 @@
 +    dup_slots.push_back(slot);
 +  endfunction
 +
++  // Back-to-back reads of one latency bin while its lockstep updates run, from before the first to after the
++  // record of the last. Each value must hold every update whose record came before the read started, and no update
++  // that the taps had not handed over when it ended, and the values never fall. The reads start 180 ns before the
++  // first lookup of the bin, which with the bench's clock phases puts the third read between the two updates around
++  // the bin stream's own duplicate.
++  localparam longint BIN_READ_LEAD = 1800;   // counter units
++
++  task automatic read_bin_during_updates(input int stream, input int bin, input longint first_ts);
++    bit [15:0] address;
++    bit [31:0] data;
++    bit [31:0] low;
++    bit [31:0] high;
++    bit [31:0] start_count;
++    bit [31:0] previous;
++    bit        error;
++    bit        last;
++    int        reads;
++    int        reads_at [bit [31:0]];
++    realtime   first_time;
++    string     values;
++    string     edges;
++
++    address     = hist_address(0, stream, bin);
++    start_count = model.fed.hist_latency[stream][bin];
++    while (tick_ts < first_ts - BIN_READ_LEAD) wait_taps(1);
++    first_time  = $realtime + real'(first_ts - tick_ts) / real'(UNITS_PER_NS);
++    previous    = start_count;
++    reads       = 0;
++    last        = 0;
++    edges       = "";
++    @(posedge apb_clk);
++    #1;
++
++    // the read that starts after the last record of the lookups closes the run
++    while (!last) begin
++      last = loops_empty() && taps_idle() && model.seen.hist_latency[stream][bin] == model.fed.hist_latency[stream][bin];
++      low  = model.seen.hist_latency[stream][bin];
++      apb_access(0, address, 0, data, error, 1);
++      high = model.fed.hist_latency[stream][bin];
++      reads++;
++      edges = {edges, $sformatf(" %.1f:%0d", apb_setup_edge - first_time, data)};
++      if (error) begin
++        fail($sformatf("read %0d of latency bin %0d of stream %0d during its updates ended with PSLVERR", reads, bin, stream));
++        continue;
++      end
++      if (data < low || data > high)
++        fail($sformatf("read %0d of latency bin %0d of stream %0d during its updates is %0d, outside %0d..%0d", reads, bin,
++                       stream, data, low, high));
++      if (data < previous)
++        fail($sformatf("read %0d of latency bin %0d of stream %0d during its updates is %0d after %0d", reads, bin, stream,
++                       data, previous));
++      if (reads == 1 && data != start_count)
++        fail($sformatf("the first read of latency bin %0d of stream %0d is %0d, so it came after the first update", bin,
++                       stream, data));
++      if (reads_at.exists(data)) reads_at[data]++;
++      else reads_at[data] = 1;
++      previous = data;
++      if (reads == 200) begin
++        fail($sformatf("latency bin %0d of stream %0d read 200 times and its updates still not all seen", bin, stream));
++        break;
++      end
++    end
++
++    values = "";
++    foreach (reads_at[v]) values = {values, $sformatf(" %0d:%0d", v, reads_at[v])};
++    $display("duplicates: %0d back-to-back reads of latency bin %0d of stream %0d, reads by value%s", reads, bin, stream,
++             values);
++    $display("duplicates: read setup edges in ns after the first lookup of the bin starts, with values%s", edges);
++  endtask
++
 +  task automatic duplicate_lockstep();
 +    int        first_stream;
 +    int        reorder_stream;
@@ -167,6 +237,7 @@
 +    int        test_entries [SETS];
 +    int        orphans;
 +    int        late_count;
++    int        first_bin_slot;
 +    longint    fill_done;
 +    longint    ingress_start;
 +    longint    lookup_start;
@@ -185,6 +256,7 @@
 +    reorder_stream = 1;
 +    bin_stream     = 2;
 +    repeat_stream  = 3;
++    first_bin_slot = -1;
 +    dup_slots.delete();
 +
 +    // even slots on tap 2, odd slots on tap 3
@@ -275,6 +347,10 @@
 +    if (aging_on + ns_to_units(300.0) > lookup_start) fail("duplicates: aging started after the lookups");
 +    while (tick_ts < lookup_start) wait_taps(1);
 +    $display("duplicates: %0d lookups, one per core frame from %.3f us", dup_slots.size(), $realtime / 1000.0);
++    foreach (dup_slots[k]) begin
++      if (dup_slots[k].sid == bin_stream && first_bin_slot < 0) first_bin_slot = k;
++    end
++    read_bin_during_updates(bin_stream, bin_of(LOCKSTEP_DELAY, 1), lookup_start + first_bin_slot * FRAME_UNITS);
 +    while (!loops_empty() || !taps_idle()) wait_taps(1);
 +
 +    // a whole sweep pass, two frames for each set with an aged entry
@@ -307,7 +383,7 @@
    task automatic test_floor();
      int wrap_stream;
      int reorder_stream;
-@@ -2748,6 +2964,7 @@
+@@ -2748,6 +3040,7 @@
      expect_read(counter_address(C_DUPLICATE), 3, "DUPLICATES");
      if (model.counter[C_DUPLICATE] != 3) fail($sformatf("the model counts %0d duplicates, not 3", model.counter[C_DUPLICATE]));
      full_check("after the wrap and duplicates", 1);
