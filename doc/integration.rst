@@ -169,9 +169,12 @@ placed inside and routed from the south.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout into
-``build/handoff`` and writes ``manifest.txt`` with each file's size,
-SHA-256 and the commit it was built from. No view is committed.
+``make handoff`` builds every view from the final layout of release 1.2,
+the ECO's layout, into ``build/eco/handoff`` and writes ``manifest.txt``
+with each file's size, SHA-256 and the commit it was built from. ``make
+views`` builds the same views of release 1.1's layout into
+``build/handoff``. No view is committed. The ECO changes no port, pin or
+outline, so the LEF and the pin order of the two releases are the same.
 
 ==================  ==========================================================
 View                How it is made

@@ -34,3 +34,9 @@ signoff_release_1_0_1,signoff,shift,17.234,0.00,0.066,0,0,903464,runs/signoff_re
 signoff_release_1_1,signoff,g,0.276,0.00,0.060,0,0,894777,runs/signoff_release_1_1.rst
 signoff_release_1_1,signoff,x,0.942,0.00,0.060,0,0,894777,runs/signoff_release_1_1.rst
 signoff_release_1_1,signoff,shift,17.597,0.00,0.060,0,0,894777,runs/signoff_release_1_1.rst
+eco_1_2_run2,eco layout,g,-0.651,-35.90,0.074,0,0,,runs/eco_release_1_2.rst
+eco_1_2_run3,eco layout,g,-0.702,-33.86,0.074,0,0,,runs/eco_release_1_2.rst
+eco_1_2_run4,eco layout,g,0.230,0.00,0.074,0,0,,runs/eco_release_1_2.rst
+signoff_release_1_2,signoff,g,0.276,0.00,0.060,0,0,895129,runs/eco_release_1_2.rst
+signoff_release_1_2,signoff,x,0.942,0.00,0.060,0,0,895129,runs/eco_release_1_2.rst
+signoff_release_1_2,signoff,shift,17.597,0.00,0.060,0,0,895129,runs/eco_release_1_2.rst

@@ -19,3 +19,23 @@ dlm,setup_slack_ns,0.276384
 dlm,synth_cells,24332
 dlm,timed_endpoints,60325
 dlm,wire_length_um,2.98306e+06
+dlm_eco,bench_cycles,3100
+dlm_eco,bench_events_per_kcycle,333
+dlm_eco,bench_g_events_per_kcycle,181
+dlm_eco,bench_g_window_end_ns,34463
+dlm_eco,bench_g_window_start_ns,8876
+dlm_eco,bench_x_window_end_ns,1.7013e+06
+dlm_eco,bench_x_window_start_ns,1.6236e+06
+dlm_eco,cell_area_um2,895129
+dlm_eco,core_area_um2,3.49394e+06
+dlm_eco,die_area_um2,3.57781e+06
+dlm_eco,excepted_endpoints,4917
+dlm_eco,exceptions,18
+dlm_eco,hold_slack_ns,0.059526
+dlm_eco,max_delays_ns,67.2
+dlm_eco,period_ns,8
+dlm_eco,power_mw,54.2667
+dlm_eco,setup_slack_ns,0.276384
+dlm_eco,synth_cells,24296
+dlm_eco,timed_endpoints,60325
+dlm_eco,wire_length_um,2.98623e+06
