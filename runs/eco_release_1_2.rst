@@ -234,3 +234,12 @@ power_mode=x`` gave 46.741 mW and 0.087% IR drop (release 1.1: 46.74 mW,
 1.1: 30.43 mW, 0.132%). The X and whole windows take release 1.1's memory
 access power (``signoff/memory_x.toml``, ``signoff/memory_whole.toml``);
 only the G window's was derived again for the ECO, and that was unchanged.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone with an empty HOME, its four parts side by
+side under ``make -j 4``: commit e1e6510 passed in 28.5 minutes while the
+release run's last checks shared the machine, and commit 5699c84 passed in
+23.5 minutes on an otherwise idle machine. Release 1.1's landing checks,
+in series, took 35.9 minutes.

@@ -205,10 +205,11 @@ builds release 1.1's into `build/handoff`. How each view is made and how the chi
   gap of one (the stream's own duplicate) at seed 1, and that only by the
   clocks' phases; the other gap is met by no read. The release run's bench
   did not have these reads yet (commit e1e6510 added them).
-- Open: the landing checks took 28.5 minutes with their parts side by
-  side (35.9 before, in series), against the 20 that the requirements aim
-  at, and that figure was taken while the release run's last checks shared
-  the machine. The command's mutant check alone takes about 14 minutes.
+- Open: the landing checks took 23.5 minutes with their parts side by
+  side (`.ci/run` on a clean clone of commit 5699c84, machine otherwise
+  idle; 35.9 minutes in series at release 1.1), against the 20 that the
+  requirements aim at. The command's bench, coverage and mutant checks
+  take 23 of them, the mutants alone about 10.
 - Open candidate for power: operand isolation of the event FIFOs' write
   bus (about 3 mW in G by estimate). Tried on the gated RTL, its layout
   came out of the tree builder with a core insertion of 3.48 ns in X, so
