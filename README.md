@@ -208,8 +208,9 @@ builds release 1.1's into `build/handoff`. How each view is made and how the chi
 - Open: the landing checks took 23.5 minutes with their parts side by
   side (`.ci/run` on a clean clone of commit 5699c84, machine otherwise
   idle; 35.9 minutes in series at release 1.1), against the 20 that the
-  requirements aim at. The command's bench, coverage and mutant checks
-  take 23 of them, the mutants alone about 10.
+  requirements aim at. The command's function checks of release 1.1 set
+  the time: its bench check ends after 12.5 minutes, coverage after 21
+  and the mutants after 23.5.
 - Open candidate for power: operand isolation of the event FIFOs' write
   bus (about 3 mW in G by estimate). Tried on the gated RTL, its layout
   came out of the tree builder with a core insertion of 3.48 ns in X, so
