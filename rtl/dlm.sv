@@ -321,6 +321,7 @@ module dlm #(
     .in_match       (match),
     .track_valid    (track_valid),
     .track_reordered(track_reordered),
+    .track_duplicate(cnt_duplicate),
     .hist_lat_valid (hist_lat_valid),
     .hist_lat_addr  (hist_lat_addr),
     .hist_jit_valid (hist_jit_valid),

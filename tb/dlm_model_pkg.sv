@@ -34,6 +34,7 @@ package dlm_model_pkg;
     bit [1:0]  tap;
     bit        reordered;
     bit        first;
+    bit        duplicate;   // record bits 57 and 56 both set, nothing else updated
     bit [31:0] seq;
     longint    latency_low;
     longint    latency_high;
@@ -303,13 +304,17 @@ package dlm_model_pkg;
       end
       if (duplicate) counter[C_DUPLICATE]++;
 
-      fed.apply(stream, latency, reordered);
-      if (!seen_from_records) seen.apply(stream, latency, reordered);
+      // a duplicate leaves histograms, statistics and the last latency alone
+      if (!duplicate) begin
+        fed.apply(stream, latency, reordered);
+        if (!seen_from_records) seen.apply(stream, latency, reordered);
+      end
       record.latency_low  = (latency > tolerance) ? latency - tolerance : 0;
       record.stream       = stream;
       record.tap          = tap;
       record.reordered    = reordered;
       record.first        = first;
+      record.duplicate    = duplicate;
       record.seq          = seq;
       record.latency_high = latency + ((tolerance > 0) ? 160 : 0);
       record.frame        = frame;
@@ -342,18 +347,19 @@ package dlm_model_pkg;
       stream = data[63:60];
       while (expected[stream].size() > 0) begin
         head = expected[stream][0];
-        fits = data[59:58] == head.tap && data[57] == head.reordered && data[56] == head.first &&
+        fits = data[59:58] == head.tap && data[57] == (head.reordered || head.duplicate) &&
+               data[56] == (head.first || head.duplicate) &&
                data[55:32] == head.seq[23:0] &&
                longint'(data[31:0]) >= head.latency_low && longint'(data[31:0]) <= head.latency_high;
         void'(expected[stream].pop_front());
         if (fits) begin
-          if (seen_from_records) seen.apply(stream, data[31:0], head.reordered);
+          if (seen_from_records && !head.duplicate) seen.apply(stream, data[31:0], head.reordered);
           return 1;
         end
         if (!drops_allowed) begin
-          $sformat(message, "record %h, expected stream %0d tap %0d seq %h latency %0d..%0d reordered %0d first %0d (frame %0d)",
+          $sformat(message, "record %h, expected stream %0d tap %0d seq %h latency %0d..%0d reordered %0d first %0d duplicate %0d (frame %0d)",
                    data, stream, head.tap, head.seq[23:0], head.latency_low, head.latency_high,
-                   head.reordered, head.first, head.frame);
+                   head.reordered, head.first, head.duplicate, head.frame);
           return 0;
         end
         counter[C_REC_DROP]++;
