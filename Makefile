@@ -21,18 +21,17 @@ FLOW_SHARED := flow/common.tcl flow/settings.tcl $(SDC)
 all: check-place check-floorplan
 
 # LANDING CHECKS
-# Four parts that share no files, run side by side by make -j 4 (.ci/run):
-# the command's function checks of release 1.1, those of the ECO, the flow
-# to placement with its checks, and the unit tests. Each part's thread
-# count is pinned, so that a run repeats.
-CI_FUNCTION_THREADS := 6
-CI_ECO_THREADS      := 3
+# Three parts that share no files, run side by side by make -j 4 (.ci/run):
+# the command's function checks, the flow to placement with its checks,
+# and the unit tests. Each part's thread count is pinned, so that a run
+# repeats.
+CI_FUNCTION_THREADS := 9
 
 .PHONY: ci ci-flow ci-units
 ci-flow: check-place check-floorplan check-floorplan-case equiv early unit-clk-mux
 ci-units: unit-hist unit-latency unit-latency-sim unit-latency-case \
   unit-pending-bank unit-pending-bank-sim unit-pending-bank-case
-ci: ci-function ci-eco ci-flow ci-units doc
+ci: ci-function ci-flow ci-units doc
 
 # Lock, design, bench, coverage and mutants by the sign-off command, in a
 # folder of its own.
@@ -216,12 +215,8 @@ $(HANDOFF)/manifest.txt: $(VIEW_FILES) FORCE
 	@mv $@.new $@
 	@cat $@
 
-# make handoff builds the views of the current release's layout, the ECO
-# of release 1.2 (eco/eco.mk); make views builds those of the layout that
-# FLOW and FINAL name, release 1.1's by default.
-.PHONY: handoff views
-views: $(HANDOFF)/manifest.txt
-handoff: eco-handoff
+.PHONY: handoff
+handoff: $(HANDOFF)/manifest.txt
 
 # OWN CHECK OF THE VIEWS
 # The abstract against the RTL ports, the pin order and the keep-out, the
@@ -238,11 +233,8 @@ check_views = python3 scripts/check_views.py --handoff $(HANDOFF) --rtl rtl/dlm.
   --libs-slow $(call view_libs,slow_1p08V_125C,slow_1p08V_125C) \
   --libs-fast $(call view_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
-.PHONY: check-views check-views-case views-check views-check-case
-check-views: eco-check-views
-check-views-case: eco-check-views-case
-
-views-check: $(HANDOFF)/manifest.txt
+.PHONY: check-views check-views-case
+check-views: $(HANDOFF)/manifest.txt
 	$(check_views) --work $(VIEW_WORK)/check
 
 # A tap pin on the north edge, an APB pin on Metal2, obstructions in the
@@ -250,7 +242,7 @@ views-check: $(HANDOFF)/manifest.txt
 # dropped in a copy of the LVS netlist, the fast g model standing for the
 # slow one, and the x models' core_clk_out arc removed at slow and 30 ps
 # late at fast: each must fail.
-views-check-case: $(HANDOFF)/manifest.txt
+check-views-case: $(HANDOFF)/manifest.txt
 	@if $(check_views) --work $(VIEW_WORK)/check_case --edits tests/cases/views_faults.txt \
 	    > $(VIEW_WORK)/check_case.log 2>&1; then \
 	  echo "check-views passed the views of tests/cases/views_faults.txt"; exit 1; fi
@@ -266,24 +258,20 @@ views-check-case: $(HANDOFF)/manifest.txt
 	grep "^FAIL  forwarded clock x fast" $(VIEW_WORK)/check_case.log
 
 # SIGN-OFF
-# Release 1.1's final layout and the ECO of release 1.2 on it, then every
-# check of the command on each, the two side by side, and the own checks,
-# which read the ECO's parasitics. Each step runs whatever the others
-# give, and any failure fails the target.
-# SIGNOFF_FLAGS=--record writes the ECO run's figures to runs/signoff.csv;
-# release 1.1's run compares its figures with the ones recorded for it.
+# Every check of the command on the final layout, then the own checks,
+# which read the command's extraction of that layout. Each step runs
+# whatever the other gives, and any failure fails the target.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  := 6
+SIGNOFF_JOBS  := $(THREADS)
 
 .PHONY: signoff
-signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb eco-ready
+signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	signoff run signoff/dlm.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/dlm.log 2>&1 & release=$$!; \
-	signoff run signoff/dlm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/dlm_eco.log 2>&1 || status=1; \
-	wait $$release || status=1; \
-	cat $(BUILD)/signoff/dlm.log $(BUILD)/signoff/dlm_eco.log; \
-	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	signoff run signoff/dlm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/dlm.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff/dlm.log; \
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks || status=1; \
 	exit $$status
 
 # Slack and limits alone, in a folder of their own, between layouts.
@@ -353,4 +341,3 @@ unit-clk-mux: $(CLK_MUX_SOURCES)
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW)
--include eco/eco.mk
