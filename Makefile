@@ -86,7 +86,7 @@ endef
 $(eval $(call stage,2_floorplan,floorplan,$(FLOW)/synth/dlm.v,flow/dlm.pins))
 $(eval $(call stage,3_pdn,pdn,$(FLOW)/2_floorplan.odb,))
 $(eval $(call stage,4_scan,scan,$(FLOW)/3_pdn.odb,))
-$(eval $(call stage,5_global_place,global_place,$(FLOW)/4_scan.odb,))
+$(eval $(call stage,5_global_place,global_place,$(FLOW)/4_scan.odb,flow/spares.tcl))
 $(eval $(call stage,6_stitch,stitch,$(FLOW)/5_global_place.odb,))
 $(eval $(call stage,7_place,detail_place,$(FLOW)/6_stitch.odb,))
 $(eval $(call stage,8_cts,cts,$(FLOW)/7_place.odb,))
@@ -313,9 +313,11 @@ early: $(FLOW)/7_place.odb
 equiv: $(FLOW)/equiv/pass
 
 # PICTURE
-doc/layout.png: $(FLOW)/7_place.odb flow/picture.tcl
-	DLM_PICTURE_DEF=$(FLOW)/7_place.def DLM_PICTURE=$@ DLM_PICTURE_RESOLUTION=4 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW)/picture.log 2>&1
+# The placed layout with its macros and the spare groups.
+doc/layout.png: $(FLOW)/7_place.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(FLOW)/7_place.def --out $@ --width 900 \
+	  --lefs $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
 # UNIT TEST OF THE CLOCK MUXES
 # The simulator takes kit cells from models that Yosys writes from the

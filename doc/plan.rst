@@ -896,6 +896,131 @@ remaining logic into about 17,000 cells instead of 21,000. Hold delay
 cells, tie cells and the clock trees are added later in the layout. We
 neither pad nor cut function to reach the estimate.
 
+Spare cells
+-----------
+
+The layout carries groups of unused cells, so that a later change can be
+made in the metal layers alone. The group holds what such a change of this
+block most likely needs:
+
+=========================================  =================================
+Change                                     Cells
+=========================================  =================================
+a register or counter bit                  a flop, an XNOR for the sum bit,
+                                           a NAND or NOR for the carry
+a gating or qualifying term                NAND2, NOR2, an AOI21 or OAI21
+a select                                   a 2-input mux
+a compare bit                              XNOR2, merged by NAND2 or NOR2
+a buffer on a long net                     a buffer of drive 4
+an inversion on any of the above           inverters
+=========================================  =================================
+
+Group
+~~~~~
+
+Each group holds 14 cells: two sg13g2_sdfrbpq_1, the scan flop that every
+register of the design uses, two sg13g2_nand2_1, two sg13g2_nor2_1, one
+sg13g2_a21oi_1, one sg13g2_o21ai_1, one sg13g2_mux2_1, one sg13g2_xnor2_1,
+an inverter pair (sg13g2_inv_1) and two sg13g2_buf_4. Their 33 inputs are
+tied low by five sg13g2_tielo, eight loads each at most, which is the
+kit's fanout limit. A group is 19 cells and 283 um2, in four rows of at
+most 24 um. The gates are of drive 1, which leaks least and loads the net
+that a change taps least; the buffers are of drive 4 for long nets. The
+kinds and counts are spare_group in flow/settings.tcl.
+
+Reach and placement
+~~~~~~~~~~~~~~~~~~~
+
+The distance between groups follows from the longest new wire that a G
+path can carry at its slack. A change that puts a spare gate into a net at
+distance D from the gate's group adds about D of wire to the net's driver,
+the spare gate itself, and D of wire from the spare to the load. At the
+slow corner a drive-1 gate's delay rises by 4.33 ps/fF
+(sg13g2_nand2_1, between 23.4 and 64.8 fF at an input slew of 0.097 ns),
+and sign-off's extraction of release 1.2 gave 0.160 fF/um of wire (477 pF
+over 2,986 mm), so each um of D costs 2 x 0.69 ps. The spare gate adds
+0.083 ns with its pin loads. With 20% for the detours of routing and the
+slower slews:
+
+    cost(D) = 1.2 x (0.083 ns + 1.39 ps/um x D)
+
+On release 1.2's routed layout, with sign-off's slow extraction, the worst
+functional endpoint of G has 0.406 ns of setup slack
+(u_pending.u_bank[3].read_entry[1], a memory read; 13 of 11,875
+functional endpoints are below 0.5 ns). The worst G slack that sign-off
+reports, 0.276 ns, is a scan data pin, which no functional change uses.
+cost(D) reaches 0.406 ns at D = 184 um. The reach is therefore 170 um
+along x plus y (cost 0.383 ns): every standard cell lies within 170 um of
+a free spare of each kind. The run that measured the slacks is in Spare
+cell plan of the run record.
+
+Groups stand on a diamond lattice: rows 150 um apart, points 300 um apart
+along a row, every other row shifted by 150 um, so that any point of the
+core is within 150 um of a lattice point. The 20 um between pitch and reach
+take the group's own extent and the step round an obstacle. Each group goes
+to the free place nearest its point, clear of the macros and their halo,
+the keep-out, the soft blockages at the channel mouths and the clock trunk;
+a point among macros gets none. The row area is then sampled every 10 um,
+and a sample farther than 160 um from a spare of some kind gets a group at
+the nearest free place, so that cells between the samples and at the row
+ends stay within 170 um. The stage stops if any sample stays beyond reach.
+A pitch of 140 or 160 um gave more groups than 150 um on this floorplan
+(101 and 103 against 97, at the first trial of the stage).
+
+The groups are inserted in the global placement stage, after the tie
+repair and ahead of the placer, and are fixed there, so that the design
+places around them. None is dropped into fill after routing.
+
+Total
+~~~~~
+
+The share of spares is held between 1% and 5% of the design's standard
+cells (spare_share in flow/settings.tcl). The command's size check
+(logic_cells and synth_cells) reads the synthesis netlist, which holds no
+spare, so its figures leave them out; its figures of the final layout
+(placed cells, cell area, utilization and power) include them. The spare
+coverage check below gives the count by kind, and the run record gives
+the cells by kind with and without them.
+
+Connections
+~~~~~~~~~~~
+
+- Names are spare_NNN_KIND_N for the cells and spare_NNN_tie_N for the tie
+  nets, NNN being the group.
+- Every input is tied low. A flop's D, SCD, SCE, CLK and RESET_B are low:
+  it is held in reset with Q at 0, so four-state runs of the netlist see
+  no unknown, and it draws no clock power. A change ties RESET_B to a
+  reset net and CLK to a leaf of a tree in metal.
+- Outputs are open, so no live net carries a spare's load or its
+  timing, and a change connects an output to a new net alone.
+- The flops are outside the scan chains and the clock trees: the chain
+  stitch skips spare_*, since a flop with its clock tied cannot shift, and
+  CLK sits on a tie net, which the tree builder does not take for a clock.
+  A spare flop put to use is therefore not scanned unless the change also
+  rewires a chain.
+- Cells and tie nets are dont_touch, so that no repair resizes, buffers or
+  removes them (an unloaded buffer or a gate with constant inputs would
+  otherwise go).
+
+Checks
+~~~~~~
+
+- The command's structure, equiv and rtl checks read the final netlist.
+  How they take the spares is recorded with the first run that had them
+  (Spare cell plan in the run record); any [[allow]] entry names spare_*
+  with its reason.
+- The flow's check of unconstrained endpoints leaves spare_* out, since a
+  spare flop's clock is tied.
+- make signoff runs the spare coverage check (scripts/spare_coverage.py) on
+  the final layout: the count by kind, the distance from every standard
+  cell to the nearest free spare of each kind, and the share. It fails
+  where a cell is beyond reach, where a kind has no free spare, or where
+  the share is outside its bounds. A spare is free while its outputs are
+  open and its inputs are on its group's tie nets.
+- A trial change on a scratch copy of the final layout puts a spare
+  inverter pair and a spare flop on existing nets in metal alone, and the
+  command's frozen check compares it with the base layers kept.
+
 Verification plan
 -----------------
 

@@ -8,8 +8,8 @@ open_stage $stage
 set block [ord::get_db_block]
 
 # UNCONSTRAINED ENDPOINTS
-# Pins that drive a clock are left out; an endpoint that another mode times
-# passes in the summary.
+# Pins that drive a clock are left out, and so are the spare flops, whose
+# clock is tied; an endpoint that another mode times passes in the summary.
 set sources {}
 foreach clock [all_clocks] {
   foreach pin [get_property $clock sources] { lappend sources [get_full_name $pin] }
@@ -18,7 +18,7 @@ with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
 set out [open $build/$stage.unconstrained_$mode.txt w]
 foreach line [split $report "\n"] {
   set name [string trim $line]
-  if {$name eq "" || [string match "Warning:*" $name] || $name in $sources} continue
+  if {$name eq "" || [string match "Warning:*" $name] || $name in $sources || [string match spare_* $name]} continue
   puts $out $name
 }
 close $out

@@ -11,6 +11,11 @@ set_routing_layers -signal [join $signal_layers -]
 # a channel.
 repair_tie_fanout -separation $tie_separation
 
+# SPARE CELLS
+# Placed and fixed ahead of the design, which places around them.
+source flow/spares.tcl
+insert_spares
+
 # UNIT REGIONS
 # The macro channels are closed on three sides, so a cell placed there that
 # does not serve the macros draws its nets through the mouths. Each channel
@@ -49,7 +54,7 @@ set block [ord::get_db_block]
 set unit [dict create]
 set open {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
   set name [unit_of_name [$inst getName]]
   if {$name ne ""} {
     dict set unit $inst $name

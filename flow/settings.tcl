@@ -88,3 +88,18 @@ set port_buffer     sg13g2_buf_4
 set wide_net_loads  64        ;# reset nets above it get a buffer tree, as scan_en does
 set wide_net_slew   0.4
 set tree_fanout     8         ;# the kit's fanout limit, clock nets included
+
+# SPARE CELLS
+# A group for a metal-only change: the design's scan flop, gates for a
+# qualifying term, a select and a compare bit, inverters, buffers for a
+# long net, and the tie cells that hold their inputs low, at most
+# spare_tie_fanout loads each (doc/plan.rst, Spare cells).
+set spare_group {sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+                 sg13g2_mux2_1 1 sg13g2_xnor2_1 1 sg13g2_inv_1 2 sg13g2_buf_4 2}
+set spare_tie         sg13g2_tielo
+set spare_tie_fanout  8
+set spare_group_width 24.0    ;# um, rows of the group
+set spare_reach       170.0   ;# um along x plus y, from any cell to a spare of each kind
+set spare_pitch       150.0   ;# um, lattice rows; the reach less room to step round obstacles
+set spare_sample      10.0    ;# um along the rows, where the reach is tested
+set spare_share       {1 5}   ;# percent of the design's standard cells, least and most

@@ -35,6 +35,8 @@ proc tree_of {net} {
 set flops {}
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]]} continue
+  # spare flops stay off the chains, with their inputs tied
+  if {[string match spare_* [$inst getName]]} continue
   set clock [[$inst findITerm CLK] getNet]
   lappend flops [list [tree_of $clock] $inst]
 }
@@ -56,12 +58,24 @@ foreach tree [lsort -unique [lmap key $keyed { lindex $key 0 }]] {
   set xs [lmap key $keyed { if {[lindex $key 0] ne $tree} continue; lindex [[lindex $key 3] getLocation] 0 }]
   lappend tree_order [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $tree]
 }
+set tree_order [lmap entry [lsort -real -index 0 $tree_order] { lindex $entry 1 }]
+
+# The chain enters the tap tree from the ref_2g5 tree, whatever their
+# places. Its lockup latch opens on a ref_2g5 fall, at least 1.6 ns ahead
+# of a tap_clk rise in both modes; behind ref_1g the window is 0.8 ns in x
+# mode, which the latencies of the mux column's trees close.
+set tap_tree  u_clocks.u_tap_mux.u_join
+set tap_entry u_clocks.u_test_2g5
+if {$tap_tree ni $tree_order || $tap_entry ni $tree_order} { error "no tree $tap_tree or $tap_entry: $tree_order" }
+set tree_order [lsearch -all -inline -exact -not $tree_order $tap_entry]
+set tree_order [linsert $tree_order [lsearch -exact $tree_order $tap_tree] $tap_entry]
+puts "tree order: $tree_order"
+
 # A tree's last flop feeds the lockup latch into the next tree, so it is
 # never the first stage of a synchronizer, which must feed its second
 # stage alone: such a flop swaps places with the last other one.
 set ordered {}
-foreach entry [lsort -real -index 0 $tree_order] {
-  set tree [lindex $entry 1]
+foreach tree $tree_order {
   set members [lmap key $keyed { if {[lindex $key 0] ne $tree} continue; set key }]
   set members [lmap key [lsort -integer -index 1 [lsort -integer -index 2 $members]] { lindex $key 3 }]
   set last [expr {[llength $members] - 1}]

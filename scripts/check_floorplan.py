@@ -343,7 +343,8 @@ def main():
     report.check("scan chains", len(lengths) == int(settings["scan_chains"]) and balanced and not bad_ends and not broken,
                  f"lengths {lengths}" + (f", ends on a synchronizer's first stage: {bad_ends}" if bad_ends else "")
                  + (f", broken: {broken[:2]}" if broken else ""))
-    flops = sum(1 for item in components.values() if SCAN_FLOP.match(item[0]))
+    # spare flops stay off the chains
+    flops = sum(1 for name, item in components.items() if SCAN_FLOP.match(item[0]) and not name.startswith("spare_"))
     report.check("scan coverage", sum(lengths) == flops, f"{sum(lengths)} of {flops} scan flops on chains")
 
     # SRAM DELAY PINS

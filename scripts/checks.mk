@@ -24,10 +24,10 @@ CHECK_SRAM_MODELS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_
 
 .PHONY: own-checks own-checks-cases
 own-checks: check-scan check-scan-sdf check-xstate check-modeswitch check-modeswitch-sdf check-clock-tree \
-            check-current-density
+            check-current-density check-spares
 
 own-checks-cases: check-scan-case check-scan-sdf-case check-xstate-case check-modeswitch-case check-modeswitch-sdf-case \
-                  check-clock-tree-case check-current-density-case
+                  check-clock-tree-case check-current-density-case check-spares-case
 
 # A check that has no input fails rather than passing on nothing.
 need_file = @test -s $(1) || { echo "$(2) FAIL  missing input $(1)"; exit 1; }
@@ -383,5 +383,30 @@ check-current-density-case:
 	  echo "check-current-density passed a rail and vias over their limits"; exit 1; fi
 	grep "OVER" $(CHECKS)/current_case.log
 	@grep "CURRENT FAIL" $(CHECKS)/current_case.log
+
+# SPARE CELLS
+# Every standard cell within reach of a free spare of each kind, and the
+# spares' share of the design's cells (doc/plan.rst, Spare cells).
+SPARE_DIR  := $(CHECKS)/spares
+spare_coverage = python3 scripts/spare_coverage.py --def $(CHECK_DEF) --settings flow/settings.tcl \
+  --lefs $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+.PHONY: check-spares check-spares-case
+check-spares:
+	$(call need_file,$(CHECK_DEF),SPARES)
+	@mkdir -p $(SPARE_DIR)
+	@$(spare_coverage) > $(SPARE_DIR)/coverage.log 2>&1; status=$$?; cat $(SPARE_DIR)/coverage.log; exit $$status
+
+# The spares of a region 600 um square removed, and every mux put to use:
+# each must fail.
+check-spares-case:
+	$(call need_file,$(CHECK_DEF),SPARES)
+	@mkdir -p $(SPARE_DIR)
+	@if $(spare_coverage) --edits tests/cases/spares_region_removed.txt > $(SPARE_DIR)/case_region.log 2>&1; then \
+	  echo "check-spares passed a layout with a region's spares removed"; exit 1; fi
+	grep "^FAIL  .* beyond 170 um of a free spare" $(SPARE_DIR)/case_region.log
+	@if $(spare_coverage) --edits tests/cases/spares_mux_used.txt > $(SPARE_DIR)/case_mux.log 2>&1; then \
+	  echo "check-spares passed a layout with every spare mux used"; exit 1; fi
+	grep "^FAIL  no free sg13g2_mux2_1" $(SPARE_DIR)/case_mux.log
 
 endif
