@@ -5,3 +5,4 @@ Bauska-DLM documents
 - `Ports and registers <interface.html>`_
 - `Design review <design_review.html>`_
 - `Integration notes <integration.html>`_
+- `Releases <releases.html>`_, the release history with the figures of earlier releases

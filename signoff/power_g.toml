@@ -4,7 +4,8 @@
 from_ns = "g_window_start_ns"
 to_ns = "g_window_end_ns"
 
-# 10% below release 1.0.1's 63.63 mW, taken by the same method
+# Release 1.2's 54.27 mW with 1% for the spare cells and the new layout,
+# taken by the same method
 [[goal]]
 figure = "power_mw"
-max = 57.2
+max = 54.8
