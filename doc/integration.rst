@@ -169,12 +169,13 @@ placed inside and routed from the south.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout of release 1.2,
-the ECO's layout, into ``build/eco/handoff`` and writes ``manifest.txt``
-with each file's size, SHA-256 and the commit it was built from. ``make
-views`` builds the same views of release 1.1's layout into
-``build/handoff``. No view is committed. The ECO changes no port, pin or
-outline, so the LEF and the pin order of the two releases are the same.
+``make handoff`` builds every view from the final layout into
+``build/handoff`` and writes ``manifest.txt`` with each file's size,
+SHA-256 and the commit it was built from, and ``make check-views`` checks
+them. No view is committed. Release 1.3 keeps the ports, pins and outline
+of releases 1.1 and 1.2, so the LEF's pins and the pin order are the same.
+The spare cells are inside the abstract's obstruction and appear in both
+netlists; their outputs are open.
 
 ==================  ==========================================================
 View                How it is made

@@ -934,38 +934,60 @@ Reach and placement
 The distance between groups follows from the longest new wire that a G
 path can carry at its slack. A change that puts a spare gate into a net at
 distance D from the gate's group adds about D of wire to the net's driver,
-the spare gate itself, and D of wire from the spare to the load. At the
-slow corner a drive-1 gate's delay rises by 4.33 ps/fF
-(sg13g2_nand2_1, between 23.4 and 64.8 fF at an input slew of 0.097 ns),
-and sign-off's extraction of release 1.2 gave 0.160 fF/um of wire (477 pF
-over 2,986 mm), so each um of D costs 2 x 0.69 ps. The spare gate adds
-0.083 ns with its pin loads. With 20% for the detours of routing and the
-slower slews:
+the spare gate itself, and D of wire from the spare to the load. Sign-off's
+extraction of release 1.2 gave 0.160 fF/um of wire (477 pF over 2,986 mm).
+We take each kind's slowest arc at the slow corner, at an input slew of
+0.097 ns: its delay into two pin loads (5.4 fF), and its slope between 23.4
+and 64.8 fF. The net's own driver is taken as a drive-1 NAND falling (6.78
+ps/fF). With 20% for the detours of routing and the slower slews:
 
-    cost(D) = 1.2 x (0.083 ns + 1.39 ps/um x D)
+    cost(D) = 1.2 x (t0 + (6.78 ps/fF + slope) x 0.160 fF/um x D)
 
 On release 1.2's routed layout, with sign-off's slow extraction, the worst
 functional endpoint of G has 0.406 ns of setup slack
-(u_pending.u_bank[3].read_entry[1], a memory read; 13 of 11,875
-functional endpoints are below 0.5 ns). The worst G slack that sign-off
-reports, 0.276 ns, is a scan data pin, which no functional change uses.
-cost(D) reaches 0.406 ns at D = 184 um. The reach is therefore 170 um
-along x plus y (cost 0.383 ns): every standard cell lies within 170 um of
-a free spare of each kind. The run that measured the slacks is in Spare
-cell plan of the run record.
+(u_pending.u_bank[3].read_entry[1], a memory read). The worst G slack that
+sign-off reports, 0.276 ns, is a scan data pin, which no functional change
+uses. No reach serves the worst paths with every kind: an OAI21 beside the
+net already costs 0.21 ns, and 58 um reaches 0.406 ns. The cells' share
+(below) allows groups no closer than about 170 um, so we take 170 um along
+x plus y and state what it serves:
 
-Groups stand on a diamond lattice: rows 150 um apart, points 300 um apart
-along a row, every other row shifted by 150 um, so that any point of the
-core is within 150 um of a lattice point. The 20 um between pitch and reach
-take the group's own extent and the step round an obstacle. Each group goes
-to the free place nearest its point, clear of the macros and their halo,
-the keep-out, the soft blockages at the channel mouths and the clock trunk;
-a point among macros gets none. The row area is then sampled every 10 um,
-and a sample farther than 160 um from a spare of some kind gets a group at
-the nearest free place, so that cells between the samples and at the row
-ends stay within 170 um. The stage stops if any sample stays beyond reach.
-A pitch of 140 or 160 um gave more groups than 150 um on this floorplan
-(101 and 103 against 97, at the first trial of the stage).
+==================  ===========  =======  ==============  =======================
+Kind                Slope        t0       cost at 170 um  G endpoints short of it
+==================  ===========  =======  ==============  =======================
+sg13g2_inv_1        4.33 ps/fF   78 ps    0.457 ns        9 of 11,875
+sg13g2_buf_4        1.27 ps/fF   161 ps   0.456 ns        9
+sg13g2_nand2_1      6.78 ps/fF   116 ps   0.582 ns        39
+sg13g2_nor2_1       9.08 ps/fF   133 ps   0.678 ns        81
+sg13g2_mux2_1       4.37 ps/fF   276 ps   0.695 ns        99
+sg13g2_a21oi_1      9.12 ps/fF   157 ps   0.707 ns        108
+sg13g2_xnor2_1      9.09 ps/fF   178 ps   0.732 ns        119
+sg13g2_o21ai_1      10.61 ps/fF  178 ps   0.782 ns        174 (1.5%)
+==================  ===========  =======  ==============  =======================
+
+The endpoints short of the slowest kind are the pending banks' read
+registers (108), the record entries (22), the histograms' read data (26),
+the latency unit's jitter result (6), the statistics' written flags (4),
+the aged-entry count (3) and one register-file response bit. A change on
+these paths needs a spare nearer than the group pitch, the group's buffer
+on the long wire, or a timing run of its own. The run that measured the
+slacks is in Spare cell plan of the run record.
+
+Groups start on a diamond lattice: rows 150 um apart, points 300 um apart
+along a row, every other row shifted by 150 um, the first row and column
+half a pitch in from the core's corner. Each group goes to the free place
+nearest its point within 75 um, clear of the macros and their halo, the
+keep-out, the soft blockages at the channel mouths and the fixed cells of
+the clock trunk; a point among macros gets none. The lattice alone does
+not meet the reach, since groups move off their points and the core's
+corners lie farther out. The row area is therefore sampled every 10 um,
+against the macros, their halo and the blockages only, and a sample
+farther than 160 um from a spare of some kind gets a group at the nearest
+free place, until none is left. The 10 um below the reach keeps the cells
+between the samples and at the row ends within 170 um. The stage stops if
+any sample stays beyond reach. A lattice pitch of 140 or 160 um gave more
+groups than 150 um on this floorplan (101 and 103 against 97, at the first
+trial of the stage).
 
 The groups are inserted in the global placement stage, after the tie
 repair and ahead of the placer, and are fixed there, so that the design
@@ -985,8 +1007,10 @@ the cells by kind with and without them.
 Connections
 ~~~~~~~~~~~
 
-- Names are spare_NNN_KIND_N for the cells and spare_NNN_tie_N for the tie
-  nets, NNN being the group.
+- Names are spare_NNN_KIND_N for the cells, spare_NNN_tielo_N for the tie
+  cells and spare_NNN_tie_N for the tie nets, NNN being the group. A tie
+  cell and its net take different names, since a netlist reader refuses a
+  cell and a wire of one name.
 - Every input is tied low. A flop's D, SCD, SCE, CLK and RESET_B are low:
   it is held in reset with Q at 0, so four-state runs of the netlist see
   no unknown, and it draws no clock power. A change ties RESET_B to a

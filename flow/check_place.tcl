@@ -23,9 +23,21 @@ foreach line [split $report "\n"] {
 }
 close $out
 
+# The spare flops' clock pins are tied, so they are left out of the list
+# of unclocked pins, and a count line with no other pin under it goes too.
 with_output_to_variable report { check_setup -verbose -generated_clocks -loops -no_clock }
-if {[string trim $report] ne ""} {
-  puts $report
+set kept {}
+foreach line [split $report "\n"] {
+  if {[string trim $line] eq "" || [string match spare_* [string trim $line]]} continue
+  lappend kept $line
+}
+set findings {}
+foreach line $kept {
+  if {[regexp {unclocked register/latch pins} $line] && [llength $kept] == 1} continue
+  lappend findings $line
+}
+if {[llength $findings]} {
+  puts [join $findings "\n"]
   error "$mode: clocks or loops are not as constrained"
 }
 

@@ -120,10 +120,12 @@ proc driven_by_reference_mux {net} {
   return 0
 }
 
+# The spare flops' CLK pins sit on their groups' tie nets, which are no
+# clocks.
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  if {[driven_by_reference_mux $net]} continue
+  if {[driven_by_reference_mux $net] || [string match spare_* [$net getName]]} continue
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && [is_sink $iterm]} {
       lappend clock_nets [$net getName]

@@ -52,7 +52,7 @@ proc spare_layout {} {
   }
   set ties [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
   for {set n 0} {$n < $ties} {incr n} {
-    lappend cells [list $spare_tie tie_$n]
+    lappend cells [list $spare_tie tielo_$n]
   }
   set placed {}
   set row 0
@@ -72,16 +72,20 @@ proc spare_layout {} {
 }
 
 # Boxes in database units that a group may not overlap: macros with their
-# halo, blockages, and cells already placed.
-proc spare_obstacles {} {
+# halo, blockages, and the fixed cells of the clock trunk and muxes. Cells
+# only placed so far, the tie cells, move aside in placement. With cells
+# 0, the fixed cells are left out, for the row samples.
+proc spare_obstacles {{cells 1}} {
   global macro_halo
   set block [ord::get_db_block]
   set halo [dbu $macro_halo]
   set boxes {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set macro [[$inst getMaster] isBlock]
+    if {!$macro && !$cells} continue
     set box [$inst getBBox]
-    set margin [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+    set margin [expr {$macro ? $halo : 0}]
     lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
@@ -185,7 +189,7 @@ proc spare_group_create {index gx gy layout} {
     $inst setOrient [row_orient $y]
     $inst setLocation [expr {$gx + $dx * $site}] $y
     $inst setPlacementStatus FIRM
-    if {[string match tie_* $suffix]} {
+    if {[string match tielo_* $suffix]} {
       lappend ties $inst
     } else {
       foreach pin [spare_inputs $master] { lappend inputs [$inst findITerm $pin] }
@@ -258,7 +262,7 @@ proc insert_spares {} {
   # and at the ends of the rows are within reach too.
   set step [dbu $spare_sample]
   set reach [expr {$reach - $step}]
-  set obstacles [spare_obstacles]
+  set obstacles [spare_obstacles 0]
   set open {}
   dict for {ry segments} $spare_row_list {
     set cy [expr {$ry + $row_h / 2}]

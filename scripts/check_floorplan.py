@@ -168,15 +168,21 @@ def main():
     width, height = core[2] - core[0], core[3] - core[1]
     report.check("aspect", abs(width / height - 1.6) <= 0.02, f"core {width:.1f} x {height:.1f} um, {width / height:.3f}:1, long side east-west")
     macros = [name for name, item in components.items() if item[0].startswith("RM_IHPSG13_")]
+    # The target sizes the core for the design's logic, so the spare groups
+    # are left out of it and given apart.
     cells = [name for name, item in components.items() if name not in macros and not SKIPPED_CELLS.match(item[0])]
+    spares = [name for name in cells if name.startswith("spare_")]
+    cells = [name for name in cells if not name.startswith("spare_")]
     macro_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in macros)
     cell_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in cells)
+    spare_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in spares)
     free = width * height - keepout_w * (keepout_h - margin_y)
     utilization = (cell_area + macro_area) / free
     target, tolerance = float(settings["utilization"]), float(settings["utilization_tolerance"])
     report.check("utilization", abs(utilization - target) <= tolerance,
                  f"{100 * utilization:.1f}% of core minus keep-out (target {100 * target:.0f} +- {100 * tolerance:.0f}), "
-                 f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
+                 f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2; spares {spare_area:.0f} um2 "
+                 f"({100 * spare_area / free:.1f}%) apart")
 
     # KEEP-OUT
     inside = [name for name in components if overlap(box_of(name), keepout)]

@@ -316,8 +316,8 @@ check-modeswitch-sdf-case: $(SDF_DIR)/slow.sdf
 # CLOCK SKEW AND INSERTION
 # tap_clk and core_clk in g and x at slow and fast: latest minus earliest
 # arrival at register and memory clock pins within 0.6 ns, and arrival
-# from the reference pin within 2.7 ns, on the latest stage DEF of the
-# flow.
+# from the reference pin within 2.7 ns (core_clk in x at slow within the
+# release goal of 2.60 ns), on the latest stage DEF of the flow.
 CLOCK_DIR        := $(CHECKS)/clock
 CLOCK_SPEF_DIR   ?= build/signoff/dlm/parasitics
 
@@ -342,8 +342,8 @@ check-clock-tree:
 	  if [ $$status -ne 0 ] || ! grep -q "^ROW" $(CLOCK_DIR)/$${mode}_$$corner.log \
 	     || grep -q "^ROW.* OVER$$\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log; then failed=1; fi; \
 	done; done; \
-	if [ $$failed -ne 0 ]; then echo "CLOCK FAIL  skew over 0.6 ns or insertion over 2.7 ns, or a run that did not finish"; exit 1; fi; \
-	echo "CLOCK PASS  skew within 0.6 ns and insertion within 2.7 ns in g and x at slow and fast"
+	if [ $$failed -ne 0 ]; then echo "CLOCK FAIL  skew over 0.6 ns, insertion over 2.7 ns (2.60 ns for core_clk in x at slow), or a run that did not finish"; exit 1; fi; \
+	echo "CLOCK PASS  skew within 0.6 ns and insertion within 2.7 ns in g and x at slow and fast, core_clk in x at slow within 2.60 ns"
 
 # Four delay cells in front of one statistics memory's clock pin: the
 # memory pin must come out latest and the check must fail.

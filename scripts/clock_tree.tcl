@@ -6,6 +6,7 @@ set corner      $::env(CLOCK_CORNER)
 set spef        [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set skew_limit      0.6
 set insertion_limit 2.7
+set core_x_slow_goal 2.60   ;# release goal for core_clk in x at slow, below the limit
 
 # LAYOUT AND LIBRARIES
 read_lef $tech_lef
@@ -105,8 +106,10 @@ foreach domain {tap_clk core_clk} {
     }
   }
   set skew [expr {$latest - $earliest}]
+  set limit $insertion_limit
+  if {$domain eq "core_clk" && $mode eq "x" && $corner eq "slow"} { set limit $core_x_slow_goal }
   set verdict ok
-  if {$skew > $skew_limit || $latest > $insertion_limit} {
+  if {$skew > $skew_limit || $latest > $limit} {
     set verdict OVER
     incr failures
   }
