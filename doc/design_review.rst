@@ -371,6 +371,104 @@ forwarded the update before it. The other gap is not met at seed 1. On a
 copy of the histogram unit with forwarding turned off, for every read or
 for host reads alone, the floor run fails on the read after the gap.
 
+Release 1.3 review
+------------------
+
+Before the release run, the fold of release 1.2 and the spare cell plan
+(Plan, Spare cells) were read against the requirements and the flow's
+stages by a reader who had not seen the plan written: scan, clock trees,
+four-state reset, netlist runs, equivalence, power, density and outline.
+The fold was found exact (every RTL file byte-identical to release 1.2's
+patched copy, the locked bench equal to the lock). The faults were in the
+spare stage, in two stage checks and in the plan's derivation. Each case
+ran on an early layout with spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A tie cell and its net were both named ``spare_000_tie_0``. The
+       command's netlist read stopped (``Cannot add cell ... a signal with
+       the same name``), and so did the scan check's build.
+     - high
+     - Tie cells are ``spare_NNN_tielo_N``; their nets keep
+       ``spare_NNN_tie_N``.
+     - the command's structure, equiv, rtl and crossings checks and the
+       own scan check on the final netlist (release run)
+   * - S2
+     - ``make check-place`` stopped in every mode: ``check_setup
+       -no_clock`` listed the spare flops' 198 tied CLK pins.
+     - high
+     - The stage check leaves spare_* out of the unclocked pins as it
+       already did of the unconstrained endpoints; any other pin still
+       stops it.
+     - ``make check-place`` in the landing checks
+   * - S3
+     - ``make check-floorplan`` failed on utilization: 55.5% with the
+       spares against 52 +- 3%; 54.7% without them.
+     - medium
+     - The target sizes the core for the logic, so utilization is judged
+       without the spares, whose area is given beside it.
+     - ``make check-floorplan`` in the landing checks
+   * - S4
+     - The reach took the NAND2's rising slope (4.33 ps/fF) for every kind.
+       The OAI21's slowest arc is 10.61 ps/fF, and no kind of the group
+       fits the worst G path at 170 um.
+     - high
+     - The plan takes each kind's slowest arc, states that no reach
+       serves the worst paths with every kind, and lists the endpoints
+       that a spare at 170 um does not serve (174 of 11,875 for the
+       slowest kind, 9 for an inverter or buffer), by unit.
+     - Plan, Spare cells; the trial change's timing in the run record
+   * - S5
+     - The stage reported every row sample within reach while the coverage
+       check failed one cell at 171.1 um. Row samples that overlapped a
+       placed tie cell were skipped, though the check counts tie cells.
+     - medium
+     - Row samples see only macros, halos and blockages, and are held to
+       160 um, so that cells between them stay within 170 um.
+     - ``make check-spares`` on the final layout in ``make signoff``; it
+       fails on a layout with a region's spares removed
+   * - S6
+     - The clock tree stage handed the spare tie nets to the tree builder
+       (99 warnings that a dont_touch net gets no tree), against the plan's
+       statement that it does not take them.
+     - low
+     - The stage leaves spare_* nets out of the clock nets.
+     - the clock tree stage's log (no such warning)
+   * - S7
+     - The plan said that every point of the core lies within 150 um of a
+       lattice point and that 20 um covers a group's offset; corners lie
+       264 um out, and groups moved up to 73 um off their points.
+     - low
+     - The plan says that the gap fill, not the lattice, meets the reach.
+     - Plan, Spare cells
+   * - S8
+     - The release goal of 2.60 ns for core insertion in X at slow had no
+       check; the clock tree check held 2.7 ns.
+     - low
+     - The clock tree check holds core_clk in X at slow to 2.60 ns.
+     - ``make check-clock-tree`` in ``make signoff``
+   * - S9
+     - The integration notes named ``build/eco/handoff`` and ``make
+       views``, which the fold removed.
+     - low
+     - The hand-off section describes the one final layout.
+     - Integration notes, Hand-off views
+
+Weaknesses named without a failing case: a spare flop put to use is not
+scanned unless the change also rewires a chain; the spares' share stood
+at 4.92% of the design's cells at placement, close to its bound of 5%, and
+the denominator counts the design's tie cells; core skew at placement
+read 0.612 ns in X at slow with the spares against 0.480 ns without,
+though both were within 0.6 ns after routing.
+
 Mutant survivors
 ----------------
 
