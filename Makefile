@@ -343,3 +343,4 @@ unit-clk-mux: $(CLK_MUX_SOURCES)
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW)
+-include flow/trial.mk
