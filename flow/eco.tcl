@@ -30,7 +30,7 @@ proc report_state {} {
 
 read_parasitics
 report_state
-set misses [expr {[worst_slack -max] < $setup_margin || [worst_slack -min] < 0.0}]
+set misses [expr {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < 0.0}]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]], slew and load misses $limits"
 
@@ -40,10 +40,19 @@ puts "eco: setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slac
 # again. Setup keeps its margin for sign-off's extraction; hold on
 # extracted wires is repaired where it misses alone.
 if {$misses || $limits} {
+  # In g and x scan_en is held low, and a scan flop ignores SCD while SCE
+  # is low, so no path ends there. The scan hop into the tap tree, which
+  # sizing cannot mend, would otherwise stop the repair at its slack.
+  # Sign-off still times these paths.
+  foreach scene_mode {g x} {
+    set_mode $scene_mode
+    set_false_path -to [get_pins */SCD]
+  }
+
   remove_fillers
   global_route -start_incremental
   repair_design -cap_margin $load_margin
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin 0.0
   detailed_placement
   filler_placement $fill_cells

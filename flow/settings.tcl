@@ -57,6 +57,7 @@ set balance_step    0.12      ;# about one balance buffer at the slow corner, ns
 set tree_skew       0.4       ;# of the 0.6 ns allowed, the rest for routing and corners
 set hold_margin     0.1       ;# the memories' input hold needs it
 set setup_margin    0.1       ;# sign-off's extraction read up to 0.09 ns worse than our own
+set eco_setup_margin 0.6     ;# on the routed design; sign-off read the banks' slow-slew paths 0.55 ns worse
 set load_margin     20        ;# percent of each capacitance limit, since sign-off's extraction read 12% more
 
 # ROUTING
