@@ -11,7 +11,7 @@ release are in the README.
 ========  ==============  ==========================================================
 Release   Commit          Change
 ========  ==============  ==========================================================
-1.3       RELEASE_COMMIT  release 1.2 in the RTL, spare cell groups
+1.3       257e9b4         release 1.2 in the RTL, spare cell groups
 1.2       5632f74         duplicate matches kept out of the delay figures, as an ECO
 1.1       0b673e9         clock gating for power
 1.0.1     b680d0d         power, IR drop and grid current over a sustained window
@@ -38,16 +38,20 @@ from synthesis by one flow.
   (Plan, Spare cells). A group holds 14 cells (two scan flops, NAND2,
   NOR2, AOI21, OAI21, a mux, an XNOR, an inverter pair and two buffers of drive 4)
   and five tie cells. The groups stand on a lattice of rows 150 um apart,
-  so that every standard cell has a free spare of each kind within 170 um,
-  the reach that G setup slack allows. They are inserted and fixed at
+  with gaps filled, so that every standard cell has a free spare of each
+  kind within 170 um, the shortest reach that the share allows. They are
+  inserted and fixed at
   global placement, held between 1% and 5% of the design's standard cells,
   and kept out of the scan chains and clock trees.
 
-The layout is rebuilt from synthesis, so every figure of release 1.2 can
-move. The clock tree moves with small placement changes, and the spares
-change the placement, so we hold core insertion in X at slow to at most
-2.60 ns and G window power to at most 54.8 mW for this release. Its figures
-will come from the release run of commit RELEASE_COMMIT (TBD).
+The layout is rebuilt from synthesis, so every figure of release 1.2 could
+move. We held core insertion in X at slow to at most 2.60 ns (2.537 ns)
+and G window power to at most 54.8 mW (54.68 mW). The first full run
+missed G setup by 0.350 ns on a memory enable path of the pending
+controller, which the flow's own extraction read 0.55 ns better, so the
+last repair stage now aims at 0.6 ns on its own extraction; G setup closed
+at +0.113 ns. The release run of commit 257e9b4 gave ``SIGNOFF PASS dlm``
+(Release 1.3 in the run record).
 
 Release 1.2
 -----------

@@ -40,3 +40,10 @@ eco_1_2_run4,eco layout,g,0.230,0.00,0.074,0,0,,runs/eco_release_1_2.rst
 signoff_release_1_2,signoff,g,0.276,0.00,0.060,0,0,895129,runs/eco_release_1_2.rst
 signoff_release_1_2,signoff,x,0.942,0.00,0.060,0,0,895129,runs/eco_release_1_2.rst
 signoff_release_1_2,signoff,shift,17.597,0.00,0.060,0,0,895129,runs/eco_release_1_2.rst
+spare_first_route,eco layout,x,-0.691,-0.70,0.076,0,0,,runs/spare_plan.rst
+spare_stitch_fixed,eco layout,g,0.154,0.00,0.049,0,0,,runs/spare_plan.rst
+signoff_first_1_3,signoff,g,-0.350,-0.42,0.045,0,0,927610,runs/signoff_release_1_3.rst
+eco_1_3_margin_0_6,signoff slack,g,0.113,0.00,0.062,0,0,,runs/signoff_release_1_3.rst
+signoff_release_1_3,signoff,g,0.113,0.00,0.062,0,0,928294,runs/signoff_release_1_3.rst
+signoff_release_1_3,signoff,x,0.980,0.00,0.062,0,0,928294,runs/signoff_release_1_3.rst
+signoff_release_1_3,signoff,shift,17.034,0.00,0.062,0,0,928294,runs/signoff_release_1_3.rst

@@ -102,3 +102,70 @@ ref_1g tree's balance buffers add 2.1 ns of latency. Release 1.2 entered
 from ref_2g5 (its worst G slack, 0.276 ns, is that hop). The stitch now
 puts the ref_2g5 tree ahead of the tap tree whatever their places, and the
 next routed layout closed with +0.13 ns at the flow's repair stage.
+
+Trial change
+------------
+
+``make spare-trial spare-trial-frozen``, in the release run's tree of
+commit 257e9b4 after the run, made one metal-only change on a copy of the
+final layout (``build/trial``) and ran the command's frozen
+check of that copy against ``build/flow/10_eco.def``. The stage finds the
+free spares, a data net with one load and 1 ns of G slack beside a free
+inverter pair, and the register beside a free spare flop whose clock leaf,
+reset and data nets take one more load. It lifts dont_touch around each
+pin move, destroys the touched nets' wires and routes them again on Metal1
+to Metal5 with incremental global routing and detailed routing. Fill is
+left as it is.
+
+::
+
+    inverter pair: spare_049_inv_1_0 and spare_049_inv_1_1 on _07825_ (_23415_/Y to _23416_/C)
+    inverter pair: slack at _23416_/C 2.289 ns before, 2.198 ns after, change -0.091 ns,
+                   plan cost 0.113 ns for one gate, 0.212 ns for two
+    shadow flop: spare_030_sdfrbpq_1_0 beside g_tap[3].u_tap.mode_previous, 7.8 um;
+                 D on net54656, CLK on clknet_leaf_67__00600_, RESET_B on net51047
+    shadow flop: slack at g_tap[3].u_tap.mode_previous/D 6.155 ns before, 6.127 ns after
+    router: 0 violations, 0 touched nets without wire, 0 antenna violations, 0 cells added, removed or moved
+    design: setup 0.207 ns before, 0.207 ns after; hold 0.206 ns before, 0.206 ns after
+
+The slacks are the flow's own extraction at slow in G. The inverter pair
+cost 0.091 ns, within the plan's 0.212 ns for two gates at this distance.
+In an earlier trial on a layout before the review's fixes, the shadow flop's
+data net was 1.1 mm long and the router moved it from Metal5 to Metal3
+when its wire was destroyed, which cost 0.097 ns on the register beside
+it. The plan's cost covers the new stub, not a net that the router takes
+again in full.
+
+Frozen check, as committed (``signoff/dlm_trial.toml``): keep ports, pins,
+pin order, outline, base layers and logic, with the spare flop the one
+allowed change of logic, and the layers below and above the signal layers
+frozen (Cont, TopVia1, TopMetal1, TopVia2, TopMetal2):
+
+::
+
+    PASS  frozen       12 of 12 items passed, 108 s
+            note: logic: frozen.except allows 1 changes
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=9
+
+The command fails every shape that differs on a layer listed under
+``layers``, so listing the signal layers and their vias there, which
+reads as the layers that a metal-only change may touch, freezes them
+instead. That configuration was run once as well, with keep = ports,
+pins, pin order, outline and base layers, on the layout of commit 55a4014,
+whose trial made the same edit:
+
+::
+
+    FAIL  frozen       5 of 14 items passed, 125 s
+            pass base_layers: 0 changes
+            fail layer/Metal1: 6 changes: _00433_ (Via1_XY new at 637.92 288.96), net54656 ...
+            fail layer/Metal5: 3 changes: _00435_ (Via4_YX gone from 656.16 312.48), ...
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=10
+
+Every cell, fill included, stayed in place in both runs, and every change
+is on Metal1 to Metal5 and Via1 to Via4. On the release layout nine nets
+were routed again: the six that the change touched, the two new ones and
+one neighbour that the detailed router moved to make room; on the earlier
+layout two neighbours (``_00433_`` and ``_00435_``) moved.
+The X mode, the fast corner and hold at the edited pins were not timed in
+the trial.

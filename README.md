@@ -20,64 +20,67 @@ Verilator and Python 3 with docutils do the rest.
 
 ![Placement of dlm](doc/layout.png)
 
-Release 1.3's placement, commit RELEASE_COMMIT: macros grey, spare cell groups red.
+Release 1.3's placement, commit 257e9b4: macros grey, standard cells blue,
+spare cell groups red.
 
 ## Status
 
-Release 1.3 is in progress. It folds release 1.2, which was an ECO on
-release 1.1's routed database, into the RTL, so one flow builds the whole
-design from synthesis, and it adds groups of spare cells for changes in the
-metal layers alone ([doc/plan.rst](doc/plan.rst), section Spare cells). The
-function is release 1.2's (ID 0x444C_4D02). Its figures will come from the
-release run of commit RELEASE_COMMIT and are TBD until then.
+Release 1.3 (commit 257e9b4) is the current release. It folds release 1.2,
+which was an ECO on release 1.1's routed database, into the RTL, so one
+flow builds the whole design from synthesis, and it adds 99 groups of
+spare cells for later changes in the metal layers alone
+([doc/plan.rst](doc/plan.rst), section Spare cells). The function is
+release 1.2's (ID 0x444C_4D02), and every RTL file is byte-identical to
+release 1.2's patched copy.
 
-Release 1.2 passed the sign-off command in g, x and shift on one layout
-(`SIGNOFF PASS dlm_eco`, 30 checks, in the release run of commit 5632f74,
-[runs/eco_release_1_2.rst](runs/eco_release_1_2.rst)). Its X and whole-run
-power come from power runs of their own on the same tree. Every own check
-passed except the mode-switch simulation with the layout's delays, so the
-design is **not signed off**. We read that limit as misstated. Every other
-target of the table is met in release 1.2, and the landing checks are still
-over their time (see What is open).
+The release run on a clean clone gave `SIGNOFF PASS dlm` in g, x and
+shift on one layout (29 checks, the lock on release 1.2's bench included;
+[runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)). X and
+whole-run power come from power runs of their own on the same tree. Every
+own check passed except the mode-switch simulation with the layout's
+delays, so the design is **not signed off**; we read that limit as
+misstated. A trial change on a copy of the final layout put a spare
+inverter pair and a spare flop on existing nets in metal alone, and the
+command's frozen check found the base layers unchanged
+([runs/spare_plan.rst](runs/spare_plan.rst)). Figures below are from that
+release run; release 1.2's are from its own release run of commit 5632f74.
 
 | Target (specification) | Release 1.3 | Release 1.2 | Status |
 |---|---|---|---|
-| Setup, G, slow, OCV 5%, uncertainty 3% | TBD | +0.276 ns (fast +0.932) | met |
-| Setup, X, slow | TBD | +0.942 ns | met |
-| Setup, shift, slow | TBD | +17.597 ns | met |
-| Hold, every mode, slow and fast | TBD | +0.060 ns at fast | met |
-| Skew within 0.6 ns, core_clk and tap_clk | TBD | core 0.456, tap 0.165 ns at slow | met |
-| Insertion within 2.7 ns through the mux; goal for core in X at slow at most 2.60 ns | TBD | core X 2.598, G 2.032, tap 2.111 ns at slow | met |
-| Port budgets: taps 40% of the tap period, records 50%, APB 10 ns | TBD | pass, port skew 0.235 ns | met |
-| Power, G window, goal at most 54.8 mW | TBD | 54.27 mW | met |
-| Power, X window / whole run (goal at most 33.4 mW) | TBD | 46.74 / 30.43 mW | met |
-| Static IR drop within 3% per rail | TBD | G 0.138%, X 0.087%, whole 0.132% | met |
-| Grid within the LEF's DC current limits | TBD | worst segment at 33.2% of its limit | met |
-| Die area at most 3,577,814 um2 (52%, 1.6:1) | TBD | 3,577,813 um2, 56.94% routed | met |
-| Cells (planned about 31,000, ceiling 62,000) | TBD | 24,332 of release 1.1 and 36 of the ECO | below plan |
-| Spare cells (plan), 1% to 5% of the design's cells, a free one of each kind within 170 um of every cell | TBD | none | new |
-| 8 scan chains within 5% | TBD | 1,067 flops each | met |
-| One event per three core cycles | TBD | 333 per 1000 in X, 181 in G (line rate) | met in X |
-| 16 mode switches, no phase below half the input period | TBD | no event lost; steady low phases 3.106 ns (tap, X), 3.902 ns (core, G) with delays | open |
-| Mutants, bars 85% and 70% | TBD | 29 of 30, 20 of 20 | met |
-| Coverage, the command's bars | TBD | passed (release 1.1: lines 99.73%, branches 99.33%) | met |
-| DRC and LVS with the kit's decks | TBD | 0 markers, LVS clean | met |
-| Landing checks under 20 minutes | TBD | 23.5 min | open |
+| Setup, G, slow, OCV 5%, uncertainty 3% | +0.113 ns (fast +0.909) | +0.276 ns (fast +0.932) | met, loss explained |
+| Setup, X, slow | +0.980 ns | +0.942 ns | met |
+| Setup, shift, slow | +17.034 ns | +17.597 ns | met |
+| Hold, every mode, slow and fast | +0.062 ns at fast | +0.060 ns at fast | met |
+| Skew within 0.6 ns, core_clk and tap_clk | core 0.444, tap 0.259 ns at slow | core 0.456, tap 0.165 ns | met |
+| Insertion within 2.7 ns; core in X at slow at most 2.60 ns | core X 2.537, G 1.993, tap 2.118 ns | core X 2.598 ns | met |
+| Port budgets: taps 40% of the tap period, records 50%, APB 10 ns | pass, port skew 0.196 ns | pass, port skew 0.235 ns | met |
+| Power, G window, goal at most 54.8 mW | 54.68 mW | 54.27 mW | met |
+| Power, X window / whole run (goal at most 33.4 mW) | 47.32 / 30.77 mW | 46.74 / 30.43 mW | met |
+| Static IR drop within 3% per rail | G 0.121%, X 0.121%, whole 0.097% | G 0.138% | met |
+| Grid within the LEF's DC current limits | worst segment at 33.8% of its limit | 33.2% | met |
+| Die area at most 3,577,814 um2 (52%, 1.6:1) | 3,577,813 um2, 57.89% routed | 56.94% routed | met |
+| Cells (planned about 31,000, ceiling 62,000) | 24,296 synthesized | 24,332 and 36 of the ECO | below plan |
+| Spare cells, 1% to 5% of the design's cells, a free one of each kind within 170 um | 1,881 in 99 groups, 4.35%, farthest 161.9 um | none | met |
+| 8 scan chains within 5% | 1,067 flops each | 1,067 flops each | met |
+| One event per three core cycles | 333 per 1000 in X, 181 in G (line rate) | the same | met in X |
+| 16 mode switches, no phase below half the input period | no event lost; steady low phases 3.108 ns (tap, X), 3.900 ns (core, G) with delays | 3.106, 3.902 ns | open |
+| Mutants, bars 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | met |
+| Coverage, the command's bars | lines 99.73%, branches 99.33% | the same | met |
+| DRC and LVS with the kit's decks | 0 markers, LVS clean | the same | met |
+| Landing checks under 20 minutes | 17.3 min, clean clone of 257e9b4 | 23.5 min | met |
 
 ## Releases
 
 Each release is named by the commit on which its release run ran. The
 details and older figures are in [doc/releases.rst](doc/releases.rst).
 
-- 1.3, commit RELEASE_COMMIT: release 1.2 in the RTL, spare cell groups.
+- 1.3, commit 257e9b4: release 1.2 in the RTL, spare cell groups.
 - 1.2, commit 5632f74: duplicate matches kept out of the delay figures, an ECO on release 1.1.
 - 1.1, commit 0b673e9: clock gating, G power 54.27 mW against 63.63.
 - 1.0.1, commit b680d0d: power, IR drop and grid current over the sustained G window.
 - 1.0, commit d701bda: the first `SIGNOFF PASS dlm`.
 
 ## What is open
-
-To be confirmed by the release run of release 1.3:
 
 - The mode-switch simulation with the layout's delays
   (`check-modeswitch-sdf` in `signoff/pending`). The fast clock's steady
@@ -87,17 +90,21 @@ To be confirmed by the release run of release 1.3:
 - One event per three core cycles cannot be offered in G. Four taps of the
   shortest frame give at most 181.8 events per 1000 core cycles, and the X
   window measures the 333.
-- The landing checks took 23.5 minutes (`.ci/run` on a clean clone of
-  commit 5699c84), against the 20 that are aimed at. The command's function
-  checks set the time.
+- G setup lost 163 ps against release 1.2 on a memory enable path of the
+  pending controller, whose shared logic now spans both bank channels; it
+  meets with 0.113 ns. The flow's own extraction reads such slow-slew
+  paths up to 0.55 ns better than sign-off, so the last repair aims at
+  0.6 ns.
+- A spare gate at the full reach of 170 um does not fit the slack of 174
+  of 11,875 G endpoints for the slowest kind (an OAI21), 9 for an inverter
+  or buffer; a used spare flop is not on a scan chain.
+- The trial change was timed in G at slow alone.
 - One mutant survives the draw over all modules (latency bin 27 sent to
   31). The latency unit test catches it.
 - Of the bench's two duplicates between updates of one histogram bin, only
   one gap is met by an APB read of that bin, and only by the clocks' phases.
 - Operand isolation of the event FIFOs' write bus (about 3 mW in G by
-  estimate) is not in, since its layout missed the core insertion.
-- Core insertion in X and fast hold have thin margins, and the tree moves
-  with small placement changes, so both must be measured again with the spares.
+  estimate) is not in.
 - Known gaps of the checks and of the power figures are listed in
   [doc/releases.rst](doc/releases.rst), section Known gaps.
 
@@ -107,6 +114,7 @@ To be confirmed by the release run of release 1.3:
 make -j 4 --output-sync=target ci               # landing checks, as .ci/run calls them
 make signoff THREADS=8 SIGNOFF_FLAGS=--record   # synthesis to GDS, the command, own checks
 make handoff check-views                        # hand-off views of the final layout
+make spare-trial spare-trial-frozen             # metal-only trial change on a copy, frozen check
 ```
 
 `make signoff` runs the command on the final layout and then the own
