@@ -203,8 +203,8 @@ scan hops between clock trees, which the functional modes do not use.
 Landing checks
 --------------
 
-``.ci/run`` on clean clones with an empty HOME, each while a sign-off run
-used the machine as well:
+``.ci/run`` on clean clones with an empty HOME; the middle two ran while a
+sign-off run used the machine as well:
 
 =====================  ========  =====================================
 Commit                 Minutes   Beside it
@@ -212,6 +212,7 @@ Commit                 Minutes   Beside it
 5699c84 (release 1.2)  23.5      nothing
 55a4014                19.0      the first full run's sign-off
 257e9b4                17.3      the release run's sign-off
+0279b02                14.9      nothing
 =====================  ========  =====================================
 
 The ECO's function checks left the landing checks, and their threads went

@@ -67,7 +67,7 @@ release run; release 1.2's are from its own release run of commit 5632f74.
 | Mutants, bars 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | met |
 | Coverage, the command's bars | lines 99.73%, branches 99.33% | the same | met |
 | DRC and LVS with the kit's decks | 0 markers, LVS clean | the same | met |
-| Landing checks under 20 minutes | 17.3 min, clean clone of 257e9b4 | 23.5 min | met |
+| Landing checks under 20 minutes | 14.9 min, clean clone of 0279b02 | 23.5 min | met |
 
 ## Releases
 
