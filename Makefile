@@ -344,3 +344,4 @@ unit-clk-mux: $(CLK_MUX_SOURCES)
 clean-flow:
 	rm -rf $(FLOW)
 -include flow/trial.mk
+-include eco/eco.mk

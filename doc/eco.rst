@@ -1,149 +1,143 @@
-ECO of release 1.2
-==================
+ECO of release 1.3.1
+====================
 
-Release 1.2 keeps a duplicate match out of the delay figures. A match that
-the tracker finds duplicate still counts in ``DUPLICATES`` and still gives a
-record, now with bits 57 and 56 both set, but it leaves both histograms, the
-statistics and the stream's last latency as they are (Ports and registers,
-section Latency, jitter and tracker). ID reads 0x444C_4D02. Everything else,
-one event per three core cycles included, is as in release 1.1.
+Release 1.3.1 adds ``DUPLICATE_RECORDS_OFF`` (BIN_SHIFT bit 16), which
+keeps duplicate matches out of the record stream, and reads ID as
+0x444C_4D03 (Ports and registers, section Duplicate records). Everything
+else is release 1.3's.
 
-Release 1.1 is signed off with thin clock margins, and its clock tree moves
-with small placement changes. So the change is made as an ECO on release
-1.1's routed database: its RTL, top-level testbench and flow scripts stay as
-they are, and make still rebuilds its final DEF exactly. The RTL and test
-changes are patches in ``eco/``, which make applies to copies in the build
-folder.
+Release 1.3's base layers stand as the reference for this change, so it is
+made in the metal layers alone, from the spare cells that release 1.3
+placed (Plan, section Spare cells). Release 1.3's RTL, testbench,
+constraints and layout scripts stay as they are, and make still rebuilds
+its final database exactly. The RTL and test changes are patches in
+``eco/``, which make applies to copies in the build folder. The layout
+change is a stage of its own on release 1.3's final database.
 
 RTL change
 ----------
 
-The tracker already finds a duplicate in its classify stage, for the
-``DUPLICATES`` counter, and that stage lines up with the latency unit's
-measure stage (the unit asserts this for the valid bits). The flag is
-passed to the latency unit beside the reordered flag.
+==================  ======================================================
+Unit                Change
+==================  ======================================================
+register block      ``duplicate_records_off`` beside the two shift fields,
+                    written through the same clock gate and loaded with 0
+                    through it in reset; read back as BIN_SHIFT bit 16
+top level           ``record_offered`` is ``record_valid`` without a
+                    duplicate while the field is set, and feeds the record
+                    FIFO in place of ``record_valid``
+APB end             ``ID_VALUE`` 0x444C_4D03
+==================  ======================================================
 
-========================  ===================================================
-Unit, stage               Change
-========================  ===================================================
-top level                 the tracker's duplicate flag goes to the latency
-                          unit as ``track_duplicate``
-latency, measure          ``measure_update`` is ``measure_valid`` without a
-                          duplicate. It enables the stream's last latency
-                          (the 16 clock gates of ``last_latency``), the
-                          clock gate of ``last_known`` and the jitter valid
-                          bit of the result stage
-latency, result           ``result_reordered`` and ``result_first`` are each
-                          also set by a duplicate, which gives the record's
-                          pair 57 and 56
-latency, outputs          the latency histogram and the statistics take
-                          ``result_valid`` without that pair. The record
-                          takes ``result_valid`` as before
-APB                       ``ID_VALUE`` 0x444C_4D02
-========================  ===================================================
-
-No register is added. A stream that has a duplicate is already known to
-the latency unit: both valid bits are cleared by the same resets and
-clears, the first match after either is never a duplicate and sets both,
-and a duplicate needs the tracker's bit set. So gating the ``last_known``
-clock with ``measure_update`` changes no state that the design can reach,
-and keeps one enable for all per-stream state of the unit.
-
-What the units behind see:
-
-- Latency histogram. A duplicate leaves a cycle without an update. An
-  update of a bin after that gap meets the older update either in flight
-  (forwarding) or written, as after any idle cycle. Merging applies only to
-  back-to-back updates, so it never spans a duplicate.
-- Jitter histogram. Its valid bit already leaves out a stream's first
-  match; now it leaves out duplicates too.
-- Statistics. A duplicate's frame has no ``upd_valid``, so its three cycles
-  are free as in a frame without a match: a host read or a loss flush may
-  take the first of them.
-- Record FIFO. Unchanged: every match, duplicates included, writes one
-  record, and a full FIFO drops it and counts it.
-- Clock gates. The 17 gates above get the new enable. The gates of the
-  match, measure and result stages keep theirs.
+The record FIFO decides its drop from the offered record, so a duplicate
+that is held back is not counted in ``RECORD_DROPS``. The counters take
+their inputs ahead of the change and are unchanged.
 
 Netlist edits
 -------------
 
-The edits are found by query in release 1.1's routed netlist, by the
-register, clock gate and port names that synthesis keeps, and are checked
-against a synthesis of the patched RTL. The ECO adds cells in free sites
-(filler sites) near their loads and moves no start cell.
+The edits are found by query in release 1.3's routed netlist, by the
+register, clock gate and port names that synthesis keeps and by the
+structure of their cones (``scripts/eco_edits.py``). A structure other
+than the one expected stops the script. Each edit uses one free spare cell
+and no start cell changes its master or its place.
 
-======================================  =========================================  ==========
-Edit                                    Found as                                   New cells
-======================================  =========================================  ==========
-duplicate flag                          the net on D of ``u_regs.duplicate_q``,    0
-                                        which takes the tracker's flag unchanged
-``measure_update``                      one cell from the flag and                 1
-                                        ``u_latency.measure_valid``
-last latency, last known, jitter        each load of ``u_latency.measure_valid``   0
-valid                                   whose forward cone ends only on those
-                                        clock gates and ``result_jitter_valid``
-                                        moves to ``measure_update``; a load whose
-                                        cone also ends elsewhere stops the ECO
-``result_reordered``,                   an OR ahead of each D pin                  2
-``result_first``
-histogram and statistics valid          the load of ``u_latency.result_valid``     1
-                                        whose cone ends only in
-                                        ``u_hist_latency`` and ``u_stats``; its
-                                        output takes the pair through one gate
-ID bits 0 and 1                         in the D cones of ``u_apb.prdata[0]`` and  2
-                                        ``[1]``, the net that decodes word 0 of
-                                        the APB page (found by its truth table
-                                        over ``apb_paddr[7:2]``) and the local
-                                        read data bit that it selects
-======================================  =========================================  ==========
+=====================  ============================================  ==========================
+Edit                   Found as                                      Spare cells
+=====================  ============================================  ==========================
+field register         D: the net on D of ``u_regs.time_load_low[16]``  scan flop
+                       (``req_wdata[16]`` while not loading), which
+                       is also the D of ``u_regs.age_timeout[16]``;
+                       CLK: the leaf of the ``u_gate_bin_shift`` clock
+                       gate with the fewest sinks; RESET_B: that leaf's
+                       registers' tie-high net
+read-back              on D of ``u_regs.ack_rdata[16]``, a mux that  mux
+                       selects the field where the answer decodes
+                       BIN_SHIFT; the select is the net that gates
+                       ``u_regs.jitter_shift[4]`` into the answer
+record offered         the inverted ``u_latency.result_valid`` and   mux, inverter
+                       the inverted histogram valid (the gate that
+                       also reads ``result_reordered`` and
+                       ``result_first``) go to a mux selected by the
+                       field; its output replaces the inverted valid
+                       at the loads that end in ``u_record``, and an
+                       inverter of it replaces ``result_valid`` at
+                       the drop counter's gate
+ID bit 0               on D of ``u_apb.prdata[0]``, a mux whose      mux
+                       select and one input are the net that selects
+                       the ID word at the start of a transfer, so it
+                       ORs that net into the bit
+=====================  ============================================  ==========================
 
-That is six cells. The router and the repair may add buffers on the new
-nets. The goal caps the cells added at 40.
+Each mux stands in for an OR or an AND of one net with a select. Where the
+select is high, the old function is 0 (BIN_SHIFT bit 16 and ID bit 0 read 0
+in release 1.3), so the mux adds exactly the new term. A logic cell of
+the kit other than those of the spare groups is never used, no cell is
+added, and the tie cells of the used spares stay on their other inputs.
 
-Physical rules of the ECO:
+Spare choice
+------------
 
-- No start cell moves, is resized or is removed. Only the fillers under new
-  cells are taken out, and the gaps around them are filled again.
-- No register is added, so no clock gate is copied, no cell joins the clock
-  tree and the scan chains keep their 1,067 flops each.
-- Only the nets whose pins change are routed again, by an incremental
-  global route and a detailed route of the whole block.
-- The ECO writes its own database, DEF, netlist and GDS.
+Each edit takes the free spare of its kind whose group is nearest to the
+centre of the pins that it joins. The read-back mux and the field
+register come from the group nearest the register block's answer, the
+record mux and inverter from one group near the latency unit's result
+registers, and the ID mux from the group nearest ``u_apb.prdata[0]``. The
+distances and the slack of every changed path in every mode are in the
+run record.
+
+The field register has no scan connection. Its scan enable and scan data
+stay on their tie-low nets, so it captures D at every gated clock edge in
+shift too, and the 8 chains keep their 1,067 flops each. It is a known
+test gap. Its clock is the gated clock of BIN_SHIFT, a leaf of the core
+tree behind ``u_regs.u_gate_bin_shift``, and the clock tree check measures
+its arrival with the rest of the core tree.
+
+Layout
+------
+
+- The stage opens release 1.3's final database and connects the spares by
+  the edit list. No cell is added, moved, resized or removed, fill
+  included.
+- Only the nets whose pins change lose their wires. They are routed again
+  by an incremental global route and a detailed route on Metal1 to Metal5,
+  and the stage stops on any violation, open net or antenna.
+- No timing repair runs. A miss on a changed path would be mended with a
+  spare buffer, and a miss elsewhere stops the stage.
+- A script compares the ECO's GDS with release 1.3's layer by layer and
+  lists the layers that differ, the masks that the change would remake.
+- The stage writes its own database, DEF, netlist and GDS.
 
 Timing
 ------
 
-The duplicate flag is combinational from the tracker's classify registers
-(the distance, the stream's window bit and its valid bit). Until now it
-ended at one counter register. After the ECO it also reaches the latency
-unit's two result registers, the jitter valid bit and the 17 clock gate
-enables, which lie in the latency unit's region. The G period of 8 ns
-holds these paths with room, since the same flag already reaches the
-counter register and the reordered flag, of the same depth, reaches the
-result stage. The clock gates' enables are timed against the gate's clock
-pin, at the leaves of the tree.
+The record path gains a mux between the result register's inverter and the
+record FIFO's enables, and the field register's output reaches that mux
+select across the register block and the latency unit. Both are core
+clock paths of 8 ns in G. The read-back path gains one mux ahead of the
+answer register. The ID path is in the APB domain, whose period is 20 ns.
+The field register's D comes from the held APB write data, a crossing
+that the constraints already bound by the core clock's period.
 
 Sign-off
 --------
 
 The ECO has a sign-off configuration of its own with the same locked
-limits (``signoff/dlm_eco.toml``). Its ``[frozen]`` table starts from
-release 1.1's final DEF and keeps ports, pins, pin order, outline, placement
-and the clock tree. Its goals: no start cell moved, at most 40 cells added,
-and G window power at most 54.8 mW (release 1.1's 54.27 mW plus 1%) by the
-same method. Its equivalence and RTL checks prove the ECO's netlist against
-the patched RTL.
+limits (``signoff/dlm_eco.toml``). Its design files are the patched
+copies. Its ``[frozen]`` table starts from release 1.3's final layout,
+keeps ports, pins, pin order, outline and base layers, and lists as
+``layers`` the layers that a metal change must leave alone: the contacts
+below the signal layers and TopVia1 upward. Only the spare cells put to
+use are excepted. Its goals: no cell added, moved, resized or removed, and
+G window power at most 54.8 mW by the same method as release 1.3. Its
+equivalence check compares the ECO's netlist with a synthesis of the
+patched RTL, and its RTL check with the patched RTL.
 
 Tests
 -----
 
-The ECO's testbench is the locked top-level testbench with ``eco/tb.patch``
-applied. Its duplicates case covers a duplicate right after a stream's
-first match, a duplicate of a reordered number (window bit set), a
-duplicate between two updates of one histogram bin, a duplicate in a frame
-where a loss flush is due, and a match after a duplicate whose jitter uses
-the earlier latency. Through that sequence the bench reads the latency bin
-of the updates around the duplicates over APB, back to back, and checks
-every value against the model's counts before and after the read. The
-latency unit's test is patched the same way.
+The ECO's testbench is the locked top-level testbench with
+``eco/tb.patch`` applied, and the four-state reset check takes
+``eco/xcheck_tb.patch``. ``make eco-sim-frozen`` runs the patched bench on
+release 1.3's RTL and ``make eco-sim-locked`` the locked bench on the
+patched RTL; both must fail, the second only on the ID.

@@ -171,7 +171,8 @@ d >= 2^31, b >= 32                 reordered: REORDER of the stream
 =================================  ===================================================
 
 A match that the tracker finds duplicate still counts in ``DUPLICATES``
-and still gives a record, with bits 57 and 56 both set. No other match
+and gives a record with bits 57 and 56 both set, unless
+``DUPLICATE_RECORDS_OFF`` is set (Duplicate records, below). No other match
 gives that pair, since a stream's first match is never reordered. It
 updates neither histogram, no statistics word (MIN, MAX, SUM, COUNT,
 REORDER) and not the stream's last latency, so the jitter of the stream's
@@ -218,7 +219,8 @@ every other word is 0. Row 3 word 1 always reads 0.
 Record stream
 -------------
 
-Each match gives one record, a duplicate included.
+Each match gives one record. A duplicate gives one only while
+``DUPLICATE_RECORDS_OFF`` is clear.
 
 =======  ==============================================================
 Bits     Field
@@ -255,7 +257,8 @@ PSLVERR has no effect.
 ==========  ==============  ======  ======  ===================================================
 Address     Name            Access  Domain  Content
 ==========  ==============  ======  ======  ===================================================
-0x000       ID              RO      APB     0x444C_4D02 (release 1.1: 0x444C_4D01)
+0x000       ID              RO      APB     0x444C_4D03 (releases 1.2 and 1.3: 0x444C_4D02,
+                                            release 1.1: 0x444C_4D01)
 0x004       MODE            RW      APB     bit 0: 0 selects G, 1 selects X; reset 0
 0x008       STATUS          RO      APB     bit 0 muxes on the X sources, bit 1 switch in
                                             progress, bit 2 core in reset
@@ -264,8 +267,8 @@ Address     Name            Access  Domain  Content
 0x010       MODE_SWITCHES   RO      APB     writes that changed MODE, wrapping
 0x014       STREAMS         RO      APB     N_STREAMS
 0x040       CONTROL         WO      core    bit 0 CLEAR, bit 1 TIME_LOAD; reads 0
-0x048       BIN_SHIFT       RW      core    bits 4:0 latency shift, bits 12:8 jitter shift;
-                                            reset 0
+0x048       BIN_SHIFT       RW      core    bits 4:0 latency shift, bits 12:8 jitter shift,
+                                            bit 16 DUPLICATE_RECORDS_OFF; reset 0
 0x04C       AGE_TIMEOUT     RW      core    bits 24:0, units of 2^12 (409.6 ns); 0 stops
                                             aging; reset 2,442 (about 1 ms)
 0x050       TIME_LOAD_LO    RW      core    time to load, bits 31:0; reset 0
@@ -313,6 +316,46 @@ TIME_LOAD_LO and starts a clear, so that no pending entry spans the load.
 The write is accepted only while every tap is off, and otherwise ends with
 PSLVERR and has no effect. The counter takes the new value within eight tap
 cycles of the write's acknowledge, before the clear ends.
+
+Duplicate records
+~~~~~~~~~~~~~~~~~
+
+``DUPLICATE_RECORDS_OFF`` (BIN_SHIFT bit 16) keeps duplicate matches out of
+the record stream. In a network loop or a replay storm duplicates can fill
+the record FIFO and the host's buffers, and the records of real matches are
+then dropped at the full FIFO.
+
+=====  =================================================================
+Field  Duplicate match
+=====  =================================================================
+0      one record with bits 57 and 56 set, as every match (release 1.3)
+1      no record; not counted in ``RECORD_DROPS``
+=====  =================================================================
+
+In both cases the duplicate counts in ``EGRESS_EVENTS``, ``MATCHES`` and
+``DUPLICATES`` and leaves the histograms, the statistics and the stream's
+last latency as they are. Records of other matches do not depend on the
+field. The bits of BIN_SHIFT that hold no field read 0 and ignore writes.
+
+The field is decided when a match leaves the latency unit for the record
+FIFO. A BIN_SHIFT write is taken in one core cycle, the decode cycle of
+its request, and the field holds the new value from the next core cycle.
+A duplicate that reaches the record FIFO in that cycle or later follows
+the new value, and one that reaches it earlier follows the old value. The
+write's PREADY comes only after the acknowledge has crossed back to the APB
+domain, at least three ``apb_clk`` cycles later, so every duplicate whose
+egress frame reaches the pins after the write has ended follows the new
+value. For a duplicate already in the engine when the write starts, the
+order is free.
+
+- A host clear keeps the field, as the rest of BIN_SHIFT. Duplicates that
+  are still in flight when the clear starts follow it.
+- rst_n clears the field together with the core. The first record after
+  release therefore follows the reset value 0.
+- apb_rst_n alone keeps the field. A BIN_SHIFT write in flight when
+  apb_rst_n falls may or may not take effect, as any core write.
+- A BIN_SHIFT write while the core is in reset or initializing ends with
+  PSLVERR and leaves the field unchanged.
 
 Reading the 64-bit sum
 ~~~~~~~~~~~~~~~~~~~~~~
