@@ -31,7 +31,7 @@ CI_FUNCTION_THREADS := 9
 ci-flow: check-place check-floorplan check-floorplan-case equiv early unit-clk-mux
 ci-units: unit-hist unit-latency unit-latency-sim unit-latency-case \
   unit-pending-bank unit-pending-bank-sim unit-pending-bank-case
-ci: ci-function ci-flow ci-units doc
+ci: ci-function ci-flow ci-units ci-eco doc
 
 # Lock, design, bench, coverage and mutants by the sign-off command, in a
 # folder of its own.
@@ -215,8 +215,8 @@ $(HANDOFF)/manifest.txt: $(VIEW_FILES) FORCE
 	@mv $@.new $@
 	@cat $@
 
-.PHONY: handoff
-handoff: $(HANDOFF)/manifest.txt
+.PHONY: views
+views: $(HANDOFF)/manifest.txt
 
 # OWN CHECK OF THE VIEWS
 # The abstract against the RTL ports, the pin order and the keep-out, the
@@ -233,8 +233,8 @@ check_views = python3 scripts/check_views.py --handoff $(HANDOFF) --rtl rtl/dlm.
   --libs-slow $(call view_libs,slow_1p08V_125C,slow_1p08V_125C) \
   --libs-fast $(call view_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
-.PHONY: check-views check-views-case
-check-views: $(HANDOFF)/manifest.txt
+.PHONY: views-check views-check-case
+views-check: $(HANDOFF)/manifest.txt
 	$(check_views) --work $(VIEW_WORK)/check
 
 # A tap pin on the north edge, an APB pin on Metal2, obstructions in the
@@ -242,7 +242,7 @@ check-views: $(HANDOFF)/manifest.txt
 # dropped in a copy of the LVS netlist, the fast g model standing for the
 # slow one, and the x models' core_clk_out arc removed at slow and 30 ps
 # late at fast: each must fail.
-check-views-case: $(HANDOFF)/manifest.txt
+views-check-case: $(HANDOFF)/manifest.txt
 	@if $(check_views) --work $(VIEW_WORK)/check_case --edits tests/cases/views_faults.txt \
 	    > $(VIEW_WORK)/check_case.log 2>&1; then \
 	  echo "check-views passed the views of tests/cases/views_faults.txt"; exit 1; fi
@@ -258,20 +258,29 @@ check-views-case: $(HANDOFF)/manifest.txt
 	grep "^FAIL  forwarded clock x fast" $(VIEW_WORK)/check_case.log
 
 # SIGN-OFF
-# Every check of the command on the final layout, then the own checks,
-# which read the command's extraction of that layout. Each step runs
-# whatever the other gives, and any failure fails the target.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Every check of the command on release 1.3's final layout and on the
+# ECO's layout of release 1.3.1, side by side, then the own checks of
+# each, which read the command's extraction of that layout. Each step
+# runs whatever the others give, and any failure fails the target.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  := $(THREADS)
+ECO_SIGNOFF_JOBS := 7
 
 .PHONY: signoff
-signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
+signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb eco-ready
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	signoff run signoff/dlm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/dlm.log 2>&1 || status=1; \
-	cat $(BUILD)/signoff/dlm.log; \
+	signoff run signoff/dlm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/dlm.log 2>&1 & release=$$!; \
+	signoff run signoff/dlm_eco.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) \
+	  > $(BUILD)/signoff/dlm_eco.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff/dlm.log $(BUILD)/signoff/dlm_eco.log; \
+	echo "own checks of release 1.3"; \
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks || status=1; \
+	echo "own checks of release 1.3.1"; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status
 
 # Slack and limits alone, in a folder of their own, between layouts.

@@ -67,3 +67,115 @@ $(ECO)/synth/dlm.v: $(ECO)/synth.stamp
 
 .PHONY: eco-synth
 eco-synth: $(ECO)/synth/dlm.v
+
+# NETLIST EDITS AND LAYOUT
+# A make that builds the views of the ECO's layout names that layout as
+# FLOW, so these rules stand only beside release 1.3's own flow folder.
+ifeq ($(FLOW),$(BUILD)/flow)
+ECO_LAYOUT  := $(ECO)/layout
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# The edit list is found by query in release 1.3's routed netlist.
+$(ECO)/edits.tcl: $(FLOW)/$(FINAL).odb scripts/eco_edits.py scripts/netlist_cones.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_edits.py $(FLOW)/$(FINAL).v --liberty $(ECO_LIBERTY) --out $@.new > $(ECO)/edits.log \
+	  || { cat $(ECO)/edits.log; exit 1; }
+	@cat $(ECO)/edits.log
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/layout.stamp: $(ECO)/edits.tcl FORCE
+	$(call content_stamp,flow/eco_records.tcl $(FLOW_SHARED) $(PNR_INPUTS) $(ECO)/edits.tcl $(FLOW)/$(FINAL).odb,$(THREADS))
+
+$(ECO_LAYOUT)/dlm.odb: $(ECO)/layout.stamp
+	@mkdir -p $(@D)
+	DLM_FINAL=$(FINAL) DLM_ECO_OUT=$(ECO_LAYOUT) DLM_ECO_EDITS=$(ECO)/edits.tcl \
+	  $(call place_and_route,flow/eco_records.tcl) > $(ECO)/layout.log 2>&1 || { tail -30 $(ECO)/layout.log; exit 1; }
+	@$(call names_found,$(ECO)/layout.log)
+	@cat $(ECO_LAYOUT)/edit.log
+
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT)/dlm.odb
+
+# The ECO's GDS by the same merge as release 1.3's.
+$(ECO_LAYOUT)/dlm.gds: $(ECO_LAYOUT)/dlm.odb $(FLOW)/dlm.lyt
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=dlm -rd in_def=$(ECO_LAYOUT)/dlm.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW)/dlm.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; rm -f $@; exit 1; }
+
+.PHONY: eco-gds eco-layers
+eco-gds: $(ECO_LAYOUT)/dlm.gds
+
+# Layers of the ECO's GDS that differ from release 1.3's: the masks that
+# the change would remake.
+eco-layers: $(ECO_LAYOUT)/dlm.gds $(FLOW)/dlm.gds
+	python3 scripts/gds_layers.py --before $(FLOW)/dlm.gds --after $(ECO_LAYOUT)/dlm.gds \
+	  --names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp | tee $(ECO)/layers.txt
+
+# The layer report must find the changed layers of a GDS whose Metal3 and
+# Via2 shapes of one cell were moved.
+eco-layers-case: $(FLOW)/dlm.gds
+	python3 tests/cases/gds_layers_moved.py $(FLOW)/dlm.gds $(ECO)/layers_case.gds
+	python3 scripts/gds_layers.py --before $(FLOW)/dlm.gds --after $(ECO)/layers_case.gds \
+	  --names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $(ECO)/layers_case.txt
+	grep -x "masks: Metal3, Via2" $(ECO)/layers_case.txt
+endif
+
+# MEMORY ACCESSES OF THE WORKLOAD
+# The ECO's configuration takes release 1.3's memory access power of the G
+# window, which holds only while the patched workload run makes the same
+# accesses. This derives it again and compares.
+.PHONY: eco-memory-power
+eco-memory-power: eco-sources $(ECO)/synth/dlm.v
+	$(MAKE) --no-print-directory $(ECO)/power/access_g.log BENCH_RTL="$(ECO_RTL)" \
+	  BENCH_SOURCES="$(ECO_SRC)/tb/dlm_model_pkg.sv $(ECO_SRC)/tb/dlm_tb.sv" BENCH_DIR=$(ECO)/bench POWER_DIR=$(ECO)/power
+	python3 scripts/memory_power.py $(ECO)/power/access_g.log $(ECO)/synth/dlm.v --window g > $(ECO)/power/memory_g.toml
+	diff signoff/memory_g.toml $(ECO)/power/memory_g.toml
+
+# SIGN-OFF OF THE ECO
+ECO_SIGNOFF := $(BUILD)/signoff/dlm_eco
+
+.PHONY: eco-ready eco-signoff
+eco-ready: $(ECO)/layout/dlm.gds $(ECO)/synth/dlm.v eco-sources
+
+eco-signoff: eco-ready
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/dlm_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+
+# OWN CHECKS ON THE ECO'S LAYOUT
+# The checks of release 1.3, on the ECO's netlist, DEF and extraction. The
+# scan chains are release 1.3's, since the field register is not on one.
+ECO_CHECKS := CHECKS=$(ECO)/checks CHECK_NETLIST=$(ECO)/layout/dlm.v CHECK_DEF=$(ECO)/layout/dlm.def \
+  CHECK_CHAINS=$(FLOW)/chains.txt CHECK_RTL="$(ECO_RTL)" XCHECK_BENCH=$(ECO_SRC)/tests/xcheck/xcheck_tb.sv \
+  SDF_SPEF_DIR=$(ECO_SIGNOFF)/parasitics SDF_LAYOUT=$(ECO_SIGNOFF)/layout/final.def \
+  CLOCK_SPEF_DIR=$(ECO_SIGNOFF)/parasitics CURRENT_IR_DIR=$(ECO_SIGNOFF)/ir CURRENT_DEF=$(ECO_SIGNOFF)/layout/final.def
+
+.PHONY: eco-own-checks eco-own-checks-cases
+eco-own-checks: eco-sources
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks $(ECO_CHECKS)
+
+eco-own-checks-cases: eco-sources
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks-cases $(ECO_CHECKS)
+
+# HAND-OFF VIEWS OF THE ECO'S LAYOUT
+ECO_VIEWS := FLOW=$(ECO)/layout FINAL=dlm HANDOFF=$(ECO)/handoff VIEW_WORK=$(ECO)/views \
+  SIGNOFF_LAYOUT=$(ECO_SIGNOFF)/layout/final.def SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics
+
+# LANDING CHECKS OF THE ECO
+# Lock, design and bench of the ECO's configuration on the patched copies.
+CI_ECO_THREADS := 4
+
+.PHONY: ci-eco
+ci-eco: eco-sources
+	signoff run signoff/dlm_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-eco -j $(CI_ECO_THREADS)
+
+# The hand-off is release 1.3.1's: the views of the ECO's layout in
+# build/eco/handoff. make views builds release 1.3's own in build/handoff.
+.PHONY: handoff check-views check-views-case
+handoff: $(ECO)/layout/dlm.gds
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+check-views: $(ECO)/layout/dlm.gds
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
+
+check-views-case: $(ECO)/layout/dlm.gds
+	$(MAKE) --no-print-directory views-check-case $(ECO_VIEWS)
