@@ -469,6 +469,90 @@ the denominator counts the design's tie cells; core skew at placement
 read 0.612 ns in X at slow with the spares against 0.480 ns without,
 though both were within 0.6 ns after routing.
 
+Release 1.3.1 review
+--------------------
+
+Before the layout stage of release 1.3.1 was written, the changed
+specification, the RTL patch and the ECO plan were read by a reader who had
+no part in them, against release 1.3's routed netlist. The reader hunted
+faults at the field's write, clear and reset and in the spare connections
+(clock, reset, scan pins, timing), and worked each case through the patched
+RTL and the edit list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan took three spare muxes. Each group holds one, so with the
+       read-back, record and ID muxes put to use, 1,532 cells lie beyond
+       170 um of a free mux, and the spare coverage check fails on the
+       ECO's layout. Both NAND2 of one group fail it the same way (446
+       cells).
+     - medium
+     - The edits use only NAND2, NOR2, inverters and the flop, at most one
+       of a kind from each group, so every group keeps a free cell of each
+       kind.
+     - ``make eco-own-checks``: spare coverage on the ECO's layout with the
+       nine used spares out of the pool
+   * - E2
+     - The field register is on no scan chain. Its value at capture is
+       whatever D held at the last shift edge, and its output is seen only
+       through the read-back and the record gating, so a stuck-at fault on
+       it escapes the scan test. The floorplan and scan check counts flops
+       without the spare cells and would still report every flop on a
+       chain.
+     - medium
+     - None in this change: the chains stay 8 x 1,067, as release 1.3.1
+       asks, and the flop is a listed test gap. The floorplan and scan
+       check now counts a used spare flop, so it reports 8,536 of 8,537
+       flops on chains on the ECO's layout. A later change can stitch it by
+       metal (scan data from ``u_regs.ack_rdata[15]``, its output to
+       ``u_regs.ack_rdata[16]``, scan enable from that leaf's tree).
+     - ``make eco-own-checks``: the floorplan and scan check on the ECO's
+       layout, listed open in ``signoff/pending``
+   * - E3
+     - The locked bench writes all ones to BIN_SHIFT and expects
+       0x0000_1F1F. On the patched RTL it reads 0x0001_1F1F and leaves the
+       field set, so ``make eco-sim-locked`` fails on more than the ID.
+     - low
+     - The ECO plan names every check of the locked bench that the change
+       of specification fails.
+     - ``make eco-sim-locked``, recorded in the run record
+   * - E4
+     - "A duplicate that reaches the record FIFO in that cycle or later"
+       followed the decode cycle, so it could be read as the decode cycle,
+       one cycle early. A duplicate offered in the decode cycle follows the
+       old value.
+     - low
+     - The specification names the decode cycle as the last one with the
+       old value.
+     - Ports and registers, Duplicate records; bench run
+       ``duplicate_records``
+   * - E5
+     - The plan claimed the old function is 0 wherever each mux select is
+       high, which is false for the record mux, whose select is the field.
+       The specification said that the other records do not depend on the
+       field, but duplicates that fill the FIFO with the field clear can
+       cause a later record's drop.
+     - low
+     - The plan describes the record gating by its function, and the
+       specification says that only the drops of other records can depend
+       on the field.
+     - ECO of release 1.3.1, Netlist edits; Ports and registers, Duplicate
+       records
+
+The reader found the RTL patch, the select nets (proved by their truth
+tables), the record loads, the fanout of every touched net and the
+crossing into the field register sound, and estimated the changed paths
+from release 1.3's extraction. Routing, extracted timing after the change,
+power and the benches were not part of the reading.
+
 Mutant survivors
 ----------------
 

@@ -38,60 +38,67 @@ Netlist edits
 
 The edits are found by query in release 1.3's routed netlist, by the
 register, clock gate and port names that synthesis keeps and by the
-structure of their cones (``scripts/eco_edits.py``). A structure other
-than the one expected stops the script. Each edit uses one free spare cell
-and no start cell changes its master or its place.
+structure of their cones (``scripts/eco_edits.py``). Every select and
+valid net that an edit reads is proved by its truth table over the
+registers and ports that it depends on. A structure other than the one
+expected stops the script. No start cell changes its master or its place.
 
-=====================  ============================================  ==========================
+=====================  ============================================  ======================
 Edit                   Found as                                      Spare cells
-=====================  ============================================  ==========================
+=====================  ============================================  ======================
 field register         D: the net on D of ``u_regs.time_load_low[16]``  scan flop
                        (``req_wdata[16]`` while not loading), which
                        is also the D of ``u_regs.age_timeout[16]``;
                        CLK: the leaf of the ``u_gate_bin_shift`` clock
-                       gate with the fewest sinks; RESET_B: that leaf's
-                       registers' tie-high net
-read-back              on D of ``u_regs.ack_rdata[16]``, a mux that  mux
-                       selects the field where the answer decodes
-                       BIN_SHIFT; the select is the net that gates
+                       gate with the fewest sinks; RESET_B: the
+                       tie-high net of a register on that leaf
+read-back              on D of ``u_regs.ack_rdata[16]``: the old D   2 NAND2, inverter
+                       ORed with the field where the answer decodes
+                       BIN_SHIFT, as NAND2(NAND2(select, field),
+                       NOT old D); the select is the net that gates
                        ``u_regs.jitter_shift[4]`` into the answer
-record offered         the inverted ``u_latency.result_valid`` and   mux, inverter
-                       the inverted histogram valid (the gate that
-                       also reads ``result_reordered`` and
-                       ``result_first``) go to a mux selected by the
-                       field; its output replaces the inverted valid
-                       at the loads that end in ``u_record``, and an
-                       inverter of it replaces ``result_valid`` at
-                       the drop counter's gate
-ID bit 0               on D of ``u_apb.prdata[0]``, a mux whose      mux
-                       select and one input are the net that selects
-                       the ID word at the start of a transfer, so it
-                       ORs that net into the bit
-=====================  ============================================  ==========================
+record offered         NOR2(NOR2(inverted ``result_valid``, field),  2 NOR2, inverter
+                       histogram valid) is the record not offered;
+                       it replaces the inverted valid at the loads
+                       that end in ``u_record``, and its inverse
+                       replaces ``result_valid`` at the drop
+                       counter's gate
+ID bit 0               on D of ``u_apb.prdata[0]``: NOT NOR2(old D,  NOR2, inverter
+                       ID select), where the select is the net that
+                       picks the ID word at the start of a transfer,
+                       found in the cone of ``u_apb.prdata[8]``
+=====================  ============================================  ======================
 
-Each mux stands in for an OR or an AND of one net with a select. Where the
-select is high, the old function is 0 (BIN_SHIFT bit 16 and ID bit 0 read 0
-in release 1.3), so the mux adds exactly the new term. A logic cell of
-the kit other than those of the spare groups is never used, no cell is
-added, and the tie cells of the used spares stay on their other inputs.
+The read-back and ID edits OR a new term into an answer bit that was 0
+wherever the term is 1 (BIN_SHIFT bit 16 and ID bit 0 read 0 in release
+1.3), so they add exactly the new term. The histogram valid is
+``result_valid`` without a duplicate, so the record edit offers a record
+where the match is valid and either not a duplicate or the field is
+clear. That is nine spare cells.
 
 Spare choice
 ------------
 
-Each edit takes the free spare of its kind whose group is nearest to the
-centre of the pins that it joins. The read-back mux and the field
-register come from the group nearest the register block's answer, the
-record mux and inverter from one group near the latency unit's result
-registers, and the ID mux from the group nearest ``u_apb.prdata[0]``. The
-distances and the slack of every changed path in every mode are in the
-run record.
+The spare groups hold one mux, AOI21, OAI21 and XNOR each, and two of the
+other kinds. Using a kind that a group holds once, or both cells of a
+pair, leaves a hole in the spare coverage (Plan, Spare cells): three
+muxes left 1,532 cells beyond 170 um of a free mux. So the edits use only
+NAND2, NOR2, inverters and the flop, at most one of a kind from each
+group. Each cell comes from the nearest group, to the centre of the start
+cells that its edit joins, that still has a free cell of its kind not yet
+taken by this change. The spare coverage check then runs with the used
+spares out of the pool. The distances and the slack of every changed path
+in every mode are in the run record.
 
 The field register has no scan connection. Its scan enable and scan data
 stay on their tie-low nets, so it captures D at every gated clock edge in
-shift too, and the 8 chains keep their 1,067 flops each. It is a known
-test gap. Its clock is the gated clock of BIN_SHIFT, a leaf of the core
-tree behind ``u_regs.u_gate_bin_shift``, and the clock tree check measures
-its arrival with the rest of the core tree.
+shift too, and the 8 chains keep their 1,067 flops each. Its output is
+therefore not observed or controlled by scan, and a stuck-at fault on it
+or on the inputs that it feeds escapes the scan test. That is a known
+gap, and the floorplan and scan check counts the flop as off the chains.
+Its clock is the gated clock of BIN_SHIFT, a leaf of the core tree behind
+``u_regs.u_gate_bin_shift``, and the clock tree check measures its
+arrival with the rest of the core tree.
 
 Layout
 ------
@@ -111,13 +118,15 @@ Layout
 Timing
 ------
 
-The record path gains a mux between the result register's inverter and the
-record FIFO's enables, and the field register's output reaches that mux
-select across the register block and the latency unit. Both are core
-clock paths of 8 ns in G. The read-back path gains one mux ahead of the
-answer register. The ID path is in the APB domain, whose period is 20 ns.
-The field register's D comes from the held APB write data, a crossing
-that the constraints already bound by the core clock's period.
+The record path gains two NOR2 gates between the result register's
+inverter and the record FIFO's enables, and the field register's output
+reaches the first of them across the register block and the latency
+unit. Both are core clock paths of 8 ns in G, with about 5 ns of slack in
+release 1.3. The read-back path gains two NAND2 gates ahead of the answer
+register, which had 2.4 ns of slack. The ID path is in the APB domain,
+whose period is 20 ns. The field register's D comes from the held APB
+write data, a crossing that the constraints already bound by the core
+clock's period.
 
 Sign-off
 --------
@@ -140,4 +149,7 @@ The ECO's testbench is the locked top-level testbench with
 ``eco/tb.patch`` applied, and the four-state reset check takes
 ``eco/xcheck_tb.patch``. ``make eco-sim-frozen`` runs the patched bench on
 release 1.3's RTL and ``make eco-sim-locked`` the locked bench on the
-patched RTL; both must fail, the second only on the ID.
+patched RTL. Both must fail, the second only where the specification
+changed: the ID and the read-back of BIN_SHIFT, whose bit 16 the locked
+bench sets when it writes all ones, and the records of duplicates that
+the field then holds back.

@@ -334,19 +334,21 @@ Field  Duplicate match
 
 In both cases the duplicate counts in ``EGRESS_EVENTS``, ``MATCHES`` and
 ``DUPLICATES`` and leaves the histograms, the statistics and the stream's
-last latency as they are. Records of other matches do not depend on the
-field. The bits of BIN_SHIFT that hold no field read 0 and ignore writes.
+last latency as they are. The content and order of the other records do
+not depend on the field. Their drops can, since duplicates that fill the
+FIFO with the field clear can cause the drop of a later match's record.
+The bits of BIN_SHIFT that hold no field read 0 and ignore writes.
 
 The field is decided when a match leaves the latency unit for the record
 FIFO. A BIN_SHIFT write is taken in one core cycle, the decode cycle of
 its request, and the field holds the new value from the next core cycle.
-A duplicate that reaches the record FIFO in that cycle or later follows
-the new value, and one that reaches it earlier follows the old value. The
-write's PREADY comes only after the acknowledge has crossed back to the APB
-domain, at least three ``apb_clk`` cycles later, so every duplicate whose
-egress frame reaches the pins after the write has ended follows the new
-value. For a duplicate already in the engine when the write starts, the
-order is free.
+A duplicate offered to the record FIFO in the decode cycle or earlier
+follows the old value, and one offered from the next core cycle on
+follows the new value. The write's PREADY comes only after the
+acknowledge has crossed back to the APB domain, at least three
+``apb_clk`` cycles later. Every duplicate whose egress frame reaches the
+pins after the write has ended therefore follows the new value. For a
+duplicate already in the engine when the write starts, the order is free.
 
 - A host clear keeps the field, as the rest of BIN_SHIFT. Duplicates that
   are still in flight when the clear starts follow it.
