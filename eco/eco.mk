@@ -149,9 +149,22 @@ ECO_CHECKS := CHECKS=$(ECO)/checks CHECK_NETLIST=$(ECO)/layout/dlm.v CHECK_DEF=$
   SDF_SPEF_DIR=$(ECO_SIGNOFF)/parasitics SDF_LAYOUT=$(ECO_SIGNOFF)/layout/final.def \
   CLOCK_SPEF_DIR=$(ECO_SIGNOFF)/parasitics CURRENT_IR_DIR=$(ECO_SIGNOFF)/ir CURRENT_DEF=$(ECO_SIGNOFF)/layout/final.def
 
-.PHONY: eco-own-checks eco-own-checks-cases
+.PHONY: eco-own-checks eco-own-checks-cases eco-check-scan-coverage
 eco-own-checks: eco-sources
-	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks $(ECO_CHECKS)
+	@status=0; \
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco-check-scan-coverage || status=1; \
+	exit $$status
+
+# Chains and scan coverage of the floorplan check on the ECO's layout. The
+# rest of that check holds the placed design's utilization, which the
+# routed layout exceeds by its clock tree and repair cells.
+eco-check-scan-coverage:
+	@mkdir -p $(ECO)/checks
+	-python3 scripts/check_floorplan.py --def $(ECO)/layout/dlm.def --netlist $(ECO)/layout/dlm.v \
+	  --settings flow/settings.tcl --pins flow/dlm.pins > $(ECO)/checks/floorplan.log 2>&1
+	grep "^pass  scan chains" $(ECO)/checks/floorplan.log
+	grep "^pass  scan coverage" $(ECO)/checks/floorplan.log || { grep "scan coverage" $(ECO)/checks/floorplan.log; exit 1; }
 
 eco-own-checks-cases: eco-sources
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks-cases $(ECO_CHECKS)

@@ -349,8 +349,13 @@ def main():
     report.check("scan chains", len(lengths) == int(settings["scan_chains"]) and balanced and not bad_ends and not broken,
                  f"lengths {lengths}" + (f", ends on a synchronizer's first stage: {bad_ends}" if bad_ends else "")
                  + (f", broken: {broken[:2]}" if broken else ""))
-    # spare flops stay off the chains
-    flops = sum(1 for name, item in components.items() if SCAN_FLOP.match(item[0]) and not name.startswith("spare_"))
+    # Free spare flops, whose clock sits on a spare tie net, stay off the
+    # chains; a spare flop put to use counts as a design flop.
+    def counted(name):
+        clock = drives.get((name.replace("\\", ""), "CLK"), "")
+        return not name.startswith("spare_") or not clock.startswith("spare_")
+
+    flops = sum(1 for name, item in components.items() if SCAN_FLOP.match(item[0]) and counted(name))
     report.check("scan coverage", sum(lengths) == flops, f"{sum(lengths)} of {flops} scan flops on chains")
 
     # SRAM DELAY PINS

@@ -205,9 +205,13 @@ def main():
         lines.append("eco_net %s" % name)
         return name
 
-    def spare(role, master, pins):
+    # Each spare is taken near the cells that it joins: start cells by name,
+    # and spares taken before it by their label after an @.
+    def spare(label, role, master, pins, near):
         spares[master] += 1
-        lines.append("eco_spare %s %s {%s}" % (role, master, " ".join("%s {%s}" % pin for pin in pins.items())))
+        lines.append("eco_spare %s %s %s {%s} {%s}" % (label, role, master,
+                                                       " ".join("%s {%s}" % pin for pin in pins.items()),
+                                                       " ".join("{%s}" % name for name in near)))
 
     def move(name, pin, new_net):
         lines.append("eco_move {%s} %s {%s}" % (name, pin, new_net))
@@ -245,11 +249,13 @@ def main():
         fail("no tie-high reset net on the BIN_SHIFT leaf %s" % leaf)
     note("field clock %s (%d sinks, driven by %s), reset tie %s" % (leaf, len(design.loads_of(leaf)), leaf_driver, tie_high))
     field = net("u_regs.duplicate_records_off")
-    spare("field", "sg13g2_sdfrbpq_1", {"D": field_d, "CLK": leaf, "RESET_B": tie_high, "Q": field})
+    spare("field", "field", "sg13g2_sdfrbpq_1", {"D": field_d, "CLK": leaf, "RESET_B": tie_high, "Q": field},
+          [leaf_driver, design.driver_name(field_d)])
 
     # READ-BACK
     # The select of jitter_shift[4] into the answer is high exactly in the
-    # decode cycle of a BIN_SHIFT access, where bit 16 of the answer was 0.
+    # decode cycle of a BIN_SHIFT access, where bit 16 of the answer was 0,
+    # so the field is ORed in under it.
     shift_bit = design.register("u_regs.jitter_shift[4]")["Q"]
     select = None
     for name, pin in design.loads_of(shift_bit):
@@ -268,15 +274,25 @@ def main():
 
     expect_truth(design, select, state + word, decodes_bin_shift, "BIN_SHIFT select")
     answer = design.register("u_regs.ack_rdata[16]")
+    answer_flop = design.instance_of_register("u_regs.ack_rdata[16]")
+    term_n = net("eco_readback_term_n")
+    old_n = net("eco_readback_old_n")
     readback = net("eco_readback_16")
-    spare("readback", "sg13g2_mux2_1", {"A0": answer["D"], "A1": field, "S": select, "X": readback})
-    move(design.instance_of_register("u_regs.ack_rdata[16]"), "D", readback)
+    spare("readback_term", "readback", "sg13g2_nand2_1", {"A": select, "B": field, "Y": term_n},
+          [design.driver_name(select), "@field"])
+    spare("readback_old", "readback", "sg13g2_inv_1", {"A": answer["D"], "Y": old_n},
+          [design.driver_name(answer["D"]), answer_flop])
+    spare("readback_or", "readback", "sg13g2_nand2_1", {"A": term_n, "B": old_n, "Y": readback},
+          ["@readback_term", "@readback_old", answer_flop])
+    move(answer_flop, "D", readback)
     note("read-back: select %s, answer D %s" % (select, answer["D"]))
 
     # RECORD OFFERED
     # The record FIFO takes result_valid directly at its drop gate and
     # inverted elsewhere. The inverted valid also feeds the gate that
-    # offers the match to the histograms, which stays as it is.
+    # offers the match to the histograms, which stays as it is. A record is
+    # offered where the match is valid and either the histograms take it
+    # or the field is clear.
     def record_end(end):
         return end.startswith("u_record.") or end == "u_regs.record_drop_q/D"
 
@@ -307,10 +323,18 @@ def main():
     inputs = [design.sources[valid], design.sources[reordered], design.sources[first]]
     expect_truth(design, not_offered_hist, inputs,
                  lambda b: int(not b[inputs[0]] or (b[inputs[1]] and b[inputs[2]])), "histogram valid")
+    # Not offered is NOT valid, or the field set with the match a duplicate
+    # or invalid, which the histogram gate already gives.
+    held_n = net("eco_record_held_n")
     not_offered = net("eco_record_not_offered")
     offered = net("eco_record_offered")
-    spare("record_not_offered", "sg13g2_mux2_1", {"A0": not_valid, "A1": not_offered_hist, "S": field, "X": not_offered})
-    spare("record_offered", "sg13g2_inv_1", {"A": not_offered, "Y": offered})
+    valid_flop = design.instance_of_register("u_latency.result_valid")
+    spare("record_held", "record", "sg13g2_nand2_1", {"A": field, "B": not_offered_hist, "Y": held_n},
+          ["@field", design.driver_name(not_offered_hist)])
+    spare("record_not_offered", "record", "sg13g2_nand2_1", {"A": valid, "B": held_n, "Y": not_offered},
+          [valid_flop, "@record_held"] + [name for name, pin in record_moves])
+    spare("record_offered", "record", "sg13g2_inv_1", {"A": not_offered, "Y": offered},
+          ["@record_not_offered"] + [name for name, pin in direct])
     for name, pin in record_moves:
         move(name, pin, not_offered)
     for name, pin in direct:
@@ -321,7 +345,7 @@ def main():
     # ID BIT 0
     # The net that selects the ID word at the start of a transfer is found
     # in the cone of prdata[8], a bit that the ID sets and no APB register
-    # drives. A mux with that net on its select and on A1 ORs it into bit 0.
+    # drives, and ORed into bit 0.
     address = ["apb_paddr[%d]" % i for i in range(2, 16)]
     apb_state = [design.sources[design.register("u_apb.state[%d]" % i)["Q"]] for i in range(2)]
     id_inputs = ["apb_psel"] + apb_state + address
@@ -342,9 +366,13 @@ def main():
     if id_select is None:
         fail("no net selects the ID word in the cone of prdata[8] (%d candidates)" % len(candidates))
     prdata = design.register("u_apb.prdata[0]")
+    prdata_flop = design.instance_of_register("u_apb.prdata[0]")
+    id_bit_n = net("eco_id_bit_0_n")
     id_bit = net("eco_id_bit_0")
-    spare("id_bit_0", "sg13g2_mux2_1", {"A0": prdata["D"], "A1": id_select, "S": id_select, "X": id_bit})
-    move(design.instance_of_register("u_apb.prdata[0]"), "D", id_bit)
+    spare("id_or", "id", "sg13g2_nor2_1", {"A": prdata["D"], "B": id_select, "Y": id_bit_n},
+          [design.driver_name(prdata["D"]), design.driver_name(id_select)])
+    spare("id_bit", "id", "sg13g2_inv_1", {"A": id_bit_n, "Y": id_bit}, ["@id_or", prdata_flop])
+    move(prdata_flop, "D", id_bit)
     note("ID: select %s, prdata[0] D %s" % (id_select, prdata["D"]))
 
     with open(args.out, "w") as out:

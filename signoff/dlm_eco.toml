@@ -17,8 +17,8 @@ gds = "build/eco/layout/dlm.gds"
 start = "build/flow/10_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["SPARES_IN_USE"]
-reason = "spare cells of release 1.3 put to use by the change: the field register, three muxes and an inverter"
+except = ["spare_035_sdfrbpq_1_0", "spare_035_nand2_1_0", "spare_027_inv_1_0", "spare_027_nand2_1_1", "spare_028_nand2_1_0", "spare_020_nand2_1_0", "spare_028_inv_1_1", "spare_019_nor2_1_1", "spare_019_inv_1_0"]
+reason = "spare cells of release 1.3 put to use by the change: the field register, four NAND2, a NOR2 and three inverters"
 
 [[goal]]
 figure = "cells_added"
