@@ -271,16 +271,20 @@ ECO_SIGNOFF_JOBS := 7
 signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb eco-ready
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	signoff run signoff/dlm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/dlm.log 2>&1 & release=$$!; \
-	signoff run signoff/dlm_eco.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) \
-	  > $(BUILD)/signoff/dlm_eco.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	cat $(BUILD)/signoff/dlm.log $(BUILD)/signoff/dlm_eco.log; \
-	echo "own checks of release 1.3"; \
-	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks || status=1; \
-	echo "own checks of release 1.3.1"; \
-	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	{ signoff run signoff/dlm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/dlm.log 2>&1; \
+	  echo "signoff exit $$?" >> $(BUILD)/signoff/dlm.log; \
+	  $(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks > $(BUILD)/signoff/own_checks.log 2>&1; \
+	  echo "own checks exit $$?" >> $(BUILD)/signoff/own_checks.log; } & \
+	{ signoff run signoff/dlm_eco.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) \
+	    > $(BUILD)/signoff/dlm_eco.log 2>&1; \
+	  echo "signoff exit $$?" >> $(BUILD)/signoff/dlm_eco.log; \
+	  $(MAKE) --no-print-directory -k eco-own-checks > $(BUILD)/signoff/eco_own_checks.log 2>&1; \
+	  echo "own checks exit $$?" >> $(BUILD)/signoff/eco_own_checks.log; } & \
+	wait; \
+	for log in dlm own_checks dlm_eco eco_own_checks; do \
+	  cat $(BUILD)/signoff/$$log.log; \
+	  tail -1 $(BUILD)/signoff/$$log.log | grep -q "exit 0$$" || status=1; \
+	done; \
 	exit $$status
 
 # Slack and limits alone, in a folder of their own, between layouts.

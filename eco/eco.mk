@@ -192,3 +192,14 @@ check-views: $(ECO)/layout/dlm.gds
 
 check-views-case: $(ECO)/layout/dlm.gds
 	$(MAKE) --no-print-directory views-check-case $(ECO_VIEWS)
+
+# PICTURE OF THE CHANGE
+# The region of the change: used spares red, other spares pink, and the
+# wires of the touched nets coloured by layer.
+ECO_PICTURE := runs/eco_release_1_3_1.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO)/layout/dlm.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(ECO)/layout/dlm.def --edit-log $(ECO)/layout/edit.log --out $(ECO_PICTURE) \
+	  --lefs $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)

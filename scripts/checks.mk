@@ -338,7 +338,7 @@ check-clock-tree:
 	  CLOCK_DEF=$(CHECK_DEF) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
 	    timeout 900 openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_tree.tcl > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1; \
 	  status=$$?; \
-	  grep -h "^ROW\|^    earliest\|^    latest\|^parasitics\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log | sed 's/^ROW //'; \
+	  grep -h "^ROW\|^    earliest\|^    latest\|^    spare\|^parasitics\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log | sed 's/^ROW //'; \
 	  if [ $$status -ne 0 ] || ! grep -q "^ROW" $(CLOCK_DIR)/$${mode}_$$corner.log \
 	     || grep -q "^ROW.* OVER$$\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log; then failed=1; fi; \
 	done; done; \

@@ -86,6 +86,7 @@ foreach domain {tap_clk core_clk} {
   }
   set earliest 1.0e9
   set latest  -1.0e9
+  set spare_sinks {}
   set macro_pins 0
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
@@ -104,6 +105,9 @@ foreach domain {tap_clk core_clk} {
     if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
       incr macro_pins
     }
+    if {[string match spare_* [get_full_name $pin]]} {
+      lappend spare_sinks [format "%s %.3f" [get_full_name $pin] $arrival]
+    }
   }
   set skew [expr {$latest - $earliest}]
   set limit $insertion_limit
@@ -117,5 +121,8 @@ foreach domain {tap_clk core_clk} {
           $macro_pins $earliest $latest $skew $verdict]
   puts "    earliest $first"
   puts "    latest   $last"
+  foreach sink $spare_sinks {
+    puts "    spare    $sink"
+  }
 }
 puts "parasitics $parasitics"

@@ -12,13 +12,12 @@ gds = "build/eco/layout/dlm.gds"
 # build/flow, and wires spare cells already placed on Metal1 to Metal5.
 # Every cell keeps its master and place, fill included, so base_layers
 # holds. The layers listed must not change at all: the contacts below the
-# signal layers and the grid layers above them.
+# signal layers and the grid layers above them. No item kept here sees the
+# spares put to use, so nothing is excepted.
 [frozen]
 start = "build/flow/10_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_035_sdfrbpq_1_0", "spare_035_nand2_1_0", "spare_027_inv_1_0", "spare_027_nand2_1_1", "spare_028_nand2_1_0", "spare_020_nand2_1_0", "spare_028_inv_1_1", "spare_019_nor2_1_1", "spare_019_inv_1_0"]
-reason = "spare cells of release 1.3 put to use by the change: the field register, four NAND2, a NOR2 and three inverters"
 
 [[goal]]
 figure = "cells_added"
