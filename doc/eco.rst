@@ -147,9 +147,39 @@ Tests
 
 The ECO's testbench is the locked top-level testbench with
 ``eco/tb.patch`` applied, and the four-state reset check takes
-``eco/xcheck_tb.patch``. ``make eco-sim-frozen`` runs the patched bench on
-release 1.3's RTL and ``make eco-sim-locked`` the locked bench on the
-patched RTL. Both must fail, the second only where the specification
-changed: the ID and the read-back of BIN_SHIFT, whose bit 16 the locked
-bench sets when it writes all ones, and the records of duplicates that
-the field then holds back.
+``eco/xcheck_tb.patch``. The model follows the field, and every record that
+it expects is one that must arrive, one that must not (a duplicate while
+the field is set), or one that may arrive (a duplicate in flight during a
+write that changes the field). A duplicate whose egress frame starts after
+a write has ended must follow the new value.
+
+The test ``duplicate_records`` covers:
+
+- read-back of BIN_SHIFT at reset, with every bit written, with the field
+  alone and without it, after writes of the neighbouring registers and of
+  the bits that hold no field;
+- 20 us of replayed traffic with the field clear and 20 us with it set,
+  each checked record by record and on every counter, statistics word and
+  histogram bin that it used;
+- 60 us of traffic with a BIN_SHIFT write every 1 to 3 us, most of which
+  toggle the field, each read back;
+- a record FIFO held full by ``rec_ready``, with duplicates arriving, once
+  with the field set (RECORD_DROPS counts only the real matches) and once
+  clear;
+- a host clear, apb_rst_n alone and rst_n alone with the field set, with
+  writes refused during the clear, the reset and the initialization
+  sweep, and both resets together.
+
+The sign-off command takes at most 12 bench runs, so the patched
+``backpressure`` run starts with this test, which ``make eco-sim
+ECO_RUN=duplicate_records`` also runs alone. ``make eco-sim-frozen`` runs
+the patched bench on release 1.3's RTL and ``make eco-sim-locked`` the
+locked bench on the patched RTL. Both must fail, the second only where the
+specification changed: the ID in every run, and the read-back of BIN_SHIFT,
+whose bit 16 the locked bench sets when it writes all ones, in
+``reset_phases``.
+
+Known gaps of the tests: the exact core cycle at which the field changes
+cannot be seen from the pins; resets and clears with duplicates in flight
+are not tested; the test runs in G only; the field register is not
+reached by scan.

@@ -6,7 +6,6 @@
 ECO         := $(BUILD)/eco
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RUNS    := duplicate_records
 ECO_COPIED  := $(RTL) tb/dlm_tb.sv tb/dlm_model_pkg.sv $(wildcard tb/models/*.v) tests/xcheck/xcheck_tb.sv design.json
 
 $(ECO_SRC)/sources.stamp: FORCE
@@ -26,8 +25,8 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/sources.stamp
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
 	  d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
-	  d["bench"]["plusargs"] += ["+test=" + run for run in sys.argv[2:]]; \
-	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_SRC) $(ECO_RUNS)
+	  d["model"] = sys.argv[1] + "/" + d["model"]; \
+	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_SRC)
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/design.json
@@ -37,8 +36,10 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 # TOP-LEVEL BENCH ON THE PATCHED RTL
 # make eco-sim [ECO_RUN=duplicate_records]; make eco-sim-frozen runs the
 # patched bench on release 1.3's RTL, and make eco-sim-locked the locked
-# bench on the patched RTL. Both cross runs must fail.
-ECO_RUN ?= $(BENCH_RUNS) $(ECO_RUNS)
+# bench on the patched RTL. Both cross runs must fail. The sign-off command
+# takes at most 12 runs, so the patched backpressure run starts with the
+# duplicate records test, which also runs alone under its own name.
+ECO_RUN ?= $(BENCH_RUNS)
 
 eco_sim = $(MAKE) --no-print-directory sim BENCH_RTL="$(1)" RUN="$(4)" \
   BENCH_SOURCES="$(2)/tb/dlm_model_pkg.sv $(2)/tb/dlm_tb.sv" BENCH_DIR=$(ECO)/$(3) SIM_DIR=$(ECO)/$(3)/sim
