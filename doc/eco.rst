@@ -43,36 +43,42 @@ valid net that an edit reads is proved by its truth table over the
 registers and ports that it depends on. A structure other than the one
 expected stops the script. No start cell changes its master or its place.
 
-=====================  ============================================  ======================
-Edit                   Found as                                      Spare cells
-=====================  ============================================  ======================
-field register         D: the net on D of ``u_regs.time_load_low[16]``  scan flop
-                       (``req_wdata[16]`` while not loading), which
-                       is also the D of ``u_regs.age_timeout[16]``;
-                       CLK: the leaf of the ``u_gate_bin_shift`` clock
-                       gate with the fewest sinks; RESET_B: the
-                       tie-high net of a register on that leaf
-read-back              on D of ``u_regs.ack_rdata[16]``: the old D   2 NAND2, inverter
-                       ORed with the field where the answer decodes
-                       BIN_SHIFT, as NAND2(NAND2(select, field),
-                       NOT old D); the select is the net that gates
-                       ``u_regs.jitter_shift[4]`` into the answer
-record offered         NOR2(NOR2(inverted ``result_valid``, field),  2 NOR2, inverter
-                       histogram valid) is the record not offered;
-                       it replaces the inverted valid at the loads
-                       that end in ``u_record``, and its inverse
-                       replaces ``result_valid`` at the drop
-                       counter's gate
-ID bit 0               on D of ``u_apb.prdata[0]``: NOT NOR2(old D,  NOR2, inverter
-                       ID select), where the select is the net that
-                       picks the ID word at the start of a transfer,
-                       found in the cone of ``u_apb.prdata[8]``
-=====================  ============================================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Edit
+     - Found as
+     - Spare cells
+   * - field register
+     - D: the net on D of ``u_regs.time_load_low[16]`` (``req_wdata[16]``
+       while not loading), which is also the D of
+       ``u_regs.age_timeout[16]``. CLK: the leaf of the ``u_gate_bin_shift``
+       clock gate with the fewest sinks. RESET_B: the tie-high net of a
+       register on that leaf.
+     - scan flop
+   * - read-back
+     - On D of ``u_regs.ack_rdata[16]``, the old D ORed with the field where
+       the answer decodes BIN_SHIFT, as NAND2(NAND2(select, field), NOT old
+       D). The select is the net that gates ``u_regs.jitter_shift[4]`` into
+       the answer.
+     - 2 NAND2, inverter
+   * - record offered
+     - NAND2(``result_valid``, NAND2(field, histogram not offered)) is the
+       record not offered, where the histogram gate's output is high for a
+       duplicate or no match. It replaces the inverted valid at the loads
+       that end in ``u_record``, and its inverse replaces ``result_valid``
+       at the drop counter's gate.
+     - 2 NAND2, inverter
+   * - ID bit 0
+     - On D of ``u_apb.prdata[0]``, NOT NOR2(old D, ID select), where the
+       select is the net that picks the ID word at the start of a transfer,
+       found in the cone of ``u_apb.prdata[8]``.
+     - NOR2, inverter
 
 The read-back and ID edits OR a new term into an answer bit that was 0
 wherever the term is 1 (BIN_SHIFT bit 16 and ID bit 0 read 0 in release
-1.3), so they add exactly the new term. The histogram valid is
-``result_valid`` without a duplicate, so the record edit offers a record
+1.3), so they add exactly the new term. The record edit offers a record
 where the match is valid and either not a duplicate or the field is
 clear. That is nine spare cells.
 
@@ -84,9 +90,9 @@ other kinds. Using a kind that a group holds once, or both cells of a
 pair, leaves a hole in the spare coverage (Plan, Spare cells): three
 muxes left 1,532 cells beyond 170 um of a free mux. So the edits use only
 NAND2, NOR2, inverters and the flop, at most one of a kind from each
-group. Each cell comes from the nearest group, to the centre of the start
-cells that its edit joins, that still has a free cell of its kind not yet
-taken by this change. The spare coverage check then runs with the used
+group. Each cell comes from the nearest group, to the centre of the cells
+that it joins (start cells, and spares taken before it), that still has a
+free cell of its kind not yet taken by this change. The spare coverage check then runs with the used
 spares out of the pool. The distances and the slack of every changed path
 in every mode are in the run record.
 
@@ -109,8 +115,9 @@ Layout
 - Only the nets whose pins change lose their wires. They are routed again
   by an incremental global route and a detailed route on Metal1 to Metal5,
   and the stage stops on any violation, open net or antenna.
-- No timing repair runs. A miss on a changed path would be mended with a
-  spare buffer, and a miss elsewhere stops the stage.
+- No timing repair runs. The stage stops on a negative slack in any scene
+  or a new slew, load or fanout miss; a miss on a changed path would be
+  mended with a spare buffer.
 - A script compares the ECO's GDS with release 1.3's layer by layer and
   lists the layers that differ, the masks that the change would remake.
 - The stage writes its own database, DEF, netlist and GDS.
@@ -118,10 +125,9 @@ Layout
 Timing
 ------
 
-The record path gains two NOR2 gates between the result register's
-inverter and the record FIFO's enables, and the field register's output
-reaches the first of them across the register block and the latency
-unit. Both are core clock paths of 8 ns in G, with about 5 ns of slack in
+The record path gains two NAND2 gates between the result register and the
+record FIFO's enables, and the field register's output reaches the first
+of them across the register block and the latency unit. Both are core clock paths of 8 ns in G, with about 5 ns of slack in
 release 1.3. The read-back path gains two NAND2 gates ahead of the answer
 register, which had 2.4 ns of slack. The ID path is in the APB domain,
 whose period is 20 ns. The field register's D comes from the held APB

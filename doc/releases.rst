@@ -11,12 +11,37 @@ release are in the README.
 ========  ==============  ==========================================================
 Release   Commit          Change
 ========  ==============  ==========================================================
+1.3.1     RELEASE_COMMIT  duplicate records can be turned off, a metal-only ECO
 1.3       257e9b4         release 1.2 in the RTL, spare cell groups
 1.2       5632f74         duplicate matches kept out of the delay figures, as an ECO
 1.1       0b673e9         clock gating for power
 1.0.1     b680d0d         power, IR drop and grid current over a sustained window
 1.0       d701bda         first release
 ========  ==============  ==========================================================
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds ``DUPLICATE_RECORDS_OFF`` (BIN_SHIFT bit 16), which keeps
+duplicate matches out of the record stream, and reads ID as 0x444C_4D03
+(Ports and registers, section Duplicate records). It is a metal-only ECO on
+release 1.3's final layout (ECO of release 1.3.1).
+
+- Release 1.3's RTL, testbench, constraints and layout scripts are
+  unchanged, and ``make signoff`` rebuilds release 1.3's final layout in
+  ``build/flow`` exactly. The RTL and test changes are patches in ``eco/``,
+  applied to copies in ``build/eco/src``.
+- Nine spare cells of release 1.3, at most one of a kind from a group, are
+  wired by a layout stage of its own that finds its nets by query. No cell
+  is added, moved, resized or removed, fill included, and only the 29 nets
+  whose pins change are routed again.
+- The field register sits in a spare scan flop that is off the chains, so
+  the chains stay 8 x 1,067 and the register is a listed test gap.
+- The GDS differs from release 1.3's in Metal1 to Metal5 and Via1 to Via4
+  alone (``make eco-layers``).
+- ``make signoff`` runs the command on both layouts side by side, and
+  ``make handoff`` and ``make check-views`` serve release 1.3.1's
+  (``build/eco/handoff``); ``make views`` builds release 1.3's.
 
 Release 1.3
 -----------
