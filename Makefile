@@ -260,7 +260,8 @@ views-check-case: $(HANDOFF)/manifest.txt
 # SIGN-OFF
 # Every check of the command on release 1.3's final layout and on the
 # ECO's layout of release 1.3.1, side by side, then the own checks of
-# each, which read the command's extraction of that layout. Each step
+# each, which read the command's extraction of that layout, and last the
+# slack of every endpoint of the two layouts compared. Each step
 # runs whatever the others give, and any failure fails the target.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -281,7 +282,9 @@ signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb eco-ready
 	  $(MAKE) --no-print-directory -k eco-own-checks > $(BUILD)/signoff/eco_own_checks.log 2>&1; \
 	  echo "own checks exit $$?" >> $(BUILD)/signoff/eco_own_checks.log; } & \
 	wait; \
-	for log in dlm own_checks dlm_eco eco_own_checks; do \
+	$(MAKE) --no-print-directory -k eco-slack > $(BUILD)/signoff/eco_slack.log 2>&1; \
+	echo "slack comparison exit $$?" >> $(BUILD)/signoff/eco_slack.log; \
+	for log in dlm own_checks dlm_eco eco_own_checks eco_slack; do \
 	  cat $(BUILD)/signoff/$$log.log; \
 	  tail -1 $(BUILD)/signoff/$$log.log | grep -q "exit 0$$" || status=1; \
 	done; \

@@ -142,8 +142,8 @@ limits (``signoff/dlm_eco.toml``). Its design files are the patched
 copies. Its ``[frozen]`` table starts from release 1.3's final layout,
 keeps ports, pins, pin order, outline and base layers, and lists as
 ``layers`` the layers that a metal change must leave alone: the contacts
-below the signal layers and TopVia1 upward. Only the spare cells put to
-use are excepted. Its goals: no cell added, moved, resized or removed, and
+below the signal layers and TopVia1 upward. It excepts nothing, since no
+item that it keeps sees the spares put to use. Its goals: no cell added, moved, resized or removed, and
 G window power at most 54.8 mW by the same method as release 1.3. Its
 equivalence check compares the ECO's netlist with a synthesis of the
 patched RTL, and its RTL check with the patched RTL.
@@ -184,6 +184,19 @@ locked bench on the patched RTL. Both must fail, the second only where the
 specification changed: the ID in every run, and the read-back of BIN_SHIFT,
 whose bit 16 the locked bench sets when it writes all ones, in
 ``reset_phases``.
+
+The four-state reset check reads BIN_SHIFT after the resets and wants bit
+16 known and 0; ``make eco-xcheck-case`` runs it on a copy of the patched
+RTL whose field takes no value at reset, where it must fail.
+
+``make eco-slack`` times both layouts as their sign-off runs exported and
+extracted them, every endpoint in each mode and corner, setup and hold, and
+compares them endpoint by endpoint. Endpoints in the fan-out of a touched
+net are the paths through the change and are listed with both slacks; any
+other endpoint that moves by more than 20 ps, or is in one layout only,
+fails the comparison. ``make eco-slack-case`` takes 25 ps from one endpoint
+outside the change, where the comparison must fail. ``make signoff`` runs
+the comparison after both sign-off runs.
 
 Known gaps of the tests: the exact core cycle at which the field changes
 cannot be seen from the pins; resets and clears with duplicates in flight

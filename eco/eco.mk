@@ -170,6 +170,25 @@ eco-check-scan-coverage:
 eco-own-checks-cases: eco-sources
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks-cases $(ECO_CHECKS)
 
+# The four-state reset check must fail on a patched RTL whose field takes
+# no value at the core domain's reset: the read of BIN_SHIFT after reset
+# then shows bit 16 unknown.
+ECO_XCHECK_CASE := $(ECO)/checks/xcheck_field_case
+
+.PHONY: eco-xcheck-case
+eco-xcheck-case: eco-sources
+	rm -rf $(ECO_XCHECK_CASE) && mkdir -p $(ECO_XCHECK_CASE)/src
+	cp $(ECO_RTL) $(ECO_XCHECK_CASE)/src/
+	sed -i 's/duplicate_records_off <= loading ? 1.b0 : req_wdata\[16\];/duplicate_records_off <= req_wdata[16];/' \
+	  $(ECO_XCHECK_CASE)/src/dlm_regs.sv
+	grep -q "duplicate_records_off <= req_wdata\[16\];" $(ECO_XCHECK_CASE)/src/dlm_regs.sv
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk check-xstate-rtl $(ECO_CHECKS) XCHECK_DIR=$(ECO_XCHECK_CASE) \
+	    CHECK_RTL="$(addprefix $(ECO_XCHECK_CASE)/src/,$(notdir $(RTL)))" > $(ECO_XCHECK_CASE).log 2>&1; then \
+	  cat $(ECO_XCHECK_CASE).log; echo "FAIL  the four-state check passed a field without reset"; exit 1; fi
+	grep -h "bit 16 not 0" $(ECO_XCHECK_CASE)/rtl/rtl_g.log $(ECO_XCHECK_CASE)/rtl/rtl_x.log
+	grep "^XCHECK FAIL" $(ECO_XCHECK_CASE).log
+	@echo "the four-state check failed on the field without reset, as it must"
+
 # HAND-OFF VIEWS OF THE ECO'S LAYOUT
 ECO_VIEWS := FLOW=$(ECO)/layout FINAL=dlm HANDOFF=$(ECO)/handoff VIEW_WORK=$(ECO)/views \
   SIGNOFF_LAYOUT=$(ECO_SIGNOFF)/layout/final.def SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics
@@ -204,3 +223,61 @@ eco-picture: $(ECO)/layout/dlm.odb scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $(ECO)/layout/dlm.def --edit-log $(ECO)/layout/edit.log --out $(ECO_PICTURE) \
 	  --lefs $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+ifeq ($(FLOW),$(BUILD)/flow)
+# SLACK OF EVERY ENDPOINT, RELEASE 1.3 AGAINST THE ECO
+# Each layout as its sign-off run exported and extracted it, in every mode
+# and corner, setup and hold. Endpoints in the fan-out of the nets whose
+# pins or wires differ between the two layouts are the paths through the
+# change: they are listed, and every other endpoint must stay within 20 ps
+# of release 1.3's slack.
+SLACK_SIGNOFF_before := $(BUILD)/signoff/dlm
+SLACK_SIGNOFF_after  := $(ECO_SIGNOFF)
+SLACK_SCENES := $(foreach mode,$(MODES),$(foreach corner,slow typ fast,$(foreach delay,max min,$(mode)_$(corner)_$(delay))))
+SLACK_JOBS   := 8
+
+$(ECO)/slack/changed.txt: $(SLACK_SIGNOFF_before)/layout/final.def $(SLACK_SIGNOFF_after)/layout/final.def scripts/def_nets_changed.py
+	@mkdir -p $(@D)
+	python3 scripts/def_nets_changed.py $(wordlist 1,2,$^) > $@
+	test -s $@
+
+# $(1) before or after, $(2) mode, $(3) corner, $(4) max or min
+define slack_scene
+$(ECO)/slack/$(1)/$(2)_$(3)_$(4).txt: $(ECO)/slack/changed.txt scripts/endpoint_slack.tcl $(SLACK_SIGNOFF_$(1))/layout/final.def
+	@mkdir -p $$(@D)
+	@test $$(words $$(wildcard $(SLACK_SIGNOFF_$(1))/parasitics/$(3)_*.spef)) -eq 1 \
+	  || { echo "FAIL  no single $(3) extraction in $(SLACK_SIGNOFF_$(1))/parasitics"; exit 1; }
+	DLM_SLACK_DEF=$(SLACK_SIGNOFF_$(1))/layout/final.def \
+	  DLM_SLACK_SPEF=$$(wildcard $(SLACK_SIGNOFF_$(1))/parasitics/$(3)_*.spef) DLM_SLACK_OUT=$$@ \
+	  DLM_MODE=$(2) DLM_SLACK_CORNER=$(3) DLM_SLACK_DELAY=$(4) \
+	  $(if $(filter after,$(1)),DLM_SLACK_THROUGH=$(ECO)/slack/changed.txt) \
+	  $$(call place_and_route,scripts/endpoint_slack.tcl) > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+$(foreach side,before after,$(foreach scene,$(SLACK_SCENES),$(eval $(call slack_scene,$(side),$(word 1,$(subst _, ,$(scene))),$(word 2,$(subst _, ,$(scene))),$(word 3,$(subst _, ,$(scene)))))))
+
+.PHONY: eco-slack eco-slack-case
+eco-slack:
+	$(MAKE) --no-print-directory -j $(SLACK_JOBS) $(foreach side,before after,$(foreach scene,$(SLACK_SCENES),$(ECO)/slack/$(side)/$(scene).txt))
+	@status=0; python3 scripts/slack_compare.py --before $(ECO)/slack/before --after $(ECO)/slack/after \
+	  --scenes $(SLACK_SCENES) > $(ECO)/slack/compare.txt || status=1; cat $(ECO)/slack/compare.txt; exit $$status
+
+# The comparison must pass a layout against itself and fail when one
+# endpoint outside the change loses 25 ps, and name that endpoint.
+eco-slack-case:
+	rm -rf $(ECO)/slack/case && mkdir -p $(ECO)/slack/case/before $(ECO)/slack/case/after
+	cp $(ECO)/slack/after/g_slow_max.txt $(ECO)/slack/case/before/
+	cp $(ECO)/slack/after/g_slow_max.txt* $(ECO)/slack/case/after/
+	python3 scripts/slack_compare.py --before $(ECO)/slack/case/before --after $(ECO)/slack/case/after \
+	  --scenes g_slow_max > $(ECO)/slack/case_same.txt || { cat $(ECO)/slack/case_same.txt; exit 1; }
+	python3 -c 'import sys; path, through = sys.argv[1], set(open(sys.argv[1] + ".through").read().split()); \
+	  lines = open(path).read().splitlines(); \
+	  index = next(i for i, line in enumerate(lines) if line.split()[1] not in through); \
+	  slack, endpoint = lines[index].split(); lines[index] = "%.4f %s" % (float(slack) - 0.025, endpoint); \
+	  open(path, "w").write("\n".join(lines) + "\n"); open(sys.argv[2], "w").write(endpoint + "\n"); \
+	  print("case: " + endpoint + " loses 25 ps")' $(ECO)/slack/case/after/g_slow_max.txt $(ECO)/slack/case/moved.txt
+	@if python3 scripts/slack_compare.py --before $(ECO)/slack/case/before --after $(ECO)/slack/case/after \
+	  --scenes g_slow_max > $(ECO)/slack/case.txt; then cat $(ECO)/slack/case.txt; echo "FAIL  the comparison passed a moved endpoint"; exit 1; fi
+	test "$$(grep -c '^FAIL  g_slow_max: ' $(ECO)/slack/case.txt)" -eq 1
+	grep -F "FAIL  g_slow_max: $$(cat $(ECO)/slack/case/moved.txt) " $(ECO)/slack/case.txt
+	@echo "the comparison passed the layout against itself and failed on the moved endpoint alone, as it must"
+endif
