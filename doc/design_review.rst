@@ -553,6 +553,38 @@ crossing into the field register sound, and estimated the changed paths
 from release 1.3's extraction. Routing, extracted timing after the change,
 power and the benches were not part of the reading.
 
+Two more faults showed after the layout stage, in the release run's
+comparison of the two layouts (``make eco-slack``). They are not the
+reader's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E6
+     - The new wires run up to 500 um beside wires of release 1.3 and couple
+       onto them. 17 endpoints outside the fan-out of the changed nets move
+       by 21 to 60 ps, most behind an inverter of drive 1 whose net gains
+       7.6 fF from ``eco_record_held_n`` and ``eco_record_not_offered``.
+     - low (5.29 ns of setup and 0.199 ns of hold left at least)
+     - None in this release. A rule of five times the layers' spacing on
+       the new nets left three, but the router then moved 106 other nets;
+       holding them needs their wires fixed as special wires, not built.
+     - ``make eco-slack``, failing, listed in ``signoff/pending``
+   * - E7
+     - The router moved one net that the change does not touch,
+       ``_00435_`` (an SRAM read data bit of bank 1), beside the change, so
+       29 nets differ where the stage routed 28.
+     - low
+     - None; its paths are timed as paths through the change.
+     - ``make eco-slack`` (the nets that differ between the two DEFs);
+       the command's ``nets_rerouted``, 29
+
 Mutant survivors
 ----------------
 

@@ -11,7 +11,7 @@ release are in the README.
 ========  ==============  ==========================================================
 Release   Commit          Change
 ========  ==============  ==========================================================
-1.3.1     RELEASE_COMMIT  duplicate records can be turned off, a metal-only ECO
+1.3.1     0919a15         duplicate records can be turned off, a metal-only ECO
 1.3       257e9b4         release 1.2 in the RTL, spare cell groups
 1.2       5632f74         duplicate matches kept out of the delay figures, as an ECO
 1.1       0b673e9         clock gating for power
@@ -33,15 +33,24 @@ release 1.3's final layout (ECO of release 1.3.1).
   applied to copies in ``build/eco/src``.
 - Nine spare cells of release 1.3, at most one of a kind from a group, are
   wired by a layout stage of its own that finds its nets by query. No cell
-  is added, moved, resized or removed, fill included, and only the 29 nets
-  whose pins change are routed again.
+  is added, moved, resized or removed, fill included. The stage routes
+  again only the 28 nets whose pins change; the router also moved one
+  neighbour, an SRAM read data net, so 29 nets differ from release 1.3.
 - The field register sits in a spare scan flop that is off the chains, so
   the chains stay 8 x 1,067 and the register is a listed test gap.
 - The GDS differs from release 1.3's in Metal1 to Metal5 and Via1 to Via4
   alone (``make eco-layers``).
+- Every scene's worst slack is within 0.4 ps of release 1.3's, but 17
+  endpoints beside the change, outside the fan-out of the changed nets,
+  move by 21 to 60 ps through coupling to the new wires (``make
+  eco-slack``; the release run's record).
 - ``make signoff`` runs the command on both layouts side by side, and
   ``make handoff`` and ``make check-views`` serve release 1.3.1's
   (``build/eco/handoff``); ``make views`` builds release 1.3's.
+
+The release run of commit 0919a15 gave ``SIGNOFF PASS dlm`` for release
+1.3 rebuilt and ``SIGNOFF PASS dlm_eco`` for release 1.3.1 (Release 1.3.1
+in the run record).
 
 Release 1.3
 -----------

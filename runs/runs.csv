@@ -47,3 +47,12 @@ eco_1_3_margin_0_6,signoff slack,g,0.113,0.00,0.062,0,0,,runs/signoff_release_1_
 signoff_release_1_3,signoff,g,0.113,0.00,0.062,0,0,928294,runs/signoff_release_1_3.rst
 signoff_release_1_3,signoff,x,0.980,0.00,0.062,0,0,928294,runs/signoff_release_1_3.rst
 signoff_release_1_3,signoff,shift,17.034,0.00,0.062,0,0,928294,runs/signoff_release_1_3.rst
+eco_1_3_1_trial_4,eco stage,g,0.207,0.00,0.206,,0,,runs/eco_plan_1_3_1.rst
+signoff_release_1_3_rebuilt,signoff,g,0.113,0.00,0.062,0,0,928294,runs/signoff_release_1_3_1.rst
+signoff_release_1_3_rebuilt,signoff,x,0.980,0.00,0.062,0,0,928294,runs/signoff_release_1_3_1.rst
+signoff_release_1_3_rebuilt,signoff,shift,17.034,0.00,0.062,0,0,928294,runs/signoff_release_1_3_1.rst
+signoff_release_1_3_1,signoff,g,0.113,0.00,0.062,0,0,928294,runs/signoff_release_1_3_1.rst
+signoff_release_1_3_1,signoff,x,0.980,0.00,0.062,0,0,928294,runs/signoff_release_1_3_1.rst
+signoff_release_1_3_1,signoff,shift,17.034,0.00,0.062,0,0,928294,runs/signoff_release_1_3_1.rst
+eco_1_3_1_spacing_x3,eco stage,g,0.207,0.00,0.206,,0,,runs/signoff_release_1_3_1.rst
+eco_1_3_1_spacing_x5,eco stage,g,0.207,0.00,0.206,,0,,runs/signoff_release_1_3_1.rst

@@ -26,16 +26,16 @@ dlm_eco,bench_g_window_end_ns,34463
 dlm_eco,bench_g_window_start_ns,8876
 dlm_eco,bench_x_window_end_ns,1.7013e+06
 dlm_eco,bench_x_window_start_ns,1.6236e+06
-dlm_eco,cell_area_um2,895129
+dlm_eco,cell_area_um2,928294
 dlm_eco,core_area_um2,3.49394e+06
 dlm_eco,die_area_um2,3.57781e+06
-dlm_eco,excepted_endpoints,4917
+dlm_eco,excepted_endpoints,4921
 dlm_eco,exceptions,18
-dlm_eco,hold_slack_ns,0.059526
+dlm_eco,hold_slack_ns,0.061647
 dlm_eco,max_delays_ns,67.2
 dlm_eco,period_ns,8
-dlm_eco,power_mw,54.2667
-dlm_eco,setup_slack_ns,0.276384
-dlm_eco,synth_cells,24296
-dlm_eco,timed_endpoints,60325
-dlm_eco,wire_length_um,2.98623e+06
+dlm_eco,power_mw,54.6847
+dlm_eco,setup_slack_ns,0.113201
+dlm_eco,synth_cells,24274
+dlm_eco,timed_endpoints,60331
+dlm_eco,wire_length_um,3.06255e+06

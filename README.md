@@ -21,59 +21,53 @@ Verilator and Python 3 with docutils do the rest.
 ![Placement of dlm](doc/layout.png)
 
 Release 1.3's placement, commit 257e9b4: macros grey, standard cells blue,
-spare cell groups red.
+spare cell groups red. Release 1.3.1 keeps every cell in place.
 
 ## Status
 
-Release 1.3 (commit 257e9b4) is the current release. It folds release 1.2,
-which was an ECO on release 1.1's routed database, into the RTL, so one
-flow builds the whole design from synthesis, and it adds 99 groups of
-spare cells for later changes in the metal layers alone
-([doc/plan.rst](doc/plan.rst), section Spare cells). The function is
-release 1.2's (ID 0x444C_4D02), and every RTL file is byte-identical to
-release 1.2's patched copy.
+Release 1.3.1 (commit 0919a15) is the current release. It adds
+DUPLICATE_RECORDS_OFF, bit 16 of BIN_SHIFT, which keeps duplicate matches
+out of the record stream, and reads ID as 0x444C_4D03
+([doc/interface.rst](doc/interface.rst), section Duplicate records). It is
+a **metal-only ECO** on release 1.3's final layout: nine of release 1.3's
+spare cells are wired by a scripted layout stage, and no cell is added,
+moved, resized or removed, fill included
+([doc/eco.rst](doc/eco.rst)). Release 1.3's RTL, bench, constraints and
+layout scripts are unchanged; the RTL and test changes are patches in
+`eco/`.
 
-The release run on a clean clone gave `SIGNOFF PASS dlm` in g, x and
-shift on one layout (29 checks, the lock on release 1.2's bench included;
-[runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)). X and
-whole-run power come from power runs of their own on the same tree. Every
-own check passed except the mode-switch simulation with the layout's
-delays, so the design is **not signed off**; we read that limit as
-misstated. A trial change on a copy of the final layout put a spare
-inverter pair and a spare flop on existing nets in metal alone, and the
-command's frozen check found the base layers unchanged
-([runs/spare_plan.rst](runs/spare_plan.rst)). Figures below are from that
-release run; release 1.2's are from its own release run of commit 5632f74.
+The release run on a clean clone rebuilt release 1.3 (its final DEF equal
+to release 1.3's) and gave `SIGNOFF PASS dlm` for it and `SIGNOFF PASS
+dlm_eco` for release 1.3.1, in g, x and shift
+([runs/signoff_release_1_3_1.rst](runs/signoff_release_1_3_1.rst)). Own
+checks on the ECO's layout pass except the delayed mode switch, scan
+coverage of the new register and the endpoint slack comparison (below), so
+the design is **not signed off**. Figures are from that run.
 
-| Target (specification) | Release 1.3 | Release 1.2 | Status |
+| Target (specification) | Release 1.3.1 | Release 1.3 | Status |
 |---|---|---|---|
-| Setup, G, slow, OCV 5%, uncertainty 3% | +0.113 ns (fast +0.909) | +0.276 ns (fast +0.932) | met, loss explained |
-| Setup, X, slow | +0.980 ns | +0.942 ns | met |
-| Setup, shift, slow | +17.034 ns | +17.597 ns | met |
-| Hold, every mode, slow and fast | +0.062 ns at fast | +0.060 ns at fast | met |
-| Skew within 0.6 ns, core_clk and tap_clk | core 0.444, tap 0.259 ns at slow | core 0.456, tap 0.165 ns | met |
-| Insertion within 2.7 ns; core in X at slow at most 2.60 ns | core X 2.537, G 1.993, tap 2.118 ns | core X 2.598 ns | met |
-| Port budgets: taps 40% of the tap period, records 50%, APB 10 ns | pass, port skew 0.196 ns | pass, port skew 0.235 ns | met |
-| Power, G window, goal at most 54.8 mW | 54.68 mW | 54.27 mW | met |
-| Power, X window / whole run (goal at most 33.4 mW) | 47.32 / 30.77 mW | 46.74 / 30.43 mW | met |
-| Static IR drop within 3% per rail | G 0.121%, X 0.121%, whole 0.097% | G 0.138% | met |
-| Grid within the LEF's DC current limits | worst segment at 33.8% of its limit | 33.2% | met |
-| Die area at most 3,577,814 um2 (52%, 1.6:1) | 3,577,813 um2, 57.89% routed | 56.94% routed | met |
-| Cells (planned about 31,000, ceiling 62,000) | 24,296 synthesized | 24,332 and 36 of the ECO | below plan |
-| Spare cells, 1% to 5% of the design's cells, a free one of each kind within 170 um | 1,881 in 99 groups, 4.35%, farthest 161.9 um | none | met |
-| 8 scan chains within 5% | 1,067 flops each | 1,067 flops each | met |
-| One event per three core cycles | 333 per 1000 in X, 181 in G (line rate) | the same | met in X |
-| 16 mode switches, no phase below half the input period | no event lost; steady low phases 3.108 ns (tap, X), 3.900 ns (core, G) with delays | 3.106, 3.902 ns | open |
+| Cells added, moved, resized, removed | 0, 0, 0, 0 | (base) | met |
+| Nets with changed wires; mask layers changed | 29; Metal1-5, Via1-4 | (base) | all signal layers |
+| Setup G slow / X slow / shift slow | +0.113 / +0.980 / +17.034 ns | the same within 0.4 ps | met |
+| Hold, every mode and corner | +0.062 ns at fast | +0.062 ns | met |
+| Every slack within 20 ps of release 1.3, but through the change | every scene's worst within 0.4 ps; 17 endpoints beside the change move 21 to 60 ps | - | open |
+| Skew within 0.6 ns; core insertion in X at slow at most 2.60 ns | core 0.444, tap 0.259 ns; 2.537 ns, new register 2.448 ns | the same | met |
+| Power, G window, at most 54.8 mW | 54.685 mW | 54.682 mW | met |
+| Static IR drop within 3%; grid current | 0.121%; worst 33.8% of limit | the same | met |
+| Spare cells, a free one of each kind within 170 um | farthest 161.9 um with the used nine out | 161.9 um | met |
+| 8 scan chains within 5% | 8 x 1,067; new register off the chains | 8 x 1,067 | open (test gap) |
+| 16 mode switches, no phase below half the input period | no event lost; steady low phases 3.108 / 3.900 ns with delays | the same | open |
 | Mutants, bars 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | met |
-| Coverage, the command's bars | lines 99.73%, branches 99.33% | the same | met |
+| Coverage | lines 99.73%, branches 99.33% | the same | met |
 | DRC and LVS with the kit's decks | 0 markers, LVS clean | the same | met |
-| Landing checks under 20 minutes | 14.9 min, clean clone of 0279b02 | 23.5 min | met |
+| Landing checks under 20 minutes | see below | 14.9 min | see below |
 
 ## Releases
 
-Each release is named by the commit on which its release run ran. The
-details and older figures are in [doc/releases.rst](doc/releases.rst).
+Each release is named by the commit on which its release run ran
+([doc/releases.rst](doc/releases.rst)).
 
+- 1.3.1, commit 0919a15: DUPLICATE_RECORDS_OFF, ID 0x444C_4D03, a metal-only ECO on 1.3.
 - 1.3, commit 257e9b4: release 1.2 in the RTL, spare cell groups.
 - 1.2, commit 5632f74: duplicate matches kept out of the delay figures, an ECO on release 1.1.
 - 1.1, commit 0b673e9: clock gating, G power 54.27 mW against 63.63.
@@ -82,67 +76,67 @@ details and older figures are in [doc/releases.rst](doc/releases.rst).
 
 ## What is open
 
-- The mode-switch simulation with the layout's delays
-  (`check-modeswitch-sdf` in `signoff/pending`). The fast clock's steady
-  low phase already misses half the input period by the clock path's
-  duty-cycle distortion. No switch makes a shorter phase and no event is
-  lost beyond frames in flight.
-- One event per three core cycles cannot be offered in G. Four taps of the
-  shortest frame give at most 181.8 events per 1000 core cycles, and the X
-  window measures the 333.
-- G setup lost 163 ps against release 1.2 on a memory enable path of the
-  pending controller, whose shared logic now spans both bank channels; it
-  meets with 0.113 ns. The flow's own extraction reads such slow-slew
-  paths up to 0.55 ns better than sign-off, so the last repair aims at
-  0.6 ns.
-- A spare gate at the full reach of 170 um does not fit the slack of 174
-  of 11,875 G endpoints for the slowest kind (an OAI21), 9 for an inverter
-  or buffer; a used spare flop is not on a scan chain.
-- The trial change was timed in G at slow alone.
+- Endpoint slack (`eco-slack` in `signoff/pending`): 17 endpoints outside
+  the fan-out of the changed nets lose or gain 21 to 60 ps, through
+  coupling to the new wires; the least setup left is 5.29 ns. A spacing
+  rule on the new nets made the router move 106 other nets, so it is not in.
+- The field register is a spare flop off the scan chains, so a stuck-at
+  fault on it escapes the scan test (`eco-check-scan-coverage`).
+- The change remakes all nine signal masks: two of the rerouted nets had
+  Metal4 and Metal5 wires, and the router also moved one SRAM data net.
+- The delayed mode-switch simulation, on both layouts (`check-modeswitch-sdf`):
+  the fast clock's steady low phase misses half the input period by the
+  clock path's duty-cycle distortion; no switch makes a shorter phase and
+  no event is lost.
+- The bench does not see the exact core cycle at which the field changes,
+  resets or clears with duplicates in flight, or the field in X.
+- One event per three core cycles cannot be offered in G (181.8 per 1000
+  at line rate); the X window measures the 333.
 - One mutant survives the draw over all modules (latency bin 27 sent to
-  31). The latency unit test catches it.
-- Of the bench's two duplicates between updates of one histogram bin, only
-  one gap is met by an APB read of that bin, and only by the clocks' phases.
-- Operand isolation of the event FIFOs' write bus (about 3 mW in G by
-  estimate) is not in.
-- Known gaps of the checks and of the power figures are listed in
+  31); the latency unit test catches it.
+- Operand isolation of the event FIFOs' write bus (about 3 mW in G) is not in.
+- Known gaps of the checks and of the power figures are in
   [doc/releases.rst](doc/releases.rst), section Known gaps.
 
 ## How to build
 
 ```
 make -j 4 --output-sync=target ci               # landing checks, as .ci/run calls them
-make signoff THREADS=8 SIGNOFF_FLAGS=--record   # synthesis to GDS, the command, own checks
-make handoff check-views                        # hand-off views of the final layout
-make spare-trial spare-trial-frozen             # metal-only trial change on a copy, frozen check
+make signoff THREADS=8 SIGNOFF_FLAGS=--record   # release 1.3 and its ECO, both sign-offs, own checks
+make handoff check-views                        # hand-off views of release 1.3.1's layout
+make eco-sim-frozen eco-sim-locked              # cross runs of the benches, both must fail
 ```
 
-`make signoff` runs the command on the final layout and then the own
-checks with its parasitics. `SIGNOFF_FLAGS=--record` writes the command's
-figures to `runs/signoff.csv`, and the layout repeats exactly at
-`THREADS=8`. While the delayed mode-switch check is open, the target ends
-with an error status after the command's verdict. `make handoff` needs that
-run's extraction, so it comes after `make signoff`, and writes the views
-to `build/handoff`. The views are described
-in [doc/integration.rst](doc/integration.rst).
+`make signoff` builds release 1.3 from synthesis in `build/flow`, applies
+the ECO stage to its final database in `build/eco/layout`, runs the
+command on both layouts side by side (`signoff/dlm.toml` and
+`signoff/dlm_eco.toml`), then each layout's own checks and the endpoint
+slack comparison. `SIGNOFF_FLAGS=--record` writes the figures to
+`runs/signoff.csv`, and the layouts repeat exactly at `THREADS=8`. While
+items stand in `signoff/pending`, the target ends with an error status
+after the command's verdicts. `make handoff` needs the run's extraction
+and writes release 1.3.1's views to `build/eco/handoff`; `make views`
+builds release 1.3's in `build/handoff` ([doc/integration.rst](doc/integration.rst)).
 
-An older release is built from its own commit with that commit's `make
-signoff`. `git checkout 0b673e9 && make signoff THREADS=8` builds release
-1.1, and `git checkout 5632f74 && make signoff THREADS=8` rebuilds release
-1.1's layout and applies the ECO of release 1.2, as that commit's README
-says. Release runs are made on a clean clone with an empty build folder.
-Note that `build/` may be a link to a cache folder outside the checkout.
+Release 1.3 is rebuilt by this commit's `make signoff` (its layout in
+`build/flow`, its sign-off in `build/signoff/dlm`), or from its own commit
+with `git checkout 257e9b4 && make signoff THREADS=8`. Older releases are
+built from their commits the same way: `git checkout 5632f74 && make
+signoff THREADS=8` rebuilds release 1.1's layout and applies release 1.2's
+ECO. Release runs are made on a clean clone with an empty build folder;
+`build/` may be a link to a cache folder outside the checkout.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file, top `dlm` |
+| rtl/ | SystemVerilog RTL of release 1.3, one module per file, top `dlm` |
+| eco/ | release 1.3.1: RTL and bench patches, make rules of the ECO |
 | tb/ | reference model and self-checking top-level testbench |
 | tests/ | unit tests, own-check benches and their bad inputs |
-| flow/ | constraints per mode and one Tcl script per layout stage |
+| flow/ | constraints per mode and one Tcl script per layout stage, the ECO stage too |
 | tools/ | make include, synthesis script, equivalence job, tool notes |
-| scripts/ | own checks: floorplan, scan, reset, mode switch, clock tree, current, views |
+| scripts/ | own checks: floorplan, scan, reset, mode switch, clock tree, current, views, ECO edits, layers, slack |
 | signoff/ | sign-off configuration, the specification's limits, open items |
 | doc/ | plan, ports and registers, integration notes, design review, releases |
 | runs/ | table of runs and a record of each run that decided something |
