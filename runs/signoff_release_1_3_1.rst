@@ -284,6 +284,12 @@ In the working tree of commit 0919a15 on this machine (Verilator, seed 1):
 The patched bench on the patched RTL passed all 12 runs in the command's
 bench check, on the RTL and on the gate netlists (gatesim, 24 of 24).
 
-Not run here: the own checks' bad inputs on the ECO's layout (``make
-eco-own-checks-cases``) are recorded below only if they finished; the
-delayed mode switch stays open.
+After the run, in the same tree, ``make eco-own-checks-cases`` ran the own
+checks' bad inputs on the ECO's layout and each failed as it must: the scan
+chains with a bypassed flop, with and without delays (8,535 flops); the
+four-state check with apb_pready cut from its driver; the mode switch with
+a clock gate held open, with and without delays; the clock tree with an
+SRAM's clock delayed; the grid current check on a small grid of its own with a
+rail and vias over their limits (it does not read the ECO's layout); spare
+coverage with a region's spares removed (7,477 cells beyond reach) and with
+every spare mux put to use.
