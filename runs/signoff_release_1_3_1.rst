@@ -293,3 +293,13 @@ SRAM's clock delayed; the grid current check on a small grid of its own with a
 rail and vias over their limits (it does not read the ECO's layout); spare
 coverage with a region's spares removed (7,477 cells beyond reach) and with
 every spare mux put to use.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of commit 8fadcf9 with an empty HOME, on an
+otherwise idle machine: 18.2 minutes (1,093 s), exit 0, against 14.9
+minutes for release 1.3 (commit 0279b02). The landing checks now include
+the ECO's lock, design and bench on the patched copies (``make ci-eco``),
+whose bench check (995 s, its own build of the patched bench and the 12
+runs) runs beside the rest and sets the time.

@@ -60,7 +60,7 @@ the design is **not signed off**. Figures are from that run.
 | Mutants, bars 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | met |
 | Coverage | lines 99.73%, branches 99.33% | the same | met |
 | DRC and LVS with the kit's decks | 0 markers, LVS clean | the same | met |
-| Landing checks under 20 minutes | see below | 14.9 min | see below |
+| Landing checks under 20 minutes | 18.2 min, clean clone of 8fadcf9 | 14.9 min | met |
 
 ## Releases
 
