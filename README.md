@@ -21,7 +21,9 @@ Verilator and Python 3 with docutils do the rest.
 ![Placement of dlm](doc/layout.png)
 
 Release 1.3's placement, commit 257e9b4: macros grey, standard cells blue,
-spare cell groups red. Release 1.3.1 keeps every cell in place.
+spare cell groups red. Release 1.3.1 keeps every cell in place; its changed
+region, with the used spares and new wires, is
+[runs/eco_release_1_3_1.png](runs/eco_release_1_3_1.png).
 
 ## Status
 
@@ -42,7 +44,8 @@ dlm_eco` for release 1.3.1, in g, x and shift
 ([runs/signoff_release_1_3_1.rst](runs/signoff_release_1_3_1.rst)). Own
 checks on the ECO's layout pass except the delayed mode switch, scan
 coverage of the new register and the endpoint slack comparison (below), so
-the design is **not signed off**. Figures are from that run.
+the design is **not signed off**. Figures are from that run of commit
+0919a15, unless a row names another.
 
 | Target (specification) | Release 1.3.1 | Release 1.3 | Status |
 |---|---|---|---|
@@ -90,6 +93,10 @@ Each release is named by the commit on which its release run ran
   no event is lost.
 - The bench does not see the exact core cycle at which the field changes,
   resets or clears with duplicates in flight, or the field in X.
+- A spare gate at the full 170 um reach would not fit the slack of 174 of
+  11,875 G endpoints (an OAI21), 9 for an inverter.
+- Of the bench's two duplicates between updates of one histogram bin, only
+  one gap is met by an APB read of that bin.
 - One event per three core cycles cannot be offered in G (181.8 per 1000
   at line rate); the X window measures the 333.
 - One mutant survives the draw over all modules (latency bin 27 sent to
