@@ -11,7 +11,7 @@ release are in the README.
 ========  ==============  ==========================================================
 Release   Commit          Change
 ========  ==============  ==========================================================
-1.3.1     0919a15         duplicate records can be turned off, a metal-only ECO
+1.3.1     8450cd7         duplicate records can be turned off, a metal-only ECO
 1.3       257e9b4         release 1.2 in the RTL, spare cell groups
 1.2       5632f74         duplicate matches kept out of the delay figures, as an ECO
 1.1       0b673e9         clock gating for power
@@ -48,9 +48,11 @@ release 1.3's final layout (ECO of release 1.3.1).
   ``make handoff`` and ``make check-views`` serve release 1.3.1's
   (``build/eco/handoff``); ``make views`` builds release 1.3's.
 
-The release run of commit 0919a15 gave ``SIGNOFF PASS dlm`` for release
-1.3 rebuilt and ``SIGNOFF PASS dlm_eco`` for release 1.3.1 (Release 1.3.1
-in the run record).
+The release run of commit 8450cd7 gave ``SIGNOFF PASS dlm`` for release
+1.3 rebuilt and ``SIGNOFF PASS dlm_eco`` for release 1.3.1, with the same
+layouts and figures as the first release run, of commit 0919a15, which
+came before the slack comparison was part of ``make signoff`` (Release
+1.3.1 in the run record).
 
 Release 1.3
 -----------

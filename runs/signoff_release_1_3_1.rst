@@ -10,8 +10,15 @@ spares are in Release 1.3.1: choosing the spares.
 Release run
 -----------
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone of
-commit 0919a15 with an empty build folder, 12:40 to 13:54 UTC. It rebuilt
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on clean clones with
+empty build folders, twice: commit 0919a15, 12:40 to 13:54 UTC, and
+commit 8450cd7, the release, 14:34 to 16:15 UTC, whose ``make signoff``
+also runs the slack comparison below. Both gave the same two
+verdicts, final DEFs with the same sha256 (release 1.3
+b89592236b6f9fc2..., release 1.3.1 5a8a6549f56418cb...), the same own
+check lines and figures equal in every field but the RTL simulation's
+seconds, and neither changed ``runs/signoff.csv`` against the other. The
+logs and figures below are from the run of 0919a15. Each run rebuilt
 release 1.3 from synthesis, applied the ECO stage to its final database and
 ran the command on both layouts side by side, then each layout's own
 checks. Release 1.3's final DEF has sha256 b89592236b6f9fc2..., the same as
@@ -129,8 +136,9 @@ workload has no duplicate match, so the field changes no access).
 Slack of every endpoint
 -----------------------
 
-``make eco-slack`` timed both layouts as their sign-off runs exported and
-extracted them, with the flow's constraints and propagated clocks, every
+``make eco-slack`` (after the run of 0919a15, and inside ``make signoff``
+in the run of 8450cd7, with the same result) timed both layouts as their
+sign-off runs exported and extracted them, with the flow's constraints and propagated clocks, every
 endpoint in g, x and shift at slow, typical and fast, setup and hold (36
 runs, 16 s). 29 nets differ between the two DEFs: the 28 that the stage
 touched and ``_00435_``, an SRAM read data net of bank 1 that the router

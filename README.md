@@ -27,7 +27,7 @@ region, with the used spares and new wires, is
 
 ## Status
 
-Release 1.3.1 (commit 0919a15) is the current release. It adds
+Release 1.3.1 (commit 8450cd7) is the current release. It adds
 DUPLICATE_RECORDS_OFF, bit 16 of BIN_SHIFT, which keeps duplicate matches
 out of the record stream, and reads ID as 0x444C_4D03
 ([doc/interface.rst](doc/interface.rst), section Duplicate records). It is
@@ -45,7 +45,8 @@ dlm_eco` for release 1.3.1, in g, x and shift
 checks on the ECO's layout pass except the delayed mode switch, scan
 coverage of the new register and the endpoint slack comparison (below), so
 the design is **not signed off**. Figures are from that run of commit
-0919a15, unless a row names another.
+8450cd7 (equal to those of the first release run, of 0919a15), unless a
+row names another.
 
 | Target (specification) | Release 1.3.1 | Release 1.3 | Status |
 |---|---|---|---|
@@ -70,7 +71,7 @@ the design is **not signed off**. Figures are from that run of commit
 Each release is named by the commit on which its release run ran
 ([doc/releases.rst](doc/releases.rst)).
 
-- 1.3.1, commit 0919a15: DUPLICATE_RECORDS_OFF, ID 0x444C_4D03, a metal-only ECO on 1.3.
+- 1.3.1, commit 8450cd7: DUPLICATE_RECORDS_OFF, ID 0x444C_4D03, a metal-only ECO on 1.3.
 - 1.3, commit 257e9b4: release 1.2 in the RTL, spare cell groups.
 - 1.2, commit 5632f74: duplicate matches kept out of the delay figures, an ECO on release 1.1.
 - 1.1, commit 0b673e9: clock gating, G power 54.27 mW against 63.63.
