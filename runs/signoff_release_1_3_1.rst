@@ -305,9 +305,24 @@ every spare mux put to use.
 Landing checks
 --------------
 
-``.ci/run`` on a clean clone of commit 8fadcf9 with an empty HOME, on an
-otherwise idle machine: 18.2 minutes (1,093 s), exit 0, against 14.9
-minutes for release 1.3 (commit 0279b02). The landing checks now include
-the ECO's lock, design and bench on the patched copies (``make ci-eco``),
-whose bench check (995 s, its own build of the patched bench and the 12
-runs) runs beside the rest and sets the time.
+``.ci/run`` on clean clones with an empty HOME, each on an otherwise idle
+machine, against 14.9 minutes for release 1.3 (commit 0279b02):
+
+=======  ========  ==============================  ===================
+Commit   Minutes   ECO bench check (s)             dlm bench check (s)
+=======  ========  ==============================  ===================
+8fadcf9  18.2      995                             476
+d833b73  22.9      1,265                           547
+=======  ========  ==============================  ===================
+
+Both exited 0. The landing checks now include the ECO's lock, design and
+bench on the patched copies (``make ci-eco``), and that bench check sets
+the time: the command builds the patched bench, and Verilator puts the
+bench's test process into one C++ file of 13 MB (9.7 MB for release 1.3's
+bench), whose compile took 20 minutes in the second run, 16:18 to 16:38,
+however many jobs the build has. The same work ran 27% slower in the
+second run, and the release run of 8450cd7 was slower than that of 0919a15
+in the same way, so the machine's speed varies. **The second run missed
+the aim of 20 minutes.** Splitting the patched test out of the bench's
+process (Verilator's ``no_inline_task``) would shorten that file; it
+changes the ECO's bench, so it waits for a run of the ECO's configuration.

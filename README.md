@@ -64,7 +64,7 @@ row names another.
 | Mutants, bars 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | met |
 | Coverage | lines 99.73%, branches 99.33% | the same | met |
 | DRC and LVS with the kit's decks | 0 markers, LVS clean | the same | met |
-| Landing checks under 20 minutes | 18.2 min, clean clone of 8fadcf9 | 14.9 min | met |
+| Landing checks under 20 minutes | 18.2 and 22.9 min, clean clones of 8fadcf9 and d833b73 | 14.9 min | open |
 
 ## Releases
 
@@ -102,6 +102,8 @@ Each release is named by the commit on which its release run ran
   at line rate); the X window measures the 333.
 - One mutant survives the draw over all modules (latency bin 27 sent to
   31); the latency unit test catches it.
+- Landing checks took 22.9 minutes on one clone: the patched bench's
+  13 MB C++ file compiles in 15 to 20.
 - Operand isolation of the event FIFOs' write bus (about 3 mW in G) is not in.
 - Known gaps of the checks and of the power figures are in
   [doc/releases.rst](doc/releases.rst), section Known gaps.
