@@ -323,6 +323,9 @@ bench), whose compile took 20 minutes in the second run, 16:18 to 16:38,
 however many jobs the build has. The same work ran 27% slower in the
 second run, and the release run of 8450cd7 was slower than that of 0919a15
 in the same way, so the machine's speed varies. **The second run missed
-the aim of 20 minutes.** Splitting the patched test out of the bench's
-process (Verilator's ``no_inline_task``) would shorten that file; it
-changes the ECO's bench, so it waits for a run of the ECO's configuration.
+the aim of 20 minutes.** Keeping the patched test out of the bench's
+process would shorten that file, but Verilator refuses ``no_inline_task``
+on it, since the test reads the bench's own variables (tried on a copy of
+the patched bench, Error-IMPURE). The test would need to be restructured,
+which changes the ECO's bench and so waits for a run of the ECO's
+configuration.
