@@ -31,7 +31,7 @@ CI_FUNCTION_THREADS := 9
 ci-flow: check-place check-floorplan check-floorplan-case equiv early unit-clk-mux
 ci-units: unit-hist unit-latency unit-latency-sim unit-latency-case \
   unit-pending-bank unit-pending-bank-sim unit-pending-bank-case
-ci: ci-function ci-flow ci-units ci-eco doc
+ci: ci-function ci-flow ci-units doc
 
 # Lock, design, bench, coverage and mutants by the sign-off command, in a
 # folder of its own.
@@ -215,8 +215,9 @@ $(HANDOFF)/manifest.txt: $(VIEW_FILES) FORCE
 	@mv $@.new $@
 	@cat $@
 
-.PHONY: views
+.PHONY: views handoff
 views: $(HANDOFF)/manifest.txt
+handoff: views
 
 # OWN CHECK OF THE VIEWS
 # The abstract against the RTL ports, the pin order and the keep-out, the
@@ -233,9 +234,11 @@ check_views = python3 scripts/check_views.py --handoff $(HANDOFF) --rtl rtl/dlm.
   --libs-slow $(call view_libs,slow_1p08V_125C,slow_1p08V_125C) \
   --libs-fast $(call view_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
-.PHONY: views-check views-check-case
+.PHONY: views-check views-check-case check-views check-views-case
 views-check: $(HANDOFF)/manifest.txt
 	$(check_views) --work $(VIEW_WORK)/check
+check-views: views-check
+check-views-case: views-check-case
 
 # A tap pin on the north edge, an APB pin on Metal2, obstructions in the
 # keep-out and on TopMetal2, two SRAM pins' nets exchanged and a filler
@@ -258,33 +261,22 @@ views-check-case: $(HANDOFF)/manifest.txt
 	grep "^FAIL  forwarded clock x fast" $(VIEW_WORK)/check_case.log
 
 # SIGN-OFF
-# Every check of the command on release 1.3's final layout and on the
-# ECO's layout of release 1.3.1, side by side, then the own checks of
-# each, which read the command's extraction of that layout, and last the
-# slack of every endpoint of the two layouts compared. Each step
-# runs whatever the others give, and any failure fails the target.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# Every check of the command on the final layout, then the own checks,
+# which read the command's extraction of that layout. The own checks run
+# whatever the command gives, and any failure fails the target.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  := $(THREADS)
-ECO_SIGNOFF_JOBS := 7
 
 .PHONY: signoff
-signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb eco-ready
+signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	{ signoff run signoff/dlm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/dlm.log 2>&1; \
-	  echo "signoff exit $$?" >> $(BUILD)/signoff/dlm.log; \
-	  $(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks > $(BUILD)/signoff/own_checks.log 2>&1; \
-	  echo "own checks exit $$?" >> $(BUILD)/signoff/own_checks.log; } & \
-	{ signoff run signoff/dlm_eco.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) \
-	    > $(BUILD)/signoff/dlm_eco.log 2>&1; \
-	  echo "signoff exit $$?" >> $(BUILD)/signoff/dlm_eco.log; \
-	  $(MAKE) --no-print-directory -k eco-own-checks > $(BUILD)/signoff/eco_own_checks.log 2>&1; \
-	  echo "own checks exit $$?" >> $(BUILD)/signoff/eco_own_checks.log; } & \
-	wait; \
-	$(MAKE) --no-print-directory -k eco-slack > $(BUILD)/signoff/eco_slack.log 2>&1; \
-	echo "slack comparison exit $$?" >> $(BUILD)/signoff/eco_slack.log; \
-	for log in dlm own_checks dlm_eco eco_own_checks eco_slack; do \
+	signoff run signoff/dlm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/dlm.log 2>&1; \
+	echo "signoff exit $$?" >> $(BUILD)/signoff/dlm.log; \
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks > $(BUILD)/signoff/own_checks.log 2>&1; \
+	echo "own checks exit $$?" >> $(BUILD)/signoff/own_checks.log; \
+	for log in dlm own_checks; do \
 	  cat $(BUILD)/signoff/$$log.log; \
 	  tail -1 $(BUILD)/signoff/$$log.log | grep -q "exit 0$$" || status=1; \
 	done; \
@@ -360,4 +352,3 @@ unit-clk-mux: $(CLK_MUX_SOURCES)
 clean-flow:
 	rm -rf $(FLOW)
 -include flow/trial.mk
--include eco/eco.mk

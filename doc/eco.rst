@@ -6,6 +6,11 @@ keeps duplicate matches out of the record stream, and reads ID as
 0x444C_4D03 (Ports and registers, section Duplicate records). Everything
 else is release 1.3's.
 
+The change is folded into the sources from release 1.4 on, where the field
+is an ordinary register on the scan chains. The patches, make rules and
+sign-off configuration that this page names are those of commit 8450cd7,
+from which release 1.3.1 builds.
+
 Release 1.3's base layers stand as the reference for this change, so it is
 made in the metal layers alone, from the spare cells that release 1.3
 placed (Plan, section Spare cells). Release 1.3's RTL, testbench,

@@ -169,16 +169,13 @@ placed inside and routed from the south.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout of release
-1.3.1, the ECO's layout, into ``build/eco/handoff`` and writes
-``manifest.txt`` with each file's size, SHA-256 and the commit it was built
-from, and ``make check-views`` checks them. ``make views`` builds release
-1.3's own views into ``build/handoff``. No view is committed. Releases 1.3
-and 1.3.1 keep the ports, pins and outline of releases 1.1 and 1.2, so the
-LEF's pins and the pin order are the same. Release 1.3.1 differs from
-release 1.3 in Metal1 to Metal5 and Via1 to Via4 alone (ECO of release
-1.3.1). The spare cells are inside the abstract's obstruction and appear in
-both netlists; the outputs of the free ones are open.
+``make handoff`` builds every view from the final layout into
+``build/handoff`` and writes ``manifest.txt`` with each file's size,
+SHA-256 and the commit it was built from, and ``make check-views`` checks
+them. No view is committed. The ports, pins and outline are those of
+releases 1.1 to 1.3.1, so the LEF's pins and the pin order are the same.
+The spare cells are inside the abstract's obstruction and appear in both
+netlists; the outputs of the free ones are open.
 
 ==================  ==========================================================
 View                How it is made

@@ -25,7 +25,10 @@ Release 1.3.1
 Release 1.3.1 adds ``DUPLICATE_RECORDS_OFF`` (BIN_SHIFT bit 16), which keeps
 duplicate matches out of the record stream, and reads ID as 0x444C_4D03
 (Ports and registers, section Duplicate records). It is a metal-only ECO on
-release 1.3's final layout (ECO of release 1.3.1).
+release 1.3's final layout (ECO of release 1.3.1). The list below
+describes the repository at commit 8450cd7, from which release 1.3.1 still
+builds; release 1.4 folds the change into the sources and retires the
+ECO's patches, configuration and make rules.
 
 - Release 1.3's RTL, testbench, constraints and layout scripts are
   unchanged, and ``make signoff`` rebuilds release 1.3's final layout in

@@ -281,6 +281,7 @@ module dlm #(
   logic          cnt_duplicate;
   logic [4:0]    latency_shift;
   logic [4:0]    jitter_shift;
+  logic          duplicate_records_off;
   logic          hist_lat_valid;
   logic [8:0]    hist_lat_addr;
   logic          hist_jit_valid;
@@ -291,6 +292,7 @@ module dlm #(
   logic          stats_reordered;
   logic          record_valid;
   logic [63:0]   record_data;
+  logic          record_offered;
   logic          cnt_record_drop;
 
   dlm_seqtrack #(
@@ -402,11 +404,15 @@ module dlm #(
     .host_data    (stats_host_data)
   );
 
+  // A duplicate's record carries both bits 57 and 56. With the field set it
+  // never reaches the record FIFO, so it is not counted as dropped either.
+  assign record_offered = record_valid && !(duplicate_records_off && record_data[57] && record_data[56]);
+
   dlm_record u_record (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
-    .in_valid (record_valid),
+    .in_valid (record_offered),
     .in_data  (record_data),
     .rec_valid(rec_valid),
     .rec_ready(rec_ready),
@@ -474,6 +480,7 @@ module dlm #(
     .init_busy         (pending_busy | hist_lat_busy | hist_jit_busy | stats_busy),
     .latency_shift     (latency_shift),
     .jitter_shift      (jitter_shift),
+    .duplicate_records_off(duplicate_records_off),
     .age_timeout       (age_timeout),
     .coarse_now        (coarse_now),
     .time_load_toggle  (time_load_toggle),

@@ -28,7 +28,7 @@ module dlm_apb #(
   input  logic        ack_error        // core domain, held
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h444C_4D02;
+  localparam logic [31:0] ID_VALUE = 32'h444C_4D03;
 
   // words of the register page, paddr[7:2]
   localparam logic [5:0] WORD_ID            = 6'h00;

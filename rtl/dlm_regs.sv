@@ -19,6 +19,7 @@ module dlm_regs #(
   input  logic        init_busy,
   output logic [4:0]  latency_shift,
   output logic [4:0]  jitter_shift,
+  output logic        duplicate_records_off,
   output logic [24:0] age_timeout,
   input  logic [25:0] coarse_now,
   output logic        time_load_toggle,
@@ -306,8 +307,9 @@ module dlm_regs #(
 
   // req_wdata has been held since before the request toggled
   always_ff @(posedge clk_bin_shift) begin
-    latency_shift <= loading ? 5'd0 : req_wdata[4:0];
-    jitter_shift  <= loading ? 5'd0 : req_wdata[12:8];
+    latency_shift         <= loading ? 5'd0 : req_wdata[4:0];
+    jitter_shift          <= loading ? 5'd0 : req_wdata[12:8];
+    duplicate_records_off <= loading ? 1'b0 : req_wdata[16];
   end
 
   always_ff @(posedge clk_age_timeout) begin
@@ -437,7 +439,7 @@ module dlm_regs #(
 
   always_comb begin
     case (op_word[5:0])
-      WORD_BIN_SHIFT:    register_rdata = {19'd0, jitter_shift, 3'd0, latency_shift};
+      WORD_BIN_SHIFT:    register_rdata = {15'd0, duplicate_records_off, 3'd0, jitter_shift, 3'd0, latency_shift};
       WORD_AGE_TIMEOUT:  register_rdata = {7'd0, age_timeout};
       WORD_TIME_LOAD_LO: register_rdata = time_load_low;
       WORD_TIME_LOAD_HI: register_rdata = {16'd0, time_load_high};

@@ -20,6 +20,11 @@ package dlm_model_pkg;
 
   localparam longint TS_MOD = 64'h40_0000_0000;   // timestamps keep 38 bits
 
+  // RECORD RULES
+  localparam int R_GIVEN    = 0;   // the record must arrive
+  localparam int R_WITHHELD = 1;   // a duplicate while DUPLICATE_RECORDS_OFF is set
+  localparam int R_EITHER   = 2;   // a duplicate that met a write of the field
+
   typedef struct {
     bit        valid;
     bit [3:0]  stream;
@@ -35,6 +40,8 @@ package dlm_model_pkg;
     bit        reordered;
     bit        first;
     bit        duplicate;   // record bits 57 and 56 both set, nothing else updated
+    int        rule;
+    longint    order;       // lookups so far, in the order of their header ends
     bit [31:0] seq;
     longint    latency_low;
     longint    latency_high;
@@ -179,12 +186,20 @@ package dlm_model_pkg;
     record_t     expected [MAX_STREAMS][$];
     bit          seen_from_records;   // seen follows the record port, so no record may be dropped
     string       message;             // last mismatch found by receive()
+    bit          duplicate_records_off;
+    bit          duplicate_order_free;       // the next lookup meets a write of the field
+    int          duplicate_outcomes [3][2];  // duplicates by rule, without and with a record
+    longint      lookup_order;
 
     function new(int streams);
       n_streams         = streams;
       fed               = new();
       seen              = new();
       seen_from_records = 1;
+      duplicate_records_off = 0;
+      duplicate_order_free  = 0;
+      lookup_order          = 0;
+      for (int r = 0; r < 3; r++) duplicate_outcomes[r] = '{0, 0};
       clear();
     endfunction
 
@@ -214,6 +229,13 @@ package dlm_model_pkg;
       fed.jitter_shift   = jitter_shift;
       seen.latency_shift = latency_shift;
       seen.jitter_shift  = jitter_shift;
+    endfunction
+
+    // a write that changes the field: duplicates still owed may follow either value
+    function void duplicates_in_flight();
+      for (int s = 0; s < MAX_STREAMS; s++) begin
+        foreach (expected[s][i]) if (expected[s][i].duplicate) expected[s][i].rule = R_EITHER;
+      end
     endfunction
 
     function void count_loss(int stream);
@@ -315,6 +337,9 @@ package dlm_model_pkg;
       record.reordered    = reordered;
       record.first        = first;
       record.duplicate    = duplicate;
+      record.rule         = !duplicate ? R_GIVEN : duplicate_order_free ? R_EITHER :
+                            duplicate_records_off ? R_WITHHELD : R_GIVEN;
+      record.order        = lookup_order++;
       record.seq          = seq;
       record.latency_high = latency + ((tolerance > 0) ? 160 : 0);
       record.frame        = frame;
@@ -339,6 +364,18 @@ package dlm_model_pkg;
       return n;
     endfunction
 
+    // Records leave in match order, and the lookups of one tap match in the order of their headers. A duplicate
+    // looked up on the tap of this record's match before it, whose record has not come, gave none.
+    function void settle_before(int tap, longint order);
+      for (int s = 0; s < MAX_STREAMS; s++) begin
+        while (expected[s].size() > 0 && expected[s][0].rule != R_GIVEN && expected[s][0].tap == tap &&
+               expected[s][0].order < order) begin
+          duplicate_outcomes[expected[s][0].rule][0]++;
+          void'(expected[s].pop_front());
+        end
+      end
+    endfunction
+
     // a record from the port, where drops_allowed lets missing ones count as dropped
     function bit receive(bit [63:0] data, bit drops_allowed);
       int      stream;
@@ -352,10 +389,18 @@ package dlm_model_pkg;
                data[55:32] == head.seq[23:0] &&
                longint'(data[31:0]) >= head.latency_low && longint'(data[31:0]) <= head.latency_high;
         void'(expected[stream].pop_front());
+        if (head.duplicate) duplicate_outcomes[head.rule][fits]++;
+        if (fits && head.rule == R_WITHHELD) begin
+          $sformat(message, "record %h of a duplicate while DUPLICATE_RECORDS_OFF is set (frame %0d)", data, head.frame);
+          return 0;
+        end
         if (fits) begin
           if (seen_from_records && !head.duplicate) seen.apply(stream, data[31:0], head.reordered);
+          settle_before(head.tap, head.order);
           return 1;
         end
+        // a duplicate with no record is no drop
+        if (head.rule != R_GIVEN) continue;
         if (!drops_allowed) begin
           $sformat(message, "record %h, expected stream %0d tap %0d seq %h latency %0d..%0d reordered %0d first %0d duplicate %0d (frame %0d)",
                    data, stream, head.tap, head.seq[23:0], head.latency_low, head.latency_high,
@@ -368,11 +413,19 @@ package dlm_model_pkg;
       return 0;
     endfunction
 
-    // expected records not yet seen, which count as dropped when drops are allowed
+    // Expected records not yet seen, which count as dropped when drops are allowed. Duplicates whose record may
+    // stay away are settled here.
     function int owed(bit count_as_dropped);
-      int n;
+      int      n;
+      record_t kept [$];
       n = 0;
       for (int s = 0; s < MAX_STREAMS; s++) begin
+        kept.delete();
+        foreach (expected[s][i]) begin
+          if (expected[s][i].rule == R_GIVEN) kept.push_back(expected[s][i]);
+          else duplicate_outcomes[expected[s][i].rule][0]++;
+        end
+        expected[s] = kept;
         n += expected[s].size();
         if (count_as_dropped) expected[s].delete();
       end

@@ -34,9 +34,9 @@ out of the record stream, and reads ID as 0x444C_4D03
 a **metal-only ECO** on release 1.3's final layout: nine of release 1.3's
 spare cells are wired by a scripted layout stage, and no cell is added,
 moved, resized or removed, fill included
-([doc/eco.rst](doc/eco.rst)). Release 1.3's RTL, bench, constraints and
-layout scripts are unchanged; the RTL and test changes are patches in
-`eco/`.
+([doc/eco.rst](doc/eco.rst)). The main branch now folds that change into
+the sources for release 1.4, a full-layer revision in work, so release
+1.3.1 builds from its own commit.
 
 The release run on a clean clone rebuilt release 1.3 (its final DEF equal
 to release 1.3's) and gave `SIGNOFF PASS dlm` for it and `SIGNOFF PASS
