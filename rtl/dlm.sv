@@ -292,7 +292,6 @@ module dlm #(
   logic          stats_reordered;
   logic          record_valid;
   logic [63:0]   record_data;
-  logic          record_offered;
   logic          cnt_record_drop;
 
   dlm_seqtrack #(
@@ -404,16 +403,13 @@ module dlm #(
     .host_data    (stats_host_data)
   );
 
-  // A duplicate's record carries both bits 57 and 56. With the field set it
-  // never reaches the record FIFO, so it is not counted as dropped either.
-  assign record_offered = record_valid && !(duplicate_records_off && record_data[57] && record_data[56]);
-
   dlm_record u_record (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
-    .in_valid (record_offered),
+    .in_valid (record_valid),
     .in_data  (record_data),
+    .drop_duplicates(duplicate_records_off),
     .rec_valid(rec_valid),
     .rec_ready(rec_ready),
     .rec_data (rec_data),

@@ -5,6 +5,7 @@ module dlm_record (
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [63:0] in_data,
+  input  logic        drop_duplicates,
   output logic        rec_valid,
   input  logic        rec_ready,
   output logic [63:0] rec_data,
@@ -22,6 +23,13 @@ module dlm_record (
   logic [PW:0]   stored;
   logic [63:0]   store [STORE];
 
+  // DUPLICATES
+  // A duplicate's record carries both bits 57 and 56. With drop_duplicates
+  // set it never enters the FIFO, so it is not counted as dropped either.
+  logic offered;
+
+  assign offered = in_valid && !(drop_duplicates && in_data[57] && in_data[56]);
+
   // CONTROL
   // Full is the occupancy at the start of the cycle, so a record that arrives
   // while eight are held is dropped even when one leaves in that cycle. That
@@ -34,8 +42,8 @@ module dlm_record (
   logic store_write;
 
   assign full        = rec_valid && stored == (PW + 1)'(STORE);
-  assign accept      = in_valid && !full;
-  assign cnt_drop    = in_valid && full;
+  assign accept      = offered && !full;
+  assign cnt_drop    = offered && full;
   assign output_free = !rec_valid || rec_ready;
   assign from_store  = output_free && stored != '0;
   assign bypass      = output_free && stored == '0 && accept;
