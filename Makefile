@@ -30,7 +30,7 @@ CI_FUNCTION_THREADS := 9
 .PHONY: ci ci-flow ci-units
 ci-flow: check-place check-floorplan check-floorplan-case equiv early unit-clk-mux
 ci-units: unit-hist unit-latency unit-latency-sim unit-latency-case \
-  unit-pending-bank unit-pending-bank-sim unit-pending-bank-case
+  unit-pending-bank unit-pending-bank-sim unit-pending-bank-case unit-record unit-record-case
 ci: ci-function ci-flow ci-units doc
 
 # Lock, design, bench, coverage and mutants by the sign-off command, in a

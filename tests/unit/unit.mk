@@ -143,3 +143,73 @@ unit-pending-bank-case:
 	grep -q 'not aged within one pass' $(UNIT_DIR)/pending_bank_case/pending_bank.log
 	@grep -m 3 'not aged within one pass' $(UNIT_DIR)/pending_bank_case/pending_bank.log
 	@echo "PASS unit-pending-bank-case: the test fails on a bank whose sweep skips the set after an aged entry"
+
+# RECORD PATH: the cycle in which a BIN_SHIFT write reaches the duplicate gate
+# of the record FIFO, against core reset, clear and back-pressure, G and X
+RECORD_DIR      ?= build/unit_record
+RECORD_RTL      ?= rtl/dlm_record.sv
+RECORD_REGS_RTL ?= rtl/dlm_regs.sv
+RECORD_MODES    ?= g x
+RECORD_COMPILE   = -DFUNCTIONAL --timescale 1ns/1ps --top record_tb \
+  +libext+.sv+.v -y $(CURDIR)/rtl -y $(CURDIR)/tb/models \
+  $(abspath $(RECORD_REGS_RTL)) $(abspath $(RECORD_RTL)) \
+  $(CURDIR)/tests/unit/record_tb.sv
+
+RECORD_CHECK = status=$$?; tail -n 5 $(1); \
+  if test $$status -ne 0 || grep -q '%Error' $(1) || ! grep -q '^PASS record_tb' $(1); then \
+    echo "FAIL record_tb: exit status $$status, $$(grep -c '%Error' $(1)) error reports, see $(1)"; exit 1; \
+  fi
+
+.PHONY: unit-record unit-record-build unit-record-verilator unit-record-sim unit-record-case
+
+unit-record: unit-record-verilator unit-record-sim
+
+unit-record-verilator: $(addprefix unit-record-verilator-,$(RECORD_MODES))
+
+unit-record-sim: $(addprefix unit-record-sim-,$(RECORD_MODES))
+
+unit-record-build:
+	mkdir -p $(RECORD_DIR)/verilator
+	timeout $(UNIT_TIMEOUT) verilator --binary --timing --assert -j $(UNIT_THREADS) \
+	  --x-assign unique --x-initial unique -Wno-fatal \
+	  -Mdir $(RECORD_DIR)/verilator -o record_tb $(RECORD_COMPILE) \
+	  > $(RECORD_DIR)/verilator/build.log 2>&1 || { tail -n 30 $(RECORD_DIR)/verilator/build.log; exit 1; }
+
+unit-record-verilator-%: unit-record-build
+	timeout $(UNIT_TIMEOUT) $(RECORD_DIR)/verilator/record_tb +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEED) \
+	  +verilator+error+limit+1000000 +seed=$(UNIT_SEED) +mode=$* > $(RECORD_DIR)/record_$*_verilator.log 2>&1; \
+	  $(call RECORD_CHECK,$(RECORD_DIR)/record_$*_verilator.log)
+
+unit-record-sim-%:
+	@test -n "$(SIM_RUN)" || { echo "FAIL record_tb mode=$*: SIM_RUN is not set, so the simulator run cannot start"; exit 1; }
+	mkdir -p $(RECORD_DIR)/sim_$*
+	cd $(RECORD_DIR)/sim_$* && timeout $(UNIT_TIMEOUT) $(SIM_RUN) $(RECORD_COMPILE) +seed=$(UNIT_SEED) +mode=$* \
+	  > $(abspath $(RECORD_DIR))/record_$*_sim.log 2>&1; \
+	  $(call RECORD_CHECK,$(abspath $(RECORD_DIR))/record_$*_sim.log)
+
+# The same test on copies with a fault in the field's path must fail, with a
+# message that names the cycle or the record: a record FIFO that applies the
+# field one cycle late, one whose gate ignores bit 56, and a register file
+# whose field keeps its value through core reset.
+unit-record-case:
+	@test -n "$(SIM_RUN)" || { echo "FAIL unit-record-case: SIM_RUN is not set, so the simulator run cannot start"; exit 1; }
+	mkdir -p $(RECORD_DIR)/case_late $(RECORD_DIR)/case_bit57 $(RECORD_DIR)/case_no_reset
+	sed -f tests/cases/record_duplicate_gate_late.sed rtl/dlm_record.sv > $(RECORD_DIR)/case_late/dlm_record.sv
+	! cmp -s rtl/dlm_record.sv $(RECORD_DIR)/case_late/dlm_record.sv
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit-record-sim-g SIM_RUN='$(SIM_RUN)' RECORD_DIR=$(RECORD_DIR)/case_late \
+	  RECORD_RTL=$(RECORD_DIR)/case_late/dlm_record.sv > $(RECORD_DIR)/case_late.log 2>&1; \
+	  if test $$? -eq 0; then echo "FAIL unit-record-case: the test passed on a record FIFO that applies the field one cycle late"; exit 1; fi
+	grep -m 2 'offered 1 cycle after the decode cycle' $(RECORD_DIR)/case_late/record_g_sim.log
+	sed -f tests/cases/record_duplicate_gate_bit57.sed rtl/dlm_record.sv > $(RECORD_DIR)/case_bit57/dlm_record.sv
+	test "$$(diff rtl/dlm_record.sv $(RECORD_DIR)/case_bit57/dlm_record.sv | grep -c '^>')" -eq 1
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit-record-sim-g SIM_RUN='$(SIM_RUN)' RECORD_DIR=$(RECORD_DIR)/case_bit57 \
+	  RECORD_RTL=$(RECORD_DIR)/case_bit57/dlm_record.sv > $(RECORD_DIR)/case_bit57.log 2>&1; \
+	  if test $$? -eq 0; then echo "FAIL unit-record-case: the test passed on a duplicate gate that ignores bit 56"; exit 1; fi
+	grep -m 2 -E 'bits 57:56 = 10 offered .* gave no record' $(RECORD_DIR)/case_bit57/record_g_sim.log
+	sed -f tests/cases/regs_duplicate_field_no_reset.sed rtl/dlm_regs.sv > $(RECORD_DIR)/case_no_reset/dlm_regs.sv
+	test "$$(diff rtl/dlm_regs.sv $(RECORD_DIR)/case_no_reset/dlm_regs.sv | grep -c '^>')" -eq 1
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit-record-sim-g SIM_RUN='$(SIM_RUN)' RECORD_DIR=$(RECORD_DIR)/case_no_reset \
+	  RECORD_REGS_RTL=$(RECORD_DIR)/case_no_reset/dlm_regs.sv > $(RECORD_DIR)/case_no_reset.log 2>&1; \
+	  if test $$? -eq 0; then echo "FAIL unit-record-case: the test passed on a field that keeps its value through core reset"; exit 1; fi
+	grep -m 2 'DUPLICATE_RECORDS_OFF is 1 in the first cycle after the core left reset' $(RECORD_DIR)/case_no_reset/record_g_sim.log
+	@echo "PASS unit-record-case: the test fails on a field applied one cycle late, a gate that ignores bit 56 and a field kept through core reset"
