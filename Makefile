@@ -237,6 +237,7 @@ check_views = python3 scripts/check_views.py --handoff $(HANDOFF) --rtl rtl/dlm.
 .PHONY: views-check views-check-case check-views check-views-case
 views-check: $(HANDOFF)/manifest.txt
 	$(check_views) --work $(VIEW_WORK)/check
+	$(MAKE) --no-print-directory check-pin-places
 check-views: views-check
 check-views-case: views-check-case
 
@@ -259,6 +260,7 @@ views-check-case: $(HANDOFF)/manifest.txt
 	grep "^FAIL  forwarded clock x slow" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  model x fast" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  forwarded clock x fast" $(VIEW_WORK)/check_case.log
+	$(MAKE) --no-print-directory check-pin-places-case
 
 # SIGN-OFF
 # Every check of the command on the final layout, then the own checks,

@@ -409,4 +409,33 @@ check-spares-case:
 	  echo "check-spares passed a layout with every spare mux used"; exit 1; fi
 	grep "^FAIL  no free sg13g2_mux2_1" $(SPARE_DIR)/case_mux.log
 
+# PIN PLACES
+# Every signal pin of the hand-off abstract on the layer and at the shapes
+# that release 1.3 had. HANDOFF comes from the top Makefile, and the
+# default here serves make -f scripts/checks.mk.
+HANDOFF        ?= build/handoff
+PIN_PLACES_LEF ?= $(HANDOFF)/dlm.lef
+PIN_PLACES_DIR := $(CHECKS)/pin_places
+
+.PHONY: check-pin-places check-pin-places-case
+check-pin-places:
+	python3 scripts/pin_places.py $(PIN_PLACES_LEF) --check flow/dlm.pin_places
+
+# scan_in[0] one Metal4 track (0.48 um) east and apb_pready removed in a
+# copy of the abstract: both must fail, and no other pin.
+check-pin-places-case:
+	@mkdir -p $(PIN_PLACES_DIR)
+	awk -v moved='scan_in[0]' -v removed=apb_pready ' \
+	  $$1 == "PIN" { pin = $$2 } \
+	  pin == removed { if ($$1 == "END" && $$2 == pin) pin = ""; next } \
+	  pin == moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.48); $$4 = sprintf("%.3f", $$4 + 0.48) } \
+	  { print } \
+	  $$1 == "END" && $$2 == pin { pin = "" }' $(PIN_PLACES_LEF) > $(PIN_PLACES_DIR)/case.lef
+	@if python3 scripts/pin_places.py $(PIN_PLACES_DIR)/case.lef --check flow/dlm.pin_places \
+	    > $(PIN_PLACES_DIR)/case.log 2>&1; then \
+	  echo "check-pin-places passed an abstract with scan_in[0] moved and apb_pready removed"; exit 1; fi
+	grep "^FAIL  pin place: scan_in\[0\] .*, moved by x 0.480 y 0.000 um" $(PIN_PLACES_DIR)/case.log
+	grep "^FAIL  pin place: apb_pready missing from the LEF" $(PIN_PLACES_DIR)/case.log
+	@grep "^FAIL  pin places: 2 pins not as in the reference" $(PIN_PLACES_DIR)/case.log
+
 endif
