@@ -1045,6 +1045,181 @@ Checks
   inverter pair and a spare flop on existing nets in metal alone, and the
   command's frozen check compares it with the base layers kept.
 
+Revision of release 1.4
+-----------------------
+
+Release 1.4 is a full-layer revision of release 1.3.1 with its function and
+ID (0x444C_4D03). The field of ``DUPLICATE_RECORDS_OFF`` is an ordinary
+register on the scan chains. Outline, pin order and pin places, the grid
+and the macro places stay as in release 1.3, and the spare groups are
+placed again by Spare cells. The revision changes four things in the flow,
+each judged at placement or global route before routing.
+
+Tie cells
+~~~~~~~~~
+
+Synthesis drives every constant pin from one tie cell for each value.
+Release 1.3 gave each pin its own tie cell before global placement, which
+cured the congestion of the first placement (one constant net reached
+every macro channel, runs/congestion_placement.rst), but spent 10,842 tie
+cells (78,700 um2, 8.5% of the cell area) on one pin each.
+
+====================================================  =====  ======
+Constant loads of the synthesized netlist             Value  Pins
+====================================================  =====  ======
+RESET_B of flops without reset                        1      7,111
+D of flops that hold a constant                       1      13
+scan-out buffers, until the chains are stitched       0      8
+clock gate test enable, mux input                     0      3
+memory bit masks (A_BM, B_BM)                         1      512
+memory test inputs (BIST_BM, BIST_DIN, BIST_ADDR,     0      1,188
+BIST_EN, WEN, REN, MEN, CLK)
+unused memory data, address and enables               0      144
+memory DLY                                            1      12
+standard cell loads                                          7,135
+memory loads                                                 1,856
+====================================================  =====  ======
+
+The spare groups hold another 3,267 constant inputs, on 495 tie cells of
+their own (Spare cells).
+
+The congestion came from nets that crossed the macro channels, not from
+the number of loads on a tie cell, so loads may share a tie cell as long as
+its net stays local. The rule:
+
+- At most 8 loads a tie cell, the kit's fanout limit.
+- Every load within 30 um, along x plus y, of the group's first load, and
+  the tie cell placed beside that load. At the flops' density a group then
+  averages about five loads, and its net spans about four global-routing
+  cells (7.2 um) and no channel.
+- A memory's pins group only among themselves, because its obstruction
+  lies between them and any other load.
+- Each load ends within 40 um of its tie cell's centre (``tie_distance``):
+  the reach and room for the tie cell's legalization.
+
+The stage (flow/ties.tcl, at the end of global placement) finds the loads
+by query, takes each load in order of x as a seed, adds the nearest free
+loads within reach, and replaces the old tie cells by one new cell a group.
+The new tie nets are dont_touch. The repairs would otherwise put new tie
+cells or buffers on memory pins and reset pins over some wire, for edges
+and noise that a constant does not have.
+
+At the first trial 8,991 loads took 1,766 tie cells (5.1 loads a cell, a
+median net of 37 um), 2,261 with the spare groups'. The check of the final
+layout (``make check-ties``) counts them, at most 2,500 in all, and
+measures every load's distance.
+
+Data transitions
+~~~~~~~~~~~~~~~~
+
+No data transition limit was set, so the library's 2.5 ns governed.
+Release 1.3's worst G path ran through four gates of drive 1 and 2 with
+slews of 0.85 to 0.94 ns at slow. The slow library's tables have points at
+0.3294, 0.6408 and 1.263 ns.
+
+- A data slew is held within 10% of its clock's period: 0.80 ns for the
+  8 ns clocks of G, 0.64 ns for tap_clk in X (6.4 ns), 1.28 ns for the
+  core in X (12.8 ns).
+- No limit exceeds 0.75 ns. There a flop's D setup at slow is 0.53 to
+  0.55 ns against 0.32 to 0.34 ns for a sharp edge, 0.21 ns more, which is
+  within the 0.24 ns setup uncertainty of an 8 ns clock. A NAND2 of drive 1
+  into 23 fF takes 0.50 ns there against 0.20 ns for a sharp edge.
+- tap_clk's 0.64 ns in X is the tables' point 0.6408 ns. Its setup penalty
+  of 0.19 ns is within that clock's 0.192 ns uncertainty.
+
+The mode constraints of g and x set 0.75 ns on the design and, in x,
+0.64 ns on the data paths of tap_clk, so that sign-off's slew check holds
+them and the repairs meet them at slow. Shift keeps the library's limit.
+A trial with 0.64 ns on every data pin met the same timing for about
+10,000 um2 more cell area (Release 1.4 trials in the run record).
+
+Pending controller's way choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The way choice takes the valid and match bits of all four banks and drives
+each bank's memory enable in the same cycle. Its fan-in comes from both
+bank channels, 1,065 um apart (the enable pins of the west pair stand at
+x = 655 um, those of the east pair at x = 1,719 um), and its fan-out goes
+back to both, so no one place serves both channels. Release 1.3's worst G
+path crossed between them four times through gates of drive 1 and 2 at
+slews of 0.85 to 0.94 ns.
+
+- A bit from the far channel must cross once whatever the choice's place,
+  so a copy of the choice in each channel would save only the way back
+  from the centre to the near channel, about 400 um a path.
+- The transition limit puts repeaters on those crossings. ``make
+  report-way-choice`` reports the worst path into each bank's enable with
+  the place of every cell on it. On the fourth trial (slow, g) the four
+  enables had +0.86 to +1.87 ns of setup, all slews within the limit, while
+  the worst G endpoint was a memory read at +0.61 ns.
+
+So the RTL keeps one way choice, and the placer keeps it in the centre
+region. A copy per channel is the remedy if a later report shows an enable
+path within 0.2 ns of the worst endpoint.
+
+Area and margins
+~~~~~~~~~~~~~~~~
+
+The bound on cell area without fill is 880,000 um2 against release 1.3's
+928,294 um2. Shared tie cells return about 66,000 um2 (8,991 tie cells
+fewer). The transition limit and the corner-scaled estimates add
+repeaters, about 25,000 um2 at the trials. The rest comes from these
+settings:
+
+- The memory antenna diodes are left off memory inputs that a tie cell
+  holds (1,856 of 2,748). Such a net carries the tie cell's diffusion and
+  a short wire. In release 1.3 these diodes stood on nets of their own and
+  protected no pin, and its DRC, the kit's antenna rules included, was
+  clean.
+- After the repair on global routes, setup beyond ``recover_margin``
+  (0.35 ns) goes back into area (``repair_timing -recover_power``), and
+  hold is repaired again.
+- The repairs price area above their default (``area_per_period`` 0.3%
+  for 1% of the period).
+
+The setup target is +0.25 ns in G and +0.90 ns in X at slow, and hold
++0.05 ns in every mode and corner. The repairs aim at 0.1 ns on estimates
+with propagated clocks, the recovery keeps 0.35 ns on global routes, and
+the ECO stage repairs the routed design on its own extraction to
+``eco_setup_margin`` for setup and 0.06 ns for hold. With ideal clocks
+before the trees the repair aims at 0 ns, since the trees bring back about
+0.3 ns.
+
+Extraction
+~~~~~~~~~~
+
+Sign-off extracts once, with the kit's rules and the technology's via
+resistances, and reads the result with its capacitance unit scaled by the
+corner: 1.12 pF at slow, 1 pF at typical and 0.88 pF at fast (the C_UNIT of
+its SPEF files), resistance unscaled. The flow extracted the same way and
+read the file at 1 pF at every corner, so it read every net's capacitance
+12% low at slow. That, not a different extraction of long nets, was the
+gap of about 10% on release 1.3's worst path.
+
+The flow now scales alike: the routed design's extraction is read into
+each scene with its corner's unit, and the estimates before routing take
+the platform's values times the same factors in each scene
+(``corner_capacitance``).
+
+With the same rules, resistances and scale the two extractions should
+agree net for net. ``make extraction-compare`` times every endpoint of g
+and x (setup at slow, typical and fast, hold at slow and fast) on the final
+layout with both, and fails where one endpoint differs by more than
+0.10 ns. The ECO stage's setup margin is the G target plus the largest
+endpoint difference that this comparison finds on a routed trial, rounded
+up to 10 ps.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+- The field of ``DUPLICATE_RECORDS_OFF`` is an ordinary register of the
+  RTL, so the scan stage swaps and stitches it with the others: 8,537
+  flops on 8 chains.
+- The spare groups are placed again by Spare cells on the new placement.
+  Their tie cells stay their own (up to ``spare_tie_fanout`` loads within
+  the group), so the shared ties never tie a spare's input to a design
+  net.
+
 Verification plan
 -----------------
 
