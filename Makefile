@@ -86,12 +86,12 @@ endef
 $(eval $(call stage,2_floorplan,floorplan,$(FLOW)/synth/dlm.v,flow/dlm.pins))
 $(eval $(call stage,3_pdn,pdn,$(FLOW)/2_floorplan.odb,))
 $(eval $(call stage,4_scan,scan,$(FLOW)/3_pdn.odb,))
-$(eval $(call stage,5_global_place,global_place,$(FLOW)/4_scan.odb,flow/spares.tcl))
+$(eval $(call stage,5_global_place,global_place,$(FLOW)/4_scan.odb,flow/spares.tcl flow/ties.tcl))
 $(eval $(call stage,6_stitch,stitch,$(FLOW)/5_global_place.odb,))
-$(eval $(call stage,7_place,detail_place,$(FLOW)/6_stitch.odb,))
-$(eval $(call stage,8_cts,cts,$(FLOW)/7_place.odb,))
-$(eval $(call stage,9_route,route,$(FLOW)/8_cts.odb,))
-$(eval $(call stage,10_eco,eco,$(FLOW)/9_route.odb,))
+$(eval $(call stage,7_place,detail_place,$(FLOW)/6_stitch.odb,flow/ties.tcl))
+$(eval $(call stage,8_cts,cts,$(FLOW)/7_place.odb,flow/ties.tcl))
+$(eval $(call stage,9_route,route,$(FLOW)/8_cts.odb,flow/ties.tcl))
+$(eval $(call stage,10_eco,eco,$(FLOW)/9_route.odb,flow/ties.tcl))
 
 .PHONY: floorplan pdn scan global-place stitch place cts route eco
 floorplan:    $(FLOW)/2_floorplan.odb

@@ -42,7 +42,7 @@ if {[llength $findings]} {
 }
 
 # TIMING OF THE MODE
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_estimates
 estimate_parasitics -placement
 set timing [open $build/$stage.timing_$mode.rpt w]
 puts $timing "mode $mode wns [format %.3f [worst_slack -max]] tns [format %.3f [total_negative_slack -max]]"

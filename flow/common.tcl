@@ -32,10 +32,55 @@ proc open_stage {name {modes ""} {corners slow}} {
   foreach scene_mode $modes {
     read_sdc -mode $scene_mode flow/dlm_$scene_mode.sdc
   }
+  set ::scene_corners {}
   foreach corner $corners {
     foreach scene_mode $modes {
       define_scene ${scene_mode}_$corner -mode $scene_mode -liberty [set ::${corner}_libs]
+      dict set ::scene_corners ${scene_mode}_$corner $corner
     }
+  }
+}
+
+# CORNER PARASITICS
+# Sign-off reads one extraction with the capacitance scaled by corner
+# (corner_capacitance), so the estimates and our own extraction are scaled
+# alike in each scene. The estimates take the platform's values for the
+# typical corner.
+proc read_estimates {} {
+  global platform corner_capacitance
+  source $platform/setRC.tcl
+  if {![info exists ::scene_corners]} return
+  set handle [open $platform/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  dict for {scene corner} $::scene_corners {
+    set factor [dict get $corner_capacitance $corner]
+    foreach line $lines {
+      if {![regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head capacitance tail]} continue
+      eval "$head[expr {$capacitance * $factor}]$tail -corner $scene"
+    }
+  }
+}
+
+# Writes the extraction and reads it into each scene with its corner's
+# capacitance unit, as sign-off does.
+proc read_extraction {spef} {
+  global corner_capacitance
+  write_spef $spef
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} { error "$spef: no C_UNIT line of 1 PF" }
+  set read {}
+  dict for {scene corner} $::scene_corners {
+    set scaled [file rootname $spef]_$corner.spef
+    if {$corner ni $read} {
+      set handle [open $scaled w]
+      puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $corner_capacitance $corner] PF"]
+      close $handle
+      lappend read $corner
+    }
+    read_spef -corner $scene $scaled
   }
 }
 

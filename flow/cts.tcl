@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 open_stage 7_place {g x shift} {slow fast}
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_estimates
 set_routing_layers -signal [join $signal_layers -]
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -362,9 +362,12 @@ report_clock_latency
 # REPAIR
 # Setup at the slow corner in g and x, hold at both corners. The margin
 # on hold covers the memories' data and address pins.
+set_opt_config -area_per_period $area_per_period
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+source flow/ties.tcl
+settle_ties
 detailed_placement
 check_placement -verbose
 

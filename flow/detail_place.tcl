@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 open_stage 6_stitch {g x shift}
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_estimates
 set_routing_layers -signal [join $signal_layers -]
 
 # PORT BUFFERS
@@ -43,9 +43,14 @@ foreach scene_mode {g x shift} {
 }
 
 # REPAIR
+# Area is priced above the repairs' default in this and every later stage,
+# since the release has a bound on cell area and setup to spare.
+set_opt_config -area_per_period $area_per_period
 estimate_parasitics -placement
 repair_design -cap_margin $load_margin
 repair_timing -setup -setup_margin 0.0
+source flow/ties.tcl
+settle_ties
 detailed_placement
 check_placement -verbose
 

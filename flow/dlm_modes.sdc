@@ -74,6 +74,16 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Data transitions within 10% of their clock's period, and no more than
+# 0.75 ns, where the slow flop's setup has grown by 0.21 ns: tap_clk's
+# data in x at 0.64 ns, the rest at 0.75 ns.
+if {$dlm_mode ne "shift"} {
+  set_max_transition 0.75 [current_design]
+}
+if {$dlm_mode eq "x"} {
+  set_max_transition -data_path 0.64 [get_clocks tap_clk]
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 
@@ -151,6 +161,18 @@ if {$dlm_mode ne "shift"} {
     core_clk apb_clk $core_period \
     tap_clk core_clk [expr {min($tap_period, $core_period)}] \
     core_clk tap_clk [expr {min($tap_period, $core_period)}]]
+
+  # The muxed clocks follow one reference in each mode, and the other
+  # reference still runs, so its sinks (the mux synchronizers and the scan
+  # lockup latches on its tree) cross to them like any other engine domain.
+  if {$dlm_mode eq "g"} {
+    lappend crossings \
+      ref_2g5 tap_clk 6.4 tap_clk ref_2g5 6.4 ref_2g5 core_clk 6.4 core_clk ref_2g5 6.4 \
+      ref_2g5_div2 tap_clk 8.0 tap_clk ref_2g5_div2 8.0 ref_2g5_div2 core_clk 8.0 core_clk ref_2g5_div2 8.0
+  } else {
+    lappend crossings \
+      ref_1g tap_clk 6.4 tap_clk ref_1g 6.4 ref_1g core_clk 8.0 core_clk ref_1g 8.0
+  }
   foreach {launch capture bound} $crossings {
     # synchronized crossing, bounded by the faster period
     set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]

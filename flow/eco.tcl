@@ -4,7 +4,7 @@ source flow/common.tcl
 # that the final layout follows from the committed files and never from
 # what an earlier sign-off run left in the build folder.
 open_stage 9_route {g x shift} {slow fast}
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_estimates
 read_constraints_again {g x shift}
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
@@ -12,13 +12,13 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # PARASITICS
-# Our own extraction from the kit's rules. A pass without edits writes the
-# routed DEF again unchanged.
+# Our own extraction from the kit's rules, read at each corner as sign-off
+# reads its own. A pass without edits writes the routed DEF again
+# unchanged.
 proc read_parasitics {} {
   global build platform
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $build/10_eco.spef
-  read_spef $build/10_eco.spef
+  read_extraction $build/10_eco.spef
 }
 
 proc report_state {} {
@@ -30,7 +30,7 @@ proc report_state {} {
 
 read_parasitics
 report_state
-set misses [expr {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < 0.0}]
+set misses [expr {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin}]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]], slew and load misses $limits"
 
@@ -51,9 +51,12 @@ if {$misses || $limits} {
 
   remove_fillers
   global_route -start_incremental
+  set_opt_config -area_per_period $area_per_period
   repair_design -cap_margin $load_margin
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin 0.0
+  repair_timing -hold -hold_margin $eco_hold_margin
+  source flow/ties.tcl
+  settle_ties
   detailed_placement
   filler_placement $fill_cells
   global_route -end_incremental

@@ -1,14 +1,15 @@
 source flow/common.tcl
 
 open_stage 4_scan {g x}
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_estimates
 set_routing_layers -signal [join $signal_layers -]
 
 # TIE CELLS
 # Synthesis drives every constant pin from one tie cell, and most of them
 # are the memories' mask and test pins inside the macro channels. Each
-# load gets its own tie cell beside it, so that no constant crosses into
-# a channel.
+# load gets its own tie cell beside it for global placement, so that no
+# constant pulls its loads together or crosses into a channel; the loads
+# share tie cells by place once they stand.
 repair_tie_fanout -separation $tie_separation
 
 # SPARE CELLS
@@ -111,6 +112,9 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # global placement put them.
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+source flow/ties.tcl
+share_ties
 
 estimate_parasitics -placement
 report_design_area

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 open_stage 8_cts {g x shift} {slow fast}
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_estimates
 read_constraints_again {g x shift}
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -13,7 +13,16 @@ foreach {layer adjustment} $layer_adjustments {
 # MEMORY ANTENNAS
 # The memories' LEF has no antenna values, so the router cannot see the
 # gates behind their inputs or the gates that their outputs drive. Each
-# such pin gets a diode beside it before routing.
+# such pin gets a diode beside it before routing. An input held by a tie
+# cell gets none: the tie's own diffusion is on its net, and its wire is
+# short.
+proc held_by_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 set diode_master [$db findMaster $antenna_cell]
 set diodes 0
 proc add_diode {net x y} {
@@ -21,7 +30,10 @@ proc add_diode {net x y} {
   set diode [odb::dbInst_create [ord::get_db_block] $diode_master memory_antenna_$diodes]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
   incr diodes
 }
 
@@ -30,6 +42,7 @@ foreach macro [macros_like u_*] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     if {[$iterm isInputSignal]} {
+      if {[held_by_tie $net]} continue
       set box [$iterm getBBox]
       add_diode $net [$box xMin] [$box yMin]
     } elseif {[$iterm isOutputSignal]} {
@@ -54,9 +67,17 @@ report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+set_opt_config -area_per_period $area_per_period
 repair_design -cap_margin $load_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup beyond recover_margin goes back into area, then hold is mended
+# again.
+repair_timing -recover_power 100 -setup_margin $recover_margin
+repair_timing -hold -hold_margin $hold_margin
+source flow/ties.tcl
+settle_ties
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/9_route.congestion.rpt
 estimate_parasitics -global_routing

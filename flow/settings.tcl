@@ -31,6 +31,9 @@ set row_gap         80.0      ;# between the two macros of the histogram and sta
 set mouth_depth     20.0      ;# soft blockage at the open ends of a channel
 set macro_halo      3.0       ;# cells clear of the memories' n-well by NW.b1's 1.8 um
 set tie_separation  1.0
+set tie_loads       8         ;# the kit's fanout limit
+set tie_reach       30.0      ;# um along x plus y from a group's first load to the others
+set tie_distance 40.0  ;# um along x plus y from a tie cell to each load: the reach and room for legalization
 set unit_fanout_limit 24     ;# nets above it give no vote on a cell's unit
 
 # PINS
@@ -56,9 +59,13 @@ set balance_buffer  sg13g2_buf_2
 set balance_step    0.12      ;# about one balance buffer at the slow corner, ns
 set tree_skew       0.4       ;# of the 0.6 ns allowed, the rest for routing and corners
 set hold_margin     0.1       ;# the memories' input hold needs it
-set setup_margin    0.1       ;# sign-off's extraction read up to 0.09 ns worse than our own
-set eco_setup_margin 0.6     ;# on the routed design; sign-off read the banks' slow-slew paths 0.55 ns worse
-set load_margin     20        ;# percent of each capacitance limit, since sign-off's extraction read 12% more
+set setup_margin    0.1       ;# on estimates with propagated clocks
+set area_per_period 0.3      ;# percent of area that 1% of period is worth in the repairs
+set recover_margin  0.35      ;# setup kept on global routes when cells are sized down for area
+set eco_setup_margin 0.3     ;# on the routed design, with our extraction read as sign-off reads its own
+set eco_hold_margin 0.06     ;# the hold target of 0.05 ns and 10 ps for the step to sign-off
+set load_margin     20        ;# percent of each capacitance limit, for the estimates before routing
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}  ;# sign-off's C_UNIT at each corner
 
 # ROUTING
 set signal_layers   {Metal1 Metal5}

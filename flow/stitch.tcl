@@ -159,12 +159,16 @@ foreach members $chains {
     set previous_clock [[$flop findITerm CLK] getNet]
   }
   set buffer [scan_out_buffer $index]
+  # The buffer's input waits on a shared tie net, which is dont_touch.
   set tie_net [[$buffer findITerm A] getNet]
+  $tie_net setDoNotTouch 0
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $data
   if {[llength [$tie_net getITerms]] == 1} {
     odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net
+  } else {
+    $tie_net setDoNotTouch 1
   }
   puts $report "chain $index length [llength $members] first [[lindex $members 0 1] getName] last [[lindex $members end 1] getName]"
   incr index
