@@ -24,10 +24,10 @@ CHECK_SRAM_MODELS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_
 
 .PHONY: own-checks own-checks-cases
 own-checks: check-scan check-scan-sdf check-xstate check-modeswitch check-modeswitch-sdf check-clock-tree \
-            check-current-density check-spares
+            check-current-density check-spares check-ties
 
 own-checks-cases: check-scan-case check-scan-sdf-case check-xstate-case check-modeswitch-case check-modeswitch-sdf-case \
-                  check-clock-tree-case check-current-density-case check-spares-case
+                  check-clock-tree-case check-current-density-case check-spares-case check-ties-case
 
 # A check that has no input fails rather than passing on nothing.
 need_file = @test -s $(1) || { echo "$(2) FAIL  missing input $(1)"; exit 1; }
@@ -408,6 +408,34 @@ check-spares-case:
 	@if $(spare_coverage) --edits tests/cases/spares_mux_used.txt > $(SPARE_DIR)/case_mux.log 2>&1; then \
 	  echo "check-spares passed a layout with every spare mux used"; exit 1; fi
 	grep "^FAIL  no free sg13g2_mux2_1" $(SPARE_DIR)/case_mux.log
+
+# TIE CELLS
+# Every tie cell within its load limit and within tie_distance of each load
+# and antenna diode on its net, and no more tie cells than the release's
+# target.
+TIE_DIR    := $(CHECKS)/ties
+TIE_MOST   ?= 2500
+tie_cells   = python3 scripts/tie_cells.py --def $(CHECK_DEF) --settings flow/settings.tcl --most $(TIE_MOST) \
+  --lefs $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --memory-lefs $(CHECK_KIT)/sg13g2_sram/lef
+
+.PHONY: check-ties check-ties-case
+check-ties:
+	$(call need_file,$(CHECK_DEF),TIES)
+	@mkdir -p $(TIE_DIR)
+	@$(tie_cells) > $(TIE_DIR)/ties.log 2>&1; status=$$?; cat $(TIE_DIR)/ties.log; exit $$status
+
+# One shared tie cell moved 60 um, and the loads of nine tie cells put on a
+# tenth: each must fail.
+check-ties-case:
+	$(call need_file,$(CHECK_DEF),TIES)
+	@mkdir -p $(TIE_DIR)
+	@if $(tie_cells) --edits tests/cases/ties_far.txt > $(TIE_DIR)/case_far.log 2>&1; then \
+	  echo "check-ties passed a tie cell moved 60 um from its loads"; exit 1; fi
+	grep "^FAIL  .* farther than 40 um from the tie cell" $(TIE_DIR)/case_far.log
+	grep "^  tie_shared_0 to " $(TIE_DIR)/case_far.log
+	@if $(tie_cells) --edits tests/cases/ties_many.txt > $(TIE_DIR)/case_many.log 2>&1; then \
+	  echo "check-ties passed a tie cell with the loads of ten"; exit 1; fi
+	grep "^FAIL  1 tie cell over the load limit: tie_shared_0 with [0-9]* loads (limit 8)" $(TIE_DIR)/case_many.log
 
 # PIN PLACES
 # Every signal pin of the hand-off abstract on the layer and at the shapes
