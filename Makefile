@@ -289,6 +289,56 @@ signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
 signoff-timing: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
 	signoff run signoff/dlm.toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff_timing
 
+# EXTRACTION COMPARISON
+# Every endpoint of g and x, setup at each corner and hold at slow and
+# fast, timed on the final layout with our extraction and with sign-off's
+# of the same layout. The flow's margins rest on the gap, which must stay
+# within 0.10 ns at every endpoint.
+COMPARE         := $(BUILD)/extraction
+COMPARE_SIGNOFF ?= $(BUILD)/signoff/dlm/parasitics
+COMPARE_SCENES  := $(foreach mode,g x,$(foreach corner,slow typ fast,$(mode)_$(corner)_max) $(mode)_slow_min $(mode)_fast_min)
+COMPARE_JOBS    := 4
+compare_spef_flow    = $(FLOW)/$(FINAL)$(if $(filter typ,$(1)),,_$(1)).spef
+compare_spef_signoff = $(COMPARE_SIGNOFF)/$(patsubst fast,fast_1p32V_m40C,$(patsubst typ,typ_1p20V_25C,$(patsubst slow,slow_1p08V_125C,$(1)))).spef
+
+define compare_scene
+$(COMPARE)/$(1)/$(2)_$(3)_$(4).txt: $(FLOW)/$(FINAL).odb scripts/endpoint_slack.tcl $(SDC)
+	@mkdir -p $$(@D)
+	@test -s $$(call compare_spef_$(1),$(3)) || { echo "FAIL  no extraction $$(call compare_spef_$(1),$(3))"; exit 1; }
+	DLM_MODE=$(2) DLM_SLACK_CORNER=$(3) DLM_SLACK_DELAY=$(4) DLM_SLACK_DEF=$(FLOW)/$(FINAL).def \
+	  DLM_SLACK_SPEF=$$(call compare_spef_$(1),$(3)) DLM_SLACK_OUT=$$@ \
+	  $$(call place_and_route,scripts/endpoint_slack.tcl) > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+$(foreach side,flow signoff,$(foreach mode,g x,$(foreach corner,slow typ fast,$(foreach delay,max min,\
+  $(eval $(call compare_scene,$(side),$(mode),$(corner),$(delay)))))))
+
+.PHONY: extraction-compare extraction-compare-case
+extraction-compare:
+	$(MAKE) --no-print-directory -j $(COMPARE_JOBS) $(foreach side,flow signoff,$(foreach scene,$(COMPARE_SCENES),$(COMPARE)/$(side)/$(scene).txt))
+	@status=0; python3 scripts/slack_compare.py --before $(COMPARE)/flow --after $(COMPARE)/signoff \
+	  --scenes $(COMPARE_SCENES) --limit 0.10 > $(COMPARE)/compare.txt || status=1; cat $(COMPARE)/compare.txt; exit $$status
+
+# The comparison must fail when one endpoint of sign-off's side loses
+# 0.15 ns, and name that endpoint.
+extraction-compare-case:
+	rm -rf $(COMPARE)/case && mkdir -p $(COMPARE)/case/flow $(COMPARE)/case/signoff
+	cp $(COMPARE)/flow/g_slow_max.txt $(COMPARE)/case/flow/
+	awk 'NR == 1 { $$1 = sprintf("%.4f", $$1 - 0.15); print $$2 > "$(COMPARE)/case/moved.txt" } { print }' \
+	  $(COMPARE)/signoff/g_slow_max.txt > $(COMPARE)/case/signoff/g_slow_max.txt
+	@if python3 scripts/slack_compare.py --before $(COMPARE)/case/flow --after $(COMPARE)/case/signoff \
+	    --scenes g_slow_max --limit 0.10 > $(COMPARE)/case.txt; then cat $(COMPARE)/case.txt; \
+	  echo "FAIL  the comparison passed an endpoint 0.15 ns apart"; exit 1; fi
+	grep -F "FAIL  g_slow_max: $$(cat $(COMPARE)/case/moved.txt) " $(COMPARE)/case.txt
+
+# WAY CHOICE
+# The worst path into each pending bank's memory enable in g at slow, with
+# the place of each cell on it.
+.PHONY: report-way-choice
+report-way-choice: $(FLOW)/$(FINAL).odb
+	DLM_MODE=g DLM_STAGE=$(FINAL) DLM_WAY_OUT=$(FLOW)/way_choice.txt $(call place_and_route,scripts/way_choice.tcl) \
+	  > $(FLOW)/way_choice.log 2>&1 || { tail -20 $(FLOW)/way_choice.log; exit 1; }
+	@cat $(FLOW)/way_choice.txt
+
 # CHECKS OF THE PLACED DESIGN
 # Every endpoint is constrained in some mode, every constraint names real
 # objects, macros are legal and every supply pin is on the grid.
