@@ -996,8 +996,11 @@ places around them. None is dropped into fill after routing.
 Total
 ~~~~~
 
-The share of spares is held between 1% and 5% of the design's standard
-cells (spare_share in flow/settings.tcl). The command's size check
+The spares' cell area is held between 1% and 5% of the design's
+standard-cell area (spare_share in flow/settings.tcl). Until release 1.3
+the share went by count; release 1.4 drops some 9,000 one-pin tie cells,
+which raised the share by count from 4.4% to 5.1% while the spares' area
+stayed the same. The command's size check
 (logic_cells and synth_cells) reads the synthesis netlist, which holds no
 spare, so its figures leave them out; its figures of the final layout
 (placed cells, cell area, utilization and power) include them. The spare

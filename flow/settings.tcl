@@ -110,4 +110,4 @@ set spare_group_width 24.0    ;# um, rows of the group
 set spare_reach       170.0   ;# um along x plus y, from any cell to a spare of each kind
 set spare_pitch       150.0   ;# um, lattice rows; the reach less room to step round obstacles
 set spare_sample      10.0    ;# um along the rows, where the reach is tested
-set spare_share       {1 5}   ;# percent of the design's standard cells, least and most
+set spare_share       {1 5}   ;# percent of the design's standard-cell area, least and most

@@ -168,8 +168,17 @@ def main():
 
     groups = len({re.match(r"(spare_\d+)_", name).group(1) for name in spares if re.match(r"spare_\d+_", name)})
     total = sum(counts.values())
-    fraction = 100.0 * total / len(design) if design else 0.0
-    print(f"spares: {groups} groups, {total} cells, {fraction:.2f}% of the design's {len(design)} standard cells")
+
+    # The share goes by area: release 1.4 dropped some 9,000 one-pin tie
+    # cells, which moved a count without changing what the spares cost.
+    def area(names):
+        return sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in names)
+
+    spare_area = area(spares)
+    design_area = area(design)
+    fraction = 100.0 * spare_area / design_area if design_area else 0.0
+    print(f"spares: {groups} groups, {total} cells, {spare_area:.0f} um2, {fraction:.2f}% of the area of the design's "
+          f"{len(design)} standard cells ({design_area:.0f} um2)")
     for master in list(group) + [tie]:
         print(f"  {master:20s} {counts[master]:5d} placed, {len(free[master]) if master != tie else counts[master]:5d} free")
 
@@ -202,7 +211,7 @@ def main():
                         f" of every kind: {listed}")
     low, high = share
     if not low <= fraction <= high:
-        findings.append(f"spares are {fraction:.2f}% of the design's cells, outside {low:g} to {high:g}%")
+        findings.append(f"spares are {fraction:.2f}% of the design's cell area, outside {low:g} to {high:g}%")
     if not macros:
         findings.append("no macros in the DEF")
 
