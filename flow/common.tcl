@@ -7,6 +7,15 @@ set_thread_count $threads
 proc read_kit {{corners slow}} {
   global tech_lef cell_lef kit macro_cells
   read_lef $tech_lef
+
+  # The platform's estimate script rewrites the via layers' resistance in
+  # the database (2 Ohm a cut against the technology's 20), and a saved
+  # stage keeps that value, so the technology's values are kept here for
+  # the extraction, as sign-off sets them.
+  set ::cut_resistance {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} { dict set ::cut_resistance [$layer getName] [$layer getResistance] }
+  }
   read_lef $cell_lef
   foreach macro $macro_cells {
     read_lef $kit/sg13g2_sram/lef/$macro.lef

@@ -74,11 +74,13 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Data transitions within 10% of their clock's period, and no more than
-# 0.75 ns, where the slow flop's setup has grown by 0.21 ns: tap_clk's
-# data in x at 0.64 ns, the rest at 0.75 ns.
+# Transitions within 10% of the period of the clock that launches them,
+# and no more than 0.75 ns, where the slow flop's setup has grown by
+# 0.21 ns: 0.64 ns for ref_2g5 in both modes and tap_clk in x, 0.75 ns
+# for the rest. The timer holds the trees' pins to these limits too.
 if {$dlm_mode ne "shift"} {
   set_max_transition 0.75 [current_design]
+  set_max_transition -data_path 0.64 [get_clocks ref_2g5]
 }
 if {$dlm_mode eq "x"} {
   set_max_transition -data_path 0.64 [get_clocks tap_clk]

@@ -17,7 +17,14 @@ foreach {layer adjustment} $layer_adjustments {
 # unchanged.
 proc read_parasitics {} {
   global build platform
+  set estimated {}
+  dict for {name ohms} $::cut_resistance {
+    set layer [[ord::get_db_tech] findLayer $name]
+    dict set estimated $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  dict for {name ohms} $estimated { [[ord::get_db_tech] findLayer $name] setResistance $ohms }
   read_extraction $build/10_eco.spef
 }
 

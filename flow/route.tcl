@@ -10,55 +10,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# MEMORY ANTENNAS
-# The memories' LEF has no antenna values, so the router cannot see the
-# gates behind their inputs or the gates that their outputs drive. Each
-# such pin gets a diode beside it before routing. An input held by a tie
-# cell gets none: the tie's own diffusion is on its net, and its wire is
-# short.
-proc held_by_tie {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
-  }
-  return 0
-}
-
-set diode_master [$db findMaster $antenna_cell]
-set diodes 0
-proc add_diode {net x y} {
-  global diode_master diodes
-  set diode [odb::dbInst_create [ord::get_db_block] $diode_master memory_antenna_$diodes]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [$diode findITerm A] connect $net
-  $net setDoNotTouch $held
-  incr diodes
-}
-
-foreach macro [macros_like u_*] {
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[$iterm isInputSignal]} {
-      if {[held_by_tie $net]} continue
-      set box [$iterm getBBox]
-      add_diode $net [$box xMin] [$box yMin]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {$load eq $iterm || ![$load isInputSignal]} continue
-        lassign [[$load getInst] getLocation] x y
-        add_diode $net $x $y
-      }
-    }
-  }
-}
-puts "memory antenna diodes: $diodes"
-global_connect
-detailed_placement
-check_placement -verbose
-
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $build/9_route.congestion.rpt
 estimate_parasitics -global_routing
@@ -86,6 +37,8 @@ report_worst_slack -min
 report_tns
 
 # ANTENNAS AND FILL
+# The memories' LEF gives every signal pin its gate or diffusion area, so
+# this repair covers their nets as it covers the cells'.
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 filler_placement $fill_cells
 check_placement -verbose

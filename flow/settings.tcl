@@ -33,7 +33,7 @@ set macro_halo      3.0       ;# cells clear of the memories' n-well by NW.b1's 
 set tie_separation  1.0
 set tie_loads       8         ;# the kit's fanout limit
 set tie_reach       30.0      ;# um along x plus y from a group's first load to the others
-set tie_distance 40.0  ;# um along x plus y from a tie cell to each load: the reach and room for legalization
+set tie_distance 45.0  ;# um along x plus y from a tie cell to each load: the reach and the legalizer's largest moves (14 um)
 set unit_fanout_limit 24     ;# nets above it give no vote on a cell's unit
 
 # PINS

@@ -91,7 +91,7 @@ proc share_ties {} {
 
       # one new tie cell beside the seed drives the group
       set tie [odb::dbInst_create $block $master tie_shared_$kept]
-      set net [odb::dbNet_create $block tie_shared_$kept]
+      set net [odb::dbNet_create $block tie_shared_${kept}_net]
       $net setSigType SIGNAL
       foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} { $iterm connect $net }
@@ -140,11 +140,13 @@ proc median {values} {
   lindex $sorted [expr {[llength $sorted] / 2}]
 }
 
-# The first unused name of the form PREFIX_N, for a cell and its net.
+# The first unused name of the form PREFIX_N for a cell, whose net is
+# PREFIX_N_net. A net named as a cell would make its SPEF nodes (NET:N)
+# read as that cell's pins.
 proc free_tie_name {prefix} {
   set block [ord::get_db_block]
   set number 0
-  while {[$block findInst ${prefix}_$number] ne "NULL" || [$block findNet ${prefix}_$number] ne "NULL"} {
+  while {[$block findInst ${prefix}_$number] ne "NULL" || [$block findNet ${prefix}_${number}_net] ne "NULL"} {
     incr number
   }
   return ${prefix}_$number
@@ -221,7 +223,7 @@ proc settle_ties {} {
 
       set name [free_tie_name tie_settled]
       set tie [odb::dbInst_create $block $master $name]
-      set own [odb::dbNet_create $block $name]
+      set own [odb::dbNet_create $block ${name}_net]
       $own setSigType SIGNAL
       [$tie findITerm [[$output getMTerm] getName]] connect $own
       $tie setLocation [dbu $x] [dbu $y]
