@@ -264,8 +264,9 @@ views-check-case: $(HANDOFF)/manifest.txt
 
 # SIGN-OFF
 # Every check of the command on the final layout, then the own checks,
-# which read the command's extraction of that layout. The own checks run
-# whatever the command gives, and any failure fails the target.
+# which read the command's extraction of that layout, and the comparison
+# of our extraction with it. Each step runs whatever the others give, and
+# any failure fails the target.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  := $(THREADS)
@@ -278,7 +279,9 @@ signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
 	echo "signoff exit $$?" >> $(BUILD)/signoff/dlm.log; \
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks > $(BUILD)/signoff/own_checks.log 2>&1; \
 	echo "own checks exit $$?" >> $(BUILD)/signoff/own_checks.log; \
-	for log in dlm own_checks; do \
+	$(MAKE) --no-print-directory extraction-compare report-way-choice > $(BUILD)/signoff/extraction.log 2>&1; \
+	echo "extraction comparison exit $$?" >> $(BUILD)/signoff/extraction.log; \
+	for log in dlm own_checks extraction; do \
 	  cat $(BUILD)/signoff/$$log.log; \
 	  tail -1 $(BUILD)/signoff/$$log.log | grep -q "exit 0$$" || status=1; \
 	done; \

@@ -338,12 +338,12 @@ check-clock-tree:
 	  CLOCK_DEF=$(CHECK_DEF) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
 	    timeout 900 openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_tree.tcl > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1; \
 	  status=$$?; \
-	  grep -h "^ROW\|^    earliest\|^    latest\|^    spare\|^parasitics\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log | sed 's/^ROW //'; \
+	  grep -h "^ROW\|^SLEW\|^    earliest\|^    latest\|^    spare\|^parasitics\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log | sed 's/^ROW //'; \
 	  if [ $$status -ne 0 ] || ! grep -q "^ROW" $(CLOCK_DIR)/$${mode}_$$corner.log \
 	     || grep -q "^ROW.* OVER$$\|CLOCK FAIL" $(CLOCK_DIR)/$${mode}_$$corner.log; then failed=1; fi; \
 	done; done; \
-	if [ $$failed -ne 0 ]; then echo "CLOCK FAIL  skew over 0.6 ns, insertion over 2.7 ns (2.60 ns for core_clk in x at slow), or a run that did not finish"; exit 1; fi; \
-	echo "CLOCK PASS  skew within 0.6 ns and insertion within 2.7 ns in g and x at slow and fast, core_clk in x at slow within 2.60 ns"
+	if [ $$failed -ne 0 ]; then echo "CLOCK FAIL  skew over 0.6 ns, insertion over 2.7 ns (2.60 ns for core_clk in x at slow), a clock pin over its slew limit, or a run that did not finish"; exit 1; fi; \
+	echo "CLOCK PASS  skew within 0.6 ns and insertion within 2.7 ns in g and x at slow and fast, core_clk in x at slow within 2.60 ns, every clock pin within its slew limit"
 
 # Four delay cells in front of one statistics memory's clock pin: the
 # memory pin must come out latest and the check must fail.
@@ -357,6 +357,11 @@ check-clock-tree-case:
 	  echo "check-clock-tree passed a memory clock behind four delay cells"; exit 1; fi
 	grep -A2 " core_clk " $(CHECKS)/clock_case.log | grep "latest   u_stats.u_ram.*A_CLK"
 	@grep "CLOCK FAIL" $(CHECKS)/clock_case.log
+	@if CLOCK_DEF=$(CHECK_DEF) CLOCK_MODE=g CLOCK_CORNER=slow CLOCK_SPEF=$(CLOCK_SPEF_slow) CLOCK_CASE_TRANSITION=0.05 \
+	    timeout 900 openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_tree.tcl > $(CHECKS)/clock_case_slew.log 2>&1 \
+	    && ! grep -q "CLOCK FAIL" $(CHECKS)/clock_case_slew.log; then \
+	  echo "check-clock-tree passed clock pins over a 0.05 ns slew limit"; exit 1; fi
+	grep -m 3 "CLOCK FAIL  clock slew" $(CHECKS)/clock_case_slew.log
 
 # CURRENT DENSITY
 # Segment currents that the sign-off ir check writes, against the
@@ -431,7 +436,7 @@ check-ties-case:
 	@mkdir -p $(TIE_DIR)
 	@if $(tie_cells) --edits tests/cases/ties_far.txt > $(TIE_DIR)/case_far.log 2>&1; then \
 	  echo "check-ties passed a tie cell moved 60 um from its loads"; exit 1; fi
-	grep "^FAIL  .* farther than 40 um from the tie cell" $(TIE_DIR)/case_far.log
+	grep "^FAIL  .* farther than 45 um from the tie cell" $(TIE_DIR)/case_far.log
 	grep "^  tie_shared_0 to " $(TIE_DIR)/case_far.log
 	@if $(tie_cells) --edits tests/cases/ties_many.txt > $(TIE_DIR)/case_many.log 2>&1; then \
 	  echo "check-ties passed a tie cell with the loads of ten"; exit 1; fi

@@ -29,6 +29,7 @@ read_def $def
 # while the tree is being built.
 set dlm_mode $mode
 read_sdc flow/dlm_$mode.sdc
+if {[info exists ::env(CLOCK_CASE_TRANSITION)]} { set_max_transition $::env(CLOCK_CASE_TRANSITION) [current_design] }
 set routed 0
 foreach net [lrange [[ord::get_db_block] getNets] 0 999] {
   if {[$net getWire] ne "NULL"} {
@@ -124,5 +125,45 @@ foreach domain {tap_clk core_clk} {
   foreach sink $spare_sinks {
     puts "    spare    $sink"
   }
+}
+
+# CLOCK SLEWS
+# The constraints' transition limits bind the pins of the trees as well
+# (buffers, gates, muxes, lockup latches and clock pins), so every pin that
+# carries a clock is held to the limit that the timer gives it.
+set clock_pins 0
+foreach pin [get_pins -hierarchical *] {
+  if {[llength [get_property $pin clocks]]} { incr clock_pins }
+}
+if {$clock_pins == 0} {
+  puts "CLOCK FAIL  no pin carries a clock in $mode $corner"
+  exit 1
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_ports -quiet [get_full_name $source]] ne ""} { lappend clock_ports [get_full_name $source] }
+  }
+}
+with_output_to_variable report { report_check_types -max_slew -violators }
+set over {}
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+  if {$pin eq ""} {
+    # a port: only a clock's own port belongs to a tree
+    if {[get_ports -quiet $name] eq "" && [get_ports -quiet [string map {[ \\[ ] \\]} $name]] eq ""} {
+      puts "CLOCK FAIL  slew report names $name, which is neither a pin nor a port"
+      exit 1
+    }
+    if {$name in $clock_ports} { lappend over [format "%s %.3f ns over %.3f" $name $slew $limit] }
+    continue
+  }
+  if {[llength [get_property $pin clocks]]} { lappend over [format "%s %.3f ns over %.3f" $name $slew $limit] }
+}
+puts [format "SLEW %-5s %-5s %d clock pins, %d over their limit" $mode $corner $clock_pins [llength $over]]
+foreach pin [lrange $over 0 9] {
+  puts "CLOCK FAIL  clock slew $pin"
 }
 puts "parasitics $parasitics"

@@ -29,7 +29,10 @@ def read_slacks(path):
         match = LINE.match(line)
         if not match:
             raise SystemExit(f"FAIL  {path}:{number} does not parse: {line!r}")
-        slacks[match.group(2)] = float(match.group(1))
+        # An endpoint of several path groups is listed once a group; it
+        # counts at its worst.
+        slack, endpoint = float(match.group(1)), match.group(2)
+        slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
     if not slacks:
         raise SystemExit(f"FAIL  {path} holds no endpoint")
     return slacks
