@@ -585,6 +585,97 @@ reader's findings.
      - ``make eco-slack`` (the nets that differ between the two DEFs);
        the command's ``nets_rerouted``, 29
 
+Release 1.4 review
+------------------
+
+Before the layout stages of release 1.4 were changed for good, the plan's
+revision section was read by a reader who had no part in it, against the
+requirements, the flow scripts it names and the kit's Liberty and LEF
+files. The reader hunted faults in timing across modes and corners,
+congestion, scan and the spare plan, and recomputed the tie table, the
+transition limit's derivation and the margins. Trials 1 to 12 of the run
+record had run by then; trial 13 and the release run followed the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The transition limits bind every pin of the clock trees as well, the
+       whole tap_clk tree at 0.64 ns in x, but no own check measured clock
+       pin slews, and the lockup latches' GATE_N nets cross the die.
+     - medium
+     - The clock tree check reads the slew at every pin that carries a
+       clock, in g and x at slow and fast, against the limit the timer
+       gives it, and fails where one is over; its case with a 0.05 ns
+       limit fails.
+     - ``make check-clock-tree`` and its case in ``make signoff``;
+       sign-off's electrical check
+   * - F2
+     - Nothing in the repairs aims at the X target of +0.90 ns. The
+       recovery may size an X crossing down to 0.35 ns of setup, which the
+       ECO stage accepts at 0.30 ns.
+     - medium
+     - None in the repairs, whose margins G sets. The release run's X
+       figure is compared with the target in its record.
+     - sign-off's setup/x/slow in the release run
+   * - F3
+     - The ECO stage's setup margin (0.25 ns target plus 0.05 ns) and hold
+       margin (0.05 plus 0.01 ns) are smaller than the 0.10 ns that the
+       extraction comparison lets through, so an endpoint can pass both
+       and miss the target at sign-off.
+     - medium
+     - The cause of the gap was found (the vias, Extraction in the plan);
+       after the fix the comparison measures the remaining difference,
+       and the margins cover it.
+     - ``make extraction-compare`` in ``make signoff``
+   * - F4
+     - The ECO stage takes the SCD pins out of its repair in g and x, so a
+       scan data path that sign-off times can miss unrepaired.
+     - low
+     - None; sign-off's worst setup in g and x includes the SCD pins.
+     - sign-off's slack check
+   * - F5
+     - A clock's data limit follows the launching clock, so ref_2g5's own
+       6.4 ns flops (divider, mux synchronizers, lockup latch) got 0.75 ns,
+       whose setup penalty (0.21 ns) exceeds their 0.192 ns uncertainty.
+     - low
+     - ref_2g5's paths get 0.64 ns in both modes; the plan states the rule
+       by the launching clock.
+     - sign-off's electrical check
+   * - F6
+     - The route stage's memory diodes rest on a false premise: the
+       memories' LEF gives every signal pin its gate or diffusion area.
+     - low
+     - The memory diodes are gone (2,748 cells, 14,958 um2); the router's
+       antenna repair covers the memories' nets.
+     - the router's antenna check; sign-off's antenna check and DRC
+   * - F7
+     - The tie figures did not add up: 10,842 one-pin tie cells in release
+       1.3 against 8,991 constant pins.
+     - low
+     - 1,856 of release 1.3's tie cells drove only a memory diode; the plan
+       says so.
+     - ``make check-ties`` on release 1.3's layout (10,842 design ties,
+       1,856 without a load)
+   * - F8
+     - Inside a chain a synchronizer's first stage drives a neighbour's
+       SCD pin, against the plan's reason for keeping first stages off
+       chain ends.
+     - low
+     - The plan gives the real reason (a chain end drives a scan-out port
+       across the die); a first stage mid-chain drives one SCD pin.
+     - sign-off's crossings check
+
+The reader found the tie table, the spare ties, the setup penalties at
+slow, the slew rule's application by the timer, the enable pin places,
+the corner scale, the chain lengths, the crossing bounds and shift sound.
+
 Mutant survivors
 ----------------
 

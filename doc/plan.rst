@@ -852,8 +852,11 @@ Scan and clock gating
   differ by 5% at most (about 1,200 flops each, estimate).
 - A lockup latch (sg13g2_dllrq_1) is placed wherever a chain passes from
   one clock tree to another.
-- No chain ends on a synchronizer's first stage, because that stage must
-  drive only its second stage to keep the full cycle for settling.
+- No chain ends on a synchronizer's first stage, because a chain end drives
+  a scan-out port and its buffer, a wire across the die that would eat the
+  settling time. Inside a chain a first stage drives one SCD pin of a
+  neighbour as well as its second stage, which the crossings check
+  accepts.
 - Clock gates are sg13g2_slgcp_1 with the test enable on scan_en. They
   gate the FIFO and record entries, the tracker windows and stages, the
   taps' header and timestamp registers, the arbiter's grant, the coarse
@@ -1065,7 +1068,9 @@ Synthesis drives every constant pin from one tie cell for each value.
 Release 1.3 gave each pin its own tie cell before global placement, which
 cured the congestion of the first placement (one constant net reached
 every macro channel, runs/congestion_placement.rst), but spent 10,842 tie
-cells (78,700 um2, 8.5% of the cell area) on one pin each.
+cells besides the spare groups' (78,700 um2, 8.5% of the cell area): one
+for each of 8,986 constant pins, and 1,856 that drove only a memory
+antenna diode.
 
 ====================================================  =====  ======
 Constant loads of the synthesized netlist             Value  Pins
@@ -1097,8 +1102,8 @@ its net stays local. The rule:
   cells (7.2 um) and no channel.
 - A memory's pins group only among themselves, because its obstruction
   lies between them and any other load.
-- Each load ends within 40 um of its tie cell's centre (``tie_distance``):
-  the reach and room for the tie cell's legalization.
+- Each load ends within 45 um of its tie cell's centre (``tie_distance``):
+  the reach and the legalizer's largest moves, 14 um on the trials.
 
 The stage (flow/ties.tcl, at the end of global placement) finds the loads
 by query, takes each load in order of x as a seed, adds the nearest free
@@ -1120,21 +1125,27 @@ Release 1.3's worst G path ran through four gates of drive 1 and 2 with
 slews of 0.85 to 0.94 ns at slow. The slow library's tables have points at
 0.3294, 0.6408 and 1.263 ns.
 
-- A data slew is held within 10% of its clock's period: 0.80 ns for the
-  8 ns clocks of G, 0.64 ns for tap_clk in X (6.4 ns), 1.28 ns for the
-  core in X (12.8 ns).
+- A slew is held within 10% of the period of the clock that launches it:
+  0.80 ns for the 8 ns clocks of G, 0.64 ns for ref_2g5 and for tap_clk in
+  X (6.4 ns), 1.28 ns for the core in X (12.8 ns). The timer applies a
+  clock's limit to the pins that the clock's paths reach, its tree
+  included.
 - No limit exceeds 0.75 ns. There a flop's D setup at slow is 0.53 to
   0.55 ns against 0.32 to 0.34 ns for a sharp edge, 0.21 ns more, which is
   within the 0.24 ns setup uncertainty of an 8 ns clock. A NAND2 of drive 1
   into 23 fF takes 0.50 ns there against 0.20 ns for a sharp edge.
-- tap_clk's 0.64 ns in X is the tables' point 0.6408 ns. Its setup penalty
-  of 0.19 ns is within that clock's 0.192 ns uncertainty.
+- The 0.64 ns of the 6.4 ns clocks is the tables' point 0.6408 ns. Its
+  setup penalty of 0.19 ns is within those clocks' 0.192 ns uncertainty.
 
-The mode constraints of g and x set 0.75 ns on the design and, in x,
-0.64 ns on the data paths of tap_clk, so that sign-off's slew check holds
-them and the repairs meet them at slow. Shift keeps the library's limit.
-A trial with 0.64 ns on every data pin met the same timing for about
-10,000 um2 more cell area (Release 1.4 trials in the run record).
+The mode constraints of g and x set 0.75 ns on the design and 0.64 ns on
+the paths of ref_2g5 and, in x, of tap_clk, so that sign-off's slew check
+holds them and the repairs meet them at slow. Shift keeps the library's
+limit. Since the limits bind the clock trees' pins too, the clock tree
+check measures the slew at every pin that carries a clock, in g and x at
+slow and fast, and fails where one is over its limit.
+A trial with 0.64 ns on every pin took 5,300 um2 more cell area and left
+0.14 ns less setup in X (trials 9 and 10 in the run record of release
+1.4).
 
 Pending controller's way choice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1169,11 +1180,14 @@ fewer). The transition limit and the corner-scaled estimates add
 repeaters, about 25,000 um2 at the trials. The rest comes from these
 settings:
 
-- The memory antenna diodes are left off memory inputs that a tie cell
-  holds (1,856 of 2,748). Such a net carries the tie cell's diffusion and
-  a short wire. In release 1.3 these diodes stood on nets of their own and
-  protected no pin, and its DRC, the kit's antenna rules included, was
-  clean.
+- The route stage no longer puts a diode beside every memory pin (2,748
+  diodes, 14,958 um2). It did so on the belief that the memories' LEF has
+  no antenna values, but every signal pin of it gives its gate area
+  (0.20 um2 on Metal2 for an input) or diffusion area, so the router's
+  antenna check and repair see the memories' nets as they see the cells'.
+  In release 1.3, 1,856 of these diodes stood on nets of their own beside
+  tie-held pins and protected nothing, and its DRC, the kit's antenna
+  rules included, was clean.
 - After the repair on global routes, setup beyond ``recover_margin``
   (0.35 ns) goes back into area (``repair_timing -recover_power``), and
   hold is repaired again.
@@ -1195,11 +1209,17 @@ Sign-off extracts once, with the kit's rules and the technology's via
 resistances, and reads the result with its capacitance unit scaled by the
 corner: 1.12 pF at slow, 1 pF at typical and 0.88 pF at fast (the C_UNIT of
 its SPEF files), resistance unscaled. The flow extracted the same way and
-read the file at 1 pF at every corner, so it read every net's capacitance
-12% low at slow. That, not a different extraction of long nets, was the
-gap of about 10% on release 1.3's worst path.
+read the file at 1 pF at every corner, so sign-off read every net's
+capacitance 12% above ours at slow. It also extracted the vias at almost no resistance: the
+platform's estimate script, which every stage sources, sets the via
+layers to 2 Ohm a cut in the saved database, and the extraction reads that
+value, where sign-off sets the technology's 20 Ohm a cut (22 for Cont) back
+first. On trial 9 sign-off's resistance was above ours on every net, by
+300 to 900 Ohm on the longest. These two, not a different extraction of
+long nets, were the gap of about 10% on release 1.3's worst path.
 
-The flow now scales alike: the routed design's extraction is read into
+The flow now does as sign-off does: the ECO stage extracts with the
+technology's cut resistances, the routed design's extraction is read into
 each scene with its corner's unit, and the estimates before routing take
 the platform's values times the same factors in each scene
 (``corner_capacitance``).
