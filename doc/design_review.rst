@@ -630,9 +630,11 @@ record had run by then; trial 13 and the release run followed the fixes.
        extraction comparison lets through, so an endpoint can pass both
        and miss the target at sign-off.
      - medium
-     - The cause of the gap was found (the vias, Extraction in the plan);
-       after the fix the comparison measures the remaining difference,
-       and the margins cover it.
+     - The cause of the gap was found (the vias, Extraction in the plan).
+       On trial 13 single endpoints still differed by up to 0.116 ns at
+       slow and 0.031 ns in hold at fast, so the margins are 0.37 and
+       0.09 ns; the comparison judges each scene's worst slack (13 ps
+       apart at most).
      - ``make extraction-compare`` in ``make signoff``
    * - F4
      - The ECO stage takes the SCD pins out of its repair in g and x, so a

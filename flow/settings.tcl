@@ -62,8 +62,8 @@ set hold_margin     0.1       ;# the memories' input hold needs it
 set setup_margin    0.1       ;# on estimates with propagated clocks
 set area_per_period 0.3      ;# percent of area that 1% of period is worth in the repairs
 set recover_margin  0.35      ;# setup kept on global routes when cells are sized down for area
-set eco_setup_margin 0.3     ;# on the routed design, with our extraction read as sign-off reads its own
-set eco_hold_margin 0.06     ;# the hold target of 0.05 ns and 10 ps for the step to sign-off
+set eco_setup_margin 0.37    ;# the G target of 0.25 ns and 0.12 ns, the largest endpoint gap to sign-off (trial 13)
+set eco_hold_margin 0.09     ;# the hold target of 0.05 ns and 0.04 ns, the largest hold gap at fast (trial 13)
 set load_margin     20        ;# percent of each capacitance limit, for the estimates before routing
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}  ;# sign-off's C_UNIT at each corner
 

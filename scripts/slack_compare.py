@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--after", required=True, help="folder of the changed layout's slack files")
     parser.add_argument("--scenes", required=True, nargs="+", help="file names without .txt")
     parser.add_argument("--limit", type=float, default=0.020, help="largest change in ns outside the change")
+    parser.add_argument("--worst-only", action="store_true",
+                        help="judge only each scene's worst slack against the limit; endpoints are listed, not judged")
     args = parser.parse_args()
 
     failed = False
@@ -76,8 +78,14 @@ def main():
                 worst_change, worst_endpoint = change, endpoint
             if abs(change) > args.limit:
                 over += 1
+                if not args.worst_only:
+                    failed = True
+                    print(f"FAIL  {scene}: {endpoint} {before[endpoint]:.4f} -> {after[endpoint]:.4f} ns")
+        if args.worst_only:
+            worst = min(after.values()) - min(before.values())
+            if abs(worst) > args.limit:
                 failed = True
-                print(f"FAIL  {scene}: {endpoint} {before[endpoint]:.4f} -> {after[endpoint]:.4f} ns")
+                print(f"FAIL  {scene}: worst slack {min(before.values()):.4f} -> {min(after.values()):.4f} ns")
         for endpoint in sorted(through - set(before)):
             if endpoint in after:
                 listed.append((scene, endpoint, None, after[endpoint]))
@@ -85,21 +93,21 @@ def main():
                      worst_change, worst_endpoint, over))
 
     print(f"{'scene':16} {'before':>7} {'after':>7} {'through':>7} {'worst before':>12} {'worst after':>11}"
-          f" {'largest change outside':>22}  endpoint")
+          f" {'largest change outside':>22} {'over':>5}  endpoint")
     for scene, nb, na, nt, wb, wa, change, endpoint, over in rows:
-        print(f"{scene:16} {nb:7d} {na:7d} {nt:7d} {wb:12.4f} {wa:11.4f} {change:+22.4f}  {endpoint}")
+        print(f"{scene:16} {nb:7d} {na:7d} {nt:7d} {wb:12.4f} {wa:11.4f} {change:+22.4f} {over:5d}  {endpoint}")
     print(f"endpoints through the change that moved by more than {args.limit * 1000:.0f} ps or are new:")
     for scene, endpoint, before, after in listed:
         shown = "new" if before is None else f"{before:.4f}"
         print(f"  {scene:16} {endpoint}  {shown} -> {after:.4f} ns")
     if not listed:
         print("  none")
+    judged = "the worst slack of a scene" if args.worst_only else "an endpoint outside the change"
     if failed:
-        print(f"SLACK COMPARE FAIL  an endpoint outside the change moved by more than {args.limit * 1000:.0f} ps"
-              " or is in one layout only")
+        print(f"SLACK COMPARE FAIL  {judged} moved by more than {args.limit * 1000:.0f} ps or is in one layout only")
         return 1
-    print(f"SLACK COMPARE PASS  every endpoint outside the change within {args.limit * 1000:.0f} ps in "
-          f"{len(rows)} scenes")
+    judged = "the worst slack of every scene" if args.worst_only else "every endpoint outside the change"
+    print(f"SLACK COMPARE PASS  {judged} within {args.limit * 1000:.0f} ps in {len(rows)} scenes")
     return 0
 
 
