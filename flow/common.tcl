@@ -55,10 +55,10 @@ proc open_stage {name {modes ""} {corners slow}} {
 # (corner_capacitance), so the estimates and our own extraction are scaled
 # alike in each scene. The estimates take the platform's values for the
 # typical corner.
-proc read_estimates {} {
+proc read_estimates {{scaled 1}} {
   global platform corner_capacitance
   source $platform/setRC.tcl
-  if {![info exists ::scene_corners]} return
+  if {!$scaled || ![info exists ::scene_corners]} return
   set handle [open $platform/setRC.tcl]
   set lines [split [read $handle] "\n"]
   close $handle

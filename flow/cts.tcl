@@ -1,7 +1,12 @@
 source flow/common.tcl
 
 open_stage 7_place {g x shift} {slow fast}
-read_estimates
+
+# The trees are built on the platform's typical values: at the slow scale
+# the tree builder bought larger stages for its slew aim at the registers,
+# 0.9 mW of clock power at trial 14's placement, where sign-off judges
+# clock slew at typical. The repairs after the trees take the corner scale.
+read_estimates 0
 set_routing_layers -signal [join $signal_layers -]
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -223,8 +228,8 @@ clock_tree_synthesis -clk_nets $other_nets -sink_clustering_size $tree_fanout -m
 clock_tree_synthesis -clk_nets $core_nets -sink_clustering_size $tree_fanout -max_skew $tree_skew \
   -apply_ndr none -tree_buf $core_tree_buffer
 # LOCKUP LATCHES
-# A scan lockup latch clocked behind a gate stands by the next chain, away
-# from the gate's registers, so the buffer that drives it is made the
+# A scan lockup latch clocked behind a gate may hang on a leaf whose other
+# loads stand apart from it, so the buffer that drives it is made the
 # strongest to keep its clock edge sharp over the longer wire.
 foreach latch [instances_like scan_lockup_*] {
   if {![string match sg13g2_dll* [[$latch getMaster] getName]]} continue
@@ -235,6 +240,7 @@ foreach latch [instances_like scan_lockup_*] {
   }
 }
 
+read_estimates
 read_constraints_again {g x shift}
 estimate_parasitics -placement
 

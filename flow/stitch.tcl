@@ -145,7 +145,10 @@ foreach members $chains {
       [$latch findITerm D] connect $data
       [$latch findITerm GATE_N] connect $previous_clock
       [$latch findITerm Q] connect $held
-      lassign [$flop getLocation] x y
+      # The latch stands by the last flop of the tree that clocks it, so
+      # that its clock pin hangs on that tree's leaves; the data wire to
+      # the next tree is repaired like any other.
+      lassign [$previous_flop getLocation] x y
       foreach cell [list $latch $tie] {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
@@ -156,6 +159,7 @@ foreach members $chains {
     [$flop findITerm SCD] connect $data
     set data [[$flop findITerm Q] getNet]
     set previous_tree $tree
+    set previous_flop $flop
     set previous_clock [[$flop findITerm CLK] getNet]
   }
   set buffer [scan_out_buffer $index]
