@@ -622,7 +622,8 @@ record had run by then; trial 13 and the release run followed the fixes.
        ECO stage accepts at 0.30 ns.
      - medium
      - None in the repairs, whose margins G sets. The release run's X
-       figure is compared with the target in its record.
+       figure is compared with the target in its record: +0.973 ns, met;
+       trial 15's flow read +0.914 ns, set by the time counter's top bit.
      - sign-off's setup/x/slow in the release run
    * - F3
      - The ECO stage's setup margin (0.25 ns target plus 0.05 ns) and hold

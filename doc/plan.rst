@@ -1165,7 +1165,8 @@ slews of 0.85 to 0.94 ns.
   report-way-choice`` reports the worst path into each bank's enable with
   the place of every cell on it. On the fourth trial (slow, g) the four
   enables had +0.86 to +1.87 ns of setup, all slews within the limit, while
-  the worst G endpoint was a memory read at +0.61 ns.
+  the worst G endpoint was a memory read at +0.61 ns. In the release run
+  they had +0.86 to +2.38 ns against +0.649 ns at the worst endpoint.
 
 So the RTL keeps one way choice, and the placer keeps it in the centre
 region. A copy per channel is the remedy if a later report shows an enable

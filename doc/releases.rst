@@ -11,6 +11,7 @@ release are in the README.
 ========  ==============  ==========================================================
 Release   Commit          Change
 ========  ==============  ==========================================================
+1.4       303f136         full-layer revision: ties shared, transitions limited
 1.3.1     8450cd7         duplicate records can be turned off, a metal-only ECO
 1.3       257e9b4         release 1.2 in the RTL, spare cell groups
 1.2       5632f74         duplicate matches kept out of the delay figures, as an ECO
@@ -18,6 +19,35 @@ Release   Commit          Change
 1.0.1     b680d0d         power, IR drop and grid current over a sustained window
 1.0       d701bda         first release
 ========  ==============  ==========================================================
+
+Release 1.4
+-----------
+
+Release 1.4 is a full-layer revision of release 1.3.1 with its function
+and ID (0x444C_4D03), built from synthesis by one flow (Plan, section
+Revision of release 1.4).
+
+- The RTL, the top-level testbench and the four-state bench take release
+  1.3.1's patches, and the ECO's patches, configuration and make rules are
+  gone. The field of ``DUPLICATE_RECORDS_OFF`` is an ordinary register on
+  the scan chains (8,537 flops on 8 chains). The record FIFO takes the
+  duplicate gate inside, and a unit test of the record path (``make
+  unit-record``) pins the core cycle at which a BIN_SHIFT write, a core
+  reset or a host clear meets a duplicate, in G and X.
+- Constant loads share tie cells by place (2,282 against 11,337), data
+  transitions are limited to 0.75 ns (0.64 ns for ref_2g5 and tap_clk in
+  X), the flow extracts with the technology's via resistance and reads
+  its parasitics at sign-off's corner scale, the trees are built on the
+  typical wire values, and setup beyond 0.35 ns goes back into area.
+- Outline, pins (``make check-views`` checks the abstract's pins against
+  release 1.3's), grid and macro places are release 1.3's.
+
+The release run of commit 303f136 gave ``SIGNOFF PASS dlm`` (29 checks):
+cell area 865,055 um2, setup +0.649 ns in G and +0.973 ns in X at slow,
+hold +0.116 ns, G power 53.864 mW. A first release run, of commit 73f4909,
+failed on one lockup latch's clock slew at typical and on G power
+(55.04 mW); both are mended (Release 1.4 trials in the run record, and the
+release run's record).
 
 Release 1.3.1
 -------------

@@ -42,6 +42,10 @@ Trial     Change against the one before                         Cell area    Tie
 12        9 and vias extracted at the technology's resistance   873,231      2,280   +0.489       +1.033       +0.108
 13        12 without memory diodes, ref_2g5 at 0.64 ns, tie     869,676      2,280   +0.596       +1.021       +0.108
           nets named apart from their cells
+14        13 with ECO margins 0.37 and 0.09 ns (752 hold        873,499      2,280   +0.595       +1.022       +0.110
+          buffers)
+15        trees built on typical wire values, lockup latches    865,055      2,282   +0.595       +0.914       +0.117
+          by their own tree
 ========  ====================================================  ===========  ======  ===========  ===========  ======
 
 Trial 11 repeated trial 9 exactly: its first via fix read the cut
@@ -111,3 +115,38 @@ every net, by 300 to 900 Ohm on the longest (for example 963 against
 in the database, every stage saves that, and the extraction reads it;
 sign-off sets the technology's 20 Ohm a cut first. The ECO stage now does
 the same.
+
+Release run 1
+-------------
+
+Trial 14 went to a release run (commit 73f4909, a clean clone, ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--record``); its final DEF was trial 14's,
+byte for byte. The command failed two checks of 29::
+
+  clocks slew/g/typ_1p20V_25C 163.8 ps (at most 150), scan_lockup_2/GATE_N; 1 of 8541 pins over
+  goals power_mw 55.04 (at most 54.8)
+  SIGNOFF FAIL dlm (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, rebuilt
+
+Every other check passed (setup G +0.596, X +1.032 ns at slow; hold
++0.110 ns; DRC 0; LVS clean), and the own checks passed but for the
+delayed mode switch, which is listed.
+
+- The lockup latch stood at the first flop of the next tree but hung on a
+  leaf of the tree before, a long clock wire. The stitch stage now puts
+  each latch by the last flop of the tree that clocks it; on trial 15 the
+  latches' GATE_N slew at typical is 18 to 26 ps, and no clock input pin
+  is over 119 ps.
+- Power rose by 0.36 mW over release 1.3.1's 54.682 mW: the instance power
+  of the clock buffers by 0.37 mW (223 buf_16 in the trees against 193)
+  and of the repeaters by 0.76 mW, against 0.70 mW less in tie cells,
+  fanout buffers and logic. Built on a copy of trial 14's placement, the
+  clock tree stage gave 14.2 mW of clock power at the slow scale and
+  13.3 mW on the platform's typical values, at the same activity (the
+  run's) and placement estimates. The trees are now built on the typical
+  values, and the repairs after them take the corner scale again. Trial
+  15 then read 46.7 mW against 47.8 mW for trial 14 with the same
+  activity, our typical extraction and the memories' access energy left
+  out, where the command read 55.04 mW for trial 14.
+- Trial 15's X setup, +0.914 ns, is set by the time counter's top bit
+  (``u_timebase.time_now[37]``) at 6.4 ns; the crossings that set it at
+  trial 14 stand at +1.00 ns and more.

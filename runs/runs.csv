@@ -56,3 +56,20 @@ signoff_release_1_3_1,signoff,x,0.980,0.00,0.062,0,0,928294,runs/signoff_release
 signoff_release_1_3_1,signoff,shift,17.034,0.00,0.062,0,0,928294,runs/signoff_release_1_3_1.rst
 eco_1_3_1_spacing_x3,eco stage,g,0.207,0.00,0.206,,0,,runs/signoff_release_1_3_1.rst
 eco_1_3_1_spacing_x5,eco stage,g,0.207,0.00,0.206,,0,,runs/signoff_release_1_3_1.rst
+release_1_4_trial_1,eco stage,g,0.102,0.00,0.065,,0,919578,runs/release_1_4_trials.rst
+release_1_4_trial_2,eco stage,g,0.703,0.00,0.042,,0,895403,runs/release_1_4_trials.rst
+release_1_4_trial_3,eco stage,g,0.666,0.00,0.017,,0,886779,runs/release_1_4_trials.rst
+release_1_4_trial_4,eco stage,g,0.611,0.00,0.090,,0,900973,runs/release_1_4_trials.rst
+release_1_4_trial_5,eco stage,g,0.483,0.00,0.095,,0,905924,runs/release_1_4_trials.rst
+release_1_4_trial_6,eco stage,g,0.692,0.00,0.092,,0,888753,runs/release_1_4_trials.rst
+release_1_4_trial_7,eco stage,g,0.617,0.00,0.088,,0,900166,runs/release_1_4_trials.rst
+release_1_4_trial_8,eco stage,g,0.527,0.00,0.088,,0,889740,runs/release_1_4_trials.rst
+release_1_4_trial_9,signoff slack,g,0.496,0.00,0.105,,0,872843,runs/release_1_4_trials.rst
+release_1_4_trial_10,eco stage,g,0.556,0.00,0.099,,0,878128,runs/release_1_4_trials.rst
+release_1_4_trial_12,eco stage,g,0.489,0.00,0.108,,0,873231,runs/release_1_4_trials.rst
+release_1_4_trial_13,signoff slack,g,0.596,0.00,0.103,,0,869676,runs/release_1_4_trials.rst
+release_1_4_run_1,signoff,g,0.596,0.00,0.110,,0,873499,runs/release_1_4_trials.rst
+release_1_4_run_1,signoff,x,1.032,0.00,0.110,,0,873499,runs/release_1_4_trials.rst
+signoff_release_1_4,signoff,g,0.649,0.00,0.116,,0,865055,runs/signoff_release_1_4.rst
+signoff_release_1_4,signoff,x,0.973,0.00,0.116,,0,865055,runs/signoff_release_1_4.rst
+signoff_release_1_4,signoff,shift,16.540,0.00,0.119,,0,865055,runs/signoff_release_1_4.rst

@@ -6,19 +6,19 @@ dlm,bench_g_window_end_ns,34463
 dlm,bench_g_window_start_ns,8876
 dlm,bench_x_window_end_ns,1.7013e+06
 dlm,bench_x_window_start_ns,1.6236e+06
-dlm,cell_area_um2,928294
+dlm,cell_area_um2,865055
 dlm,core_area_um2,3.49394e+06
 dlm,die_area_um2,3.57781e+06
-dlm,excepted_endpoints,4917
+dlm,excepted_endpoints,4933
 dlm,exceptions,18
-dlm,hold_slack_ns,0.061769
+dlm,hold_slack_ns,0.116108
 dlm,max_delays_ns,67.2
 dlm,period_ns,8
-dlm,power_mw,54.6823
-dlm,setup_slack_ns,0.113219
-dlm,synth_cells,24296
-dlm,timed_endpoints,60328
-dlm,wire_length_um,3.06015e+06
+dlm,power_mw,53.8642
+dlm,setup_slack_ns,0.648746
+dlm,synth_cells,24274
+dlm,timed_endpoints,60336
+dlm,wire_length_um,2.9377e+06
 dlm_eco,bench_cycles,3100
 dlm_eco,bench_events_per_kcycle,333
 dlm_eco,bench_g_events_per_kcycle,181
