@@ -143,12 +143,17 @@ if {![regexp {rise_capacitance : ([0-9.]+);} $pin_block -> pin_capacitance]
 
 # The loads are those that the writer gives this pin in g, the pin's own
 # capacitance and then shares of its limit, and the transitions are the
-# kit's up to the limit of ref_2g5.
+# kit's below the limit of ref_2g5 and the limit itself, which the mode's
+# constraints may set below the kit's last points.
 set loads [list $pin_capacitance]
 foreach share {0.078 0.13 0.216 0.36 0.6 1.0} {
   lappend loads [format %.5f [expr {$share * $max_capacitance}]]
 }
-set transitions [list 0 0.0966 0.174 0.3294 0.6408 1.263 $max_transition]
+set transitions [lmap transition {0 0.0966 0.174 0.3294 0.6408 1.263} {
+  if {$transition >= $max_transition} continue
+  set transition
+}]
+lappend transitions $max_transition
 
 # The model's delay arcs carry no derate, since the chip applies its own.
 unset_timing_derate
