@@ -57,7 +57,14 @@ comparison of our extraction with it and the way choice report.
   +2.38, +1.50, +1.49 and +0.86 ns of setup; the worst G endpoint is a
   memory read at +0.649 ns.
 
-``make handoff check-views`` ran in the release run's tree after it.
+``make handoff check-views`` ran in the release run's tree after it. At
+303f136 the view check failed on the X models: their forwarded clock's
+table took the kit's transitions up to 1.263 ns and then ref_2g5's limit,
+now 0.749 ns, so the index did not rise (``Warning 1178: ... non-increasing
+table index values``). With the fix of commit 852b3d3, which changes the
+views alone, the views of the same layout pass every check (26 lines, the
+abstract's 252 pins at release 1.3's places), and ``check-views-case``
+fails as it must.
 
 Before and after
 ----------------
@@ -89,7 +96,7 @@ power, G window                   54.685 mW           53.864 mW
 of it clock / memories            13.374 / 25.851 mW  12.555 / 25.850 mW
 static IR drop                    0.121%              0.095%
 DRC markers, LVS                  0, clean            0, clean
-landing checks                    22.9 min            see below
+landing checks                    22.9 min            17.9 min
 ================================  ==================  ==================
 
 Release 1.3.1's figures are those of its release run (its ECO layout, the
@@ -103,6 +110,10 @@ meant no worse than release 1.3; we list it as not met to the letter.
 What was not run or stays open
 ------------------------------
 
+- Landing checks: ``.ci/run`` on a clean clone of 303f136 with an empty
+  HOME passed in 17.9 min (bench 918 s, coverage 964 s, mutants 1,072 s),
+  while the release run's own checks and views ran beside it part of the
+  time; release 1.3.1's took 22.9 min.
 - The delayed mode-switch simulation, as in release 1.3
   (``check-modeswitch-sdf`` in ``signoff/pending``).
 - A noise analysis of the shared tie nets into reset pins and memory

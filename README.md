@@ -20,57 +20,53 @@ Verilator and Python 3 with docutils do the rest.
 
 ![Placement of dlm](doc/layout.png)
 
-Release 1.3's placement, commit 257e9b4: macros grey, standard cells blue,
-spare cell groups red. Release 1.3.1 keeps every cell in place; its changed
-region, with the used spares and new wires, is
-[runs/eco_release_1_3_1.png](runs/eco_release_1_3_1.png).
+Release 1.4's placement, commit 303f136: macros grey, standard cells
+blue, spare cell groups red.
 
 ## Status
 
-Release 1.3.1 (commit 8450cd7) is the current release. It adds
-DUPLICATE_RECORDS_OFF, bit 16 of BIN_SHIFT, which keeps duplicate matches
-out of the record stream, and reads ID as 0x444C_4D03
-([doc/interface.rst](doc/interface.rst), section Duplicate records). It is
-a **metal-only ECO** on release 1.3's final layout: nine of release 1.3's
-spare cells are wired by a scripted layout stage, and no cell is added,
-moved, resized or removed, fill included
-([doc/eco.rst](doc/eco.rst)). The main branch now folds that change into
-the sources for release 1.4, a full-layer revision in work, so release
-1.3.1 builds from its own commit.
+Release 1.4 (commit 303f136) is the current release: a full-layer
+revision of release 1.3.1 with its function and ID (0x444C_4D03). The
+field of DUPLICATE_RECORDS_OFF is an ordinary register on the scan chains.
+Loads share tie cells by place, data transitions are limited, the flow
+extracts and scales its parasitics as sign-off does, and the area and
+setup margin that release 1.3 gave away are recovered
+([doc/plan.rst](doc/plan.rst), section Revision of release 1.4).
 
-The release run on a clean clone rebuilt release 1.3 (its final DEF equal
-to release 1.3's) and gave `SIGNOFF PASS dlm` for it and `SIGNOFF PASS
-dlm_eco` for release 1.3.1, in g, x and shift
-([runs/signoff_release_1_3_1.rst](runs/signoff_release_1_3_1.rst)). Own
-checks on the ECO's layout pass except the delayed mode switch, scan
-coverage of the new register and the endpoint slack comparison (below), so
-the design is **not signed off**. Figures are from that run of commit
-8450cd7 (equal to those of the first release run, of 0919a15), unless a
-row names another.
+The release run on a clean clone gave `SIGNOFF PASS dlm` in g, x and
+shift, and the own checks pass except the delayed mode switch, which stays
+listed as in release 1.3, so the design is **not signed off**. Figures are from that release run
+([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)) unless a
+row names another. `make handoff check-views` passes on that layout with
+the model fix of commit 852b3d3 (views only; at 303f136 the X models' table
+index did not rise). Later commits change records and documents only.
 
-| Target (specification) | Release 1.3.1 | Release 1.3 | Status |
+| Target | Release 1.4 | Release 1.3.1 | Status |
 |---|---|---|---|
-| Cells added, moved, resized, removed | 0, 0, 0, 0 | (base) | met |
-| Nets with changed wires; mask layers changed | 29; Metal1-5, Via1-4 | (base) | all signal layers |
-| Setup G slow / X slow / shift slow | +0.113 / +0.980 / +17.034 ns | the same within 0.4 ps | met |
-| Hold, every mode and corner | +0.062 ns at fast | +0.062 ns | met |
-| Every slack within 20 ps of release 1.3, but through the change | every scene's worst within 0.4 ps; 17 endpoints beside the change move 21 to 60 ps | - | open |
-| Skew within 0.6 ns; core insertion in X at slow at most 2.60 ns | core 0.444, tap 0.259 ns; 2.537 ns, new register 2.448 ns | the same | met |
-| Power, G window, at most 54.8 mW | 54.685 mW | 54.682 mW | met |
-| Static IR drop within 3%; grid current | 0.121%; worst 33.8% of limit | the same | met |
-| Spare cells, a free one of each kind within 170 um | farthest 161.9 um with the used nine out | 161.9 um | met |
-| 8 scan chains within 5% | 8 x 1,067; new register off the chains | 8 x 1,067 | open (test gap) |
-| 16 mode switches, no phase below half the input period | no event lost; steady low phases 3.108 / 3.900 ns with delays | the same | open |
-| Mutants, bars 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | met |
-| Coverage | lines 99.73%, branches 99.33% | the same | met |
-| DRC and LVS with the kit's decks | 0 markers, LVS clean | the same | met |
-| Landing checks under 20 minutes | 18.2 and 22.9 min, clean clones of 8fadcf9 and d833b73 | 14.9 min | open |
+| SIGNOFF PASS dlm, g, x and shift | 29 checks passed | PASS | met |
+| Tie cells at most 2,500, each load within 45 um | 2,282; farthest load 37.7 um | 11,337 | met |
+| Cell area without fill at most 880,000 um2 | 865,055 um2 | 928,294 um2 | met |
+| Setup at slow: G at least +0.25, X at least +0.90 ns | +0.649 / +0.973 ns | +0.113 / +0.980 ns | met |
+| Hold, every mode and corner, at least +0.05 ns | +0.116 ns at fast | +0.062 ns | met |
+| No data pin over the transition limit in g and x | 0 (0.75 ns, 0.64 ns for ref_2g5 and tap_clk in x) | no limit | met |
+| Flow's worst setup within 0.10 ns of sign-off's | 54 ps (G), 58 ps (X) apart | 0.33 ns apart | met |
+| Core skew within 0.6 ns; tap skew as in 1.3 within 50 ps | 0.467; 0.101 ns | 0.444; 0.259 ns | tap skew 158 ps lower |
+| Core insertion in X at slow at most 2.60 ns | 2.508 ns | 2.537 ns | met |
+| G power at most 54.8 mW; IR drop within 3% | 53.864 mW; 0.095% | 54.685 mW; 0.121% | met |
+| 8 scan chains within 5%, every flop on a chain | 1,067 to 1,068, 8,537 of 8,537 | field register off | met |
+| A free spare of each kind within 170 um | farthest 163.3 um | 161.9 um | met |
+| Die and pin places as in release 1.3 | unchanged; abstract's pins checked | - | met |
+| Mutants 29 of 30 and 20 of 20; coverage | 29 of 30, 20 of 20; lines 99.73%, branches 99.33% | the same | met |
+| DRC and LVS with the kit's decks; no global-route overflow | 0 markers, LVS clean, no edge over capacity | the same | met |
+| 16 mode switches, no phase below half the input period | no event lost; steady low phases 3.107 / 3.899 ns with delays | the same | open |
+| Landing checks under 20 minutes | 17.9 min, clean clone of 303f136 (own checks running beside it part of the time) | 22.9 min | met |
 
 ## Releases
 
 Each release is named by the commit on which its release run ran
 ([doc/releases.rst](doc/releases.rst)).
 
+- 1.4, commit 303f136: full-layer revision, tie cells shared, transitions limited, margins recovered.
 - 1.3.1, commit 8450cd7: DUPLICATE_RECORDS_OFF, ID 0x444C_4D03, a metal-only ECO on 1.3.
 - 1.3, commit 257e9b4: release 1.2 in the RTL, spare cell groups.
 - 1.2, commit 5632f74: duplicate matches kept out of the delay figures, an ECO on release 1.1.
@@ -80,31 +76,21 @@ Each release is named by the commit on which its release run ran
 
 ## What is open
 
-- Endpoint slack (`eco-slack` in `signoff/pending`): 17 endpoints outside
-  the fan-out of the changed nets lose or gain 21 to 60 ps, through
-  coupling to the new wires; the least setup left is 5.29 ns. A spacing
-  rule on the new nets made the router move 106 other nets, so it is not in.
-- The field register is a spare flop off the scan chains, so a stuck-at
-  fault on it escapes the scan test (`eco-check-scan-coverage`).
-- The change remakes all nine signal masks: two of the rerouted nets had
-  Metal4 and Metal5 wires, and the router also moved one SRAM data net.
-- The delayed mode-switch simulation, on both layouts (`check-modeswitch-sdf`):
-  the fast clock's steady low phase misses half the input period by the
-  clock path's duty-cycle distortion; no switch makes a shorter phase and
-  no event is lost.
-- The bench does not see the exact core cycle at which the field changes,
-  resets or clears with duplicates in flight, or the field in X.
-- A spare gate at the full 170 um reach would not fit the slack of 174 of
-  11,875 G endpoints (an OAI21), 9 for an inverter.
-- Of the bench's two duplicates between updates of one histogram bin, only
-  one gap is met by an APB read of that bin.
+- The delayed mode-switch simulation (`check-modeswitch-sdf` in
+  `signoff/pending`): the fast clock's steady low phase misses half the
+  input period by the clock path's duty-cycle distortion; no switch makes a
+  shorter phase and no event is lost. We read that limit as misstated.
+- Tap skew fell to 0.101 ns where the target asked for release 1.3's
+  0.259 ns within 50 ps.
+- The shared tie nets into reset pins and memory inputs are dont_touch;
+  the router's repair flags them for noise and edges, and no noise
+  analysis was run on them. The kit's strict antenna deck was not run.
+- The way choice keeps one copy in the centre; its worst enable path has
+  +0.86 ns, so no copy per channel was built.
 - One event per three core cycles cannot be offered in G (181.8 per 1000
   at line rate); the X window measures the 333.
 - One mutant survives the draw over all modules (latency bin 27 sent to
   31); the latency unit test catches it.
-- Landing checks took 22.9 minutes on one clone: the patched bench's
-  13 MB C++ file compiles in 15 to 20.
-- Operand isolation of the event FIFOs' write bus (about 3 mW in G) is not in.
 - Known gaps of the checks and of the power figures are in
   [doc/releases.rst](doc/releases.rst), section Known gaps.
 
@@ -112,41 +98,34 @@ Each release is named by the commit on which its release run ran
 
 ```
 make -j 4 --output-sync=target ci               # landing checks, as .ci/run calls them
-make signoff THREADS=8 SIGNOFF_FLAGS=--record   # release 1.3 and its ECO, both sign-offs, own checks
-make handoff check-views                        # hand-off views of release 1.3.1's layout
-make eco-sim-frozen eco-sim-locked              # cross runs of the benches, both must fail
+make signoff THREADS=8 SIGNOFF_FLAGS=--record   # layout from synthesis, sign-off, own checks, extraction comparison
+make handoff check-views                        # hand-off views of the final layout and their check
 ```
 
-`make signoff` builds release 1.3 from synthesis in `build/flow`, applies
-the ECO stage to its final database in `build/eco/layout`, runs the
-command on both layouts side by side (`signoff/dlm.toml` and
-`signoff/dlm_eco.toml`), then each layout's own checks and the endpoint
-slack comparison. `SIGNOFF_FLAGS=--record` writes the figures to
-`runs/signoff.csv`, and the layouts repeat exactly at `THREADS=8`. While
-items stand in `signoff/pending`, the target ends with an error status
-after the command's verdicts. `make handoff` needs the run's extraction
-and writes release 1.3.1's views to `build/eco/handoff`; `make views`
-builds release 1.3's in `build/handoff` ([doc/integration.rst](doc/integration.rst)).
+`make signoff` builds the layout from synthesis in `build/flow`, runs the
+command (`signoff/dlm.toml`), then the own checks, the comparison of our
+extraction with sign-off's and the way choice report.
+`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and the
+layout repeats exactly at `THREADS=8`. While items stand in
+`signoff/pending`, the target ends with an error status after the
+command's verdict. `make handoff` needs the run's extraction and writes
+the views to `build/handoff` ([doc/integration.rst](doc/integration.rst)).
 
-Release 1.3 is rebuilt by this commit's `make signoff` (its layout in
-`build/flow`, its sign-off in `build/signoff/dlm`), or from its own commit
-with `git checkout 257e9b4 && make signoff THREADS=8`. Older releases are
-built from their commits the same way: `git checkout 5632f74 && make
-signoff THREADS=8` rebuilds release 1.1's layout and applies release 1.2's
-ECO. Release runs are made on a clean clone with an empty build folder;
+Earlier releases build from their commits: `git checkout 8450cd7 && make
+signoff THREADS=8` rebuilds release 1.3 and applies release 1.3.1's ECO.
+Release runs are made on a clean clone with an empty build folder;
 `build/` may be a link to a cache folder outside the checkout.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
-| rtl/ | SystemVerilog RTL of release 1.3, one module per file, top `dlm` |
-| eco/ | release 1.3.1: RTL and bench patches, make rules of the ECO |
+| rtl/ | SystemVerilog RTL, one module per file, top `dlm` |
 | tb/ | reference model and self-checking top-level testbench |
 | tests/ | unit tests, own-check benches and their bad inputs |
 | flow/ | constraints per mode and one Tcl script per layout stage, the ECO stage too |
 | tools/ | make include, synthesis script, equivalence job, tool notes |
-| scripts/ | own checks: floorplan, scan, reset, mode switch, clock tree, current, views, ECO edits, layers, slack |
+| scripts/ | own checks: floorplan, scan, reset, mode switch, clock tree, current, spares, ties, pins, views, slack |
 | signoff/ | sign-off configuration, the specification's limits, open items |
 | doc/ | plan, ports and registers, integration notes, design review, releases |
 | runs/ | table of runs and a record of each run that decided something |
