@@ -39,7 +39,7 @@ listed as in release 1.3, so the design is **not signed off**. Figures are from 
 ([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)) unless a
 row names another. `make handoff check-views` passes on that layout with
 the model fix of commit 852b3d3 (views only; at 303f136 the X models' table
-index did not rise). Later commits change records and documents only.
+index did not rise). The other later commits change records and documents only.
 
 | Target | Release 1.4 | Release 1.3.1 | Status |
 |---|---|---|---|
