@@ -28,7 +28,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top dlm {*}$env(DLM_RTL_FILES)
+# The part's defines (NAME=VALUE) from its design file, none for dlm.
+set defines {}
+foreach define $env(DLM_DEFINES) { lappend defines -define $define }
+read_rtl -top dlm {*}$defines {*}$env(DLM_RTL_FILES)
 
 # CONSTRAINTS
 # The main mode's constraints, with the tap clock held to the period of x

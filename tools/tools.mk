@@ -8,7 +8,7 @@ SLOW_LIBS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
 
 # $(1) output folder, $(2) constraints
-synthesize = DLM_SYNTH_OUT=$(1) DLM_SDC=$(2) DLM_RTL_FILES="$(RTL)" DLM_MACROS="$(MACROS)" \
+synthesize = DLM_SYNTH_OUT=$(1) DLM_SDC=$(2) DLM_RTL_FILES="$(RTL)" DLM_DEFINES="$(DEFINES)" DLM_MACROS="$(MACROS)" \
   DLM_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
 # LAYOUT
@@ -34,7 +34,7 @@ EQUIV := $(FLOW)/equiv
 
 $(EQUIV)/in/ref.v: $(FLOW)/synth/dlm.v
 	@mkdir -p $(@D)
-	gatesyn ref --top dlm $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	gatesyn ref --top dlm $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach define,$(DEFINES),-D $(define)) --remove-port scan_out \
 	  --findings $(EQUIV)/in/findings.txt -o $@ $(RTL) > $(EQUIV)/ref.log 2>&1 || { tail -20 $(EQUIV)/ref.log; exit 1; }
 	rm -rf $(EQUIV)/in/stages
 	cp -r $(FLOW)/synth/stages $(EQUIV)/in/stages
