@@ -1,18 +1,14 @@
 BUILD   := build
-FLOW    := $(BUILD)/flow
 THREADS := 8
 MODES   := g x shift
 
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-
-# RTL in the order of design.json, else the package ahead of the rest
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-ifeq ($(strip $(RTL)),)
-RTL := rtl/dlm_pkg.sv $(filter-out rtl/dlm_pkg.sv rtl/dlm.sv,$(sort $(wildcard rtl/*.sv))) rtl/dlm.sv
-endif
+# The part (PART=dlm, the default, or PART=dlm8) gives the design file, its
+# RTL and defines, the memories and the build folder.
+include flow/parts.mk
+FLOW    := $(PART_BUILD)/flow
 
 SDC        := flow/dlm_modes.sdc $(foreach mode,$(MODES),flow/dlm_$(mode).sdc)
 FLOW_SHARED := flow/common.tcl flow/settings.tcl $(SDC)
@@ -31,14 +27,22 @@ CI_FUNCTION_THREADS := 9
 ci-flow: check-place check-floorplan check-floorplan-case equiv early unit-clk-mux
 ci-units: unit-hist unit-latency unit-latency-sim unit-latency-case \
   unit-pending-bank unit-pending-bank-sim unit-pending-bank-case unit-record unit-record-case
-ci: ci-function ci-flow ci-units doc
+ci: ci-function ci-function-dlm8 ci-flow ci-units doc
 
 # Lock, design, bench, coverage and mutants by the sign-off command, in a
-# folder of its own.
-.PHONY: ci-function
+# folder of its own. The derivative's lock, design and bench at 8 streams
+# run beside them, since one RTL and one set of scripts serve both parts;
+# its coverage and mutants run in its sign-off.
+CI_DLM8_THREADS := 3
+
+.PHONY: ci-function ci-function-dlm8
 ci-function:
 	signoff run signoff/dlm.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function \
 	  -j $(CI_FUNCTION_THREADS)
+
+ci-function-dlm8:
+	signoff run signoff/dlm8.toml --only lock,design,bench --out $(BUILD)/dlm8/signoff/ci-function \
+	  -j $(CI_DLM8_THREADS)
 
 include tools/tools.mk
 -include tb/bench.mk
@@ -60,7 +64,7 @@ endef
 
 # SYNTHESIS
 $(FLOW)/synth.stamp: FORCE
-	$(call content_stamp,$(RTL) $(SDC) $(SYNTH_INPUTS),$(MACROS) $(THREADS))
+	$(call content_stamp,$(RTL) $(SDC) $(SYNTH_INPUTS),$(MACROS) $(DEFINES) $(THREADS))
 
 $(FLOW)/synth/dlm.v: $(FLOW)/synth.stamp
 	@mkdir -p $(@D)
@@ -136,12 +140,12 @@ gds: $(FLOW)/dlm.gds
 # What the chip takes, from the final layout and the sign-off run's
 # extraction of that layout, with a manifest. Logs and intermediate files
 # stay in the work folder beside it.
-HANDOFF        := $(BUILD)/handoff
-VIEW_WORK      := $(BUILD)/views
+HANDOFF        := $(PART_BUILD)/handoff
+VIEW_WORK      := $(PART_BUILD)/views
 VIEW_CORNERS   := slow typ fast
 VIEW_THREADS   := 2
-SIGNOFF_LAYOUT := build/signoff/dlm/layout/final.def
-SIGNOFF_PARASITICS := build/signoff/dlm/parasitics
+SIGNOFF_LAYOUT := $(SIGNOFF_OUT)/layout/final.def
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
 view = DLM_FINAL=$(FINAL) DLM_HANDOFF=$(HANDOFF) DLM_VIEW_WORK=$(VIEW_WORK) DLM_VIEW=$(1) \
   DLM_VIEW_THREADS=$(VIEW_THREADS) $(call place_and_route,flow/views.tcl)
 
@@ -247,7 +251,9 @@ check-views-case: views-check-case
 # slow one, and the x models' core_clk_out arc removed at slow and 30 ps
 # late at fast: each must fail.
 views-check-case: $(HANDOFF)/manifest.txt
-	@if $(check_views) --work $(VIEW_WORK)/check_case --edits tests/cases/views_faults.txt \
+	@mkdir -p $(VIEW_WORK)
+	sed 's/\.g_512\./.$(HIST_RAM)./g' tests/cases/views_faults.txt > $(VIEW_WORK)/views_faults.txt
+	@if $(check_views) --work $(VIEW_WORK)/check_case --edits $(VIEW_WORK)/views_faults.txt \
 	    > $(VIEW_WORK)/check_case.log 2>&1; then \
 	  echo "check-views passed the views of tests/cases/views_faults.txt"; exit 1; fi
 	grep "^FAIL  pin side: .*tap0_rxd\[3\]" $(VIEW_WORK)/check_case.log
@@ -255,7 +261,7 @@ views-check-case: $(HANDOFF)/manifest.txt
 	grep "^FAIL  keep-out open: .*Metal2" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  no TopMetal2" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  LVS instances: .*layout only: FILLER_0_0 (" $(VIEW_WORK)/check_case.log
-	grep "^FAIL  LVS connections: .*u_hist_jitter.u_ram.g_512.u_macro/A_REN on .*FILLER_0_0/VDD on VDD" $(VIEW_WORK)/check_case.log
+	grep "^FAIL  LVS connections: .*u_hist_jitter.u_ram.$(HIST_RAM).u_macro/A_REN on .*FILLER_0_0/VDD on VDD" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  model g slow" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  forwarded clock x slow" $(VIEW_WORK)/check_case.log
 	grep "^FAIL  model x fast" $(VIEW_WORK)/check_case.log
@@ -273,32 +279,32 @@ SIGNOFF_JOBS  := $(THREADS)
 
 .PHONY: signoff
 signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
-	@mkdir -p $(BUILD)/signoff
+	@mkdir -p $(PART_BUILD)/signoff
 	@status=0; \
-	signoff run signoff/dlm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/dlm.log 2>&1; \
-	echo "signoff exit $$?" >> $(BUILD)/signoff/dlm.log; \
-	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks > $(BUILD)/signoff/own_checks.log 2>&1; \
-	echo "own checks exit $$?" >> $(BUILD)/signoff/own_checks.log; \
-	$(MAKE) --no-print-directory extraction-compare report-way-choice > $(BUILD)/signoff/extraction.log 2>&1; \
-	echo "extraction comparison exit $$?" >> $(BUILD)/signoff/extraction.log; \
-	for log in dlm own_checks extraction; do \
-	  cat $(BUILD)/signoff/$$log.log; \
-	  tail -1 $(BUILD)/signoff/$$log.log | grep -q "exit 0$$" || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(PART_BUILD)/signoff/$(PART).log 2>&1; \
+	echo "signoff exit $$?" >> $(PART_BUILD)/signoff/$(PART).log; \
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks > $(PART_BUILD)/signoff/own_checks.log 2>&1; \
+	echo "own checks exit $$?" >> $(PART_BUILD)/signoff/own_checks.log; \
+	$(MAKE) --no-print-directory extraction-compare report-way-choice > $(PART_BUILD)/signoff/extraction.log 2>&1; \
+	echo "extraction comparison exit $$?" >> $(PART_BUILD)/signoff/extraction.log; \
+	for log in $(PART) own_checks extraction; do \
+	  cat $(PART_BUILD)/signoff/$$log.log; \
+	  tail -1 $(PART_BUILD)/signoff/$$log.log | grep -q "exit 0$$" || status=1; \
 	done; \
 	exit $$status
 
 # Slack and limits alone, in a folder of their own, between layouts.
 .PHONY: signoff-timing
 signoff-timing: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
-	signoff run signoff/dlm.toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff_timing
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical --out $(PART_BUILD)/signoff_timing
 
 # EXTRACTION COMPARISON
 # Every endpoint of g and x, setup at each corner and hold at slow and
 # fast, timed on the final layout with our extraction and with sign-off's
 # of the same layout. Each scene's worst slack must agree within 0.10 ns;
 # the largest endpoint difference sets the ECO stage's margins.
-COMPARE         := $(BUILD)/extraction
-COMPARE_SIGNOFF ?= $(BUILD)/signoff/dlm/parasitics
+COMPARE         := $(PART_BUILD)/extraction
+COMPARE_SIGNOFF ?= $(SIGNOFF_OUT)/parasitics
 COMPARE_SCENES  := $(foreach mode,g x,$(foreach corner,slow typ fast,$(mode)_$(corner)_max) $(mode)_slow_min $(mode)_fast_min)
 COMPARE_JOBS    := 4
 compare_spef_flow    = $(FLOW)/$(FINAL)$(if $(filter typ,$(1)),,_$(1)).spef
@@ -357,27 +363,39 @@ check-place: $(foreach mode,$(MODES),$(FLOW)/7_place.unconstrained_$(mode).txt)
 .PHONY: check-floorplan
 check-floorplan: $(FLOW)/7_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW)/7_place.def --netlist $(FLOW)/7_place.v \
-	  --settings flow/settings.tcl --pins flow/dlm.pins
+	  --settings flow/settings.tcl --pins flow/dlm.pins --start $(FLOW)/4_scan.def
 
-# The check must fail on a netlist whose memory has B_DLY tied low.
+# The check must fail on a netlist whose memory has B_DLY tied low, and on
+# a first floorplan whose die is 3% longer each way.
 .PHONY: check-floorplan-case
 check-floorplan-case: $(FLOW)/7_place.odb
 	@if python3 scripts/check_floorplan.py --def $(FLOW)/7_place.def --netlist tests/cases/floorplan_dly_low.v \
 	    --settings flow/settings.tcl --pins flow/dlm.pins > $(FLOW)/check_floorplan_case.log; then \
 	  echo "check_floorplan passed a memory with B_DLY tied low"; exit 1; fi
 	grep "FAIL  SRAM DLY pins" $(FLOW)/check_floorplan_case.log
+	awk '$$1 == "DIEAREA" { $$7 = int($$7 * 1.03); $$8 = int($$8 * 1.03) } { print }' $(FLOW)/4_scan.def > $(FLOW)/check_floorplan_case.def
+	@if python3 scripts/check_floorplan.py --def $(FLOW)/7_place.def --netlist $(FLOW)/7_place.v --settings flow/settings.tcl \
+	    --pins flow/dlm.pins --start $(FLOW)/check_floorplan_case.def > $(FLOW)/check_floorplan_case_outline.log; then \
+	  echo "check_floorplan passed a first floorplan 3% longer each way"; exit 1; fi
+	grep "FAIL  starting utilization" $(FLOW)/check_floorplan_case_outline.log
 
 .PHONY: early
 early: $(FLOW)/7_place.odb
-	signoff run signoff/dlm.toml --early $(FLOW)/7_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/7_place.def
 
 # EQUIVALENCE
 .PHONY: equiv
 equiv: $(FLOW)/equiv/pass
 
 # PICTURE
-# The placed layout with its macros and the spare groups.
-doc/layout.png: $(FLOW)/7_place.odb scripts/layout_picture.py
+# The placed layout with its macros and the spare groups: dlm's in the
+# documents, the derivative's in its run record.
+PICTURE := $(if $(filter dlm,$(PART)),doc/layout.png,runs/$(PART)_layout.png)
+
+.PHONY: picture
+picture: $(PICTURE)
+
+$(PICTURE): $(FLOW)/7_place.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(FLOW)/7_place.def --out $@ --width 900 \
 	  --lefs $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)

@@ -180,6 +180,6 @@ proc judged_by_signoff {def} {
   set handle [open $report]
   set text [read $handle]
   close $handle
-  if {![regexp {"build/flow/10_eco.def": "([0-9a-f]+)"} $text -> judged]} { return 0 }
+  if {![regexp "\"[string map {. \\.} $def]\": \"(\[0-9a-f\]+)\"" $text -> judged]} { return 0 }
   expr {$judged eq [lindex [exec sha256sum $def] 0]}
 }

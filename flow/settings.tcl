@@ -6,12 +6,6 @@ set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef   $platform/lef/sg13g2_tech.lef
 set cell_lef   $platform/lef/sg13g2_stdcell.lef
 set macro_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-set slow_libs  [concat [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
-                  [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _slow_1p08V_125C.lib }]]
-set typ_libs   [concat [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib] \
-                  [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _typ_1p20V_25C.lib }]]
-set fast_libs  [concat [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] \
-                  [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _fast_1p32V_m55C.lib }]]
 set site       CoreSite
 set threads    8
 
@@ -22,7 +16,8 @@ set core_width      2364.0
 set core_height     1478.0
 set core_margin     {10.08 11.34}  ;# die edge to core in x and y, on the site and row grids
 set utilization     0.52      ;# (cells + macros) / (core - keep-out)
-set utilization_tolerance 0.03
+set utilization_tolerance 0.03  ;# placed, with repair buffers and ties
+set outline_tolerance 0.005     ;# at the first floorplan, cells with scan flops
 set keepout_size    {200.0 150.0}  ;# centred on the south edge of the die
 set bank_channel    120.0     ;# between the banks of a pending pair
 set row_channel     160.0     ;# between histogram and statistics rows, for both pipelines
@@ -111,3 +106,18 @@ set spare_reach       170.0   ;# um along x plus y, from any cell to a spare of 
 set spare_pitch       150.0   ;# um, lattice rows; the reach less room to step round obstacles
 set spare_sample      10.0    ;# um along the rows, where the reach is tested
 set spare_share       {1 5}   ;# percent of the design's standard-cell area, least and most
+
+# PART
+# dlm's figures stand above. Another part (flow/parts.mk) sets its own
+# outline and memories in flow/part_NAME.tcl, read last.
+set part [expr {[info exists ::env(DLM_PART)] ? $::env(DLM_PART) : "dlm"}]
+if {$part ne "dlm"} { source flow/part_$part.tcl }
+
+# LIBRARIES
+# The cells' and the part's memories' timing at each corner.
+set slow_libs  [concat [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+                  [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _slow_1p08V_125C.lib }]]
+set typ_libs   [concat [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib] \
+                  [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _typ_1p20V_25C.lib }]]
+set fast_libs  [concat [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] \
+                  [lmap macro $macro_cells { string cat $kit/sg13g2_sram/lib/ ${macro} _fast_1p32V_m55C.lib }]]

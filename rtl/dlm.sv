@@ -1,6 +1,14 @@
 // One-way delay and loss measurement engine of a four-port probe.
+//
+// The number of tracked streams, 16 for the part dlm. The 8-stream part
+// (dlm8) sets it by a define in its design file, because the bench
+// instantiates dlm without a parameter override.
+`ifndef DLM_N_STREAMS
+`define DLM_N_STREAMS 16
+`endif
+
 module dlm #(
-  parameter int N_STREAMS = 16
+  parameter int N_STREAMS = `DLM_N_STREAMS
 ) (
   // WEST: taps, references and engine reset, in the PCS pin order
   input  logic [15:0] tap0_rxd,

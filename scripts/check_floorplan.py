@@ -13,8 +13,8 @@ DEFAULTS = {"PDK_ROOT": "/opt/pdk", "FLOW_HOME": "/opt/orfs/flow"}
 
 
 # SETTINGS
-def read_settings(path):
-    values = {}
+def read_settings(path, values=None):
+    values = dict(values or {})
     for line in open(path):
         found = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if not found:
@@ -24,6 +24,9 @@ def read_settings(path):
         value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), DEFAULTS.get(m.group(1), "")), value)
         value = re.sub(r"\$(\w+)", lambda m: values.get(m.group(1), m.group(0)), value)
         values[name] = value
+    part = os.environ.get("DLM_PART", "dlm")
+    if part != "dlm" and not path.endswith(f"part_{part}.tcl"):
+        values.update(read_settings(os.path.join(os.path.dirname(path), f"part_{part}.tcl"), values))
     return values
 
 
@@ -140,6 +143,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pins", required=True)
+    parser.add_argument("--start", help="DEF of the first floorplan with scan flops, for the starting utilization")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -183,6 +187,24 @@ def main():
                  f"{100 * utilization:.1f}% of core minus keep-out (target {100 * target:.0f} +- {100 * tolerance:.0f}), "
                  f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2; spares {spare_area:.0f} um2 "
                  f"({100 * spare_area / free:.1f}%) apart")
+
+    # The outline's own rule: the first floorplan's cells with their scan
+    # flops, before any repair or tie cell.
+    if args.start:
+        text = open(args.start).read()
+        unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        x0, y0, x1, y1 = (float(v) / unit for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups())
+        start_free = (x1 - x0 - 2 * margin_x) * (y1 - y0 - 2 * margin_y) - keepout_w * (keepout_h - margin_y)
+        start = re.findall(r"^\s*-\s+\S+\s+(\S+)", re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1), re.M)
+        area = lambda master: sizes[master][0] * sizes[master][1]
+        start_cells = sum(area(master) for master in start if not master.startswith("RM_IHPSG13_") and not SKIPPED_CELLS.match(master))
+        start_macros = sum(area(master) for master in start if master.startswith("RM_IHPSG13_"))
+        starting = (start_cells + start_macros) / start_free
+        tolerance = float(settings["outline_tolerance"])
+        report.check("starting utilization", abs(starting - target) <= tolerance,
+                     f"{100 * starting:.2f}% of core minus keep-out at the first floorplan (target {100 * target:.1f} +- "
+                     f"{100 * tolerance:.1f}), cells with scan {start_cells:.0f} um2, macros {start_macros:.0f} um2, "
+                     f"die {x1 - x0:.2f} x {y1 - y0:.2f} um ({(x1 - x0) * (y1 - y0):.0f} um2)")
 
     # KEEP-OUT
     inside = [name for name in components if overlap(box_of(name), keepout)]

@@ -4,8 +4,8 @@
 BENCH_RUNS    := workload saturate saturate_set modeswitch resets reset_phases \
                  reads backpressure clear aging xlatency floor
 BENCH_TOP     := dlm_tb
-BENCH_DIR     := build/bench
-SIM_DIR       := build/sim
+BENCH_DIR     := $(PART_BUILD)/bench
+SIM_DIR       := $(PART_BUILD)/sim
 BENCH_THREADS ?= 4
 BENCH_SEED    ?= 1
 RUN           ?= $(BENCH_RUNS)
@@ -39,7 +39,7 @@ BENCH_FILES   := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(SRAM_MODELS) $(BE
 BENCH_BIN     := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_VFLAGS  := --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -DFUNCTIONAL \
                  --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
-                 -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-INITIALDLY -O2
+                 -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-INITIALDLY -O2 $(foreach define,$(DEFINES),-D$(define))
 
 $(BENCH_BIN): $(BENCH_FILES)
 	verilator $(BENCH_VFLAGS) -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
@@ -67,7 +67,7 @@ BENCH_LIST    := $(SIM_DIR)/four_state/files.f
 sim-four-state: $(BENCH_CELLS)
 	$(if $(value simulate_rtl_four_state),,$(error simulate_rtl_four_state is not defined by the tools include))
 	mkdir -p $(SIM_DIR)/four_state
-	@printf "%s\n" +define+FUNCTIONAL $(abspath $(BENCH_FILES)) > $(BENCH_LIST)
+	@printf "%s\n" +define+FUNCTIONAL $(foreach define,$(DEFINES),+define+$(define)) $(abspath $(BENCH_FILES)) > $(BENCH_LIST)
 	@failed=0; for run in $(RUN); do for start in four random; do \
 	  log=$(SIM_DIR)/four_state/$$run.$$start.log; \
 	  if [ $$start = random ]; then extra="$(call random_start,dlm)"; else extra=""; fi; \
@@ -88,7 +88,7 @@ sim-four-state: $(BENCH_CELLS)
 # its enable states over each power window. scripts/memory_power.py turns
 # the counts into the memory power that the sign-off timer leaves out, and
 # writes signoff/memory_WINDOW.toml.
-POWER_DIR     := build/power
+POWER_DIR     := $(PART_BUILD)/power
 POWER_BIN     := $(POWER_DIR)/obj/V$(BENCH_TOP)
 POWER_MONITOR := tests/power/memory_access.sv
 POWER_WINDOWS := g x whole
@@ -119,7 +119,7 @@ $(POWER_DIR)/access_%.log: $(POWER_DIR)/workload.log
 memory-power: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/access_$(window).log) $(FLOW)/synth/dlm.v
 	for window in $(POWER_WINDOWS); do \
 	  python3 scripts/memory_power.py $(POWER_DIR)/access_$$window.log $(FLOW)/synth/dlm.v --window $$window \
-	    > signoff/memory_$$window.toml || exit 1; \
+	    > $(MEMORY_POWER)_$$window.toml || exit 1; \
 	done
 
 .PHONY: memory-power
