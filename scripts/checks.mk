@@ -2,9 +2,10 @@
 # The file may be included more than once, so its body is guarded.
 ifndef own_checks_included
 own_checks_included := 1
-CHECKS            := build/checks
+include flow/parts.mk
+CHECKS            := $(PART_BUILD)/checks
 CHECK_THREADS     := 4
-CHECK_FLOW        := build/flow
+CHECK_FLOW        := $(PART_BUILD)/flow
 PDK_ROOT          ?= /opt/pdk
 FLOW_HOME         ?= /opt/orfs/flow
 
@@ -24,10 +25,10 @@ CHECK_SRAM_MODELS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_
 
 .PHONY: own-checks own-checks-cases
 own-checks: check-scan check-scan-sdf check-xstate check-modeswitch check-modeswitch-sdf check-clock-tree \
-            check-current-density check-spares check-ties
+            check-current-density check-spares check-ties pin-places-rule
 
 own-checks-cases: check-scan-case check-scan-sdf-case check-xstate-case check-modeswitch-case check-modeswitch-sdf-case \
-                  check-clock-tree-case check-current-density-case check-spares-case check-ties-case
+                  check-clock-tree-case check-current-density-case check-spares-case check-ties-case pin-places-rule-case
 
 # A check that has no input fails rather than passing on nothing.
 need_file = @test -s $(1) || { echo "$(2) FAIL  missing input $(1)"; exit 1; }
@@ -123,7 +124,8 @@ XCHECK_DIR        := $(CHECKS)/xcheck
 XCHECK_EDITS      ?=
 XCHECK_SEED       ?= 1
 XCHECK_BENCH      ?= tests/xcheck/xcheck_tb.sv
-CHECK_RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL         := $(RTL)
+CHECK_DEFINES     := $(foreach define,$(DEFINES),+define+$(define))
 CHECK_KIT_CELLS   := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # The sequential cells of u_clocks in a netlist copy, as instance paths
@@ -151,7 +153,7 @@ check-xstate: check-xstate-rtl check-xstate-netlist
 check-xstate-rtl: $(CHECK_CELL_MODELS)
 	@mkdir -p $(XCHECK_DIR)/rtl
 	@rm -f $(XCHECK_DIR)/rtl/failed
-	@printf "%s\n" +define+FUNCTIONAL $(abspath $(CHECK_RTL) $(CHECK_CELL_MODELS)) $(CHECK_SRAM_MODELS) \
+	@printf "%s\n" +define+FUNCTIONAL $(CHECK_DEFINES) $(abspath $(CHECK_RTL) $(CHECK_CELL_MODELS)) $(CHECK_SRAM_MODELS) \
 	  $(abspath $(XCHECK_BENCH)) > $(XCHECK_DIR)/rtl/files.f
 	@$(call xcheck_run,$(XCHECK_DIR)/rtl/rtl_g.log,$(call simulate_rtl_four_state,$(XCHECK_DIR)/rtl/files.f,xcheck_tb,$(XCHECK_SEED),+mode=g))
 	@$(call xcheck_run,$(XCHECK_DIR)/rtl/rtl_x.log,$(call simulate_rtl_four_state,$(XCHECK_DIR)/rtl/files.f,xcheck_tb,$(XCHECK_SEED),+mode=x))
@@ -224,8 +226,8 @@ check-modeswitch-case:
 # extraction of another layout than the flow's last stops here: the layout
 # that sign-off exported must match the flow's DEF from the vias on.
 SDF_DIR        := $(CHECKS)/sdf
-SDF_SPEF_DIR   ?= build/signoff/dlm/parasitics
-SDF_LAYOUT     ?= build/signoff/dlm/layout/final.def
+SDF_SPEF_DIR   ?= $(SIGNOFF_OUT)/parasitics
+SDF_LAYOUT     ?= $(SIGNOFF_OUT)/layout/final.def
 sdf_digest      = sed -n '/^DIEAREA /p; /^\(VIAS\|COMPONENTS\) /,/^END DESIGN/p' $(1) | sha256sum | cut -d' ' -f1
 SDF_SPEF_slow  := $(SDF_SPEF_DIR)/slow_1p08V_125C.spef
 SDF_SPEF_fast  := $(SDF_SPEF_DIR)/fast_1p32V_m40C.spef
@@ -319,7 +321,7 @@ check-modeswitch-sdf-case: $(SDF_DIR)/slow.sdf
 # from the reference pin within 2.7 ns (core_clk in x at slow within the
 # release goal of 2.60 ns), on the latest stage DEF of the flow.
 CLOCK_DIR        := $(CHECKS)/clock
-CLOCK_SPEF_DIR   ?= build/signoff/dlm/parasitics
+CLOCK_SPEF_DIR   ?= $(SIGNOFF_OUT)/parasitics
 
 # The sign-off run's SPEF of a corner if it is newer than the layout, else
 # the stage's own SPEF beside its DEF, else none (the script extracts).
@@ -367,8 +369,8 @@ check-clock-tree-case:
 # Segment currents that the sign-off ir check writes, against the
 # technology LEF's DCCURRENTDENSITY, on the layout that the same run
 # exported.
-CURRENT_IR_DIR   ?= build/signoff/dlm/ir
-CURRENT_DEF      ?= build/signoff/dlm/layout/final.def
+CURRENT_IR_DIR   ?= $(SIGNOFF_OUT)/ir
+CURRENT_DEF      ?= $(SIGNOFF_OUT)/layout/final.def
 CURRENT_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CURRENT_CELL_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 CURRENT_MACROS   := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
@@ -446,13 +448,13 @@ check-ties-case:
 # Every signal pin of the hand-off abstract on the layer and at the shapes
 # that release 1.3 had. HANDOFF comes from the top Makefile, and the
 # default here serves make -f scripts/checks.mk.
-HANDOFF        ?= build/handoff
+HANDOFF        ?= $(PART_BUILD)/handoff
 PIN_PLACES_LEF ?= $(HANDOFF)/dlm.lef
 PIN_PLACES_DIR := $(CHECKS)/pin_places
 
 .PHONY: check-pin-places check-pin-places-case
 check-pin-places:
-	python3 scripts/pin_places.py $(PIN_PLACES_LEF) --check flow/dlm.pin_places
+	python3 scripts/pin_places.py $(PIN_PLACES_LEF) --check flow/$(PART).pin_places
 
 # scan_in[0] one Metal4 track (0.48 um) east and apb_pready removed in a
 # copy of the abstract: both must fail, and no other pin.
@@ -464,11 +466,36 @@ check-pin-places-case:
 	  pin == moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.48); $$4 = sprintf("%.3f", $$4 + 0.48) } \
 	  { print } \
 	  $$1 == "END" && $$2 == pin { pin = "" }' $(PIN_PLACES_LEF) > $(PIN_PLACES_DIR)/case.lef
-	@if python3 scripts/pin_places.py $(PIN_PLACES_DIR)/case.lef --check flow/dlm.pin_places \
+	@if python3 scripts/pin_places.py $(PIN_PLACES_DIR)/case.lef --check flow/$(PART).pin_places \
 	    > $(PIN_PLACES_DIR)/case.log 2>&1; then \
 	  echo "check-pin-places passed an abstract with scan_in[0] moved and apb_pready removed"; exit 1; fi
 	grep "^FAIL  pin place: scan_in\[0\] .*, moved by x 0.480 y 0.000 um" $(PIN_PLACES_DIR)/case.log
 	grep "^FAIL  pin place: apb_pready missing from the LEF" $(PIN_PLACES_DIR)/case.log
 	@grep "^FAIL  pin places: 2 pins not as in the reference" $(PIN_PLACES_DIR)/case.log
+
+# The part's table made again from the floorplan's pin rule (outline,
+# memories and pin order) must equal the committed one. A change to any of
+# them needs a new flow/$(PART).pin_places, made by the command in its
+# first line.
+PIN_RULE_SETTINGS ?= flow/settings.tcl
+pin_rule = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) python3 scripts/pin_places.py --check flow/$(PART).pin_places
+
+.PHONY: pin-places-rule pin-places-rule-case
+pin-places-rule:
+	@mkdir -p $(PIN_PLACES_DIR)
+	$(pin_rule) --rule $(PIN_PLACES_DIR)/rule.pin_places --settings $(PIN_RULE_SETTINGS)
+
+# The scan pins' start one Metal4 track (0.48 um) east in a copy of the
+# settings: the 19 north pins must fail, and no other.
+pin-places-rule-case:
+	@mkdir -p $(PIN_PLACES_DIR)
+	awk '$$1 == "set" && $$2 == "north_pin_start" { $$3 += 0.48 } { print }' $(PIN_RULE_SETTINGS) \
+	  > $(PIN_PLACES_DIR)/case_settings.tcl
+	@if $(pin_rule) --rule $(PIN_PLACES_DIR)/case.pin_places --settings $(PIN_PLACES_DIR)/case_settings.tcl \
+	    > $(PIN_PLACES_DIR)/rule_case.log 2>&1; then \
+	  echo "pin-places-rule passed the scan pins moved 0.48 um east"; exit 1; fi
+	grep "^FAIL  pin place: scan_clk .* in the rule, .*, moved by x 0.480 y 0.000 um" $(PIN_PLACES_DIR)/rule_case.log
+	@grep "^FAIL  pin places: 19 pins not as in the reference of 252 (0 missing, 0 extra, 19 changed)" \
+	  $(PIN_PLACES_DIR)/rule_case.log
 
 endif
