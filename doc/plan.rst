@@ -1246,6 +1246,164 @@ Scan and spares
   the group), so the shared ties never tie a spare's input to a design
   net.
 
+Derivative at 8 streams (dlm8)
+------------------------------
+
+The requirements accept 8 to 16 tracked streams, with the histogram
+memories halved in depth at 8. ``dlm8`` is that part: the RTL, function and
+throughput of release 1.4 at N_STREAMS = 8, with two 2P 256x32 histogram
+memories and an outline of its own. The module stays ``dlm``, so a chip
+holds one part or the other. dlm remains the main part, and its layout of
+release 1.4 must rebuild byte for byte.
+
+=========================  ==========================  ==========================
+Item                       dlm                         dlm8
+=========================  ==========================  ==========================
+design file                design.json                 designs/dlm8.json
+N_STREAMS, STREAMS reads   16                          8
+histogram memories         2 x 2P 512x32               2 x 2P 256x32
+macro area                 1.094 mm2                   0.985 mm2
+cells, synthesized         24,274 (8,537 flops)        21,714 (7,643 flops)
+cell area with scan flops  0.696 mm2                   0.623 mm2
+die                        2,384.16 x 1,500.66 um      2,254.56 x 1,417.50 um
+sign-off configuration     signoff/dlm.toml            signoff/dlm8.toml
+build folder               build/                      build/dlm8/
+=========================  ==========================  ==========================
+
+Stream count
+~~~~~~~~~~~~
+
+The testbench instantiates ``dlm`` with no parameter override, and the
+sign-off command builds every run from the design file. So the stream count
+is a define, ``DLM_N_STREAMS``, that the design file of dlm8 sets to 8. The
+RTL change is one line in ``dlm``: the default of N_STREAMS is
+```DLM_N_STREAMS``, which is 16 when nothing defines it. The synthesized
+netlist of dlm is byte for byte that of release 1.4.
+
+Everything else follows from N_STREAMS as written for 8 to 16 streams: the
+histogram depth (32 x N_STREAMS) picks the 256-word memory, the tracker,
+last latencies and loss accumulators have 8 rows, and stream IDs 8 to 15
+are untracked. The host sees STREAMS = 8, and histogram and statistics
+words of streams 8 to 15 answer as Ports and registers gives for an
+unbuilt stream (PSLVERR).
+
+Outline
+~~~~~~~
+
+The outline follows the rule of Floorplan, from dlm8's own synthesized
+netlist:
+
+- Cells with scan flops: the 21,714 synthesized cells with each of the
+  7,643 flops taken as sg13g2_sdfrbpq_1 come to 622,598 um2.
+- Macros: 4 x 784.48 x 191.34 um and 4 x 702.83 x 136.97 um, together
+  985,476 um2.
+- Core minus keep-out at 52%: (622,598 + 985,476) / 0.52 = 3,092,450 um2.
+  The keep-out takes 200 x 138.66 um of the core, so the core is
+  3,120,182 um2.
+- At 1.6:1 that is 2,234.3 x 1,396.5 um. On the site and row grids the core
+  is 4,655 sites (2,234.40 um) by 369 rows (1,394.82 um), 1.602:1. With 370
+  rows it would be 51.92% and 1.598:1; 369 rows give 52.06%, nearer the
+  target.
+- With the margins of 10.08 and 11.34 um the die is 2,254.56 x 1,417.50 um,
+  3,195,839 um2. That is 5.0% under the ceiling of the limits
+  (3,365,712 um2), which used dlm's cell area at freeze. The limits should
+  take this die.
+
+The floorplan check measures the starting utilization on the first
+floorplan with its scan flops, before any repair or tie cell. It must be
+52.0 +- 0.5%; on dlm8 it reads 52.08% (the clock trunk's buffers are
+counted too), and on dlm 51.64%, since dlm's cells shrank from 0.708 to
+0.696 mm2 after its freeze. The case of a die 3% longer each way (49.0%)
+fails.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan script finds the memories by instance name, so the same
+script places both parts. The topology is dlm's:
+
+- Pending pairs flank the keep-out (x 1,027.28 to 1,227.28 um) 40 um away:
+  the west pair from x = 202.80 um, the east pair to x = 2,051.76 um, each
+  503 um high with its 120 um channel. Lower banks MX, upper banks R0.
+- The four 2P 256x32 stand in two rows flush with the north and east
+  edges, histograms on top (R0, pins south, y 1,269.19 to 1,406.16 um) and
+  statistics below (MX, pins north, from y = 972.22 um) around the 160 um
+  channel. We keep dlm's 80 um between the two memories of a row for the
+  tie cells at their pins, so each row is 2 x 702.83 + 80 = 1,485.66 um
+  long, from x = 758.82 um, 368 um west of the centre line.
+- The central band between the pending pairs and the statistics row is
+  458 um tall, as in dlm, since the statistics row stands at the same
+  height below the top. The west band is 759 um wide at the rows.
+
+Pins
+~~~~
+
+The pin order (flow/dlm.pins), edges and layers are dlm's, and so is the
+rule that spreads them: west pins at 8.4 um around ref_2g5 at the die's
+mid-height, east pins at 5.88 um down from 40 um below the statistics row,
+north pins at 9.6 um from x = 200 um. Each edge's group keeps its pitch,
+and all fit the shorter edges: the west pins span 655 um of 1,417 um, the
+east ones 900 um from y = 932 um down to 33 um, the north ones 173 um.
+``scripts/pin_places.py --rule`` writes the table of every pin's layer and
+shape from that rule (flow/dlm8.pin_places). For dlm the rule gives
+exactly flow/dlm.pin_places, the table of release 1.3's abstract, and
+``make check-pin-places PART=dlm8`` holds dlm8's abstract to its table.
+
+Grid, clocks, scan, spares and ties
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The settings of every stage are dlm's. What they give on the new geometry:
+
+- Grid: Metal5 straps and TopMetal1 straps at 75.6 um, 18 and 29 of them
+  (dlm: 19 and 31). The power density is about dlm's, so the IR drop
+  should stay near dlm's 0.1%.
+- Core trunk: the spine at y = 712.53 um with buffers every 800 um (three),
+  five taps (dlm: six) and the three branches to the pending channels and
+  the rows. The tree builder settings (skew 0.4 ns, buffers, fanout 8) are
+  unchanged.
+- Scan: 7,643 flops in 8 chains of 955 or 956 at the first trial, with 4
+  lockup latches.
+- Spares: the 150 um lattice gives 92 groups (58 on the lattice, 34 in
+  gaps), 1,748 cells, about 3.8% of the cell area.
+- Ties: the rule is unchanged. The first trial replaced 8,206 tie cells by
+  1,637 (dlm: 8,991 by 1,774).
+
+Estimates
+~~~~~~~~~
+
+- Area: the placed cells take 689,311 um2 on the first trial (dlm:
+  772,448 um2), 54.2% of core minus keep-out. With the trees and the repairs
+  after routing we expect about 790,000 um2.
+- Timing: placement left +0.44 ns in G at slow (dlm: +0.41 ns); the long
+  paths are dlm's, so G should close near dlm's +0.65 ns and X near
+  +0.97 ns.
+- Power: 894 fewer flops and their clock load, and histogram memories of
+  half the words. We expect about 51 mW in the G window, under the 53.9 mW
+  target.
+
+One set of scripts
+~~~~~~~~~~~~~~~~~~
+
+flow/parts.mk gives each part its design file, memories, sign-off
+configuration and build folder, and ``make TARGET PART=dlm8`` runs any
+target for the derivative. The flow reads DLM_PART. flow/settings.tcl holds
+dlm's figures and reads flow/part_dlm8.tcl last, which sets the memories,
+the core and the sign-off extraction folder. The sign-off configurations
+share the modes, scan and crossings (signoff/engine.toml). dlm8 has its own
+memory access energy (signoff/dlm8_memory_WINDOW.toml, made by ``make
+memory-power PART=dlm8``) and its power goal of 53.9 mW.
+
+Verification
+~~~~~~~~~~~~
+
+- The testbench is one file for both parts and reads STREAMS. Runs that
+  picked a stream by a number of 8 or more take it relative to half of the
+  streams, which leaves every run of dlm as it was (Design review, D1).
+- The landing checks run dlm8's lock, design check and testbench at 8
+  streams beside dlm's; its coverage, mutants and layout run in its
+  sign-off.
+- Own checks, views and reports run on dlm8 from the same targets.
+
 Verification plan
 -----------------
 
