@@ -17,17 +17,23 @@ FLOW_SHARED := flow/common.tcl flow/settings.tcl $(SDC)
 all: check-place check-floorplan
 
 # LANDING CHECKS
-# Three parts that share no files, run side by side by make -j 4 (.ci/run):
-# the command's function checks, the flow to placement with its checks,
-# and the unit tests. Each part's thread count is pinned, so that a run
-# repeats.
+# Parts that share no files, run side by side by make -j 4 (.ci/run): the
+# command's function checks, the flow to placement with its checks, for
+# dlm and for dlm8 in its own folders, and the unit tests. Each part's
+# thread count is pinned, so that a run repeats.
 CI_FUNCTION_THREADS := 9
 
 .PHONY: ci ci-flow ci-units
 ci-flow: check-place check-floorplan check-floorplan-case equiv early unit-clk-mux
 ci-units: unit-hist unit-latency unit-latency-sim unit-latency-case \
   unit-pending-bank unit-pending-bank-sim unit-pending-bank-case unit-record unit-record-case
-ci: ci-function ci-function-dlm8 ci-flow ci-units doc
+ci: ci-function ci-function-dlm8 ci-flow ci-flow-dlm8 ci-units doc
+
+# The derivative's flow to placement with its checks and its proof, in its
+# own build folder.
+.PHONY: ci-flow-dlm8
+ci-flow-dlm8:
+	$(MAKE) --no-print-directory PART=dlm8 check-place check-floorplan check-floorplan-case equiv
 
 # Lock, design, bench, coverage and mutants by the sign-off command, in a
 # folder of its own. The derivative's lock, design and bench at 8 streams
@@ -270,8 +276,8 @@ views-check-case: $(HANDOFF)/manifest.txt
 
 # SIGN-OFF
 # Every check of the command on the final layout, then the own checks,
-# which read the command's extraction of that layout, and the comparison
-# of our extraction with it. Each step runs whatever the others give, and
+# which read the command's extraction of that layout, the floorplan check
+# with the outline's rule, and the comparison of our extraction with it. Each step runs whatever the others give, and
 # any failure fails the target.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -285,8 +291,8 @@ signoff: $(FLOW)/dlm.gds $(FLOW)/$(FINAL).odb
 	echo "signoff exit $$?" >> $(PART_BUILD)/signoff/$(PART).log; \
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk own-checks > $(PART_BUILD)/signoff/own_checks.log 2>&1; \
 	echo "own checks exit $$?" >> $(PART_BUILD)/signoff/own_checks.log; \
-	$(MAKE) --no-print-directory extraction-compare report-way-choice > $(PART_BUILD)/signoff/extraction.log 2>&1; \
-	echo "extraction comparison exit $$?" >> $(PART_BUILD)/signoff/extraction.log; \
+	$(MAKE) --no-print-directory -k check-floorplan extraction-compare report-way-choice > $(PART_BUILD)/signoff/extraction.log 2>&1; \
+	echo "floorplan check, extraction comparison and way choice exit $$?" >> $(PART_BUILD)/signoff/extraction.log; \
 	for log in $(PART) own_checks extraction; do \
 	  cat $(PART_BUILD)/signoff/$$log.log; \
 	  tail -1 $(PART_BUILD)/signoff/$$log.log | grep -q "exit 0$$" || status=1; \

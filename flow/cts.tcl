@@ -100,10 +100,12 @@ foreach iterm [$divided getITerms] {
   if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "u_clocks.u_test_div2"} continue
   lappend others "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+$divided setDoNotTouch 0
 if {[llength $others]} {
   insert_buffer -buffer_cell $sink_buffer -load_pins $others -buffer_name u_clocks.divider_loads \
     -net_name u_clocks.divider_loads_net
 }
+$divided setDoNotTouch 1
 
 # CLOCK NETS
 # The tree builder works on the nets given to it alone: the tap and branch
@@ -227,6 +229,23 @@ clock_tree_synthesis -clk_nets $other_nets -sink_clustering_size $tree_fanout -m
   -apply_ndr none
 clock_tree_synthesis -clk_nets $core_nets -sink_clustering_size $tree_fanout -max_skew $tree_skew \
   -apply_ndr none -tree_buf $core_tree_buffer
+
+# ROWS ROOT
+# The rows branch climbs through the gap of the statistics row. The tree
+# builder stands the root of its tree at the middle of the sinks, which
+# can lie far along the channel, and the branch wire then crosses the row
+# on the slant. A root beyond root_reach of the gap's top goes there.
+set statistics [lsort -real -index 0 [lmap macro [macros_like u_stats.*] { box_of $macro }]]
+set gap_x [expr {([lindex $statistics 0 2] + [lindex $statistics 1 0]) / 2}]
+set gap_y [expr {max([lindex $statistics 0 3], [lindex $statistics 1 3]) + $macro_halo}]
+foreach iterm [[$block findNet core_branch_rows_clock] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set root [$iterm getInst]
+  lassign [box_of $root] x0 y0 x1 y1
+  if {abs(($x0 + $x1) / 2 - $gap_x) + abs($y0 - $gap_y) <= $root_reach} continue
+  $root setLocation [dbu [expr {$gap_x - ($x1 - $x0) / 2}]] [dbu $gap_y]
+  puts "rows tree root [$root getName] moved from [format {%.1f %.1f} $x0 $y0] to the gap at [format {%.1f %.1f} $gap_x $gap_y]"
+}
 # LOCKUP LATCHES
 # A scan lockup latch clocked behind a gate may hang on a leaf whose other
 # loads stand apart from it, so the buffer that drives it is made the

@@ -42,6 +42,13 @@ foreach scene_mode {g x shift} {
   unset_propagated_clock [all_clocks]
 }
 
+# DIVIDED CLOCK
+# The divider's output is the divided reference of x. Before the trees
+# stand the repairs see it as data, and could move the test mux behind
+# buffers of the divider's feedback; they leave it alone from here on.
+set divider [lindex [instances_like u_clocks.divider*] 0]
+[[$divider findITerm Q] getNet] setDoNotTouch 1
+
 # REPAIR
 # Area is priced above the repairs' default in this and every later stage,
 # since the release has a bound on cell area and setup to spare.

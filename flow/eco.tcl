@@ -35,7 +35,24 @@ proc report_state {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# X TARGET
+# The margins serve the G target. Where x misses its own target in our
+# extraction (sign-off has read x 0.04 to 0.06 ns above it), the clocks of
+# x carry the rest of that target as extra uncertainty, above the
+# constraints' 3% of each period, while setup is judged and repaired. Hold
+# is repaired on the constraints as written.
+proc x_uncertainty {extra} {
+  set_mode x
+  foreach clock [all_clocks] {
+    set_clock_uncertainty -setup [expr {0.03 * [get_property $clock period] + $extra}] $clock
+  }
+}
+
 read_parasitics
+set x_worst [tcl::mathfunc::min {*}[lmap scene {x_slow x_fast} { worst_slack -max -scene $scene }]]
+set x_extra [expr {$x_worst < $x_setup_target ? $x_setup_target - $eco_setup_margin : 0.0}]
+puts "eco: x setup [format %.3f $x_worst] against [format %.2f $x_setup_target]"
+if {$x_extra > 0} { x_uncertainty $x_extra }
 report_state
 set misses [expr {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin}]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -61,7 +78,19 @@ if {$misses || $limits} {
   set_opt_config -area_per_period $area_per_period
   repair_design -cap_margin $load_margin
   repair_timing -setup -setup_margin $eco_setup_margin
+  if {$x_extra > 0} { x_uncertainty 0.0 }
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Hold buffers at a register's D pin delay its setup paths as well, so x
+  # is judged again once hold is met. Setup repair keeps the hold buffers.
+  set x_after [tcl::mathfunc::min {*}[lmap scene {x_slow x_fast} { worst_slack -max -scene $scene }]]
+  puts "eco: x setup after hold repair [format %.3f $x_after]"
+  if {$x_after < $x_setup_target} {
+    x_uncertainty [expr {$x_setup_target - $eco_setup_margin}]
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    x_uncertainty 0.0
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
   source flow/ties.tcl
   settle_ties
   detailed_placement

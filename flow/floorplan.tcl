@@ -283,6 +283,14 @@ for {set x [expr {$spine_x0 + $tap_spacing / 2}]} {$x < $core_x1 - 20.0} {set x 
   incr index
 }
 
+# A core narrower than the lattice leaves the east edge's logic far from
+# the last tap, so it gets one of its own a quarter spacing in.
+if {$core_x1 - ($x - $tap_spacing) > $tap_spacing / 2} {
+  set x [expr {$core_x1 - $tap_spacing / 4}]
+  trunk_buffer core_tap_$index $x $spine_y [spine_net $x]
+  incr index
+}
+
 # The port buffer stands on the spine too, so that the spine nets stay
 # straight; its own net runs down to the pin.
 set port_buffer [odb::dbInst_create $block $trunk_master core_trunk_out]

@@ -113,6 +113,27 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# CLOCK MUX REGISTERS
+# The handshake and synchronizer registers that the reference muxes clock
+# directly belong beside the mux gates. The placer sees ideal clocks, so
+# their data inputs from the core can pull them far east, and each mux
+# output would then drive that wire ahead of the core and tap trees. Any
+# beyond mux_reach goes back onto its mux, and detailed placement
+# legalizes it there.
+set moved 0
+foreach mux [concat [instances_like u_clocks.u_test_1g] [instances_like u_clocks.u_test_2g5]] {
+  lassign [$mux getLocation] mux_x mux_y
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $mux_x) + abs($y - $mux_y) <= [dbu $mux_reach]} continue
+    $inst setLocation $mux_x $mux_y
+    incr moved
+  }
+}
+puts "clock mux registers moved back: $moved"
+
 source flow/ties.tcl
 share_ties
 

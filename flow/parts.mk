@@ -16,6 +16,9 @@ MACROS_dlm      := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bi
 MACROS_dlm8     := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 PART_BUILD_dlm  := build
 PART_BUILD_dlm8 := build/dlm8
+# tracked streams, which the register STREAMS reads
+STREAMS_dlm     := 16
+STREAMS_dlm8    := 8
 # the histogram memories' generate block, which names their instances
 HIST_RAM_dlm    := g_512
 HIST_RAM_dlm8   := g_256
@@ -30,6 +33,7 @@ endif
 DESIGN         := $(DESIGN_$(PART))
 MACROS         := $(MACROS_$(PART))
 PART_BUILD     := $(PART_BUILD_$(PART))
+STREAMS        := $(STREAMS_$(PART))
 HIST_RAM       := $(HIST_RAM_$(PART))
 MEMORY_POWER   := $(MEMORY_POWER_$(PART))
 SIGNOFF_CONFIG := signoff/$(PART).toml

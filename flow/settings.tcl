@@ -53,12 +53,14 @@ set gate_buffer     sg13g2_buf_8   ;# drives the registers behind a clock gate
 set balance_buffer  sg13g2_buf_2
 set balance_step    0.12      ;# about one balance buffer at the slow corner, ns
 set tree_skew       0.4       ;# of the 0.6 ns allowed, the rest for routing and corners
+set root_reach      100.0     ;# um along x plus y from the statistics gap to the rows tree's root
 set hold_margin     0.1       ;# the memories' input hold needs it
 set setup_margin    0.1       ;# on estimates with propagated clocks
 set area_per_period 0.3      ;# percent of area that 1% of period is worth in the repairs
 set recover_margin  0.35      ;# setup kept on global routes when cells are sized down for area
 set eco_setup_margin 0.37    ;# the G target of 0.25 ns and 0.12 ns, the largest endpoint gap to sign-off (trial 13)
 set eco_hold_margin 0.09     ;# the hold target of 0.05 ns and 0.04 ns, the largest hold gap at fast (trial 13)
+set x_setup_target 0.90     ;# in x, in our extraction; sign-off has read x 0.04 to 0.06 ns higher
 set load_margin     20        ;# percent of each capacitance limit, for the estimates before routing
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}  ;# sign-off's C_UNIT at each corner
 
@@ -87,6 +89,7 @@ set tie_high        sg13g2_tiehi
 # PLACEMENT
 set place_density   0.62
 set place_seed      1
+set mux_reach       100.0     ;# um along x plus y from a reference mux to the registers it clocks
 set port_buffer     sg13g2_buf_4
 set wide_net_loads  64        ;# reset nets above it get a buffer tree, as scan_en does
 set wide_net_slew   0.4

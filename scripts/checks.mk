@@ -183,7 +183,7 @@ check-xstate-case:
 
 # MODE SWITCHES
 # 16 switches between g and x by MODE writes under traffic on all four
-# taps, on the netlist: every phase of tap_clk and core_clk, and events
+# taps, on streams below the part's STREAMS, on the netlist: every phase of tap_clk and core_clk, and events
 # counted by the core against frames sent, less those in flight at a
 # switch. Then rst_n once in x, with core_clk_out watched.
 MODESWITCH_DIR   := $(CHECKS)/modeswitch
@@ -207,7 +207,7 @@ check-modeswitch:
 	$(call clock_state,$(MODESWITCH_DIR)/netlist.v,modeswitch_tb,$(MODESWITCH_DIR)/clock_state.txt)
 	@printf "%s\n" +define+FUNCTIONAL $(CHECK_KIT_CELLS) $(CHECK_SRAM_MODELS) $(abspath $(MODESWITCH_DIR)/netlist.v \
 	  tests/modeswitch/modeswitch_tb.sv) > $(MODESWITCH_DIR)/files.f
-	@timeout 1800 $(call simulate_netlist_four_state,$(MODESWITCH_DIR)/files.f,modeswitch_tb,$(MODESWITCH_SEED),$(MODESWITCH_DIR)/clock_state.txt,) \
+	@timeout 1800 $(call simulate_netlist_four_state,$(MODESWITCH_DIR)/files.f,modeswitch_tb,$(MODESWITCH_SEED),$(MODESWITCH_DIR)/clock_state.txt,+streams=$(STREAMS)) \
 	  > $(MODESWITCH_DIR)/sim.log 2>&1; status=$$?; \
 	grep -h $(MODESWITCH_LINES) $(MODESWITCH_DIR)/sim.log | head -40; \
 	$(call modeswitch_verdict,$(MODESWITCH_DIR)/sim.log,$$status)
@@ -284,7 +284,7 @@ check-modeswitch-sdf: $(foreach corner,$(MODESWITCH_SDF_CORNERS),$(SDF_DIR)/$(co
 	  case $$corner in slow) delays=$(SDF_DELAYS_slow);; *) delays=$(SDF_DELAYS_fast);; esac; \
 	  echo "== $$corner corner, $$delays delays, seed $$seed"; \
 	  start=$$(date +%s); \
-	  timeout 1200 $(call simulate_netlist_timed,$$run/files.f,modeswitch_tb,$$seed,$$delays,$(SDF_DIR)/$$corner.sdf,$$run/violations.txt,) \
+	  timeout 1200 $(call simulate_netlist_timed,$$run/files.f,modeswitch_tb,$$seed,$$delays,$(SDF_DIR)/$$corner.sdf,$$run/violations.txt,+streams=$(STREAMS)) \
 	    > $$run/sim.log 2>&1; status=$$?; \
 	  grep -h $(MODESWITCH_LINES) $$run/sim.log | grep -v "^ERROR: \(tap\|core\)_clk" | head -40; \
 	  $(call modeswitch_verdict,$$run/sim.log,$$status) || touch $(MODESWITCH_SDF_DIR)/failed; \
@@ -324,9 +324,10 @@ CLOCK_DIR        := $(CHECKS)/clock
 CLOCK_SPEF_DIR   ?= $(SIGNOFF_OUT)/parasitics
 
 # The sign-off run's SPEF of a corner if it is newer than the layout, else
-# the stage's own SPEF beside its DEF, else none (the script extracts).
+# the stage's own SPEF of that corner beside its DEF, else its typical one,
+# else none (the script extracts).
 clock_spef = $(or $(shell f=$$(ls $(CLOCK_SPEF_DIR)/$(1)*.spef 2>/dev/null | head -1); \
-  [ -n "$$f" ] && [ "$$f" -nt "$(CHECK_DEF)" ] && echo $$f),$(wildcard $(CHECK_DEF:.def=.spef)))
+  [ -n "$$f" ] && [ "$$f" -nt "$(CHECK_DEF)" ] && echo $$f),$(wildcard $(CHECK_DEF:.def=_$(1).spef)),$(wildcard $(CHECK_DEF:.def=.spef)))
 CLOCK_SPEF_slow  ?= $(call clock_spef,slow)
 CLOCK_SPEF_fast  ?= $(call clock_spef,fast)
 

@@ -25,6 +25,24 @@ mode = "$power_mode"
 figure = "power_mw"
 max = 53.9
 
+# PART
+# The outline of the plan's rule exactly, its memories, and a netlist of 8
+# streams: a 16-stream build (24,274 cells) or one at the locked die
+# ceiling fails here, where the limits' bounds would pass it.
+[[goal]]
+figure = "die_area_um2"
+min = 3195838
+max = 3195840
+
+[[goal]]
+figure = "macro_area_um2"
+min = 985475
+max = 985477
+
+[[goal]]
+figure = "synth_cells"
+max = 23000
+
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -218,6 +218,11 @@ module modeswitch_tb;
   bit     ingress_clear [2][int];
   logic [31:0] next_sequence [16];
 
+  // The part's tracked streams, 16 unless +streams says otherwise; stream
+  // IDs fold into them, so that no event is untracked.
+  int streams = 16;
+  initial void'($value$plusargs("streams=%d", streams));
+
   task automatic send_frame(int tap, logic [15:0] stream, logic [31:0] sequence_number, output bit overlapped);
     byte unsigned bytes [$];
     bit  format_x = mode_x;
@@ -260,7 +265,7 @@ module modeswitch_tb;
       logic [15:0] stream;
       repeat ($urandom_range(4, 40)) @(negedge tap_clk);
       if (!traffic_on || window) continue;
-      stream = 16'($urandom_range(0, 7) * 2 + tap);
+      stream = 16'(($urandom_range(0, 7) * 2 + tap) % streams);
       send_frame(tap, stream, next_sequence[stream], overlapped);
       sent[tap]++;
       if (overlapped) in_flight[tap]++;
@@ -367,6 +372,7 @@ module modeswitch_tb;
   logic [31:0] fifo_drops;
   logic [31:0] record_drops;
   logic [31:0] switches_counted;
+  logic [31:0] streams_read;
   int          failed;
 
   initial begin
@@ -400,6 +406,8 @@ module modeswitch_tb;
     read_core(16'h00A0, record_drops);
     access(1'b0, 16'h0010, 32'd0);
     switches_counted = read_data;
+    access(1'b0, 16'h0014, 32'd0);
+    streams_read = read_data;
     check_events();
 
     // rst_n alone in x: the muxes hand over to ref_1g and back
@@ -429,7 +437,8 @@ module modeswitch_tb;
     int lost_ingress = sent_ingress - int'(ingress_events);
     int lost_egress  = sent_egress - int'(egress_events);
 
-    $display("switches %0d (MODE_SWITCHES %0d)", SWITCHES, switches_counted);
+    $display("switches %0d (MODE_SWITCHES %0d), streams %0d (STREAMS %0d)", SWITCHES, switches_counted, streams,
+             streams_read);
     $display("%-8s %6s %9s %7s %5s", "role", "sent", "in flight", "counted", "lost");
     $display("%-8s %6d %9d %7d %5d", "ingress", sent_ingress, flight_ingress, ingress_events, lost_ingress);
     $display("%-8s %6d %9d %7d %5d", "egress", sent_egress, flight_egress, egress_events, lost_egress);
@@ -450,6 +459,10 @@ module modeswitch_tb;
     end
     if (records != int'(matched) || fifo_drops != 0 || record_drops != 0 || untracked != 0) begin
       $display("ERROR: records, drops or untracked events off");
+      failed++;
+    end
+    if (streams_read != streams) begin
+      $display("ERROR: STREAMS %0d", streams_read);
       failed++;
     end
     if (switches_counted != SWITCHES) begin
