@@ -87,7 +87,8 @@ sim-four-state: $(BENCH_CELLS)
 # The workload again, with a monitor bound to every memory port that counts
 # its enable states over each power window. scripts/memory_power.py turns
 # the counts into the memory power that the sign-off timer leaves out, and
-# writes signoff/memory_WINDOW.toml.
+# writes the part's memory power files (signoff/memory_WINDOW.toml for dlm,
+# signoff/dlm8_memory_WINDOW.toml for dlm8).
 POWER_DIR     := $(PART_BUILD)/power
 POWER_BIN     := $(POWER_DIR)/obj/V$(BENCH_TOP)
 POWER_MONITOR := tests/power/memory_access.sv

@@ -14,6 +14,13 @@ module dlm_tb;
   int     n_streams;
   dlm_model model;
 
+  // streams of the part that was built, from the define that chooses it
+`ifdef DLM_N_STREAMS
+  localparam int PART_STREAMS = `DLM_N_STREAMS;
+`else
+  localparam int PART_STREAMS = MAX_STREAMS;
+`endif
+
   localparam real REF_2G5_PERIOD = 6.4;
   localparam real APB_PERIOD     = 20.0;
   localparam real SCAN_PERIOD    = 40.0;
@@ -385,7 +392,7 @@ module dlm_tb;
   longint      gen_last_start  [4];
   int          gen_extra_gap   [4];   // bytes added once, to the gap after the next generated frame
   bit          gen_guard;             // keep every set at four pending entries or less
-  bit [31:0]   next_seq        [16];
+  bit [31:0]   next_seq        [MAX_STREAMS];
   int          guard_pending   [SETS];
   bit          guard_reserved  [SETS];
   typedef struct { longint when; int set; } release_t;
@@ -1172,7 +1179,7 @@ module dlm_tb;
     end
   endtask
 
-  task automatic full_check(input string when, input bit all_hist = 0, input int hist_streams = 16);
+  task automatic full_check(input string when, input bit all_hist = 0, input int hist_streams = MAX_STREAMS);
     $display("%s: %0d inserts, %0d lookups, %0d matches, %0d unmatched, %0d untracked, %0d evictions, %0d aged, %0d duplicates, %0d records",
              when, model.counter[C_INGRESS], model.counter[C_EGRESS], model.counter[C_MATCHES], model.counter[C_UNMATCHED],
              model.counter[C_UNTRACKED], model.counter[C_EVICTIONS], model.counter[C_AGED], model.counter[C_DUPLICATE],
@@ -1376,6 +1383,7 @@ module dlm_tb;
   task automatic test_workload();
     int     rate;
     longint cycles;
+    int     long_stream;
 
     // G: four taps at the line rate of the shortest probe, 22 byte times, so 4000 / 22 events per 1000 cycles
     set_shifts(0, 0);
@@ -1396,10 +1404,11 @@ module dlm_tb;
     // Four frames loop for 450 us and 860 us, into latency bins 22 and 23. The timeout is raised to 1.6 ms so
     // that no entry of the run ages while the drain waits for them.
     write_ok(A_AGE_TIMEOUT, 32'd4000);
+    long_stream = half_streams() + 3;
     for (int k = 0; k < 4; k++) begin
       frame_t    f;
       bit [15:0] sid;
-      sid = (k < 2) ? 16'd2 : 16'd11;
+      sid = (k < 2) ? 16'd2 : 16'(long_stream);
       f = probe(sid, next_seq[sid], 7, 44, 12);
       f.loop_tap   = (k < 2) ? 2 : 3;
       f.loop_delay = ns_to_units((k % 2 == 0) ? 450000.0 : 860000.0);
@@ -1415,11 +1424,11 @@ module dlm_tb;
     run_for(40000.0);
     drain_traffic(1);
     for (int bin = 22; bin < 24; bin++) begin
-      if (model.fed.hist_latency[2][bin] != 1 || model.fed.hist_latency[11][bin] != 1)
+      if (model.fed.hist_latency[2][bin] != 1 || model.fed.hist_latency[long_stream][bin] != 1)
         fail($sformatf("the long loops did not reach latency bin %0d once on each stream", bin));
     end
     check_hist("after the long loops", 2, 1);
-    check_hist("after the long loops", 11, 1);
+    check_hist("after the long loops", long_stream, 1);
     set_shifts(10, 10);
     starts_on = 1;
     run_for(40000.0);
@@ -1870,11 +1879,26 @@ module dlm_tb;
     expect_error(0, 16'h0044, 0, "read of an unmapped core word");
     expect_error(0, 16'h00A8, 0, "read past the counters");
     expect_error(0, A_STATS + 16'(4 * 8 * n_streams), 0, "read past the statistics");
-    if (n_streams < 16) expect_error(0, hist_address(0, n_streams, 0), 0, "histogram word of an unbuilt stream");
+    check_unbuilt_streams();
     expect_error(0, A_HIST_LATENCY + 16'h0800, 0, "read past the latency histogram");
     expect_read(A_ID, ID_VALUE, "ID after refused writes");
     expect_read(counter_address(C_MATCHES), 0, "MATCHES after a refused write");
     expect_read(stats_address(1, 2, 0), 0, "COUNT after a refused write");
+  endtask
+
+  // histogram and statistics words of streams that are not built
+  task automatic check_unbuilt_streams();
+    for (int s = n_streams; s < MAX_STREAMS; s++) begin
+      for (int j = 0; j < 2; j++) begin
+        expect_error(0, hist_address(j[0], s, 0), 0, $sformatf("%s histogram bin 0 of unbuilt stream %0d",
+                                                               j ? "jitter" : "latency", s));
+        expect_error(0, hist_address(j[0], s, BINS - 1), 0, $sformatf("%s histogram bin %0d of unbuilt stream %0d",
+                                                                      j ? "jitter" : "latency", BINS - 1, s));
+      end
+      expect_error(0, stats_address(s, 0, 0), 0, $sformatf("MIN of unbuilt stream %0d", s));
+      expect_error(0, stats_address(s, 3, 1), 0, $sformatf("last statistics word of unbuilt stream %0d", s));
+      expect_error(1, stats_address(s, 2, 0), 32'h5, $sformatf("write to COUNT of unbuilt stream %0d", s));
+    end
   endtask
 
   task automatic test_reset_phases();
@@ -2236,6 +2260,8 @@ module dlm_tb;
     read_ok(stats_address(0, 3, 0), data);
     read_ok(stats_address(0, 3, 1), data);
     read_ok(hist_address(0, 0, 20), data);
+    if (n_streams < MAX_STREAMS)
+      expect_error(0, stats_address(MAX_STREAMS - 1, 1, 0), 0, "SUM_LO of an unbuilt stream");
     expect_read(stats_address(0, 1, 1), model.seen.sum[0][63:32], "SUM_HI after SUM_LO and reads of other words");
     full_check("after the polls", 0, 2);
     if (model.fed.hist_latency[1][21] != 4) fail("the long loops of stream 1 did not reach latency bin 21");
@@ -2287,7 +2313,7 @@ module dlm_tb;
     write_ok(A_TIME_LOAD_LO, 32'h1234_5678);
     write_ok(A_TIME_LOAD_HI, 32'h0000_00AB);
     // before the clear every stream is far enough ahead of 0 that a stale tracker would call 0 reordered
-    for (int s = 0; s < 16; s++) next_seq[s] = 32'h0001_0000 + 32'(random_range(0, 32'h3FFF_0000));
+    for (int s = 0; s < n_streams; s++) next_seq[s] = 32'h0001_0000 + 32'(random_range(0, 32'h3FFF_0000));
     set_roles(ROLE_INGRESS, ROLE_INGRESS, ROLE_EGRESS, ROLE_EGRESS);
     start_loop_traffic(300.0, 2000.0, 80, 2, 0, 0, 20);
     run_for(6000.0);
@@ -2337,7 +2363,7 @@ module dlm_tb;
     expect_read(A_TIME_LOAD_HI, 32'h0000_00AB, "TIME_LOAD_HI after a clear");
 
     // the streams start again at 0, as first matches with no reorder
-    for (int s = 0; s < 16; s++) next_seq[s] = 0;
+    for (int s = 0; s < n_streams; s++) next_seq[s] = 0;
     model_paused = 0;
     starts_on = 1;
     run_for(8000.0);
@@ -2602,6 +2628,7 @@ module dlm_tb;
   localparam int LOSS_INSERTS = 2100;
 
   task automatic test_xlatency();
+    int odd_stream;
     switch_mode(1, 1);
     set_shifts(10, 6);
     write_ok(A_AGE_TIMEOUT, 32'd100);
@@ -2631,23 +2658,24 @@ module dlm_tb;
 
     // more than 2048 evictions on an even and an odd stream, two taps at once, with aging stopped
     write_ok(A_AGE_TIMEOUT, 32'd0);
+    odd_stream = half_streams() + 1;
     guard_reserved[140] = 1;
     guard_reserved[141] = 1;
     for (int k = 0; k < LOSS_INSERTS; k++) begin
       frame_t f;
       f = probe(16'd6, seq_in_set(16'd6, 9'd140, 21'(5000 + k)), 1, 0, 6);
       directed[0].push_back(f);
-      f = probe(16'd9, seq_in_set(16'd9, 9'd141, 21'(5000 + k)), 1, 0, 6);
+      f = probe(16'(odd_stream), seq_in_set(16'(odd_stream), 9'd141, 21'(5000 + k)), 1, 0, 6);
       directed[1].push_back(f);
     end
     while (directed[0].size() > 0 || directed[1].size() > 0 || !taps_idle()) wait_taps(1);
     run_for(1000.0);
-    if (model.seen.loss[6] <= 2048 || model.seen.loss[9] <= 2048)
-      fail($sformatf("the model has %0d and %0d losses on streams 6 and 9, not over 2048", model.seen.loss[6],
-                     model.seen.loss[9]));
+    if (model.seen.loss[6] <= 2048 || model.seen.loss[odd_stream] <= 2048)
+      fail($sformatf("the model has %0d and %0d losses on streams 6 and %0d, not over 2048", model.seen.loss[6],
+                     model.seen.loss[odd_stream], odd_stream));
     check_counters("after the long eviction runs");
     check_stats("after the long eviction runs", 6, 1);
-    check_stats("after the long eviction runs", 9, 1);
+    check_stats("after the long eviction runs", odd_stream, 1);
     write_ok(A_AGE_TIMEOUT, 32'd100);
 
     // two ingress taps of minimum frames, 20 us loop, random sets
@@ -3396,7 +3424,7 @@ module dlm_tb;
       gen_last_start[t] = 0;
       gen_extra_gap[t]  = 0;
     end
-    for (int s = 0; s < 16; s++) next_seq[s] = $urandom;
+    for (int s = 0; s < MAX_STREAMS; s++) next_seq[s] = $urandom;
     for (int t = 0; t < 4; t++) gen_short(t, 0, 1);
     generators_off();
     gen_guard    = 1;
@@ -3415,8 +3443,8 @@ module dlm_tb;
     field_write_end  = 0;
     phase_check_on = 0;
     apb_abort    = 0;
-    n_streams    = 16;
-    model = new(16);
+    n_streams    = MAX_STREAMS;
+    model = new(MAX_STREAMS);
 
     fork
       begin
@@ -3429,7 +3457,8 @@ module dlm_tb;
 
     power_on_reset();
     read_ok(A_STREAMS, n_streams);
-    if (n_streams < 8 || n_streams > 16) fail($sformatf("STREAMS reads %0d", n_streams));
+    if (n_streams != 8 && n_streams != 16) fail($sformatf("STREAMS reads %0d, neither 8 nor 16", n_streams));
+    if (n_streams != PART_STREAMS) fail($sformatf("STREAMS reads %0d on a part built for %0d", n_streams, PART_STREAMS));
     model.n_streams = n_streams;
     taps_running = 1;
 
