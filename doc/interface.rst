@@ -6,7 +6,8 @@ reference for the testbench and the reference model, and it settles the
 outcome wherever two requests can meet on one address or resource.
 
 Times are given in units of the time counter (100 ps) unless a unit is named.
-``N_STREAMS`` is the number of tracked streams (16 in this build).
+``N_STREAMS`` is the number of tracked streams: 16 in dlm and 8 in the
+derivative dlm8, which STREAMS reads.
 
 Ports
 -----
@@ -284,9 +285,9 @@ Address     Name            Access  Domain  Content
 0x09C       FIFO_DROPS      RO      core    events dropped at full event FIFOs
 0x0A0       RECORD_DROPS    RO      core    records dropped at a full record FIFO
 0x0A4       DUPLICATES      RO      core    matches found duplicate by the tracker
-0x1000      HIST_LATENCY    RO      core    word 32 * stream + bin, 512 words
-0x2000      HIST_JITTER     RO      core    word 32 * stream + bin, 512 words
-0x3000      STATS           RO      core    word 8 * stream + 2 * row + word, 128 words
+0x1000      HIST_LATENCY    RO      core    word 32 * stream + bin, 32 * N_STREAMS words
+0x2000      HIST_JITTER     RO      core    word 32 * stream + bin, 32 * N_STREAMS words
+0x3000      STATS           RO      core    word 8 * stream + 2 * row + word, 8 * N_STREAMS words
 ==========  ==============  ======  ======  ===================================================
 
 The counters at 0x080 to 0x0A4 wrap at 2^32 and are cleared by reset and by

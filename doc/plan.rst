@@ -1312,7 +1312,7 @@ netlist:
 The floorplan check measures the starting utilization on the first
 floorplan with its scan flops, before any repair or tie cell. It must be
 52.0 +- 0.5%; on dlm8 it reads 52.08% (the clock trunk's buffers are
-counted too), and on dlm 51.64%, since dlm's cells shrank from 0.708 to
+counted too), and on dlm 51.66%, since dlm's cells shrank from 0.708 to
 0.696 mm2 after its freeze. The case of a die 3% longer each way (49.0%)
 fails.
 
@@ -1354,13 +1354,17 @@ Grid, clocks, scan, spares and ties
 
 The settings of every stage are dlm's. What they give on the new geometry:
 
-- Grid: Metal5 straps and TopMetal1 straps at 75.6 um, 18 and 29 of them
-  (dlm: 19 and 31). The power density is about dlm's, so the IR drop
-  should stay near dlm's 0.1%.
-- Core trunk: the spine at y = 712.53 um with buffers every 800 um (three),
-  five taps (dlm: six) and the three branches to the pending channels and
-  the rows. The tree builder settings (skew 0.4 ns, buffers, fanout 8) are
-  unchanged.
+- Grid: Metal5 and TopMetal1 straps at 75.6 um, about 19 and 30 for each
+  supply on the smaller core (dlm: about 20 and 32). The power density is
+  about dlm's, so the IR drop should stay near dlm's 0.1%.
+- Core trunk: the spine at y = 712.53 um with buffers every 800 um (three)
+  and the three branches to the pending channels and the rows. The taps
+  stand every 400 um from x = 275 um, as in dlm, which leaves five on the
+  narrower core, the last 369 um from the east edge (dlm: 99 um). A core
+  whose last tap stands more than half a spacing from its east edge gets
+  one more tap a quarter spacing inside it, so dlm8 has six, the last at
+  x = 2,144 um. The tree builder settings (skew 0.4 ns, buffers, fanout 8)
+  are unchanged.
 - Scan: 7,643 flops in 8 chains of 955 or 956 at the first trial, with 4
   lockup latches.
 - Spares: the 150 um lattice gives 92 groups (58 on the lattice, 34 in
@@ -1392,6 +1396,40 @@ the core and the sign-off extraction folder. The sign-off configurations
 share the modes, scan and crossings (signoff/engine.toml). dlm8 has its own
 memory access energy (signoff/dlm8_memory_WINDOW.toml, made by ``make
 memory-power PART=dlm8``) and its power goal of 53.9 mW.
+
+Flow changes found on dlm8
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first trials of dlm8 met every timing target but the insertion of
+core_clk in X at slow (2.893 ns against the goal of 2.60 ns) and, once
+that was mended, the X setup target. Each cause lay in a step that dlm
+passes by chance, so each fix is a rule that does nothing on dlm, whose
+synthesized netlist and final DEF stay byte for byte those of release 1.4
+(runs/dlm8_trials.rst):
+
+- The registers that the reference muxes clock directly (the muxes'
+  handshakes and synchronizers) belong beside the mux gates. The placer
+  sees ideal clocks, and on dlm8 their data inputs pulled 22 of them
+  1,150 um east, so the mux outputs drove that wire ahead of every tree.
+  After global placement any of them beyond 100 um (``mux_reach``) goes
+  back onto its mux. On dlm the farthest stands 69 um away.
+- The divider's output is the divided clock of X. Before the trees stand
+  the repairs see it as data, and on dlm8 they moved the test mux behind
+  two inverters of the divider's feedback (0.34 ns). The net is dont_touch
+  from placement on.
+- A core narrower than the tap lattice gets a tap near its east edge (see
+  above).
+- The tree builder stood the rows tree's root at the middle of its sinks,
+  228 um east of the statistics gap and 146 um up the channel, so the
+  branch wire crossed the row on the slant (117 fF against dlm's 57 fF).
+  A root beyond 100 um (``root_reach``) of the gap's top goes there; dlm's
+  stands 39 um from it.
+- Hold repair after routing put two buffers on a D pin of the time counter
+  (a hold path of shift), which cost X 0.21 ns. The ECO stage judges x
+  again after hold repair, and where x misses 0.90 ns in our extraction
+  it repairs setup once more with the rest of the X target as extra
+  uncertainty on the clocks of x, keeping the hold buffers. On dlm x reads
+  0.914 ns there and nothing runs.
 
 Verification
 ~~~~~~~~~~~~
