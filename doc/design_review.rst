@@ -679,6 +679,143 @@ The reader found the tie table, the spare ties, the setup penalties at
 slow, the slew rule's application by the timer, the enable pin places,
 the corner scale, the chain lengths, the crossing bounds and shift sound.
 
+Derivative review (dlm8)
+------------------------
+
+Before the layout stages of dlm8 were taken further than trials, its plan
+(Plan, Derivative at 8 streams) and the scripts that serve both parts were
+read by a reader who had no part in them, against the requirements, the
+first trial layout of dlm8 and its logs. The reader hunted faults in the
+outline, the macro and pin fit, the grid, the clock budgets and the
+sign-off configuration. D1 to D4 were known before the plan was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The bench picks stream 11 for the workload's long loops and stream 9
+       for the eviction runs in X. At 8 streams both are untracked, so the
+       workload run fails on latency bins 22 and 23 and the X run reads a
+       statistics word that does not exist.
+     - high
+     - Both numbers are taken relative to half of the streams (N/2 + 3 and
+       N/2 + 1), which leaves dlm's stimulus as it was; loops over 16
+       streams run over the part's streams. The bench checks STREAMS
+       against the part that was built and reads every histogram and
+       statistics word of an unbuilt stream for PSLVERR.
+     - every bench run on both parts; on dlm the logs of all 12 runs
+       against release 1.4's bench (runs/dlm8_trials.rst)
+   * - D2
+     - The locked die ceiling uses dlm's cells at freeze; an outline at the
+       ceiling starts at 49.4%, which the limits and the placed check's
+       52 +- 3% both pass.
+     - medium
+     - The outline follows the 52% rule from dlm8's own synthesized cells
+       with scan (Plan, Outline). The floorplan check holds the starting
+       utilization at 52.0 +- 0.5%, and dlm8's sign-off holds its die and
+       memory area exactly.
+     - ``make check-floorplan PART=dlm8`` (52.08%) and its case of a die 3%
+       longer each way (49.03%, fails); sign-off's goals
+   * - D3
+     - One RTL and one set of scripts serve both parts, so a landing can
+       break dlm8 alone, and the landing checks took 17.9 of their 20
+       minutes with dlm.
+     - medium
+     - The landing checks run dlm8's lock, design check and bench, and its
+       flow to placement with the floorplan checks and the equivalence
+       proof, beside dlm's. Coverage, mutants and layout run in its
+       sign-off.
+     - the landing checks' time on a clean clone (README)
+   * - D4
+     - The size check fails only above 1.5 times the cells setting, so a
+       16-stream netlist (24,274 cells) passes dlm8's 57,000.
+     - medium
+     - dlm8's sign-off configuration lists its two memories and holds its
+       die, macro area and at most 23,000 synthesized cells; the bench
+       holds STREAMS to the part's define.
+     - sign-off's macros and goals checks on dlm8; the bench on both parts
+   * - R1
+     - core_clk in X at slow reached 2.893 ns on the first trial (goal
+       2.60 ns, limit 2.7 ns): the registers that the reference muxes clock
+       stood 1,150 um east of them, and the mux outputs drove 110 fF.
+     - high
+     - Five flow rules, each a no-op on dlm (Plan, Flow changes found on
+       dlm8): mux registers back beside the muxes, the divided clock
+       dont_touch, a tap near the east edge, the rows tree's root at the
+       statistics gap. 2.893 to 2.547 ns on the trials.
+     - ``make check-clock-tree PART=dlm8`` in sign-off
+   * - R2
+     - dlm8's sign-off configuration could not be read: its memory access
+       energy files did not exist.
+     - high
+     - ``make memory-power PART=dlm8`` writes them from the bench at 8
+       streams.
+     - ``signoff validate`` and the landing checks' dlm8 run
+   * - R3
+     - The mode switch test picks streams 0 to 15, so on dlm8 half its
+       events are untracked (318) and its event checks fail.
+     - high
+     - Streams fold into the part's STREAMS (+streams from the part), which
+       leaves dlm's stimulus as it was, and the test reads STREAMS.
+     - ``make check-modeswitch`` on both parts, and its delayed run
+   * - R4
+     - The bench's D1 change and STREAMS check were not yet committed.
+     - high
+     - Committed with the bench's comparison against release 1.4.
+     - the landing checks' dlm8 bench
+   * - R5
+     - Nothing held dlm8's outline or part exactly: the die goal allows
+       49.4%, the exact floorplan check ran in the landing checks for dlm
+       alone, and dlm8's design file listed the 512x32 memory.
+     - medium
+     - Goals on die area, macro area and synthesized cells in dlm8's
+       configuration; its design file lists its two memories;
+       ``make signoff`` runs the floorplan check.
+     - sign-off's goals; ``make check-floorplan PART=dlm8``
+   * - R6
+     - The landing checks covered none of dlm8's flow, and their time with
+       both parts was not measured.
+     - medium
+     - dlm8's flow to placement, floorplan checks and proof run in the
+       landing checks.
+     - the landing checks' time on a clean clone (README)
+   * - R7
+     - With no sign-off extraction the clock check read the typical SPEF at
+       slow (2.893 ns against 2.955 ns with the slow scale).
+     - low
+     - It falls back to the stage's SPEF of the same corner.
+     - ``make check-clock-tree`` before sign-off
+   * - R8
+     - The tap lattice was not fitted to the narrower core: the last tap
+       stood 369 um from the east edge.
+     - low
+     - A core whose last tap stands more than half a spacing from its east
+       edge gets one more a quarter spacing inside it (no-op on dlm).
+     - trial 4 in runs/dlm8_trials.rst
+   * - R9
+     - Strap counts and dlm's starting utilization in the plan were off;
+       the power goal of 53.9 mW is dlm's release figure.
+     - low
+     - The plan's figures are corrected. The goal stays as the target
+       sets it; the record gives dlm8's measured power against it.
+     - the plan; sign-off's power figure
+   * - R10
+     - The project's records did not cover the derivative.
+     - low
+     - Trials, release record, csv rows and this review.
+     - runs/dlm8_trials.rst, runs/signoff_dlm8.rst
+
+The reader found the outline's arithmetic, the macro rows and channels,
+the pin fit on the shorter edges (the east pins end at 33 um, as in dlm),
+the grid over the memories and the keep-out, the scan chains, tie cells and
+spares sound.
+
 Mutant survivors
 ----------------
 

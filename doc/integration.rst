@@ -233,6 +233,35 @@ against a tolerance of 20 ps. It also compares every instance of
 dlm_lvs.v, with its master, and every pin's net, supplies and ports
 included, with the final DEF in both directions.
 
+The 8-stream part dlm8
+----------------------
+
+dlm8 is the same engine at 8 tracked streams, for a chip that needs the
+smaller block. It keeps the module name ``dlm``, its ports, port budgets,
+clocks, modes, pin order, edges and layers, and it is a part of its own
+(``make ... PART=dlm8``, views in ``build/dlm8/handoff``), so a chip holds
+one or the other. What differs:
+
+==================  ===============================  ===============================
+Item                dlm                              dlm8
+==================  ===============================  ===============================
+outline             2,384.16 x 1,500.66 um           2,254.56 x 1,417.50 um
+keep-out (x)        1,092.08 to 1,292.08 um          1,027.28 to 1,227.28 um
+pin places          flow/dlm.pin_places              flow/dlm8.pin_places
+histogram memories  2 x 2P 512x32                    2 x 2P 256x32
+STREAMS             16                               8
+histogram words     512 each, 0x1000 and 0x2000      256 each
+statistics words    128 at 0x3000                    64
+==================  ===============================  ===============================
+
+The pins keep dlm's order and spacing on each edge. The west pins stand
+around the die's mid-height, so they sit 41.58 um lower than on dlm; the
+east pins stand at the same heights and the north pins at the same x. On
+dlm8 every histogram and statistics word of streams 8 to 15 ends with
+PSLVERR, as for any unmapped word, and events of those streams count as
+untracked. Software tells the parts apart by STREAMS. The figures of dlm8's
+release run are in runs/signoff_dlm8.rst.
+
 What the chip must not do
 -------------------------
 
