@@ -19,6 +19,26 @@ dlm,setup_slack_ns,0.648746
 dlm,synth_cells,24274
 dlm,timed_endpoints,60336
 dlm,wire_length_um,2.9377e+06
+dlm8,bench_cycles,3100
+dlm8,bench_events_per_kcycle,333
+dlm8,bench_g_events_per_kcycle,181
+dlm8,bench_g_window_end_ns,34463
+dlm8,bench_g_window_start_ns,8876
+dlm8,bench_x_window_end_ns,1.42642e+06
+dlm8,bench_x_window_start_ns,1.34872e+06
+dlm8,cell_area_um2,774562
+dlm8,core_area_um2,3.11659e+06
+dlm8,die_area_um2,3.19584e+06
+dlm8,excepted_endpoints,4704
+dlm8,exceptions,18
+dlm8,hold_slack_ns,0.122121
+dlm8,max_delays_ns,67.2
+dlm8,period_ns,8
+dlm8,power_mw,52.0834
+dlm8,setup_slack_ns,0.589971
+dlm8,synth_cells,21714
+dlm8,timed_endpoints,54281
+dlm8,wire_length_um,2.61688e+06
 dlm_eco,bench_cycles,3100
 dlm_eco,bench_events_per_kcycle,333
 dlm_eco,bench_g_events_per_kcycle,181
