@@ -11,6 +11,7 @@ release are in the README.
 ========  ==============  ==========================================================
 Release   Commit          Change
 ========  ==============  ==========================================================
+1.5       d1cdc2a         the 8-stream derivative dlm8; dlm unchanged
 1.4       303f136         full-layer revision: ties shared, transitions limited
 1.3.1     8450cd7         duplicate records can be turned off, a metal-only ECO
 1.3       257e9b4         release 1.2 in the RTL, spare cell groups
@@ -19,6 +20,32 @@ Release   Commit          Change
 1.0.1     b680d0d         power, IR drop and grid current over a sustained window
 1.0       d701bda         first release
 ========  ==============  ==========================================================
+
+Release 1.5
+-----------
+
+Release 1.5 adds ``dlm8``, the engine at 8 tracked streams with two 2P
+256x32 histogram memories and an outline of its own (2,254.56 x
+1,417.50 um), as a second part of the same sources (Plan, section
+Derivative at 8 streams). dlm is unchanged: at commit d1cdc2a its
+synthesized netlist and final DEF are release 1.4's byte for byte.
+
+- The stream count is the define ``DLM_N_STREAMS`` of the part's design
+  file (designs/dlm8.json); dlm's default stays 16.
+- ``make TARGET PART=dlm8`` builds and checks the derivative in
+  build/dlm8 with the same flow, constraints, own checks and views.
+- Five flow rules found on dlm8, each doing nothing on dlm: the registers
+  of the clock muxes are kept beside them, the divided clock's net is
+  dont_touch, a narrow core gets a tap near its east edge, the rows tree's
+  root stands at the statistics gap, and the ECO stage repairs x to its
+  target after hold repair.
+- The bench and the mode switch test take their streams from the part;
+  the bench checks STREAMS and the unbuilt streams' words.
+
+The release runs of commit d1cdc2a gave ``SIGNOFF PASS dlm8`` (setup
++0.590 ns in G and +0.948 ns in X at slow, hold +0.122 ns, G power
+52.083 mW, cell area 774,562 um2) and ``SIGNOFF PASS dlm`` with release
+1.4's figures (runs/signoff_dlm8.rst).
 
 Release 1.4
 -----------
@@ -412,6 +439,12 @@ Checks:
   run through LVS against the GDS.
 - The sign-off command is the project's sign-off, and no fault of the
   command is open.
+- dlm8's locked die bound is still the ceiling (3,365,712 um2) rather than
+  its outline; its own configuration holds the die exactly meanwhile.
+- The unit tests run at 16 streams; dlm8's units differ only in the
+  number of per-stream rows, which the bench covers at 8.
+- The X power window and the whole run were measured for dlm, not for
+  dlm8.
 
 Power figures:
 

@@ -73,3 +73,17 @@ release_1_4_run_1,signoff,x,1.032,0.00,0.110,,0,873499,runs/release_1_4_trials.r
 signoff_release_1_4,signoff,g,0.649,0.00,0.116,,0,865055,runs/signoff_release_1_4.rst
 signoff_release_1_4,signoff,x,0.973,0.00,0.116,,0,865055,runs/signoff_release_1_4.rst
 signoff_release_1_4,signoff,shift,16.540,0.00,0.119,,0,865055,runs/signoff_release_1_4.rst
+dlm8_trial_1,signoff timing,g,0.460,0.00,0.116,,,,runs/dlm8_trials.rst
+dlm8_trial_1,signoff timing,x,0.980,0.00,0.116,,,,runs/dlm8_trials.rst
+dlm8_trial_3,signoff timing,g,0.641,0.00,0.118,,,,runs/dlm8_trials.rst
+dlm8_trial_4,signoff timing,g,0.463,0.00,0.119,,,,runs/dlm8_trials.rst
+dlm8_trial_5,signoff timing,g,0.590,0.00,0.116,,,,runs/dlm8_trials.rst
+dlm8_trial_5,signoff timing,x,0.800,0.00,0.116,,,,runs/dlm8_trials.rst
+dlm8_trial_7,signoff timing,g,0.590,0.00,0.122,,,,runs/dlm8_trials.rst
+dlm8_trial_7,signoff timing,x,0.948,0.00,0.122,,,,runs/dlm8_trials.rst
+signoff_release_1_5_dlm8,signoff,g,0.590,0.00,0.122,,0,774562,runs/signoff_dlm8.rst
+signoff_release_1_5_dlm8,signoff,x,0.948,0.00,0.122,,0,774562,runs/signoff_dlm8.rst
+signoff_release_1_5_dlm8,signoff,shift,15.883,0.00,0.123,,0,774562,runs/signoff_dlm8.rst
+signoff_release_1_5_dlm,signoff,g,0.649,0.00,0.116,,0,865055,runs/signoff_dlm8.rst
+signoff_release_1_5_dlm,signoff,x,0.973,0.00,0.116,,0,865055,runs/signoff_dlm8.rst
+signoff_release_1_5_dlm,signoff,shift,16.540,0.00,0.119,,0,865055,runs/signoff_dlm8.rst

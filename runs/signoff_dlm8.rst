@@ -106,7 +106,7 @@ DRC markers, LVS                  0, clean              0, clean
 global-route overflow             none                  none
 mutants; coverage                 29/30, 20/20;         29/30, 20/20;
                                   99.73 / 99.33%        99.73 / 99.33%
-landing checks                    see below             see below
+landing checks (both parts)       17.8 min              17.8 min
 ================================  ====================  ====================
 
 Neither global route wrote its congestion report, and detailed routing
@@ -115,3 +115,23 @@ ended with no violation on either part.
 dlm8's worst VDD drop, 2.11 mV, stands at the clock mux registers beside
 the west edge, which trial 2 moved back there; it is within the 3% limit
 by a factor of 17.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of commit 3d1471f (the release commit and
+its records) with an empty HOME passed in 1,070 s (17.8 min), with dlm8's
+lock, design check and bench, its flow to placement with the floorplan
+checks and its equivalence proof beside dlm's, and nothing else running.
+The last landing with dlm alone took 894 s (14.9 min).
+
+What was not run or stays open
+------------------------------
+
+- The delayed mode-switch simulation of each part (``check-modeswitch-sdf``
+  and ``dlm8-check-modeswitch-sdf`` in ``signoff/pending``).
+- dlm8's power in the X window and over the whole run was not measured.
+- A noise analysis of the shared tie nets and the kit's strict antenna
+  deck were not run, as for dlm.
+- The locked die bound of dlm8 is still the ceiling of 3,365,712 um2; its
+  outline of 3,195,839 um2 is held by its own configuration.

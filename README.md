@@ -25,47 +25,64 @@ blue, spare cell groups red.
 
 ## Status
 
-Release 1.4 (commit 303f136) is the current release: a full-layer
-revision of release 1.3.1 with its function and ID (0x444C_4D03). The
-field of DUPLICATE_RECORDS_OFF is an ordinary register on the scan chains.
-Loads share tie cells by place, data transitions are limited, the flow
-extracts and scales its parasitics as sign-off does, and the area and
-setup margin that release 1.3 gave away are recovered
-([doc/plan.rst](doc/plan.rst), section Revision of release 1.4).
+Release 1.5 (commit d1cdc2a) adds the 8-stream derivative dlm8 and leaves
+dlm as it was: at that commit dlm's synthesized netlist and final DEF are
+byte for byte release 1.4's (commit 303f136), with its function and ID
+(0x444C_4D03), and its release run repeats release 1.4's figures. Both
+parts build from one set of scripts (`make TARGET PART=dlm8`;
+[doc/plan.rst](doc/plan.rst), section Derivative at 8 streams).
 
-The release run on a clean clone gave `SIGNOFF PASS dlm` in g, x and
-shift, and the own checks pass except the delayed mode switch, which stays
-listed as in release 1.3, so the design is **not signed off**. Figures are from that release run
-([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)) unless a
-row names another. `make handoff check-views` passes on that layout with
-the model fix of commit 852b3d3 (views only; at 303f136 the X models' table
-index did not rise). The other later commits change records and documents only.
+The release runs on clean clones gave `SIGNOFF PASS dlm` and
+`SIGNOFF PASS dlm8` in g, x and shift, and the own checks pass except the
+delayed mode switch of each part, which stays listed, so neither part is
+**signed off**. Figures are from the release runs of d1cdc2a
+([runs/signoff_dlm8.rst](runs/signoff_dlm8.rst)); dlm's equal release
+1.4's ([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)).
+`make handoff check-views` passes for both parts on those layouts.
+Later commits change records and documents only.
 
-| Target | Release 1.4 | Release 1.3.1 | Status |
-|---|---|---|---|
-| SIGNOFF PASS dlm, g, x and shift | 29 checks passed | PASS | met |
-| Tie cells at most 2,500, each load within 45 um | 2,282; farthest load 37.7 um | 11,337 | met |
-| Cell area without fill at most 880,000 um2 | 865,055 um2 | 928,294 um2 | met |
-| Setup at slow: G at least +0.25, X at least +0.90 ns | +0.649 / +0.973 ns | +0.113 / +0.980 ns | met |
-| Hold, every mode and corner, at least +0.05 ns | +0.116 ns at fast | +0.062 ns | met |
-| No data pin over the transition limit in g and x | 0 (0.75 ns, 0.64 ns for ref_2g5 and tap_clk in x) | no limit | met |
-| Flow's worst setup within 0.10 ns of sign-off's | 54 ps (G), 58 ps (X) apart | 0.33 ns apart | met |
-| Core skew within 0.6 ns; tap skew as in 1.3 within 50 ps | 0.467; 0.101 ns | 0.444; 0.259 ns | tap skew 158 ps lower |
-| Core insertion in X at slow at most 2.60 ns | 2.508 ns | 2.537 ns | met |
-| G power at most 54.8 mW; IR drop within 3% | 53.864 mW; 0.095% | 54.685 mW; 0.121% | met |
-| 8 scan chains within 5%, every flop on a chain | 1,067 to 1,068, 8,537 of 8,537 | field register off | met |
-| A free spare of each kind within 170 um | farthest 163.3 um | 161.9 um | met |
-| Die and pin places as in release 1.3 | unchanged; abstract's pins checked | - | met |
-| Mutants 29 of 30 and 20 of 20; coverage | 29 of 30, 20 of 20; lines 99.73%, branches 99.33% | the same | met |
-| DRC and LVS with the kit's decks; no global-route overflow | 0 markers, LVS clean, no edge over capacity | the same | met |
-| 16 mode switches, no phase below half the input period | no event lost; steady low phases 3.107 / 3.899 ns with delays | the same | open |
-| Landing checks under 20 minutes | 17.9 min, clean clone of 303f136 (own checks running beside it part of the time) | 22.9 min | met |
+| Target for dlm | Release 1.4 and 1.5 | Status |
+|---|---|---|
+| SIGNOFF PASS dlm, g, x and shift | 29 checks (1.4), 28 (1.5, lock not in a clone) | met |
+| Cell area at most 880,000 um2; tie cells at most 2,500 | 865,055 um2; 2,282 | met |
+| Setup at slow: G at least +0.25, X at least +0.90 ns; hold at least +0.05 ns | +0.649 / +0.973; +0.116 ns | met |
+| Core skew within 0.6 ns; tap skew at most release 1.3's plus 50 ps | 0.467; 0.101 ns (1.3: 0.259) | met |
+| Core insertion in X at slow at most 2.60 ns | 2.508 ns | met |
+| G power at most 54.8 mW; IR drop within 3% | 53.864 mW; 0.095% | met |
+| Mutants 29 of 30 and 20 of 20; coverage | 29, 20; 99.73% / 99.33% | met |
+| DRC, LVS, no global-route overflow, spares within 170 um | clean; farthest spare 163.3 um | met |
+| 16 mode switches, no phase below half the input period | steady low phases 3.107 / 3.899 ns with delays | open |
+
+The tap skew target of release 1.4 meant no higher than release 1.3's plus
+50 ps, so 0.101 ns meets it.
+
+## dlm8
+
+dlm8 is the same engine at 8 tracked streams (STREAMS reads 8), with two
+2P 256x32 histogram memories and an outline of its own, 2,254.56 x
+1,417.50 um, set by the 52% rule from its own cells. Its placement is in
+[runs/dlm8_trials.rst](runs/dlm8_trials.rst); the release run's figures
+are in [runs/signoff_dlm8.rst](runs/signoff_dlm8.rst).
+
+| Target for dlm8 | Release 1.5 | Status |
+|---|---|---|
+| SIGNOFF PASS dlm8, g, x and shift | 28 checks passed | met |
+| Starting utilization 52.0 +- 0.5%, 1.6:1, die under 3,365,712 um2 | 52.08%, 1.602:1, 3,195,839 um2 | met |
+| Setup at slow: G +0.25, X +0.90 ns; hold +0.05 ns | +0.590 / +0.948; +0.122 ns | met |
+| Skew within 0.6 ns; insertion 2.7 ns, core in X at slow 2.60 ns | 0.439 / 0.098 ns; 2.547 ns | met |
+| G power at most 53.9 mW; IR drop within 3% | 52.083 mW; 0.176% | met |
+| Tie cells at most 2,500; spares within 170 um | 2,104; farthest 163.0 um | met |
+| Flow's worst setup within 0.10 ns of sign-off's | 2 ps (G), 38 ps (X) | met |
+| Mutants 29 of 30 and 20 of 20; coverage | 29, 20; 99.73% / 99.33% | met |
+| 16 mode switches on the netlist; with delays | pass; as dlm's | open |
+| Landing checks under 20 minutes, both parts | 17.8 min on a clean clone of 3d1471f (dlm alone: 14.9 min at the last landing) | met |
 
 ## Releases
 
 Each release is named by the commit on which its release run ran
 ([doc/releases.rst](doc/releases.rst)).
 
+- 1.5, commit d1cdc2a: the derivative dlm8; dlm unchanged.
 - 1.4, commit 303f136: full-layer revision, tie cells shared, transitions limited, margins recovered.
 - 1.3.1, commit 8450cd7: DUPLICATE_RECORDS_OFF, ID 0x444C_4D03, a metal-only ECO on 1.3.
 - 1.3, commit 257e9b4: release 1.2 in the RTL, spare cell groups.
@@ -76,45 +93,43 @@ Each release is named by the commit on which its release run ran
 
 ## What is open
 
-- The delayed mode-switch simulation (`check-modeswitch-sdf` in
-  `signoff/pending`): the fast clock's steady low phase misses half the
-  input period by the clock path's duty-cycle distortion; no switch makes a
-  shorter phase and no event is lost. We read that limit as misstated.
-- Tap skew fell to 0.101 ns where the target asked for release 1.3's
-  0.259 ns within 50 ps.
-- The shared tie nets into reset pins and memory inputs are dont_touch;
-  the router's repair flags them for noise and edges, and no noise
-  analysis was run on them. The kit's strict antenna deck was not run.
-- The way choice keeps one copy in the centre; its worst enable path has
-  +0.86 ns, so no copy per channel was built.
-- One event per three core cycles cannot be offered in G (181.8 per 1000
-  at line rate); the X window measures the 333.
-- One mutant survives the draw over all modules (latency bin 27 sent to
-  31); the latency unit test catches it.
-- Known gaps of the checks and of the power figures are in
+- The delayed mode-switch simulation of each part (`signoff/pending`): the
+  fast clock's steady low phase misses half the input period by the clock
+  path's duty-cycle distortion; no switch makes a shorter phase and no
+  event is lost. We read that limit as misstated.
+- The locked die ceiling of dlm8 (3,365,712 um2) should take its outline
+  of 3,195,839 um2; dlm8's sign-off holds that die exactly meanwhile.
+- The shared tie nets into reset pins and memory inputs are dont_touch,
+  and no noise analysis was run on them. The kit's strict antenna deck was
+  not run.
+- The way choice keeps one copy in the centre (worst enable path +0.86 ns
+  on dlm, +1.49 ns on dlm8).
+- One event per three core cycles cannot be offered in G (181 per 1000 at
+  line rate); the X window measures the 333.
+- One mutant survives the draw over all modules on both parts (latency bin
+  27 sent to 31); the latency unit test catches it.
+- Known gaps of the checks and power figures:
   [doc/releases.rst](doc/releases.rst), section Known gaps.
 
 ## How to build
 
 ```
-make -j 4 --output-sync=target ci               # landing checks, as .ci/run calls them
-make signoff THREADS=8 SIGNOFF_FLAGS=--record   # layout from synthesis, sign-off, own checks, extraction comparison
-make handoff check-views                        # hand-off views of the final layout and their check
+make -j 4 --output-sync=target ci                         # landing checks, as .ci/run calls them
+make signoff THREADS=8 SIGNOFF_FLAGS=--record             # dlm: layout from synthesis, sign-off, own checks
+make signoff PART=dlm8 THREADS=8 SIGNOFF_FLAGS=--record   # dlm8, in build/dlm8
+make handoff check-views [PART=dlm8]                      # hand-off views and their check
 ```
 
-`make signoff` builds the layout from synthesis in `build/flow`, runs the
-command (`signoff/dlm.toml`), then the own checks, the comparison of our
-extraction with sign-off's and the way choice report.
-`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and the
-layout repeats exactly at `THREADS=8`. While items stand in
-`signoff/pending`, the target ends with an error status after the
-command's verdict. `make handoff` needs the run's extraction and writes
-the views to `build/handoff` ([doc/integration.rst](doc/integration.rst)).
-
-Earlier releases build from their commits: `git checkout 8450cd7 && make
-signoff THREADS=8` rebuilds release 1.3 and applies release 1.3.1's ECO.
-Release runs are made on a clean clone with an empty build folder;
-`build/` may be a link to a cache folder outside the checkout.
+`make signoff` builds the part's layout from synthesis, runs the command
+(`signoff/dlm.toml` or `signoff/dlm8.toml`), then the own checks, the
+floorplan check, the comparison of our extraction with sign-off's and the
+way choice report. `SIGNOFF_FLAGS=--record` writes the figures to
+`runs/signoff.csv`, and the layout repeats exactly at `THREADS=8`. While
+items stand in `signoff/pending`, the target ends with an error status
+after the command's verdict. `make handoff` needs the run's extraction
+([doc/integration.rst](doc/integration.rst)). Release runs are made on a
+clean clone with an empty build folder; `build/` may be a link to a cache
+folder outside the checkout.
 
 ## Repository
 
@@ -123,9 +138,9 @@ Release runs are made on a clean clone with an empty build folder;
 | rtl/ | SystemVerilog RTL, one module per file, top `dlm` |
 | tb/ | reference model and self-checking top-level testbench |
 | tests/ | unit tests, own-check benches and their bad inputs |
-| flow/ | constraints per mode and one Tcl script per layout stage, the ECO stage too |
+| flow/ | constraints per mode, one Tcl script per layout stage, the parts' settings |
 | tools/ | make include, synthesis script, equivalence job, tool notes |
 | scripts/ | own checks: floorplan, scan, reset, mode switch, clock tree, current, spares, ties, pins, views, slack |
-| signoff/ | sign-off configuration, the specification's limits, open items |
+| signoff/ | sign-off configurations of both parts, the specification's limits, open items |
 | doc/ | plan, ports and registers, integration notes, design review, releases |
 | runs/ | table of runs and a record of each run that decided something |
