@@ -1305,9 +1305,7 @@ netlist:
   rows it would be 51.92% and 1.598:1; 369 rows give 52.06%, nearer the
   target.
 - With the margins of 10.08 and 11.34 um the die is 2,254.56 x 1,417.50 um,
-  3,195,839 um2. That is 5.0% under the ceiling of the limits
-  (3,365,712 um2), which used dlm's cell area at freeze. The limits should
-  take this die.
+  3,195,839 um2, which the limits hold (at most 3,195,840 um2).
 
 The floorplan check measures the starting utilization on the first
 floorplan with its scan flops, before any repair or tie cell. It must be

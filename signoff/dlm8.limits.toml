@@ -125,8 +125,8 @@ load_ff = 20
 figure = "bench_min_events_per_kcycle"
 min = 333
 
-# GOALS: the outline at 52% starting utilization and 1.6:1 is at most that of
-# the 16-stream cell area at freeze (0.708 mm2) with the 8-stream memories
+# GOALS: the outline fixed at RTL freeze, 52% starting utilization at 1.6:1
+# (die 2,254.56 x 1,417.50 um)
 [[goal]]
 figure = "die_area_um2"
-max = 3365712
+max = 3195840
