@@ -402,8 +402,8 @@ change MODE.
 
 At a switch the taps drop the frame they are receiving and ignore their
 pins for four tap cycles from the first cycle in which they run in the new
-mode, then look for a new frame. The time counter may take one or two steps
-of the old mode's size after the switch.
+mode, then look for a new frame. The time counter steps by the new mode's
+size from the first tap_clk edge of the new source.
 Every event already in an event FIFO is kept and processed. The time counter
 stops while tap_clk is stopped, so a latency measured across a switch reads
 short by at most the pause.

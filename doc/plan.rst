@@ -511,6 +511,11 @@ Clock structure
 - The mux state has no asynchronous reset. While rst_n is low the muxes
   are asked for ref_1g and reach it through the normal handover, which
   settles from any start state because both references always run.
+- The tap domain takes its mode from the tap mux's ref_2g5 enable. It
+  rises one ref_2g5 edge before the first tap_clk edge from ref_2g5 and
+  falls at the last one, always while the ref_1g gate is shut, so the time
+  step, the lane framing and the four quiet cycles start with the new
+  source.
 - In shift, scan_mode holds the first gate open through its test enable
   and shuts the second, so every tree carries exactly one scan_clk path.
 
@@ -591,15 +596,20 @@ Crossings
    * - apb_clk and core_clk, register and memory access
      - toggle request and acknowledge through synchronizers, held address
        and data qualified by them
-   * - apb_clk to tap_clk, tap roles and mode
-     - enable and mode through synchronizers, roles qualified by the enable
+   * - apb_clk to tap_clk, tap roles
+     - enable through a synchronizer, roles qualified by it; each tap keeps
+       its role while the enable is low
+   * - tap mux to tap_clk, mode
+     - the mux's ref_2g5 enable, which changes only while the ref_1g gate
+       is shut, so the tap domain changes mode with its first edge from the
+       new source (timed with tap_clk in X)
    * - apb_clk to the mux domains
      - select through synchronizers inside each mux
    * - mux domains to apb_clk
      - mux status through synchronizers
    * - rst_n to tap_clk and core_clk, apb_rst_n to apb_clk
      - asynchronous assertion, synchronized release
-   * - rst_n to apb_clk, apb_rst_n to core_clk
+   * - rst_n to apb_clk, apb_rst_n to core_clk and tap_clk
      - assertion and release synchronized, applied as a synchronous clear
 
 Constraints
@@ -624,8 +634,8 @@ rst_n          taps, time base, event FIFOs, core and record FIFO reset
                asynchronously, released through a synchronizer per domain.
                The muxes return to ref_1g through the normal handover. The
                APB end of the handshake is cleared synchronously.
-apb_rst_n      APB domain reset (MODE to G, every tap off, so the clocks move
-               to G). The core end of the handshake is cleared
+apb_rst_n      APB domain reset (MODE to G, so the clocks move to G). The
+               core end of the handshake and every tap's role are cleared
                synchronously. Memories, counters and the pending table keep
                their contents.
 both           all of the above

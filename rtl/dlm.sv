@@ -73,6 +73,7 @@ module dlm #(
   logic core_rst_n;
   logic apb_rst_n_int;
   logic core_apb_reset;    // apb_rst_n seen in core_clk, synchronous clear
+  logic tap_apb_reset;     // apb_rst_n seen in tap_clk, synchronous clear
   logic apb_core_reset;    // rst_n seen in apb_clk, synchronous clear
 
   dlm_clocks u_clocks (
@@ -88,6 +89,7 @@ module dlm #(
     .mode_x_active (mode_x_active),
     .mode_switching(mode_switching),
     .tap_clk       (tap_clk),
+    .tap_mode_x    (mode_x_tap),
     .core_clk      (core_clk),
     .core_clk_out  (core_clk_out)
   );
@@ -103,6 +105,7 @@ module dlm #(
     .core_rst_n    (core_rst_n),
     .apb_rst_n     (apb_rst_n_int),
     .core_apb_reset(core_apb_reset),
+    .tap_apb_reset (tap_apb_reset),
     .apb_core_reset(apb_core_reset)
   );
 
@@ -114,7 +117,7 @@ module dlm #(
   logic          rxer       [4];
   logic [7:0]    tap_roles;       // apb domain, qualified by tap_roles_en
   logic          tap_roles_en;
-  logic          mode_x_tap;
+  logic          mode_x_tap;      // tap_clk runs on ref_2g5
   logic [47:0]   time_now;
   logic [25:0]   coarse_gray;
   logic          time_load_toggle;  // core domain
@@ -136,13 +139,6 @@ module dlm #(
   assign rxer[2] = tap2_rxer;
   assign rxer[3] = tap3_rxer;
 
-  dlm_sync u_sync_mode_tap (
-    .clk  (tap_clk),
-    .rst_n(tap_rst_n),
-    .d    (mode_x_req),
-    .q    (mode_x_tap)
-  );
-
   dlm_timebase u_timebase (
     .clk         (tap_clk),
     .rst_n       (tap_rst_n),
@@ -160,6 +156,7 @@ module dlm #(
       .rst_n       (tap_rst_n),
       .scan_en     (scan_en),
       .mode_x      (mode_x_tap),
+      .apb_reset   (tap_apb_reset),
       .role_en     (tap_roles_en),
       .role        (tap_roles[2*t +: 2]),
       .rxd         (rxd[t]),

@@ -256,7 +256,9 @@ module dlm_apb #(
   // A write drops tap_roles_en, changes tap_roles two cycles later and raises
   // the enable one cycle after that. Taps run at 125 MHz or more, so their
   // two-flop synchronizer has seen the enable low within 24 ns, well inside
-  // the 40 ns before the roles move.
+  // the 40 ns before the roles move. A tap keeps its role while it sees the
+  // enable low and takes the new one within 24 ns of the enable's rise, 84 ns
+  // after the write.
   logic [1:0] role_step;
 
   always_ff @(posedge clk or negedge rst_n) begin

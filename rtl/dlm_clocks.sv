@@ -12,6 +12,7 @@ module dlm_clocks (
   output logic mode_x_active,   // apb domain
   output logic mode_switching,  // apb domain
   output logic tap_clk,
+  output logic tap_mode_x,      // tap_clk runs on ref_2g5, read in the tap domain
   output logic core_clk,
   output logic core_clk_out
 );
@@ -94,6 +95,14 @@ module dlm_clocks (
   );
 
   assign core_clk_out = core_clk;
+
+  // MODE OF THE TAP DOMAIN
+  // The tap mux's enable of ref_2g5 changes only while the ref_1g gate is
+  // shut, at a ref_2g5 edge: it rises one edge before the first tap_clk edge
+  // from ref_2g5 and falls at the last one, which still sees it high. So the
+  // tap domain's step, framing and quiet window change at the first edge
+  // from the new source.
+  assign tap_mode_x = tap_on_2g5;
 
   // STATUS TO THE APB DOMAIN
   logic both_on_1g;

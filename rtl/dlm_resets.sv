@@ -10,6 +10,7 @@ module dlm_resets (
   output logic core_rst_n,
   output logic apb_rst_n,
   output logic core_apb_reset,  // synchronous clear, core_clk
+  output logic tap_apb_reset,   // synchronous clear, tap_clk
   output logic apb_core_reset   // synchronous clear, apb_clk
 );
 
@@ -55,6 +56,13 @@ module dlm_resets (
     .rst_n(1'b1),
     .d    (!apb_rst_n_pin),
     .q    (core_apb_reset)
+  );
+
+  dlm_sync u_sync_apb_in_tap (
+    .clk  (tap_clk),
+    .rst_n(1'b1),
+    .d    (!apb_rst_n_pin),
+    .q    (tap_apb_reset)
   );
 
   dlm_sync u_sync_core_in_apb (

@@ -6,6 +6,7 @@ module dlm_tap
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              mode_x,
+  input  logic              apb_reset,    // synchronous clear, turns the tap off
   input  logic              role_en,      // apb domain
   input  logic [1:0]        role,         // apb domain, qualified by role_en
   input  logic [15:0]       rxd,
@@ -94,8 +95,9 @@ module dlm_tap
   end
 
   // ROLE
-  // The role is taken only while the synchronized enable is high, and the
-  // tap is off from the cycle after the enable is seen low.
+  // The role is taken while the synchronized enable is high and kept while
+  // it is low, so a write that leaves this tap's role as it was never turns
+  // it off. An APB reset turns it off.
   logic       role_en_sync;
   logic [1:0] role_q;
   logic       active;
@@ -110,10 +112,10 @@ module dlm_tap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       role_q <= '0;
+    end else if (apb_reset) begin
+      role_q <= '0;
     end else if (role_en_sync) begin
       role_q <= role;
-    end else begin
-      role_q <= '0;
     end
   end
 

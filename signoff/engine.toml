@@ -30,6 +30,12 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # CROSSINGS
 [[crossing]]
 scheme = "other"
+from = ["u_clocks.u_tap_mux.on1"]
+to = ["g_tap[*].u_tap.*", "u_timebase.*"]
+modes = ["g"]
+reason = "the tap mux's ref_2g5 enable is the tap domain's mode; it changes only at ref_2g5 edges while the mux's ref_1g gate is shut, so no tap_clk edge from ref_1g sees it move, and in x it is timed with tap_clk; the mode-step unit test checks the step and quiet window at each tap_clk edge across switches"
+[[crossing]]
+scheme = "other"
 from = ["rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "in shift the raw reset pins bypass the reset synchronizers"
