@@ -29,11 +29,11 @@ ci-units: unit-hist unit-latency unit-latency-sim unit-latency-case \
   unit-pending-bank unit-pending-bank-sim unit-pending-bank-case unit-record unit-record-case
 ci: ci-function ci-function-dlm8 ci-flow ci-flow-dlm8 ci-units doc
 
-# The derivative's flow to placement with its checks and its proof, in its
-# own build folder.
+# The derivative's flow to placement with its checks, its proof and the
+# early sign-off of its placed DEF, in its own build folder.
 .PHONY: ci-flow-dlm8
 ci-flow-dlm8:
-	$(MAKE) --no-print-directory PART=dlm8 check-place check-floorplan check-floorplan-case equiv
+	$(MAKE) --no-print-directory PART=dlm8 check-place check-floorplan check-floorplan-case equiv early
 
 # Lock, design, bench, coverage and mutants by the sign-off command, in a
 # folder of its own. The derivative's lock, design and bench at 8 streams

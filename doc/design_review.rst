@@ -728,9 +728,9 @@ sign-off configuration. D1 to D4 were known before the plan was written.
        minutes with dlm.
      - medium
      - The landing checks run dlm8's lock, design check and bench, and its
-       flow to placement with the floorplan checks and the equivalence
-       proof, beside dlm's. Coverage, mutants and layout run in its
-       sign-off.
+       flow to placement with the floorplan checks, the equivalence proof
+       and the early sign-off of the placed DEF, beside dlm's. Coverage,
+       mutants and the routed layout run in its sign-off.
      - the landing checks' time on a clean clone (README)
    * - D4
      - The size check fails only above 1.5 times the cells setting, so a
@@ -782,8 +782,8 @@ sign-off configuration. D1 to D4 were known before the plan was written.
      - The landing checks covered none of dlm8's flow, and their time with
        both parts was not measured.
      - medium
-     - dlm8's flow to placement, floorplan checks and proof run in the
-       landing checks.
+     - dlm8's flow to placement, floorplan checks, proof and early sign-off
+       run in the landing checks.
      - the landing checks' time on a clean clone (README)
    * - R7
      - With no sign-off extraction the clock check read the typical SPEF at

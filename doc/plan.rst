@@ -1446,8 +1446,9 @@ Verification
   picked a stream by a number of 8 or more take it relative to half of the
   streams, which leaves every run of dlm as it was (Design review, D1).
 - The landing checks run dlm8's lock, design check and testbench at 8
-  streams beside dlm's; its coverage, mutants and layout run in its
-  sign-off.
+  streams beside dlm's, and its flow to placement with the floorplan
+  checks, the equivalence proof and the early sign-off of the placed DEF.
+  Its coverage, mutants and routed layout run in its sign-off.
 - Own checks, views and reports run on dlm8 from the same targets.
 
 Verification plan
