@@ -69,6 +69,7 @@ module dlm #(
   logic mode_x_req;        // MODE register, apb domain
   logic mode_x_active;     // muxes settled on the X sources, apb domain
   logic mode_switching;    // a switch is in progress, apb domain
+  logic mode_x_tap;        // tap_clk runs on ref_2g5
   logic tap_rst_n;
   logic core_rst_n;
   logic apb_rst_n_int;
@@ -117,7 +118,6 @@ module dlm #(
   logic          rxer       [4];
   logic [7:0]    tap_roles;       // apb domain, qualified by tap_roles_en
   logic          tap_roles_en;
-  logic          mode_x_tap;      // tap_clk runs on ref_2g5
   logic [47:0]   time_now;
   logic [25:0]   coarse_gray;
   logic          time_load_toggle;  // core domain
