@@ -26,7 +26,8 @@ CI_FUNCTION_THREADS := 9
 .PHONY: ci ci-flow ci-units
 ci-flow: check-place check-floorplan check-floorplan-case equiv early unit-clk-mux
 ci-units: unit-hist unit-latency unit-latency-sim unit-latency-case \
-  unit-pending-bank unit-pending-bank-sim unit-pending-bank-case unit-record unit-record-case
+  unit-pending-bank unit-pending-bank-sim unit-pending-bank-case unit-record unit-record-case \
+  unit-modestep unit-modestep-sim unit-modestep-case
 ci: ci-function ci-function-dlm8 ci-flow ci-flow-dlm8 ci-units doc
 
 # The derivative's flow to placement with its checks, its proof and the

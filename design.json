@@ -80,7 +80,8 @@
       "+test=clear",
       "+test=aging",
       "+test=xlatency",
-      "+test=floor"
+      "+test=floor",
+      "+test=roles"
     ]
   },
   "spec": "doc/interface.rst",

@@ -116,7 +116,15 @@ module dlm_tb;
   // ---------------------------------------------------------------
   // CLOCKS
   // ---------------------------------------------------------------
-  bit clocks_started;
+  bit  clocks_started;
+  real apb_slip;   // added once to the next apb_clk phase, which moves its edges against the references
+
+  function automatic real take_apb_slip();
+    real slip;
+    slip     = apb_slip;
+    apb_slip = 0.0;
+    return slip;
+  endfunction
 
   initial begin
     ref_1g  = 0;
@@ -132,7 +140,7 @@ module dlm_tb;
       end
       begin
         #(real'(random_range(0, 199)) / 10.0);
-        forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+        forever #(APB_PERIOD / 2.0 + take_apb_slip()) apb_clk = ~apb_clk;
       end
       forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
     join_none
@@ -361,6 +369,8 @@ module dlm_tb;
 
   bit          tb_x;               // the bench drives taps on ref_2g5
   longint      tick_ts;            // time counter at the last tap edge, bench view
+  realtime     tick_time;          // when that edge came
+  realtime     sfd_pin_time [4];   // when the last start frame delimiter of each tap was driven
   int          epoch;              // mode switches so far
   longint      epoch_cost [int];   // counter units spent in each switch
 
@@ -626,6 +636,7 @@ module dlm_tb;
     f.role   = tb_role[t];
     f.epoch  = epoch;
     frames[cur_id[t]] = f;
+    sfd_pin_time[t] = $realtime + 1.0;
   endfunction
 
   function automatic longint span_cost(int from_epoch, int to_epoch);
@@ -747,8 +758,9 @@ module dlm_tb;
     bit [9:0] lane0;
     bit [9:0] lane1;
     longint   edge_ts;
-    tick_ts += tick_step();
-    edge_ts  = tick_ts + tick_step();
+    tick_ts  += tick_step();
+    tick_time = $realtime;
+    edge_ts   = tick_ts + tick_step();
     while (guard_release.size() > 0 && guard_release[0].when <= tick_ts) begin
       if (guard_pending[guard_release[0].set] > 0) guard_pending[guard_release[0].set]--;
       void'(guard_release.pop_front());
@@ -928,6 +940,7 @@ module dlm_tb;
   bit          drops_allowed;
   bit          loose_records;
   int          records_seen;
+  int          records_of [MAX_STREAMS];
   int          duplicate_records_seen;
   bit          hold_valid;
   bit [63:0]   hold_data;
@@ -984,6 +997,7 @@ module dlm_tb;
       fail($sformatf("record with unknown bits %h", data));
       return;
     end
+    records_of[data[63:60]]++;
     if (loose_records) begin
       key = {data[63:60], data[55:32]};
       if (!loose.exists(key) || !loose[key].has_ingress || !loose[key].has_egress) begin
@@ -3388,6 +3402,287 @@ module dlm_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // TAP ROLES: writes that keep a role, writes that change it, apb_rst_n
+  // ---------------------------------------------------------------
+  localparam bit [7:0] ROLES_BASE = 8'h81;   // tap 0 ingress, tap 3 egress
+  localparam real      ROLES_SETTLED_NS = 100.0;  // frames this long after a write follow its roles
+
+  bit [31:0] role_counts [COUNTERS];   // counters as last read by the roles test
+  int        roles_lost;
+
+  task automatic read_role_counts();
+    for (int c = 0; c < COUNTERS; c++) read_ok(counter_address(c), role_counts[c]);
+  endtask
+
+  task automatic expect_change(input int c, input int expected, input string when);
+    bit [31:0] value;
+    bit [31:0] change;
+    read_ok(counter_address(c), value);
+    change = value - role_counts[c];
+    role_counts[c] = value;
+    if (change != 32'(expected)) fail($sformatf("%s: %s rose by %0d, expected %0d", when, counter_name(c), change, expected));
+  endtask
+
+  // inserts, lookups, matches and misses, with no FIFO drop
+  task automatic expect_changes(input string when, input int ingress, input int egress, input int matched,
+                                input int unmatched);
+    expect_change(C_INGRESS, ingress, when);
+    expect_change(C_EGRESS, egress, when);
+    expect_change(C_MATCHES, matched, when);
+    expect_change(C_UNMATCHED, unmatched, when);
+    expect_change(C_FIFO_DROP, 0, when);
+  endtask
+
+  task automatic expect_records(input int stream, input int earlier, input int expected, input string when);
+    if (records_of[stream] - earlier != expected)
+      fail($sformatf("%s: %0d records of stream %0d, expected %0d", when, records_of[stream] - earlier, stream, expected));
+  endtask
+
+  // the slot of the first byte that the bench drives at or after a given time, 1 ns after a tap edge
+  function automatic longint slot_driven_at(realtime when);
+    real    period;
+    longint edges;
+    period = tb_x ? REF_2G5_PERIOD : ref_1g_period;
+    edges  = longint'($ceil((when - 1.0 - tick_time) / period - 0.001));
+    return tick_ts + tick_step() * (edges + 1);
+  endfunction
+
+  // Waits for an apb_clk rise P at which a local write that starts there ends at P + 40 ns, with that end plus
+  // the offset falling where the bench drives a tap byte. Returns 1 ns after P. Each miss slips apb_clk, which runs
+  // on its own source, so any offset is reached.
+  task automatic align_write(input real offset_ns, output realtime write_end);
+    real period;
+    real residual;
+    period = tb_x ? REF_2G5_PERIOD : ref_1g_period;
+    forever begin
+      @(posedge apb_clk);
+      #1;
+      write_end = $realtime - 1.0 + 2.0 * APB_PERIOD;
+      residual  = write_end + offset_ns - (tick_time + 1.0);
+      residual  = residual - period * $floor(residual / period);
+      if (residual < 0.01 || residual > period - 0.01) break;
+      apb_slip = -residual - APB_PERIOD;
+      apb_slip = apb_slip - period * $floor(apb_slip / period);
+    end
+  endtask
+
+  // one frame on each of the taps, its start frame delimiter driven at the given time, in lane 1 in X if asked
+  function automatic void frames_at(input bit [3:0] taps, input bit [15:0] sid, input bit [31:0] seq, input realtime sfd_time,
+                                    input bit lane1);
+    frame_t f;
+    f = probe(sid, seq);
+    f.start_ts = slot_driven_at(sfd_time) + ((tb_x && lane1) ? 32 : 0) - longint'(f.preamble) * byte_step() - 10;
+    for (int t = 0; t < 4; t++) begin
+      if (taps[t]) directed[t].push_back(f);
+    end
+  endfunction
+
+  task automatic wait_frames_sent();
+    while (!loops_empty() || !taps_idle()) wait_taps(1);
+  endtask
+
+  // A TAP_ROLE write whose end is followed by the same frame on the given taps. Returns once the frames are out,
+  // with the start frame delimiter's distance from the end of the write.
+  task automatic role_write_with_frames(input bit [7:0] roles, input real offset_ns, input bit [3:0] taps,
+                                        input bit [15:0] sid, input bit [31:0] seq, input bit lane1,
+                                        output real placed_ns);
+    realtime   write_end;
+    bit [31:0] unused;
+    bit        error;
+    int        first;
+    align_write(offset_ns, write_end);
+    frames_at(taps, sid, seq, write_end + offset_ns, lane1);
+    apb_access(1, A_TAP_ROLE, {24'd0, roles}, unused, error, 1);
+    if (error) fail($sformatf("TAP_ROLE write of 0x%h ended with PSLVERR", roles));
+    for (int t = 0; t < 4; t++) begin
+      tb_role[t] = ROLE_OFF;
+      if (roles[2*t +: 2] == 2'd1 || roles[2*t +: 2] == 2'd2) tb_role[t] = int'(roles[2*t +: 2]);
+    end
+    wait_frames_sent();
+    first = 0;
+    while (!taps[first]) first++;
+    placed_ns = sfd_pin_time[first] - write_end;
+    for (int t = 0; t < 4; t++) begin
+      if (taps[t] && (sfd_pin_time[t] - write_end - offset_ns > 0.05 || sfd_pin_time[t] - write_end - offset_ns < -0.05))
+        fail($sformatf("the bench drove the SFD on tap %0d %.2f ns after the write, not %.2f ns", t,
+                       sfd_pin_time[t] - write_end, offset_ns));
+    end
+  endtask
+
+  // An ingress frame on tap 0 just after a TAP_ROLE write that keeps every role, then its copy on tap 3.
+  task automatic kept_role_frame(input string mode, input real offset_ns, input bit lane1);
+    bit [15:0] sid;
+    bit [31:0] seq;
+    real       placed_ns;
+    int        records_before;
+    string     when;
+    bit [31:0] ingress_before;
+    sid = 16'(random_range(0, n_streams - 1));
+    seq = next_seq[sid];
+    next_seq[sid]++;
+    ingress_before = role_counts[C_INGRESS];
+    role_write_with_frames(ROLES_BASE, offset_ns, 4'b0001, sid, seq, lane1, placed_ns);
+    when = $sformatf("%s, SFD %.1f ns after a TAP_ROLE write that kept the roles", mode, placed_ns);
+    if (tb_x && lane1) when = $sformatf("%s (lane 1)", when);
+    run_for(300.0);
+    expect_change(C_INGRESS, 1, when);
+    if (role_counts[C_INGRESS] == ingress_before) roles_lost++;
+    records_before = records_of[sid];
+    directed[3].push_back(probe(sid, seq));
+    wait_frames_sent();
+    run_for(300.0);
+    when = $sformatf("%s, copy on tap 3", when);
+    expect_change(C_EGRESS, 1, when);
+    expect_change(C_MATCHES, 1, when);
+    expect_change(C_UNMATCHED, 0, when);
+    expect_change(C_FIFO_DROP, 0, when);
+    expect_records(sid, records_before, 1, when);
+  endtask
+
+  // Writes that change roles, each followed by frames 100 ns or more after its end, which follow the new roles.
+  task automatic changed_roles(input string mode);
+    bit [15:0] sid;
+    bit [31:0] seq;
+    real       placed_ns;
+    int        records_before;
+    sid = 16'(random_range(0, n_streams - 1));
+    seq = next_seq[sid];
+    next_seq[sid]++;
+    records_before = records_of[sid];
+
+    // tap 0 off and tap 1 ingress: one insert
+    role_write_with_frames(8'h84, ROLES_SETTLED_NS + real'(random_range(0, 79)) / 10.0, 4'b0011, sid, seq, 1, placed_ns);
+    run_for(300.0);
+    expect_changes($sformatf("%s, frames on taps 0 and 1 %.1f ns after TAP_ROLE 0x81 -> 0x84", mode, placed_ns), 1, 0, 0, 0);
+    directed[3].push_back(probe(sid, seq));
+    wait_frames_sent();
+    run_for(300.0);
+    expect_changes($sformatf("%s, its copy on tap 3 under TAP_ROLE 0x84", mode), 0, 1, 1, 0);
+    expect_records(sid, records_before, 1, $sformatf("%s, TAP_ROLE 0x84", mode));
+
+    // tap 1 off and tap 3 ingress: one insert and no lookup
+    seq = next_seq[sid];
+    next_seq[sid]++;
+    role_write_with_frames(8'h41, ROLES_SETTLED_NS + real'(random_range(0, 79)) / 10.0, 4'b1010, sid, seq, 0, placed_ns);
+    run_for(300.0);
+    expect_changes($sformatf("%s, frames on taps 1 and 3 %.1f ns after TAP_ROLE 0x84 -> 0x41", mode, placed_ns), 1, 0, 0, 0);
+
+    // back to tap 3 egress with tap 1 off: the entry that tap 3 inserted matches
+    records_before = records_of[sid];
+    role_write_with_frames(ROLES_BASE, ROLES_SETTLED_NS + real'(random_range(0, 79)) / 10.0, 4'b1010, sid, seq, 1,
+                           placed_ns);
+    run_for(300.0);
+    expect_changes($sformatf("%s, frames on taps 1 and 3 %.1f ns after TAP_ROLE 0x41 -> 0x81", mode, placed_ns), 0, 1, 1, 0);
+    expect_records(sid, records_before, 1, $sformatf("%s, TAP_ROLE 0x41 -> 0x81", mode));
+  endtask
+
+  // apb_rst_n held for 1 us: frames from 100 ns after its fall give no event on any tap, and the counters keep their
+  // values. Then the clocks are back in G, every tap is off, and a new TAP_ROLE write turns the taps on again.
+  task automatic apb_reset_roles(input string mode);
+    bit [15:0] sid;
+    bit [31:0] seq;
+    bit [31:0] data;
+    bit        was_x;
+    realtime   fall;
+    real       first_ns;
+    real       second_ns;
+    int        records_before;
+    sid = 16'(random_range(0, n_streams - 1));
+    seq = next_seq[sid];
+    next_seq[sid] += 3;
+    records_before = records_of[sid];
+    was_x = tb_x;
+
+    @(posedge apb_clk);
+    #(real'(random_range(1, 190)) / 10.0);
+    apb_rst_n = 0;
+    fall = $realtime;
+    for (int t = 0; t < 4; t++) tb_role[t] = ROLE_OFF;
+    frames_at(4'b1111, sid, seq, fall + ROLES_SETTLED_NS + real'(random_range(0, 99)) / 10.0, 0);
+    wait_frames_sent();
+    first_ns = sfd_pin_time[0] - fall;
+    frames_at(4'b1111, sid, seq + 1, fall + 500.0, 1);
+    wait_frames_sent();
+    second_ns = sfd_pin_time[0] - fall;
+    if (first_ns < ROLES_SETTLED_NS || $realtime > fall + 990.0)
+      fail($sformatf("the bench sent its frames %.1f and %.1f ns after apb_rst_n fell, outside 100 to 900 ns", first_ns,
+                     second_ns));
+    if ($realtime < fall + 1000.0) #(fall + 1000.0 - $realtime);
+    @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1;
+    core_accesses = 0;
+    forever begin
+      read_ok(A_STATUS, data);
+      if (data[1:0] == 2'b00) break;
+      if ($realtime - fall > 20000.0) begin
+        fail($sformatf("%s: the clocks did not settle in G after apb_rst_n (STATUS 0x%h)", mode, data));
+        break;
+      end
+    end
+    if (was_x) begin
+      epoch_cost[epoch] = ns_to_units($realtime - fall) + 2 * 80;
+      epoch++;
+      tb_x = 0;
+    end
+    wait_taps(8);
+    expect_read(A_TAP_ROLE, 32'd0, "TAP_ROLE after apb_rst_n");
+    expect_read(A_MODE, 32'd0, "MODE after apb_rst_n");
+    expect_changes($sformatf("%s, frames on every tap %.1f and %.1f ns after apb_rst_n fell", mode, first_ns, second_ns),
+                   0, 0, 0, 0);
+    expect_records(sid, records_before, 0, $sformatf("%s, frames during apb_rst_n", mode));
+
+    // the taps take roles again
+    set_roles(ROLE_INGRESS, ROLE_OFF, ROLE_OFF, ROLE_EGRESS);
+    seq += 2;
+    directed[0].push_back(probe(sid, seq));
+    wait_frames_sent();
+    run_for(300.0);
+    expect_changes($sformatf("%s, tap 0 after apb_rst_n and a new TAP_ROLE write", mode), 1, 0, 0, 0);
+    directed[3].push_back(probe(sid, seq));
+    wait_frames_sent();
+    run_for(300.0);
+    expect_changes($sformatf("%s, tap 3 after apb_rst_n and a new TAP_ROLE write", mode), 0, 1, 1, 0);
+    expect_records(sid, records_before, 1, $sformatf("%s, after apb_rst_n and a new TAP_ROLE write", mode));
+  endtask
+
+  // The SFD follows the end of the write by 0 to 121 ns: 2 to 2.5 ns apart from 8 to 60 ns, where a tap may still
+  // be taking the write in, and 4 to 6.5 ns apart elsewhere. The half-nanosecond steps move the write against the
+  // tap clock's phase.
+  task automatic roles_in_mode(input string mode);
+    real offset;
+    real last;
+    int  trials;
+    set_roles(ROLE_INGRESS, ROLE_OFF, ROLE_OFF, ROLE_EGRESS);
+    run_for(500.0);
+    read_role_counts();
+    roles_lost = 0;
+    trials     = 0;
+    offset     = 0.0;
+    while (offset <= 120.0) begin
+      last = offset + 0.5 * real'(trials % 4);
+      kept_role_frame(mode, last, trials % 2);
+      trials++;
+      offset += (offset < 8.0) ? 4.0 : (offset < 60.0) ? 2.0 : 6.0;
+    end
+    $display("%s: %0d frames 0.0 to %.1f ns after TAP_ROLE writes that kept the roles, %0d lost", mode, trials, last,
+             roles_lost);
+    changed_roles(mode);
+    apb_reset_roles(mode);
+  endtask
+
+  task automatic test_roles();
+    bit [31:0] data;
+    read_ok(A_BIN_SHIFT, data);
+    set_shifts(0, 0);
+    roles_in_mode("G");
+    switch_mode(1);
+    roles_in_mode("X");
+    drain_traffic();
+    full_check("after the roles test");
+  endtask
+
+  // ---------------------------------------------------------------
   // MAIN
   // ---------------------------------------------------------------
   real watchdog_ns;
@@ -3439,6 +3734,9 @@ module dlm_tb;
     loose_records = 0;
     records_seen = 0;
     duplicate_records_seen = 0;
+    for (int s = 0; s < MAX_STREAMS; s++) records_of[s] = 0;
+    apb_slip     = 0.0;
+    tick_time    = 0;
     field_write_open = 0;
     field_write_end  = 0;
     phase_check_on = 0;
@@ -3479,6 +3777,7 @@ module dlm_tb;
       "xlatency":      test_xlatency();
       "floor":         test_floor();
       "duplicate_records": test_duplicate_records();
+      "roles":         test_roles();
       default:         fail($sformatf("no test named %s", test_name));
     endcase
 

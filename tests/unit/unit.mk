@@ -213,3 +213,70 @@ unit-record-case:
 	  if test $$? -eq 0; then echo "FAIL unit-record-case: the test passed on a field that keeps its value through core reset"; exit 1; fi
 	grep -m 2 'DUPLICATE_RECORDS_OFF is 1 in the first cycle after the core left reset' $(RECORD_DIR)/case_no_reset/record_g_sim.log
 	@echo "PASS unit-record-case: the test fails on a field applied one cycle late, a gate that ignores bit 56 and a field kept through core reset"
+
+# MODE STEP: the tap domain's time step and quiet window against the source
+# of each tap_clk edge, at 16 phases of ref_2g5 against ref_1g, on the whole
+# engine. The part's define comes from the design file (PART=dlm8).
+MODESTEP_RTL_DIR ?= $(CURDIR)/rtl
+MODESTEP_RTL     ?= $(MODESTEP_RTL_DIR)/dlm.sv
+MODESTEP_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MODESTEP_CELLS    = $(UNIT_DIR)/modestep_cells/kit_cells.v
+MODESTEP_COMPILE  = -DFUNCTIONAL $(foreach define,$(DEFINES),-D$(define)) --timescale 1ns/1ps --top modestep_tb \
+  +libext+.sv+.v -y $(MODESTEP_RTL_DIR) -y $(CURDIR)/tb/models \
+  $(MODESTEP_RTL_DIR)/dlm_pkg.sv $(abspath $(MODESTEP_CELLS)) \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(abspath $(MODESTEP_RTL)) \
+  $(CURDIR)/tests/unit/modestep_tb.sv
+
+MODESTEP_CHECK = status=$$?; grep -E '^(start|X to G|G to X|PASS modestep_tb|FAIL modestep_tb)' $(1) | head -n 40; \
+  if test $$status -ne 0 || grep -q '%Error' $(1) || ! grep -q '^PASS modestep_tb' $(1); then \
+    echo "FAIL modestep_tb: exit status $$status, $$(grep -c '%Error' $(1)) error reports, see $(1)"; exit 1; \
+  fi
+
+.PHONY: unit-modestep unit-modestep-sim unit-modestep-case
+
+# kit cells that the RTL instantiates, written from the Liberty; the clock
+# gate has a model of its own in tb/models
+$(MODESTEP_CELLS): $(wildcard $(MODESTEP_RTL_DIR)/*.sv)
+	mkdir -p $(@D)
+	cells="$$(grep -ohE '\bsg13g2_[a-z0-9_]+' $(MODESTEP_RTL_DIR)/*.sv | sort -u | grep -vx sg13g2_slgcp_1)"; \
+	if [ -z "$$cells" ]; then echo "// no kit cells" > $@; \
+	else yosys -q -p "read_liberty -ignore_miss_func $(MODESTEP_LIBERTY); select $$(echo $$cells); write_verilog -noattr -selected $@"; fi
+
+unit-modestep: $(MODESTEP_CELLS)
+	mkdir -p $(UNIT_DIR)/modestep
+	timeout $(UNIT_TIMEOUT) verilator --binary --timing --assert -j $(UNIT_THREADS) \
+	  --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  -Mdir $(UNIT_DIR)/modestep -o modestep_tb $(MODESTEP_COMPILE) \
+	  > $(UNIT_DIR)/modestep/build.log 2>&1 || { tail -n 30 $(UNIT_DIR)/modestep/build.log; exit 1; }
+	timeout $(UNIT_TIMEOUT) $(UNIT_DIR)/modestep/modestep_tb +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEED) \
+	  +verilator+error+limit+1000000 +seed=$(UNIT_SEED) > $(UNIT_DIR)/modestep.log 2>&1; \
+	  $(call MODESTEP_CHECK,$(UNIT_DIR)/modestep.log)
+
+unit-modestep-sim: $(MODESTEP_CELLS)
+	@test -n "$(SIM_RUN)" || { echo "FAIL modestep_tb: SIM_RUN is not set, so the simulator run cannot start"; exit 1; }
+	mkdir -p $(UNIT_DIR)/modestep_sim
+	cd $(UNIT_DIR)/modestep_sim && timeout $(UNIT_TIMEOUT) $(SIM_RUN) $(MODESTEP_COMPILE) +seed=$(UNIT_SEED) \
+	  > $(abspath $(UNIT_DIR))/modestep_sim.log 2>&1; \
+	  $(call MODESTEP_CHECK,$(abspath $(UNIT_DIR))/modestep_sim.log)
+
+# The same test on a copy of the engine whose tap domain takes its mode from
+# MODE through a synchronizer of its own, so that it changes at an edge of the
+# old source, must fail on the steps and on the quiet window.
+unit-modestep-case:
+	@test -n "$(SIM_RUN)" || { echo "FAIL unit-modestep-case: SIM_RUN is not set, so the simulator run cannot start"; exit 1; }
+	mkdir -p $(UNIT_DIR)/modestep_case
+	sed -f tests/cases/tap_mode_synchronized.sed rtl/dlm.sv > $(UNIT_DIR)/modestep_case/dlm.sv
+	test "$$(diff rtl/dlm.sv $(UNIT_DIR)/modestep_case/dlm.sv | grep -c '^>')" -eq 8
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit-modestep-sim SIM_RUN='$(SIM_RUN)' DEFINES='$(DEFINES)' \
+	  UNIT_DIR=$(UNIT_DIR)/modestep_case MODESTEP_RTL=$(UNIT_DIR)/modestep_case/dlm.sv \
+	  > $(UNIT_DIR)/modestep_case.log 2>&1; \
+	  if test $$? -eq 0; then echo "FAIL unit-modestep-case: the test passed on a tap domain that takes its mode from MODE"; exit 1; fi
+	grep -m 2 'time counter stepped' $(UNIT_DIR)/modestep_case/modestep_sim.log
+	grep -m 2 'before the first edge of the new source' $(UNIT_DIR)/modestep_case/modestep_sim.log
+	grep -m 2 'ignored its pins at new-source edges' $(UNIT_DIR)/modestep_case/modestep_sim.log
+	@echo "PASS unit-modestep-case: the test fails on a tap domain that takes its mode from MODE"
