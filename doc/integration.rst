@@ -110,14 +110,16 @@ budget against the clock as it arrives inside the block.
 - APB: every input may arrive 10 ns after the rising edge of apb_clk, and
   every output is valid 10 ns after it.
 - Records: the host's receiver is clocked by core_clk_out and uses its
-  rising edge. rec_valid and rec_data settle within 50% of the core period
-  after that edge at the pin, and rec_ready must arrive within 50% of the
-  period after it. Both budgets have a minimum of 0 ns at the pins, so the
-  chip routes core_clk_out together with the record signals and keeps their
-  skew small. A record moves on every rising edge at which rec_valid and
-  rec_ready are both high. Records that find the 8-entry FIFO full are
-  dropped and counted in RECORD_DROPS, so back-pressure never stalls the
-  engine.
+  rising edge. Except when rst_n falls, rec_valid and rec_data settle within
+  50% of the core period after that edge at the pin, and rec_ready must
+  arrive within 50% of the period after it. Both budgets have a minimum of
+  0 ns at the pins, so the chip routes core_clk_out together with the
+  record signals and keeps their skew small. A record moves on every rising
+  edge at which rec_valid and rec_ready are both high. Records that find the
+  8-entry FIFO full are dropped and counted in RECORD_DROPS, so
+  back-pressure never stalls the engine. When rst_n falls, rec_valid falls
+  asynchronously and rec_data may change at once, so the receiver must be
+  reset with rst_n or take no record from that moment.
 
 Scan
 ----

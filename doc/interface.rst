@@ -81,6 +81,10 @@ FIFO two tap cycles after its last sequence byte is at the pins.
 Each tap has a role (register ``TAP_ROLE``): off, ingress or egress. The role
 is sampled at the start frame delimiter. A tap that is off gives no events.
 Ingress events insert into the pending table, egress events look it up.
+A TAP_ROLE write does not disturb a tap whose role it keeps. Every frame
+whose start frame delimiter reaches the pins 100 ns or more after the write
+ends, or after apb_rst_n falls, follows the new roles. An earlier one may
+follow the old or the new.
 
 An event whose stream ID is ``N_STREAMS`` or more is untracked. It takes an
 arbitration frame, is counted in ``UNTRACKED`` and has no other effect.
@@ -89,7 +93,9 @@ Each event FIFO holds 8 events. An event that finds its FIFO full is
 dropped, and the next event written carries the number of drops since the
 last written event, saturating at 15. The core adds it to ``FIFO_DROPS``.
 Drops after the last event written are counted only once a later event is
-written.
+written. Drops carried by an event that a clear discards are not counted.
+Drops still waiting at a tap are counted with its next event, also after a
+clear.
 
 Pending table
 -------------
@@ -107,7 +113,8 @@ Event                                  Outcome
 =====================================  ====================================================
 insert, a way free                     written in the lowest free way, ``INGRESS_EVENTS``
 insert, all four ways valid            the victim way is evicted: loss on its stream,
-                                       ``EVICTIONS``; the new entry replaces it
+                                       ``EVICTIONS``; the new entry replaces it,
+                                       ``INGRESS_EVENTS``
 lookup, valid way with equal tag       lowest such way: entry invalidated, match,
 and stream                             ``EGRESS_EVENTS``, ``MATCHES``
 lookup, no such way                    ``EGRESS_EVENTS``, ``UNMATCHED``
@@ -145,7 +152,8 @@ A match gives the latency ``(egress_ts - ingress_ts) mod 2^38``, clipped to
 0xFFFF_FFFF. Latencies down to three core cycles (24 ns in G, 38.4 ns in X)
 are measured: a lookup whose start frame delimiter reaches the egress pins
 at least that long after its ingress copy's reaches the ingress pins finds
-the entry. Shorter paths are outside the specification.
+the entry (a delimiter in lane 1 counts half a tap period late, as in its
+timestamp). Shorter paths are outside the specification.
 
 Jitter is ``|latency - last|``, where ``last`` is the latency of the
 stream's previous match that was not a duplicate. The first match of a stream after reset or a clear sets ``last``
@@ -261,11 +269,13 @@ Address     Name            Access  Domain  Content
 0x000       ID              RO      APB     0x444C_4D03 (releases 1.2 and 1.3: 0x444C_4D02,
                                             release 1.1: 0x444C_4D01)
 0x004       MODE            RW      APB     bit 0: 0 selects G, 1 selects X; reset 0
-0x008       STATUS          RO      APB     bit 0 muxes on the X sources, bit 1 switch in
-                                            progress, bit 2 core in reset
+0x008       STATUS          RO      APB     bit 0 muxes on the X sources; bit 1 high whenever
+                                            the muxes do not both run on the sources that MODE
+                                            selects, also while rst_n holds them on ref_1g and
+                                            until they return; bit 2 core in reset
 0x00C       TAP_ROLE        RW      APB     bits 2t+1:2t role of tap t: 0 off, 1 ingress,
                                             2 egress, 3 off; reset 0
-0x010       MODE_SWITCHES   RO      APB     writes that changed MODE, wrapping
+0x010       MODE_SWITCHES   RO      APB     writes that changed MODE, wrapping; reset 0
 0x014       STREAMS         RO      APB     N_STREAMS
 0x040       CONTROL         WO      core    bit 0 CLEAR, bit 1 TIME_LOAD; reads 0
 0x048       BIN_SHIFT       RW      core    bits 4:0 latency shift, bits 12:8 jitter shift,
@@ -290,9 +300,9 @@ Address     Name            Access  Domain  Content
 0x3000      STATS           RO      core    word 8 * stream + 2 * row + word, 8 * N_STREAMS words
 ==========  ==============  ======  ======  ===================================================
 
-The counters at 0x080 to 0x0A4 wrap at 2^32 and are cleared by reset and by
-a clear. Histogram and statistics words of streams ``N_STREAMS`` and above
-are unmapped.
+Bits that hold no field read 0 and ignore writes. The counters at 0x080 to
+0x0A4 wrap at 2^32 and are cleared by reset and by a clear. Histogram and
+statistics words of streams ``N_STREAMS`` and above are unmapped.
 
 Host clear
 ~~~~~~~~~~
@@ -304,6 +314,7 @@ word and statistics word is set to its reset value, and the counters, the
 tracker, the last latencies, the loss accumulators and the eviction counter
 are cleared. The sweep takes 512 core cycles. Events that reach the core
 from the write of CLEAR until the sweep ends are discarded and not counted.
+Events waiting in the event FIFOs when CLEAR is written are discarded too.
 BIN_SHIFT, AGE_TIMEOUT and the TIME_LOAD words keep their values. Core
 accesses during the clear end with PSLVERR. After reset the core runs the
 same sweep before it grants its first event, and events that reach it
@@ -338,7 +349,6 @@ In both cases the duplicate counts in ``EGRESS_EVENTS``, ``MATCHES`` and
 last latency as they are. The content and order of the other records do
 not depend on the field. Their drops can, since duplicates that fill the
 FIFO with the field clear can cause the drop of a later match's record.
-The bits of BIN_SHIFT that hold no field read 0 and ignore writes.
 
 The field is decided when a match leaves the latency unit for the record
 FIFO. A BIN_SHIFT write is taken in one core cycle, the decode cycle of
@@ -350,6 +360,9 @@ acknowledge has crossed back to the APB domain, at least three
 ``apb_clk`` cycles later. Every duplicate whose egress frame reaches the
 pins after the write has ended therefore follows the new value. For a
 duplicate already in the engine when the write starts, the order is free.
+A match in flight at a BIN_SHIFT write is binned with the old or the new
+shifts, and one whose egress frame reaches the pins after the write has
+ended uses the new ones.
 
 - A host clear keeps the field, as the rest of BIN_SHIFT. Duplicates that
   are still in flight when the clear starts follow it.
@@ -367,7 +380,8 @@ A read of SUM_LO also captures the stream's SUM_HI from the same row access
 in a holding register, and a read of SUM_HI returns that holding register.
 Software reads SUM_LO first, then SUM_HI, so the pair is never torn by an
 update between the two reads. The holding register keeps its value until
-the next SUM_LO read, whatever is read in between.
+the next SUM_LO read, whatever is read in between. The initialization
+sweep, after rst_n and after a clear, sets the holding register to 0.
 
 Reads during updates
 ~~~~~~~~~~~~~~~~~~~~
@@ -394,7 +408,8 @@ MODE selects G (0) or X (1). A write that changes MODE switches both clock
 muxes: tap_clk moves between ref_1g and ref_2g5 and core_clk between ref_1g
 and ref_2g5/2. Each mux gates its old source off before it gates the new
 one on, so no tap_clk or core_clk phase is shorter than half the faster
-input's period (3.2 ns on tap_clk, 4.0 ns on core_clk). STATUS bit 1 is high
+input's period (3.2 ns on tap_clk, 4.0 ns on core_clk). During the handover
+tap_clk and core_clk pause for at most 40 ns. STATUS bit 1 is high
 from the write until both muxes run on the selected sources. A MODE write
 during a switch is taken when the switch in progress ends, and the muxes
 always end on the last value written. ``MODE_SWITCHES`` counts writes that
@@ -415,10 +430,11 @@ Resets
 Reset                     Effect
 ========================  ==========================================================
 rst_n alone               taps, time counter, event FIFOs, core and record FIFO are
-                          reset; both clock muxes return to ref_1g through the
-                          normal handover; APB registers keep their values; after
-                          release the muxes follow MODE again and the core runs the
-                          initialization sweep
+                          reset, and the time counter restarts at 0; both clock
+                          muxes return to ref_1g through the normal handover; APB
+                          registers keep their values; after release the muxes
+                          follow MODE again and the core runs the initialization
+                          sweep
 apb_rst_n alone           APB registers reset (MODE to G, every tap off), so the
                           clocks switch to G; histograms, statistics, counters and
                           the pending table keep their contents
@@ -467,9 +483,11 @@ Throughput
 The core works in frames of three core cycles and grants at most one event
 per frame, whatever the mix of sets and ways: one event per three core
 cycles, 333 events per 1000 core cycles while every event FIFO holds an
-event. Ingress taps are served ahead of egress taps, round robin within each
-role, and an egress FIFO head waits two core cycles after it becomes
-visible. Each histogram takes one update per core cycle.
+event and the host reads no statistics. A statistics read made while every
+frame carries a match holds the arbiter for three frames. Histogram reads
+cost no frame. Ingress taps are served ahead of egress taps, round robin
+within each role, and an egress FIFO head waits two core cycles after it
+becomes visible. Each histogram takes one update per core cycle.
 
 Only X mode traffic of short probe frames (header only, two bytes per tap
 cycle) can keep the FIFOs filled: four ports of minimum Ethernet frames need

@@ -228,8 +228,9 @@ Frames and bank slots
 
 The core works in frames of three cycles, and the arbiter grants at most
 one event per frame. The engine therefore takes one event per three core
-cycles, whatever the mix of sets and ways. Every bank uses the three cycles
-of a frame in a fixed order:
+cycles, whatever the mix of sets and ways, less the frames that statistics
+reads take (Host reads). Every bank uses the three cycles of a frame in a
+fixed order:
 
 #. event read of the set,
 #. sweep access (read of the next entry or write of an invalidate),
@@ -270,9 +271,12 @@ visible, to cover the spread between the FIFOs' pointer synchronizers. A
 frame's insert is then always granted before its own lookup, which sets the
 latency floor at three core cycles (24 ns in G, 38.4 ns in X).
 
-Ingress priority cannot starve the egress taps. Three ingress taps at 2.5G
-produce one event per 89.6 ns, that is one per 7 core cycles in X, and take
-at most 3/7 = 43% of the grants.
+At the line rate of minimum frames, ingress priority cannot starve the
+egress taps. Three ingress taps at 2.5G produce one event per 89.6 ns, that
+is one per 7 core cycles in X, and take at most 3/7 = 43% of the grants.
+Header-only probes on two or more ingress taps in X can take every grant,
+and the lookups are then dropped at their FIFOs. The drops count in
+FIFO_DROPS, and the entries left unmatched age into LOSS.
 
 Throughput against line rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,6 +346,15 @@ the stream's accumulator to the row. A SUM_LO read captures SUM_HI of the
 same row access in a holding register, which a SUM_HI read returns, so the
 64-bit sum is never torn. The host's view is specified in Ports and
 registers, sections Reads during updates and Reading the 64-bit sum.
+
+A histogram read takes a cycle without an update, so it costs no frame. A
+match reads statistics rows 0 to 2 in all three cycles of its frame, so a
+statistics read made while every frame carries a match must take a grant
+frame, and the statistics unit holds the arbiter until the read's slot
+comes. Each such read leaves 12 core cycles between two grants instead of
+3, a cost of three frames. A host that reads statistics back to back under
+saturation in X brings the rate to about 276 events per 1000 core cycles.
+Four ports of minimum frames need about 190 in X and still lose nothing.
 
 The testbench measures throughput as ``FIGURE events_per_kcycle N``, the
 events accepted per 1000 core cycles while the event FIFOs never run dry.
