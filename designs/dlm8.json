@@ -80,8 +80,7 @@
       "+test=clear",
       "+test=aging",
       "+test=xlatency",
-      "+test=floor",
-      "+test=roles"
+      "+test=floor"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,7 +2,7 @@
 # simulator (make sim-four-state), or one of them (make sim RUN=reads).
 
 BENCH_RUNS    := workload saturate saturate_set modeswitch resets reset_phases \
-                 reads backpressure clear aging xlatency floor roles
+                 reads backpressure clear aging xlatency floor
 BENCH_TOP     := dlm_tb
 BENCH_DIR     := $(PART_BUILD)/bench
 SIM_DIR       := $(PART_BUILD)/sim

@@ -3414,23 +3414,22 @@ module dlm_tb;
     for (int c = 0; c < COUNTERS; c++) read_ok(counter_address(c), role_counts[c]);
   endtask
 
-  task automatic expect_change(input int c, input int expected, input string when);
-    bit [31:0] value;
-    bit [31:0] change;
-    read_ok(counter_address(c), value);
-    change = value - role_counts[c];
-    role_counts[c] = value;
-    if (change != 32'(expected)) fail($sformatf("%s: %s rose by %0d, expected %0d", when, counter_name(c), change, expected));
-  endtask
-
-  // inserts, lookups, matches and misses, with no FIFO drop
+  // inserts, lookups, matches and misses, with no FIFO drop; one read call, so that the bench stays small
   task automatic expect_changes(input string when, input int ingress, input int egress, input int matched,
                                 input int unmatched);
-    expect_change(C_INGRESS, ingress, when);
-    expect_change(C_EGRESS, egress, when);
-    expect_change(C_MATCHES, matched, when);
-    expect_change(C_UNMATCHED, unmatched, when);
-    expect_change(C_FIFO_DROP, 0, when);
+    int        watched  [5];
+    int        expected [5];
+    bit [31:0] value;
+    bit [31:0] change;
+    watched  = '{C_INGRESS, C_EGRESS, C_MATCHES, C_UNMATCHED, C_FIFO_DROP};
+    expected = '{ingress, egress, matched, unmatched, 0};
+    for (int i = 0; i < 5; i++) begin
+      read_ok(counter_address(watched[i]), value);
+      change = value - role_counts[watched[i]];
+      role_counts[watched[i]] = value;
+      if (change != 32'(expected[i]))
+        fail($sformatf("%s: %s rose by %0d, expected %0d", when, counter_name(watched[i]), change, expected[i]));
+    end
   endtask
 
   task automatic expect_records(input int stream, input int earlier, input int expected, input string when);
@@ -3525,17 +3524,14 @@ module dlm_tb;
     when = $sformatf("%s, SFD %.1f ns after a TAP_ROLE write that kept the roles", mode, placed_ns);
     if (tb_x && lane1) when = $sformatf("%s (lane 1)", when);
     run_for(300.0);
-    expect_change(C_INGRESS, 1, when);
+    expect_changes(when, 1, 0, 0, 0);
     if (role_counts[C_INGRESS] == ingress_before) roles_lost++;
     records_before = records_of[sid];
     directed[3].push_back(probe(sid, seq));
     wait_frames_sent();
     run_for(300.0);
     when = $sformatf("%s, copy on tap 3", when);
-    expect_change(C_EGRESS, 1, when);
-    expect_change(C_MATCHES, 1, when);
-    expect_change(C_UNMATCHED, 0, when);
-    expect_change(C_FIFO_DROP, 0, when);
+    expect_changes(when, 0, 1, 1, 0);
     expect_records(sid, records_before, 1, when);
   endtask
 
@@ -3675,9 +3671,10 @@ module dlm_tb;
     bit [31:0] data;
     read_ok(A_BIN_SHIFT, data);
     set_shifts(0, 0);
-    roles_in_mode("G");
-    switch_mode(1);
-    roles_in_mode("X");
+    for (int x = 0; x < 2; x++) begin
+      if (x == 1) switch_mode(1);
+      roles_in_mode(x == 1 ? "X" : "G");
+    end
     drain_traffic();
     full_check("after the roles test");
   endtask
@@ -3765,7 +3762,10 @@ module dlm_tb;
       "saturate":      test_saturate(0);
       "saturate_set":  test_saturate(1);
       "modeswitch":    test_modeswitch();
-      "resets":        test_resets();
+      "resets":        begin
+        test_roles();
+        test_resets();
+      end
       "reset_phases":  test_reset_phases();
       "reads":         test_reads();
       "backpressure":  begin
@@ -3777,7 +3777,6 @@ module dlm_tb;
       "xlatency":      test_xlatency();
       "floor":         test_floor();
       "duplicate_records": test_duplicate_records();
-      "roles":         test_roles();
       default:         fail($sformatf("no test named %s", test_name));
     endcase
 
