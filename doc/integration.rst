@@ -39,8 +39,8 @@ shift  scan_clk               scan_clk
 Both references must run at all times, because each mux hands over only
 while both of its sources run, and rst_n returns the block to ref_1g through
 that handover. The clock trees add duty-cycle distortion: with references
-at exactly 50% duty, the low phase of tap_clk in X is 3.103 ns and that of
-core_clk in G 3.901 ns at the slow corner (Open items).
+at exactly 50% duty, the low phase of tap_clk in X is 3.106 ns and that of
+core_clk in G 3.902 ns at the slow corner (Open items).
 
 Switching modes
 ~~~~~~~~~~~~~~~
@@ -124,8 +124,8 @@ budget against the clock as it arrives inside the block.
 Scan
 ----
 
-The block has 8 chains, from scan_in[i] to scan_out[i], of 1,065 or 1,066
-flops each, with 4 lockup latches where a chain passes between clock trees.
+The block has 8 chains, from scan_in[i] to scan_out[i], of 1,067 or 1,068
+flops each (8,537 flops), with 4 lockup latches where a chain passes between clock trees.
 scan_mode is held high for the whole test. It sends scan_clk into every
 clock tree and lets the reset pins drive the flops directly. scan_en is
 high to shift and low to capture. scan_clk runs at 40 ns, and scan_in,
@@ -175,7 +175,7 @@ Hand-off views
 ``build/handoff`` and writes ``manifest.txt`` with each file's size,
 SHA-256 and the commit it was built from, and ``make check-views`` checks
 them. No view is committed. The ports, pins and outline are those of
-releases 1.1 to 1.3.1, so the LEF's pins and the pin order are the same.
+every release since 1.1, so the LEF's pins and the pin order are the same.
 The spare cells are inside the abstract's obstruction and appear in both
 netlists; the outputs of the free ones are open.
 
@@ -262,7 +262,7 @@ east pins stand at the same heights and the north pins at the same x. On
 dlm8 every histogram and statistics word of streams 8 to 15 ends with
 PSLVERR, as for any unmapped word, and events of those streams count as
 untracked. Software tells the parts apart by STREAMS. The figures of dlm8's
-release run are in runs/signoff_dlm8.rst.
+release run are in runs/signoff_release_1_6.rst.
 
 What the chip must not do
 -------------------------
@@ -280,7 +280,7 @@ Open items
 
 - With the layout's delays, the steady low phase of the faster clock on
   each tree is shorter than half the input period by the clock path's
-  duty-cycle distortion: tap_clk 3.103 ns in X and core_clk 3.901 ns in G
+  duty-cycle distortion: tap_clk 3.106 ns in X and core_clk 3.902 ns in G
   at the slow corner, against 3.2 and 4.0 ns. No switch makes a shorter
   phase. The chip's timing of the block's ports is not affected, since the
   timer sees the same distortion, but a reference whose duty cycle is

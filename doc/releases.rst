@@ -11,6 +11,8 @@ release are in the README.
 ========  ==============  ==========================================================
 Release   Commit          Change
 ========  ==============  ==========================================================
+1.6       1244340         taps keep their role through a TAP_ROLE write, the tap
+                          domain's mode follows tap_clk; both parts laid out again
 1.5       d1cdc2a         the 8-stream derivative dlm8; dlm unchanged
 1.4       303f136         full-layer revision: ties shared, transitions limited
 1.3.1     8450cd7         duplicate records can be turned off, a metal-only ECO
@@ -20,6 +22,32 @@ Release   Commit          Change
 1.0.1     b680d0d         power, IR drop and grid current over a sustained window
 1.0       d701bda         first release
 ========  ==============  ==========================================================
+
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of the RTL and lays out dlm and dlm8 again from
+synthesis with the same flow, outlines, pins and macro places.
+
+- A tap keeps its role while the role enable is low, so a TAP_ROLE write
+  leaves a tap whose role it keeps undisturbed, and every frame whose
+  delimiter reaches the pins 100 ns or more after the write follows the new
+  roles. apb_rst_n clears every tap's role through a synchronizer in the
+  tap domain (Ports and registers, section Taps).
+- The tap domain takes its mode from the tap mux's ref_2g5 enable, so the
+  time step, the lane framing and the four quiet cycles start with the
+  first tap_clk edge of the new source (Ports and registers, section Modes
+  and clock switching). The sign-off configuration lists that crossing in G.
+- The bench's resets run starts with a TAP_ROLE test in G and X, and the
+  unit test ``make unit-modestep`` checks the step and the quiet window at
+  every tap_clk edge over 33 switches. Both fail on release 1.5's RTL.
+- The landing checks also run the early sign-off on dlm8's placed DEF.
+
+The release runs of commit 1244340 gave ``SIGNOFF PASS dlm`` (setup +0.742
+ns in G and +1.145 ns in X at slow, hold +0.111 ns, G power 53.927 mW, cell
+area 864,678 um2) and ``SIGNOFF PASS dlm8`` (+0.553 and +1.206 ns, hold
++0.120 ns, 52.052 mW, 775,930 um2), with the table against release 1.5 in
+runs/signoff_release_1_6.rst.
 
 Release 1.5
 -----------
@@ -439,8 +467,9 @@ Checks:
   run through LVS against the GDS.
 - The sign-off command is the project's sign-off, and no fault of the
   command is open.
-- dlm8's locked die bound is still the ceiling (3,365,712 um2) rather than
-  its outline; its own configuration holds the die exactly meanwhile.
+- The mode step unit test sets the clock muxes' state for its first
+  0.5 ns, since their flops have no reset and stay unknown in a four-state
+  run.
 - The unit tests run at 16 streams; dlm8's units differ only in the
   number of per-stream rows, which the bench covers at 8.
 - The X power window and the whole run were measured for dlm, not for

@@ -13,8 +13,9 @@ release run.
 
 .. image:: dlm8_layout.png
 
-dlm8's placement (trial 7): macros grey, standard cells blue, spare cell
-groups red.
+dlm8's placement as ``make picture PART=dlm8`` draws it for the current
+release (release 1.6, whose RTL differs from trial 7's by the two repairs
+of that release): macros grey, standard cells blue, spare cell groups red.
 
 ========  ===============================================  ==========  ==========  ========  ==============
 Trial     Change against the one before                    Setup G     Setup X     Hold      core_clk in X,

@@ -87,3 +87,9 @@ signoff_release_1_5_dlm8,signoff,shift,15.883,0.00,0.123,,0,774562,runs/signoff_
 signoff_release_1_5_dlm,signoff,g,0.649,0.00,0.116,,0,865055,runs/signoff_dlm8.rst
 signoff_release_1_5_dlm,signoff,x,0.973,0.00,0.116,,0,865055,runs/signoff_dlm8.rst
 signoff_release_1_5_dlm,signoff,shift,16.540,0.00,0.119,,0,865055,runs/signoff_dlm8.rst
+signoff_release_1_6_dlm,signoff,g,0.742,0.00,0.111,,0,864678,runs/signoff_release_1_6.rst
+signoff_release_1_6_dlm,signoff,x,1.145,0.00,0.111,,0,864678,runs/signoff_release_1_6.rst
+signoff_release_1_6_dlm,signoff,shift,15.910,0.00,0.121,,0,864678,runs/signoff_release_1_6.rst
+signoff_release_1_6_dlm8,signoff,g,0.553,0.00,0.120,,0,775930,runs/signoff_release_1_6.rst
+signoff_release_1_6_dlm8,signoff,x,1.206,0.00,0.120,,0,775930,runs/signoff_release_1_6.rst
+signoff_release_1_6_dlm8,signoff,shift,16.720,0.00,0.124,,0,775930,runs/signoff_release_1_6.rst

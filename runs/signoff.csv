@@ -6,19 +6,19 @@ dlm,bench_g_window_end_ns,34463
 dlm,bench_g_window_start_ns,8876
 dlm,bench_x_window_end_ns,1.7013e+06
 dlm,bench_x_window_start_ns,1.6236e+06
-dlm,cell_area_um2,865055
+dlm,cell_area_um2,864678
 dlm,core_area_um2,3.49394e+06
 dlm,die_area_um2,3.57781e+06
-dlm,excepted_endpoints,4933
+dlm,excepted_endpoints,5148
 dlm,exceptions,18
-dlm,hold_slack_ns,0.116108
+dlm,hold_slack_ns,0.111184
 dlm,max_delays_ns,67.2
 dlm,period_ns,8
-dlm,power_mw,53.8642
-dlm,setup_slack_ns,0.648746
-dlm,synth_cells,24274
-dlm,timed_endpoints,60336
-dlm,wire_length_um,2.9377e+06
+dlm,power_mw,53.9266
+dlm,setup_slack_ns,0.742035
+dlm,synth_cells,24301
+dlm,timed_endpoints,60329
+dlm,wire_length_um,2.83915e+06
 dlm8,bench_cycles,3100
 dlm8,bench_events_per_kcycle,333
 dlm8,bench_g_events_per_kcycle,181
@@ -26,19 +26,19 @@ dlm8,bench_g_window_end_ns,34463
 dlm8,bench_g_window_start_ns,8876
 dlm8,bench_x_window_end_ns,1.42642e+06
 dlm8,bench_x_window_start_ns,1.34872e+06
-dlm8,cell_area_um2,774562
+dlm8,cell_area_um2,775930
 dlm8,core_area_um2,3.11659e+06
 dlm8,die_area_um2,3.19584e+06
-dlm8,excepted_endpoints,4704
+dlm8,excepted_endpoints,4917
 dlm8,exceptions,18
-dlm8,hold_slack_ns,0.122121
+dlm8,hold_slack_ns,0.119675
 dlm8,max_delays_ns,67.2
 dlm8,period_ns,8
-dlm8,power_mw,52.0834
-dlm8,setup_slack_ns,0.589971
-dlm8,synth_cells,21714
-dlm8,timed_endpoints,54281
-dlm8,wire_length_um,2.61688e+06
+dlm8,power_mw,52.0519
+dlm8,setup_slack_ns,0.552871
+dlm8,synth_cells,21731
+dlm8,timed_endpoints,54275
+dlm8,wire_length_um,2.58073e+06
 dlm_eco,bench_cycles,3100
 dlm_eco,bench_events_per_kcycle,333
 dlm_eco,bench_g_events_per_kcycle,181
