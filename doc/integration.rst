@@ -153,11 +153,11 @@ TopMetal1 straps, and the chip connects to them from TopMetal2. TopMetal2
 holds nothing of the block and belongs to the chip.
 
 At sustained traffic in G (four taps at the line rate of header-only
-probes, every lookup matched) the block draws 67.5 mW at the typical
-corner, about 56 mA on each of VDD and VSS at 1.2 V, and 57.0 mW in X at
+probes, every lookup matched) the block draws 53.9 mW at the typical
+corner, about 45 mA on each of VDD and VSS at 1.2 V, and 46.6 mW in X at
 one event per three core cycles. Both figures include the memories' access
 energy that the timer leaves out (see the sign-off configuration). Its own
-static IR drop is 0.11% of the supply in G and 0.12% in X, from the
+static IR drop is 0.21% of the supply in G and 0.24% in X, from the
 TopMetal1 pins, fed over every strap. The specification
 allows 3% per rail for the whole chip, so the chip's share is what remains
 after the block's.

@@ -472,8 +472,8 @@ Checks:
   run.
 - The unit tests run at 16 streams; dlm8's units differ only in the
   number of per-stream rows, which the bench covers at 8.
-- The X power window and the whole run were measured for dlm, not for
-  dlm8.
+- At release 1.6 the X power window was measured on both parts' release
+  layouts; the whole run was not measured on either.
 
 Power figures:
 

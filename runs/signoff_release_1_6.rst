@@ -181,3 +181,37 @@ traced one by one to find why. dlm's worst VDD drop moved to a tap capture
 register at the west edge (2.53 mV, 0.211%), 14 times below the 3% limit;
 its cause was not analysed either.
 
+X window
+--------
+
+``signoff run signoff/PART.toml --only power,ir -D power_window=x -D
+power_mode=x`` ran on each release tree after its run, with the memories'
+access energy of that window:
+
+=======================  ================  ================
+X window (typical)       dlm               dlm8
+=======================  ================  ================
+power                    46.581 mW         45.079 mW
+of it clock / memories   10.366 / 23.544   9.681 / 23.005
+IR drop, VDD / VSS       0.236 / 0.092%    0.105 / 0.079%
+=======================  ================  ================
+
+The whole-run window was not measured on either part.
+
+Landing checks
+--------------
+
+LANDING_TEXT
+
+What was not run or stays open
+------------------------------
+
+- The delayed mode-switch simulation of each part (``check-modeswitch-sdf``
+  and ``dlm8-check-modeswitch-sdf`` in ``signoff/pending``).
+- A noise analysis of the shared tie nets and the kit's strict antenna
+  deck were not run.
+- The causes of the higher X setup slack, of dlm's moved VDD drop and of
+  the 142 endpoints of dlm whose two extractions differ by more than
+  0.10 ns were not analysed.
+- The unit tests other than the mode step test run at 16 streams only in
+  the landing checks.
