@@ -201,11 +201,22 @@ The whole-run window was not measured on either part.
 Landing checks
 --------------
 
-LANDING_TEXT
+``.ci/run`` on a clean clone of commit a361554 (the release commit and its
+records) with an empty HOME passed in 1,233 s (20.6 min), with nothing else
+running, against 17.8 min at release 1.5 and the aim of 20 minutes. They now
+run the early sign-off of dlm8's placed DEF (lock, sdc, constrained and
+exceptions passed) and the three mode step unit targets (17 s together).
+The critical path is the testbench's build in the bench and coverage
+checks: the bench check took 1,086 s and coverage ended at 1,218 s. The
+TAP_ROLE test grew the bench's largest generated C++ file from 13.0 to
+13.9 MB. An earlier measurement of commit 604fd36, with two power runs
+beside it, took 1,240 s. The miss is listed in ``signoff/pending``.
 
 What was not run or stays open
 ------------------------------
 
+- The landing checks' time, 20.6 min against the aim of 20
+  (``landing-time`` in ``signoff/pending``).
 - The delayed mode-switch simulation of each part (``check-modeswitch-sdf``
   and ``dlm8-check-modeswitch-sdf`` in ``signoff/pending``).
 - A noise analysis of the shared tie nets and the kit's strict antenna

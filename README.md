@@ -20,68 +20,67 @@ Verilator and Python 3 with docutils do the rest.
 
 ![Placement of dlm](doc/layout.png)
 
-Release 1.4's placement, commit 303f136: macros grey, standard cells
+Release 1.6's placement, commit 1244340: macros grey, standard cells
 blue, spare cell groups red.
 
 ## Status
 
-Release 1.5 (commit d1cdc2a) adds the 8-stream derivative dlm8 and leaves
-dlm as it was: at that commit dlm's synthesized netlist and final DEF are
-byte for byte release 1.4's (commit 303f136), with its function and ID
-(0x444C_4D03), and its release run repeats release 1.4's figures. Both
-parts build from one set of scripts (`make TARGET PART=dlm8`;
-[doc/plan.rst](doc/plan.rst), section Derivative at 8 streams).
+Release 1.6 (commit 1244340) mends two faults of the RTL and lays out both
+parts again from synthesis. A tap keeps its role through a TAP_ROLE write
+that keeps it, and apb_rst_n still turns every tap off. The tap domain
+takes its mode from the tap mux, so the time step, the lane framing and the
+quiet window change with tap_clk's source. The bench's resets run and the
+unit test `make unit-modestep` fail on release 1.5's RTL and pass on this
+one ([runs/signoff_release_1_6.rst](runs/signoff_release_1_6.rst)).
 
 The release runs on clean clones gave `SIGNOFF PASS dlm` and
-`SIGNOFF PASS dlm8` in g, x and shift, and the own checks pass except the
+`SIGNOFF PASS dlm8` in g, x and shift. The own checks pass except the
 delayed mode switch of each part, which stays listed, so neither part is
-**signed off**. Figures are from the release runs of d1cdc2a
-([runs/signoff_dlm8.rst](runs/signoff_dlm8.rst)); dlm's equal release
-1.4's ([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)).
-`make handoff check-views` passes for both parts on those layouts.
-Later commits change records and documents only.
+**signed off**. Figures are from the release runs of 1244340, and
+`make handoff check-views` passes for both parts on those layouts. Later
+commits change records and documents only.
 
-| Target for dlm | Release 1.4 and 1.5 | Status |
+| Target for dlm | Release 1.6 | Status |
 |---|---|---|
-| SIGNOFF PASS dlm, g, x and shift | 29 checks (1.4), 28 (1.5, lock not in a clone) | met |
-| Cell area at most 880,000 um2; tie cells at most 2,500 | 865,055 um2; 2,282 | met |
-| Setup at slow: G at least +0.25, X at least +0.90 ns; hold at least +0.05 ns | +0.649 / +0.973; +0.116 ns | met |
-| Core skew within 0.6 ns; tap skew at most release 1.3's plus 50 ps | 0.467; 0.101 ns (1.3: 0.259) | met |
-| Core insertion in X at slow at most 2.60 ns | 2.508 ns | met |
-| G power at most 54.8 mW; IR drop within 3% | 53.864 mW; 0.095% | met |
+| SIGNOFF PASS dlm, g, x and shift | 28 checks (lock not judged in a clone) | met |
+| Cell area at most 880,000 um2; tie cells at most 2,500 | 864,678 um2; 2,272 | met |
+| Setup at slow: G at least +0.25, X at least +0.90 ns; hold at least +0.05 ns | +0.742 / +1.145; +0.111 ns | met |
+| Core skew within 0.6 ns; tap skew at most release 1.3's plus 50 ps | 0.389; 0.121 ns (1.3: 0.259) | met |
+| Core insertion in X at slow at most 2.60 ns | 2.506 ns | met |
+| G power at most 54.8 mW; IR drop within 3% | 53.927 mW; 0.211% | met |
 | Mutants 29 of 30 and 20 of 20; coverage | 29, 20; 99.73% / 99.33% | met |
-| DRC, LVS, no global-route overflow, spares within 170 um | clean; farthest spare 163.3 um | met |
-| 16 mode switches, no phase below half the input period | steady low phases 3.107 / 3.899 ns with delays | open |
-
-The tap skew target of release 1.4 meant no higher than release 1.3's plus
-50 ps, so 0.101 ns meets it.
+| DRC, LVS, no global-route overflow, spares within 170 um | clean; farthest spare 163.5 um | met |
+| 16 mode switches, no phase below half the input period | steady low phases 3.106 / 3.902 ns with delays | open |
 
 ## dlm8
 
 dlm8 is the same engine at 8 tracked streams (STREAMS reads 8), with two
 2P 256x32 histogram memories and an outline of its own, 2,254.56 x
 1,417.50 um, set by the 52% rule from its own cells. Its placement is in
-[runs/dlm8_trials.rst](runs/dlm8_trials.rst); the release run's figures
-are in [runs/signoff_dlm8.rst](runs/signoff_dlm8.rst).
+[runs/dlm8_trials.rst](runs/dlm8_trials.rst).
 
-| Target for dlm8 | Release 1.5 | Status |
+| Target for dlm8 | Release 1.6 | Status |
 |---|---|---|
 | SIGNOFF PASS dlm8, g, x and shift | 28 checks passed | met |
-| Starting utilization 52.0 +- 0.5%, 1.6:1, die at most 3,195,840 um2 | 52.08%, 1.602:1, 3,195,839 um2 | met |
-| Setup at slow: G +0.25, X +0.90 ns; hold +0.05 ns | +0.590 / +0.948; +0.122 ns | met |
-| Skew within 0.6 ns; insertion 2.7 ns, core in X at slow 2.60 ns | 0.439 / 0.098 ns; 2.547 ns | met |
-| G power at most 53.9 mW; IR drop within 3% | 52.083 mW; 0.176% | met |
-| Tie cells at most 2,500; spares within 170 um | 2,104; farthest 163.0 um | met |
-| Flow's worst setup within 0.10 ns of sign-off's | 2 ps (G), 38 ps (X) | met |
+| Starting utilization 52.0 +- 0.5%, 1.6:1, die at most 3,195,840 um2 | 52.11%, 1.602:1, 3,195,839 um2 | met |
+| Setup at slow: G +0.25, X +0.90 ns; hold +0.05 ns | +0.553 / +1.206; +0.120 ns | met |
+| Skew within 0.6 ns; insertion 2.7 ns, core in X at slow 2.60 ns | 0.391 / 0.087 ns; 2.496 ns | met |
+| G power at most 53.9 mW; IR drop within 3% | 52.052 mW; 0.111% | met |
+| Tie cells at most 2,500; spares within 170 um | 2,117; farthest 163.9 um | met |
+| Flow's worst setup within 0.10 ns of sign-off's | 6 ps (G), 59 ps (X) | met |
 | Mutants 29 of 30 and 20 of 20; coverage | 29, 20; 99.73% / 99.33% | met |
 | 16 mode switches on the netlist; with delays | pass; as dlm's | open |
-| Landing checks under 20 minutes, both parts | 17.8 min on a clean clone of 3d1471f (dlm alone: 14.9 min at the last landing) | met |
+| Landing checks under 20 minutes, both parts | 20.6 min on a clean clone of a361554 (1.5: 17.8 min) | missed |
 
 ## Releases
 
 Each release is named by the commit on which its release run ran
 ([doc/releases.rst](doc/releases.rst)).
+The ECO scripts and patches of releases 1.2 and 1.3.1 left the tree at
+release 1.4, whose layout is built from synthesis; they run at commits
+5632f74 and 8450cd7.
 
+- 1.6, commit 1244340: taps keep their role through a TAP_ROLE write, the tap domain's mode follows tap_clk's source; both parts laid out again.
 - 1.5, commit d1cdc2a: the derivative dlm8; dlm unchanged.
 - 1.4, commit 303f136: full-layer revision, tie cells shared, transitions limited, margins recovered.
 - 1.3.1, commit 8450cd7: DUPLICATE_RECORDS_OFF, ID 0x444C_4D03, a metal-only ECO on 1.3.
@@ -93,6 +92,9 @@ Each release is named by the commit on which its release run ran
 
 ## What is open
 
+- The landing checks take 20.6 minutes, over their 20 (`signoff/pending`):
+  the testbench's build in the bench and coverage checks takes about 18
+  minutes and is their critical path.
 - The delayed mode-switch simulation of each part (`signoff/pending`): the
   fast clock's steady low phase misses half the input period by the clock
   path's duty-cycle distortion; no switch makes a shorter phase and no
@@ -100,12 +102,14 @@ Each release is named by the commit on which its release run ran
 - The shared tie nets into reset pins and memory inputs are dont_touch,
   and no noise analysis was run on them. The kit's strict antenna deck was
   not run.
-- The way choice keeps one copy in the centre (worst enable path +0.86 ns
-  on dlm, +1.49 ns on dlm8).
+- The way choice keeps one copy in the centre (worst enable path +1.71 ns
+  on dlm, +1.17 ns on dlm8).
 - One event per three core cycles cannot be offered in G (181 per 1000 at
   line rate); the X window measures the 333.
 - One mutant survives the draw over all modules on both parts (latency bin
   27 sent to 31); the latency unit test catches it.
+- Ports and registers, Throughput, does not count the frame for which a
+  loss accumulator at 2,048 holds the arbiter (Plan, Statistics rows).
 - Known gaps of the checks and power figures:
   [doc/releases.rst](doc/releases.rst), section Known gaps.
 
