@@ -42,8 +42,8 @@ synthesis with the same flow, outlines, pins and macro places.
   unit test ``make unit-modestep`` checks the step and the quiet window at
   every tap_clk edge over 33 switches. Both fail on release 1.5's RTL.
 - The landing checks also run the early sign-off on dlm8's placed DEF and
-  the mode step unit test. They take 20.6 min on a clean clone, over their
-  aim of 20 minutes (listed in signoff/pending).
+  the mode step unit test. They take 19.9 to 20.6 min on a clean clone,
+  at their aim of 20 minutes (listed in signoff/pending).
 
 The release runs of commit 1244340 gave ``SIGNOFF PASS dlm`` (setup +0.742
 ns in G and +1.145 ns in X at slow, hold +0.111 ns, G power 53.927 mW, cell

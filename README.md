@@ -70,7 +70,7 @@ dlm8 is the same engine at 8 tracked streams (STREAMS reads 8), with two
 | Flow's worst setup within 0.10 ns of sign-off's | 6 ps (G), 59 ps (X) | met |
 | Mutants 29 of 30 and 20 of 20; coverage | 29, 20; 99.73% / 99.33% | met |
 | 16 mode switches on the netlist; with delays | pass; as dlm's | open |
-| Landing checks under 20 minutes, both parts | 20.6 min on a clean clone of a361554 (1.5: 17.8 min) | missed |
+| Landing checks under 20 minutes, both parts | 20.6 and 19.9 min on clean clones of a361554 and 7f21f23 (1.5: 17.8 min) | open |
 
 ## Releases
 
@@ -92,9 +92,9 @@ release 1.4, whose layout is built from synthesis; they run at commits
 
 ## What is open
 
-- The landing checks take 20.6 minutes, over their 20 (`signoff/pending`):
-  the testbench's build in the bench and coverage checks takes about 18
-  minutes and is their critical path.
+- The landing checks take 19.9 to 20.6 minutes against their 20
+  (`signoff/pending`): the testbench's build in the bench and coverage
+  checks takes about 18 minutes and is their critical path.
 - The delayed mode-switch simulation of each part (`signoff/pending`): the
   fast clock's steady low phase misses half the input period by the clock
   path's duty-cycle distortion; no switch makes a shorter phase and no
